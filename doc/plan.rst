@@ -1,0 +1,313 @@
+Lyndon-IRE specification
+========================
+
+Lyndon-IRE is the in-network reduction engine of one quadrant of the
+collective switch. It takes reduction beats from the quadrant's packet
+pipeline, adds each child's 32-byte segment into a slot, sends the partial
+result to the parent port once every expected child has arrived, and sends
+the parent's result back down to the children. It also carries the
+neighbouring quadrant's 272-bit egress bus across the block on that
+quadrant's clock.
+
+The block is implemented flat as one level, ``ire``, in ASAP7. It holds about
+50,000 placed cells and 21 SRAM macros. The ports, header layouts, register
+map and reset rules are given in the Lyndon-IRE interface document, and this
+document does not repeat them.
+
+Clocks and modes
+----------------
+
+========= ========= ======= ===================================================
+Clock     Period    Source  Contents
+========= ========= ======= ===================================================
+clk_core  1111 ps   core    The engine, the engine registers and the 21 macros
+clk_pkt   952 ps    packet  The two pass-through stages
+hclk      4000 ps   fabric  The AHB-Lite slave and its side of the crossing
+========= ========= ======= ===================================================
+
+The three clocks are asynchronous to each other. In functional mode
+(``func``) they run at the periods above. In scan shift mode (``shift``)
+each clock port carries a 100 MHz test clock, ``scan_en`` is 1, and the
+block has no clock multiplexer of its own. Setup uncertainty is 3% of each
+period (33.3, 28.6 and 120 ps, and 300 ps in shift) and hold uncertainty
+is 8 ps.
+
+Only two signals cross from the engine to ``hclk`` and one back, besides the
+held request bundle and read data of the register crossing:
+
+============ ========== ========== ===============================================
+Signal       From       To         Scheme
+============ ========== ========== ===============================================
+xreq         hclk       clk_core   Two-stage synchronizer, four-phase request
+xaddr etc.   hclk       clk_core   Held while xreq is high, qualified by xreq
+xack         clk_core   hclk       Two-stage synchronizer, four-phase acknowledge
+xrdata       clk_core   hclk       Held while xack is high, qualified by xack
+core_busy    clk_core   hclk       Two-stage synchronizer, level
+core_irq     clk_core   hclk       Two-stage synchronizer, level
+============ ========== ========== ===============================================
+
+The pass-through has no crossing, since it lives wholly in ``clk_pkt``.
+
+Resets
+~~~~~~
+
+Each domain's reset pin drives a two-stage synchronizer that asserts
+asynchronously and releases on the clock. Two plain registers follow it, so
+that assertion is aligned to the clock too and every register of the domain
+sees the reset change at the same edge. Every register except the two
+synchronizer stages takes this as a synchronous reset, which keeps them all on
+scan chains, since the kit's scan flip-flops have no asynchronous reset.
+
+The minimum lengths of the interface document follow from what each reset
+must clear.
+
+* ``rst_core_n``, 80 ns. The engine must see the reset (three cycles) and
+  empty its pipeline (eight cycles), 12 ns in all. The ``hclk`` side must
+  see ``core_busy``, which takes at most three ``hclk`` edges (12 ns), but the
+  sweep keeps ``core_busy`` high for a further 128 cycles (142 ns) after the
+  reset ends, so the flag can't be missed. 80 ns leaves more than six times
+  the engine's own need.
+* ``hresetn``, 40 ns. The slave enters reset within three edges, and the
+  engine must then see ``xreq`` fall (three ``clk_core`` cycles) and drop
+  ``xack``, which the slave sees two edges later. That is six ``hclk``
+  cycles, and 40 ns is ten.
+* ``rst_pkt_n``, 10 ns. One low sample at the second synchronizer stage is
+  enough to clear both pass-through stages, so the length need only exceed
+  one period. 10 ns is ten periods.
+
+A reset of one domain alone has the effects that the interface document
+gives. The engine's sweep after its reset is described below.
+
+Units
+-----
+
+================= ==========================================================
+Module            Contents
+================= ==========================================================
+ire               Top, reset synchronizers, scan ports
+ire_ingress       Skid buffer, decode, issue checks, hazard wait, egress
+                  reservation, scanner and register-port cycles
+ire_slot_table    Four slot banks, read-modify-write of slot state,
+                  forwarding, completion and drop classes
+ire_accum         Sixteen accumulator macros, bank multiplexers,
+                  forwarding, lanes and write-back
+ire_lane          One 32-bit lane in three stages
+ire_group_table   The group macro and its sharing with the register port
+ire_merge         Egress queue, credits, grant and egress registers
+ire_timeout       Microsecond time, scan pointers and expire requests
+ire_regs          Engine registers, counters and the engine side of the
+                  register crossing
+ire_ahb           AHB-Lite slave, ``hclk`` registers and the ``hclk`` side of
+                  the crossing
+ire_pass          The two pass-through stages
+ire_sram_2p       Wrapper of fakeregfile_128x64
+ire_sram_1p       Wrapper of fakeram7_64x28
+ire_clock_gate    Wrapper of the kit's integrated clock gate
+ire_sync          Two-stage synchronizer
+ire_reset_sync    Reset synchronizer with its aligning registers
+================= ==========================================================
+
+Memories
+--------
+
+=========== ==================== ===== ===================================
+Use         Macro                Count Arrangement
+=========== ==================== ===== ===================================
+Group table fakeram7_64x28       1     64 groups of 28 bits
+Slot table  fakeregfile_128x64   4     512 slots of 64 bits, bank slot[1:0]
+Accumulator fakeregfile_128x64   16    512 segments of 256 bits, 4 banks
+                                       (slot[1:0]) by 4 columns of 64 bits
+=========== ==================== ===== ===================================
+
+A bank holds slots whose index modulo 4 is the bank number, at address
+``slot[8:2]``. Both macro types have a clock-to-output of 218 ps and a
+typical-only timing view, so every figure that rests on them is an estimate.
+Their pins are on the left edge in M4, and they obstruct M1 to M4. The
+wrappers' behavioural models return the old word for a read of an address
+written at the same edge, and the pipeline never relies on it.
+
+The group and slot entry layouts are in the interface document. A slot copies
+its group's fields when its first beat arrives, so that rewriting a group
+affects only slots that open later.
+
+Core pipeline
+-------------
+
+========= ===== ===============================================================
+Stage     Cycle Work
+========= ===== ===============================================================
+(port)    0     The beat is taken into the skid buffer.
+A         1     Header decode, issue checks and hazard compare. Slot, group and
+                accumulator read addresses go to the macros.
+R         2     Macro read data (218 ps) through the forwarding multiplexers
+                into registers.
+U         3     Slot update: arrival bit, checks, accept or drop, completion
+                and the new slot entry, written to the macro one cycle later.
+                Lane stage 1 unpacks and flushes the incoming segment.
+L2        4     The accumulator value joins, from R or forwarded. Alignment and
+                add.
+L3        5     Normalization and rounding into the result register.
+W         6     Accumulator write. A beat that sends anything enters the egress
+                queue.
+E         7     Merge grant with credit check and queue-head update, egress
+                register.
+(port)    8     ``eg_valid`` is high.
+========= ===== ===============================================================
+
+A beat never stalls after it leaves A. The egress queue has eight entries and
+is reserved at issue: a counter rises when A issues a beat and falls when U
+finds that the beat sends nothing or when E grants one, and A issues only
+while the counter is below 8. At full rate, with credits available, the
+counter settles at six, so the reservation costs no throughput.
+
+Forwarding
+~~~~~~~~~~
+
+Slot state is forwarded into U from every slot write that the macro would not
+yet return on a read. The accumulator value of a beat in L2 is taken from the
+result register, or from any accepted accumulator write that the macro would
+not yet return. Each beat carries U's accept bit to W, and a dropped beat is
+never a forwarding source. The add, normalize and round loop closes in two
+cycles (L2 and L3), so a beat whose slot matches the beat in R waits one
+cycle in A, and a beat two or more behind takes the forwarded sum without
+waiting. Beats to different slots issue one per cycle in any order (the slot
+order S0, S1, S0, S1 runs at full rate).
+
+Shared resources
+~~~~~~~~~~~~~~~~
+
+A group-table command from the register port takes the single-port macro for
+one cycle, and A issues nothing in it. The timeout scanner keeps one pointer
+for each bank and reads the slot table through the read ports of the banks
+that A is not using. A bank that has been refused to the scanner for 1024
+cycles in a row takes the next cycle, and A issues nothing in it. When the
+scanner finds an expired stamp it asks A to issue an expire operation, which
+goes through U like a beat and so sees every forwarded update.
+
+After the engine's reset ends, a sweep writes zero to all 64 group entries
+and all 512 slot entries, the four banks in parallel, in 128 cycles. The sweep
+owns the group and slot macros until it is done. Until then ``in_ready`` is
+low, the scanner is idle and A issues nothing, neither beats nor expire
+operations nor register-port table accesses.
+
+Lanes
+~~~~~
+
+The block has ``LANES`` lanes, 8 planned. ``LANES`` is the only sizing
+parameter and takes 8 or 4, checked at elaboration. Each accumulator tile
+holds two lanes or one, and 5 to 7 lanes give no issue interval shorter than
+that of 4. With 4 lanes a beat takes two cycles in the lanes, A issues at most
+every second cycle counted from its last issue, and the latency is 9 cycles.
+
+Each lane handles one 32-bit word in every format. Stage 1 (U) unpacks the
+word, flushes subnormal inputs and marks NaNs and infinities. Stage 2 (L2)
+compares exponents, aligns with guard, round and sticky bits, and adds, or
+compares for minimum and maximum. Stage 3 (L3) normalizes, rounds to nearest
+even, and applies overflow, the flush of tiny results and the canonical NaN.
+The BF16 format uses two half-width paths in the same stages.
+
+Sizes and margins
+-----------------
+
+Throughput
+  One beat of 256 bits a cycle at 900 MHz is 230.4 Gb/s, against the 230.0
+  that the block must carry. The margin is one lost cycle in 576. A stream
+  that keeps one bank's read port busy loses one cycle in 1025 to the
+  scanner, and runs at 230.18 Gb/s. A refusal limit of 256 would give 229.5
+  Gb/s, below the requirement.
+
+Latency
+  From the last child's acceptance at the port to ``eg_valid`` is 8 cycles
+  (the stage table above), one inside the limit of 9. The second of two
+  beats to one slot back to back waits one cycle in A, so its latency is
+  9 cycles, at the limit. A beat two or more behind takes the forwarded sum
+  and leaves in 8.
+
+Expiry bound
+  A slot is visited at least once in 128 x 1025 cycles, 145.8 us at 900 MHz,
+  so it expires at most about 146 us after its age reaches ``TIMEOUT``. The
+  14-bit time limits ``TIMEOUT`` to 8191 us, so that ages compare correctly
+  modulo 2^14 while a full scan takes less than 16,384 - 8,191 us.
+
+Critical loops
+  Two loops start at a 218 ps macro access and return to the same banks: the
+  accumulator read, add and write-back with its slot-address compare, and the
+  slot table's bitmap read-modify-write. With the 33 ps uncertainty and 5%
+  derate, a cycle leaves about 1020 ps of path, so the macro's access and
+  the R-stage forwarding multiplexer use a quarter of the R cycle, and U
+  holds only the bitmap compare and the next-state select.
+
+Floorplan
+---------
+
+The core is sized for 52% utilization of standard cells and macros, at an
+aspect ratio of 1.3 (width over height). With 50,000 cells of 0.13 um2 on
+average (6,500 um2) and the macros' 5,706 um2, the core is 23,470 um2, about
+175 by 135 um. It is fixed at RTL freeze from the first full synthesis.
+
+Data flows north to south through four bit-sliced tiles, and the pass-through
+crosses west to east over them.
+
+* The accumulator field fills the middle of the core. Each tile serves one
+  64-bit column, that is two lanes. It has two stacks of two macros that face
+  a vertical channel, the left stack mirrored (MY) with its pins to the east
+  and the right one unmirrored (R0) with its pins to the west. The channel
+  holds that column's bank multiplexer, forwarding, lanes and write data.
+  Neighbouring tiles stand back to back.
+* The ingress buffer, issue logic, timeout scanner, the slot tile (four slot
+  macros in two facing pairs) and the group macro lie in the north band. Each
+  tile's 64 payload bits enter the north edge above its channel.
+* The egress queue, merge and egress registers lie in the south band, with
+  each tile's payload pins below its channel.
+* The pass-through's first stage lies along the west edge and its second
+  along the east edge. Its 272 wires cross the macro field on M5 to M7, with
+  repeaters in the tile channels. They share M6 over the macros with the
+  lanes' buses, so the grid leaves M6 tracks for them.
+* The AHB slave, register crossing and ``irq`` lie at the east edge, south of
+  the pass-through's east stage.
+
+Signals route on M1 to M7, and M8 and M9 carry only power. The grid straps
+M5 over every macro to its M4 supply pins and rises through M6 and M7 to M8
+and M9. The block's supply pins are the M9 straps. Static drop must stay under
+3% with each two-port macro at 3 mW and the group macro at 1 mW.
+
+Clock trees and skew schedule
+-----------------------------
+
+Each clock has its own tree. Insertion delay is at most 350 ps on
+``clk_core`` and ``clk_pkt``, and skew is within 80 ps on ``clk_core``
+outside the scheduled groups.
+
+The scheduled groups are the accumulator macros, the slot macros and the group
+macro. They are clocked early, so that the 218 ps access has more of the
+cycle and the macros' 50 ps input hold at the fast corner is met without a
+chain of buffers on every input. Cell delay falls by about 1.8 times from SS to
+FF while wire delay stays, so one offset cannot hold within 15 ps at both
+corners once it passes about 60 ps. The schedule therefore gives each group's
+offset at SS and at FF, each from that corner's ``clk_core`` mean, built by
+tree depth and sized from placed timing. It aims at about 60 ps at SS and
+never exceeds 100 ps. Each group's latency is measured at SS and FF against
+the schedule within 15 ps.
+
+Hold into and out of the scheduled groups, scan paths included, is repaired at
+the fast corner. Hold buffers must stay under 10% of the standard-cell area.
+
+Scan
+----
+
+Every register but the two synchronizer stages of each reset synchronizer is a
+scan flip-flop. Each chain holds registers of one clock domain, about 600 at
+most, and is stitched by placement after the first global placement. The block
+has 20 chains. Chain order keeps each scheduled group contiguous, so that a
+shift path crosses a schedule offset at most twice a chain. ASAP7's scan
+flip-flops have only an inverting output, so chains invert, and the shift
+simulation expects that.
+
+Targets measured by the project
+-------------------------------
+
+The sign-off command does not measure the following, and the project's own
+scripts do: the SLVT share (at most 32% of cells), insertion delay,
+``clk_core`` skew outside the groups, each group's latency against the
+schedule, hold-buffer area, utilization and aspect ratio, and scan-chain
+continuity by a shift simulation.
