@@ -129,7 +129,8 @@ operation. The floating-point rules are these.
   If it is 2^128 or more the result is an infinity of that sign.
 * An exact zero sum of two nonzero values is +0. The sum of two zeros of the
   same sign is that zero, and of opposite signs +0.
-* Minimum and maximum compare numerically after the flush of inputs.
+* Minimum and maximum return the canonical NaN if either input is a NaN,
+  and otherwise the flushed input that compares lower or higher.
   ``min(-0, +0)`` is -0 and ``max(-0, +0)`` is +0. Equal values return that value.
 
 The first contribution of a slot is stored as it arrives, except that for the
@@ -237,10 +238,14 @@ Release (kind 1):
 #. *S* expired: drop, class EXPIRED.
 #. *S* not waiting: drop, class RELEASE.
 #. Header group not *S*'s group: drop, class MISMATCH.
+#. Op 7: drop, class OP. Any other op of a release is ignored, and the egress
+   header carries the slot's op.
 #. Otherwise send the release down (kind 1, dest equal to *S*'s mask, the
    release's payload), free the slot and count an accepted beat.
 
-A dropped beat changes neither the slot nor the stored segment.
+A slot is open while it is collecting or waiting. A dropped beat changes
+neither the slot nor the stored segment. ``ACCEPTED`` counts beats that the
+slot protocol accepts, not transfers at the port.
 
 Drop classes
 ~~~~~~~~~~~~
@@ -265,7 +270,8 @@ timeout scanner is idle. Otherwise a collecting or waiting slot whose age, the
 current time less its stamp modulo 2^14, has reached ``TIMEOUT`` becomes
 expired and takes the current time as its stamp. An expired slot whose age has
 reached ``TIMEOUT`` again becomes free. Each expiry sets the expired-slot
-interrupt status. Values of ``TIMEOUT`` above 8191 are not supported.
+interrupt status and counts in ``EXPIRED``. Freeing an expired slot counts in
+``FREED`` and sets no status. Values of ``TIMEOUT`` above 8191 are not supported.
 
 The scanner visits the slots of each bank (slot index modulo 4) in turn. It
 reads a bank only in a cycle in which the pipeline does not, except that a bank
