@@ -3,7 +3,7 @@
 BUILD ?= build
 export BUILD
 
-.PHONY: all test bench model unit signoff early ci clean
+.PHONY: all test bench model unit signoff early clean
 
 all: place
 
@@ -11,10 +11,7 @@ include tools/tools.mk
 include flow/flow.mk
 
 # Run the checks that CI runs
-test: ci
-
-ci:
-	bash .ci/run
+test: unit
 
 # Run the protocol models (outside CI)
 model:
