@@ -293,7 +293,7 @@ Timing of responses:
 * Write to an ``hclk`` register: OKAY with no wait state.
 * Read of an ``hclk`` register: one wait state.
 * Access to an engine register: wait states until the register crossing
-  returns, typically 4 to 6 ``hclk`` cycles.
+  returns, 6 to 8 ``hclk`` cycles of data phase in all.
 * ERROR: two cycles, the first with ``hreadyout`` low.
 
 Register map
@@ -389,6 +389,12 @@ While ``STATUS.core_busy`` reads 1, every access to an engine register ends
 with an ERROR response, including one that was already waiting when the engine
 entered reset. Software should clear ``STATUS.core_reset`` and write the group
 table again after an engine reset.
+
+While ``hresetn`` is low the bus must drive ``htrans`` IDLE with ``hready``
+high, as AHB-Lite requires of a master and its default slave in reset, since
+the slave's address-phase registers are cleared only by what they sample. A
+write whose data phase is cut by ``hresetn`` reaches the engine at most once,
+with the write data that the bus drove in that cycle.
 
 The AHB slave samples the address phase even during its own reset. A transfer
 whose address phase is taken while the ``hclk`` side is still in reset, or in
