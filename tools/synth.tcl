@@ -1,0 +1,74 @@
+# Lyndon-IRE synthesis with gatesyn
+
+# Take the output folder, the thread count and parameters of the top
+lassign $argv out threads
+set parameters [lrange $argv 2 end]
+set root [file normalize [file join [file dirname [info script]] ..]]
+file mkdir $out
+puts "synth: writing to $out with $threads threads"
+
+# Read the slow corner, LVT first so that it gives the units and the flops
+set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set liberty {}
+foreach vt {LVT SLVT} {
+    lappend liberty $kit/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+    lappend liberty $kit/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    lappend liberty $kit/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+    lappend liberty $kit/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    lappend liberty $kit/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+}
+
+# Read the macros last, since their views are in ns and pF
+lappend liberty $kit/fakeregfile_128x64.lib $kit/fakeram7_64x28.lib
+read_liberty $liberty
+set chan [open $out/liberty.txt w]
+puts $chan [join $liberty \n]
+close $chan
+
+# Bar the platform's tiny cells, and the scan flops that layout swaps in
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF*}
+
+# Bar flip-flops without a scan twin, and latches. Every register but the
+# reset synchronizers is swapped to SDFH after the floorplan, and SDFH has
+# only QN, so the Q flop DFFHQx4 can't be swapped. DFFASRHQNx1 stays allowed
+# for the synchronizers' asynchronous stages, which are not on a chain.
+set_dont_use {DFFHQx4* DFFLQx4* DHLx* DLLx*}
+
+# Keep every register of the RTL under its own name and polarity
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+set_reset_inputs {rst_core_n rst_pkt_n hresetn}
+set_thread_count $threads
+
+# Read the RTL, one module a file, with the kit's cells and macros from Liberty
+set sources [lsort [glob $root/rtl/*.sv]]
+set options {}
+foreach parameter $parameters {
+    lappend options -parameter $parameter
+}
+read_rtl -top ire -ignore_assertions {*}$options $sources
+link_design ire
+
+# Read the functional constraints, which source signoff's port helper
+read_sdc -read_dir /opt/signoff $root/constraints/ire_func.sdc
+
+# Keep the instantiated clock gates, those that are always open included
+set gates [get_cells -hierarchical *.u_icg]
+puts "synth: keeping [llength $gates] clock gates"
+set_dont_touch $gates
+
+# Build, and keep the stages for the equivalence check
+file delete -force $out/stages
+synthesize -stages $out/stages
+
+# Write the netlist and the reports
+write_netlist $out/ire.v
+report_results > $out/results.txt
+report_cell_usage > $out/cells.txt
+report_design_area > $out/area.txt
+report_estimate -path_count 4 > $out/estimate.txt
+report_checks -path_count 20 > $out/paths.txt
+report_check_types > $out/electrical.txt
+write_register_record $out/registers.tsv
+puts "synth: done"
