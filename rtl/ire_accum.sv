@@ -110,13 +110,19 @@ module ire_accum #(
     logic        lane_result_valid;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // Compare for the result-register source one stage early, so that L2
+    // sees only a registered select in front of its adder. Each lane keeps
+    // its own copy to spare the select a fanout tree across the tiles.
     if (PHASES == 1) begin : g_full
       assign lane_valid = stage_valid[0];
       assign lane_op    = stage_op[0];
       assign lane_load  = stage_load[0];
       assign lane_data  = u_payload[32*lane +: 32];
-      assign lane_hit   = stage_write[3] & (stage_slot[3] == stage_slot[1]);
       assign lane_acc   = lane_hit ? lane_result[lane] : held[lane/2][32*(lane%2) +: 32];
+
+      always_ff @(posedge clk) begin
+        lane_hit <= stage_write[2] & (stage_slot[2] == stage_slot[0]);
+      end
     end else begin : g_half
       logic second_u;
       logic second_l2;
@@ -127,8 +133,15 @@ module ire_accum #(
       assign lane_op    = second_u ? stage_op[1] : stage_op[0];
       assign lane_load  = second_u ? stage_load[1] : stage_load[0];
       assign lane_data  = second_u ? u_payload[32*(lane+4) +: 32] : u_payload[32*lane +: 32];
-      assign lane_hit   = second_l2 ? stage_write[4] & (stage_slot[4] == stage_slot[2]) : stage_write[3] & (stage_slot[3] == stage_slot[1]);
       assign lane_acc   = lane_hit ? lane_result[lane] : second_l2 ? held[(lane+4)/2][32*(lane%2) +: 32] : held[lane/2][32*(lane%2) +: 32];
+
+      always_ff @(posedge clk) begin
+        if (second_u) begin
+          lane_hit <= stage_write[3] & (stage_slot[3] == stage_slot[1]);
+        end else begin
+          lane_hit <= stage_write[2] & (stage_slot[2] == stage_slot[0]);
+        end
+      end
     end
 
     ire_lane u_lane (
