@@ -46,7 +46,13 @@ module ire_regs (
   localparam logic [9:0] INT_ENABLE    = 10'h045;
   localparam logic [9:0] CREDIT        = 10'h046;
   localparam logic [9:0] TIME          = 10'h047;
-  localparam logic [9:0] DROP_FIRST    = 10'h048;
+  localparam logic [9:0] DROP_GROUP    = 10'h048;
+  localparam logic [9:0] DROP_CHILD    = 10'h049;
+  localparam logic [9:0] DROP_REPEAT   = 10'h04A;
+  localparam logic [9:0] DROP_OP       = 10'h04B;
+  localparam logic [9:0] DROP_RELEASE  = 10'h04C;
+  localparam logic [9:0] DROP_EXPIRED  = 10'h04D;
+  localparam logic [9:0] DROP_MISMATCH = 10'h04E;
   localparam logic [9:0] ACCEPTED      = 10'h050;
   localparam logic [9:0] SENT_UP       = 10'h051;
   localparam logic [9:0] SENT_DOWN     = 10'h052;
@@ -154,26 +160,28 @@ module ire_regs (
 
   // Read data
   always_comb begin
-    read_value = '0;
     case (word)
-      TIMEOUT:    read_value = {18'd0, timeout};
-      GROUP_DATA: read_value = {4'd0, table_data};
-      GROUP_CMD:  read_value = {23'd0, command_write, 2'd0, command_index};
-      GROUP_READ: read_value = {4'd0, group_read};
-      INT_STATUS: read_value = {30'd0, int_status};
-      INT_ENABLE: read_value = {30'd0, int_enable};
-      CREDIT:     read_value = {27'd0, credits};
-      TIME:       read_value = {18'd0, time_us};
-      ACCEPTED:   read_value = accepted_count;
-      SENT_UP:    read_value = sent_up_count;
-      SENT_DOWN:  read_value = sent_down_count;
-      EXPIRED:    read_value = expired_count;
-      FREED:      read_value = freed_count;
-      default: begin
-        if (word >= DROP_FIRST && word < DROP_FIRST + 10'd7) begin
-          read_value = drop_count[word[2:0]];
-        end
-      end
+      TIMEOUT:       read_value = {18'd0, timeout};
+      GROUP_DATA:    read_value = {4'd0, table_data};
+      GROUP_CMD:     read_value = {23'd0, command_write, 2'd0, command_index};
+      GROUP_READ:    read_value = {4'd0, group_read};
+      INT_STATUS:    read_value = {30'd0, int_status};
+      INT_ENABLE:    read_value = {30'd0, int_enable};
+      CREDIT:        read_value = {27'd0, credits};
+      TIME:          read_value = {18'd0, time_us};
+      DROP_GROUP:    read_value = drop_count[0];
+      DROP_CHILD:    read_value = drop_count[1];
+      DROP_REPEAT:   read_value = drop_count[2];
+      DROP_OP:       read_value = drop_count[3];
+      DROP_RELEASE:  read_value = drop_count[4];
+      DROP_EXPIRED:  read_value = drop_count[5];
+      DROP_MISMATCH: read_value = drop_count[6];
+      ACCEPTED:      read_value = accepted_count;
+      SENT_UP:       read_value = sent_up_count;
+      SENT_DOWN:     read_value = sent_down_count;
+      EXPIRED:       read_value = expired_count;
+      FREED:         read_value = freed_count;
+      default:       read_value = '0;
     endcase
   end
 
@@ -232,18 +240,24 @@ module ire_regs (
   end
 
   // Counters
+  for (genvar index = 0; index < 7; index++) begin : g_drop
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        drop_count[index] <= '0;
+      end else if (event_drop && event_class == index) begin
+        drop_count[index] <= drop_count[index] + 32'd1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      drop_count      <= '0;
       accepted_count  <= '0;
       sent_up_count   <= '0;
       sent_down_count <= '0;
       expired_count   <= '0;
       freed_count     <= '0;
     end else begin
-      if (event_drop) begin
-        drop_count[event_class] <= drop_count[event_class] + 32'd1;
-      end
       accepted_count  <= accepted_count + {31'd0, event_accept};
       sent_up_count   <= sent_up_count + {31'd0, event_sent_up};
       sent_down_count <= sent_down_count + {31'd0, event_sent_down};
