@@ -169,7 +169,8 @@ module ire #(
   logic [255:0]     w_payload;
 
   logic             grant;
-  logic             grant_down;
+  logic             sent_up;
+  logic             sent_down;
   logic [4:0]       credits;
 
   logic             event_unsent;
@@ -321,7 +322,8 @@ module ire #(
     .eg_header  (eg_header),
     .eg_payload (eg_payload),
     .grant      (grant),
-    .grant_down (grant_down),
+    .sent_up    (sent_up),
+    .sent_down  (sent_down),
     .credits    (credits)
   );
 
@@ -352,8 +354,8 @@ module ire #(
     .event_class     (event_class),
     .event_expire    (event_expire),
     .event_free      (event_free),
-    .event_sent_up   (grant & ~grant_down),
-    .event_sent_down (grant & grant_down)
+    .event_sent_up   (sent_up),
+    .event_sent_down (sent_down)
   );
 
 endmodule

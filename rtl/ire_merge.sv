@@ -17,7 +17,8 @@ module ire_merge #(
   output logic [255:0] eg_payload,
 
   output logic         grant,
-  output logic         grant_down,
+  output logic         sent_up,
+  output logic         sent_down,
   output logic [4:0]   credits
 );
 
@@ -43,8 +44,7 @@ module ire_merge #(
   logic [15:0]                 egress_dest;
 
   // Grant the head entry while a credit is held
-  assign grant      = (entry_valid & head) != '0 && credits != 5'd0;
-  assign grant_down = head_header[0];
+  assign grant = (entry_valid & head) != '0 && credits != 5'd0;
 
   // Queue entries
   // Head and tail are one-hot so that the head read is a plain AND-OR.
@@ -145,6 +145,10 @@ module ire_merge #(
   end
 
   assign eg_header = {16'd0, egress_dest, 2'd0, egress_parent, 5'd0, egress_base};
+
+  // Count each beat as it leaves
+  assign sent_up   = eg_valid & ~egress_base[0];
+  assign sent_down = eg_valid & egress_base[0];
 
   // Checks
   assert property (@(posedge clk) disable iff (rst !== 1'b0) $countones(entry_valid) + int'(w_send) - int'(grant) <= ENTRIES);
