@@ -58,7 +58,7 @@ module ire #(
   // The chains are stitched after placement.
   assign scan_out = '0;
 
-  // Reset synchronizers
+  // Synchronize the resets
   ire_reset_sync u_core_reset (
     .clk   (clk_core),
     .rst_n (rst_core_n),
@@ -77,7 +77,7 @@ module ire #(
     .rst   (hrst)
   );
 
-  // Pass-through
+  // Carry the pass-through bus
   ire_pass u_pass (
     .clk    (clk_pkt),
     .rst    (rst_pkt),
@@ -85,7 +85,7 @@ module ire #(
     .pt_out (pt_out)
   );
 
-  // Register port and crossing
+  // Serve the register port
   logic        xreq;
   logic [11:0] xaddr;
   logic        xwrite;
@@ -180,7 +180,7 @@ module ire #(
   logic             event_expire;
   logic             event_free;
 
-  // Stage A
+  // Issue beats and expire operations
   ire_ingress #(
     .LANES (LANES)
   ) u_ingress (
@@ -245,7 +245,7 @@ module ire #(
     .group_entry      (group_entry)
   );
 
-  // Stages R and U
+  // Read and update the slot state
   ire_slot_table u_slot_table (
     .clk          (clk_core),
     .rst          (rst_core),
@@ -282,7 +282,7 @@ module ire #(
     .event_free   (event_free)
   );
 
-  // Stages U to W
+  // Reduce the segments
   ire_accum #(
     .LANES (LANES)
   ) u_accum (
@@ -307,7 +307,7 @@ module ire #(
     .w_payload (w_payload)
   );
 
-  // Stage E
+  // Merge onto the egress
   ire_merge #(
     .CREDITS (CREDITS)
   ) u_merge (
@@ -327,7 +327,7 @@ module ire #(
     .credits    (credits)
   );
 
-  // Engine registers
+  // Keep the engine registers
   ire_regs u_regs (
     .clk             (clk_core),
     .rst             (rst_core),

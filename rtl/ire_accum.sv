@@ -86,7 +86,7 @@ module ire_accum #(
     end
   end
 
-  // Stage U payload
+  // Hold the payload for stage U
   ire_clock_gate u_gate_payload (
     .clk         (clk),
     .enable      (r_valid & ~r_expire),
@@ -98,7 +98,7 @@ module ire_accum #(
     u_payload <= r_payload;
   end
 
-  // Lanes
+  // Feed the lanes
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic        lane_valid;
     logic [2:0]  lane_op;
@@ -158,7 +158,7 @@ module ire_accum #(
     );
   end
 
-  // Columns of 64 bits, each a stack of four bank macros
+  // Build each 64-bit column from a stack of four bank macros
   for (genvar column = 0; column < 4; column++) begin : g_column
     localparam int PHASE = column / PHASE_COLUMNS;
     localparam int FIRST = 2 * column - PHASE * LANES;
@@ -246,7 +246,7 @@ module ire_accum #(
     assert property (@(posedge clk) disable iff (rst !== 1'b0) $countones(write_bank) <= 1);
   end
 
-  // Egress entry
+  // Hand the beat to the egress queue
   assign w_send   = stage_send[LAST];
   assign w_header = stage_header[LAST];
 

@@ -51,7 +51,7 @@ module ire_group_table (
     .read_data    (group_entry)
   );
 
-  // Checks
+  // Check for one user of the port a cycle
   assert property (@(posedge clk) disable iff (rst !== 1'b0) $countones({sweeping, table_request, issue_group_read}) <= 1);
 
 endmodule

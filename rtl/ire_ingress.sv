@@ -75,7 +75,7 @@ module ire_ingress #(
   assign head_slot  = head_header[18:10];
   assign head_child = head_header[22:19];
 
-  // Issue checks
+  // Decide what A issues
   // With four lanes a beat holds the lanes for two cycles, so nothing issues
   // in the cycle after an issue. The slot hazard then never arises.
   if (LANES == 8) begin : g_interval_full
@@ -93,16 +93,16 @@ module ire_ingress #(
   assign beat_issue   = allowed & head_valid & ~expire_issue & ~beat_hazard & reserve_open;
   assign issue        = expire_issue | beat_issue;
 
-  // Read addresses for the slot and group macros
+  // Send the read addresses to the slot and group macros
   assign issue_slot       = expire_issue ? expire_slot : head_slot;
   assign issue_group_read = beat_issue & ~head_kind;
   assign issue_group      = head_group;
 
-  // Skid buffer control
+  // Steer the skid buffer
   assign accept          = in_valid & in_ready;
   assign head_from_spare = spare_valid;
   assign head_load       = (beat_issue | ~head_valid) & (spare_valid | accept);
-  assign spare_load      = accept & (head_valid & ~beat_issue | spare_valid);
+  assign spare_load      = accept & ((head_valid & ~beat_issue) | spare_valid);
   assign occupancy       = {1'b0, head_valid} + {1'b0, spare_valid};
   assign occupancy_next  = occupancy + {1'b0, accept} - {1'b0, beat_issue};
 
@@ -147,7 +147,7 @@ module ire_ingress #(
     spare_payload <= in_payload;
   end
 
-  // Egress reservation
+  // Reserve an egress entry at issue
   always_ff @(posedge clk) begin
     if (rst) begin
       reserved <= '0;
@@ -156,7 +156,7 @@ module ire_ingress #(
     end
   end
 
-  // Stage R registers
+  // Register stage R
   always_ff @(posedge clk) begin
     if (rst) begin
       r_valid <= 1'b0;
@@ -185,7 +185,7 @@ module ire_ingress #(
     r_payload <= head_payload;
   end
 
-  // Checks
+  // Check the buffer and the reservation
   assert property (@(posedge clk) disable iff (rst !== 1'b0) reserved <= 4'd8);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(accept && spare_valid && !beat_issue));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(spare_valid && !head_valid));

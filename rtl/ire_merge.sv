@@ -46,7 +46,7 @@ module ire_merge #(
   // Grant the head entry while a credit is held
   assign grant = (entry_valid & head) != '0 && credits != 5'd0;
 
-  // Queue entries
+  // Store the queue entries
   // Head and tail are one-hot so that the head read is a plain AND-OR.
   for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
     logic         load;
@@ -91,7 +91,7 @@ module ire_merge #(
     end
   end
 
-  // Queue pointers
+  // Advance the queue pointers
   always_ff @(posedge clk) begin
     if (rst) begin
       head <= ENTRIES'(1);
@@ -106,7 +106,7 @@ module ire_merge #(
     end
   end
 
-  // Credits
+  // Count the credits
   always_ff @(posedge clk) begin
     if (rst) begin
       credit_returned <= 1'b0;
@@ -117,7 +117,7 @@ module ire_merge #(
     end
   end
 
-  // Egress registers
+  // Load the egress registers
   always_ff @(posedge clk) begin
     if (rst) begin
       eg_valid <= 1'b0;
@@ -150,7 +150,7 @@ module ire_merge #(
   assign sent_up   = eg_valid & ~egress_base[0];
   assign sent_down = eg_valid & egress_base[0];
 
-  // Checks
+  // Check the queue depth and pointers
   assert property (@(posedge clk) disable iff (rst !== 1'b0) $countones(entry_valid) + int'(w_send) - int'(grant) <= ENTRIES);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(w_send && (entry_valid & tail) != '0));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) $countones(head) == 1 && $countones(tail) == 1);

@@ -122,7 +122,7 @@ module ire_regs (
     endcase
   end
 
-  // Crossing handshake
+  // Answer the crossing
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
@@ -158,7 +158,7 @@ module ire_regs (
   assign table_write   = command_write;
   assign table_index   = command_index;
 
-  // Read data
+  // Select the read data
   always_comb begin
     case (word)
       TIMEOUT:       read_value = {18'd0, timeout};
@@ -191,7 +191,7 @@ module ire_regs (
     end
   end
 
-  // Configuration registers
+  // Write the configuration registers
   always_ff @(posedge clk) begin
     if (rst) begin
       timeout       <= '0;
@@ -214,7 +214,7 @@ module ire_regs (
     end
   end
 
-  // Table read-back
+  // Capture the table read-back
   always_ff @(posedge clk) begin
     if (rst) begin
       group_read <= '0;
@@ -223,7 +223,7 @@ module ire_regs (
     end
   end
 
-  // Interrupt status
+  // Set and clear the interrupt status
   // A bit set in the cycle of a clearing write stays set.
   assign int_clear = (write && word == INT_STATUS && xstrb[0]) ? xwdata[1:0] : 2'b00;
 
@@ -239,7 +239,7 @@ module ire_regs (
     end
   end
 
-  // Counters
+  // Count the events
   for (genvar index = 0; index < 7; index++) begin : g_drop
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -266,7 +266,7 @@ module ire_regs (
     end
   end
 
-  // Checks
+  // Check the drop class
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(event_drop && event_class == 3'd7));
 
 endmodule

@@ -114,7 +114,7 @@ module ire_slot_table (
     end
   end
 
-  // Macro ports
+  // Share the bank ports
   // A's read takes the bank whenever it issues. The scanner is given only
   // the banks that A leaves free, so the two never meet on one port.
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
@@ -152,7 +152,7 @@ module ire_slot_table (
     end
   end
 
-  // Stage U registers
+  // Register stage U
   always_ff @(posedge clk) begin
     if (rst) begin
       u_valid <= 1'b0;
@@ -172,7 +172,7 @@ module ire_slot_table (
     group_fields <= group_entry;
   end
 
-  // Slot protocol
+  // Apply the slot protocol
   logic         contribution;
   logic         release_beat;
   logic         expire_op;
@@ -254,13 +254,13 @@ module ire_slot_table (
   assign complete  = contribution & ~drop & (arrived == view.mask);
   assign send_down = release_beat | view.root;
 
-  // Expire operations
+  // Age the slot for an expire operation
   assign age        = time_us - slot_fields.stamp;
   assign aged       = expire_op & (timeout != 14'd0) & (age >= timeout);
   assign expire_now = aged & (slot_fields.state == COLLECTING || slot_fields.state == WAITING);
   assign free_now   = aged & (slot_fields.state == EXPIRED);
 
-  // New slot entry
+  // Build the new slot entry
   always_comb begin
     next_entry = view;
     if (release_beat || free_now) begin
@@ -284,7 +284,7 @@ module ire_slot_table (
     end
   end
 
-  // Lane and write-back controls
+  // Drive the lanes and the write-back
   assign u_beat    = u_valid & ~u_expire;
   assign u_lane_op = u_kind ? OP_INT32_SUM : u_op;
   assign u_load    = u_kind | slot_free;
@@ -316,7 +316,7 @@ module ire_slot_table (
     stored_entry <= store_entry;
   end
 
-  // Events for the counters and the reservation
+  // Report events to the counters and the reservation
   always_ff @(posedge clk) begin
     if (rst) begin
       event_unsent <= 1'b0;
@@ -337,7 +337,7 @@ module ire_slot_table (
     event_class <= drop_class;
   end
 
-  // Checks
+  // Check that the sweep owns the table
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(sweeping && store_valid));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(sweeping && (issue || scan_read != 4'd0)));
 

@@ -167,7 +167,7 @@ module ire_timeout (
     end
   end
 
-  // Checks
+  // Check that one bank starves at a time
   assert property (@(posedge clk) disable iff (rst !== 1'b0) $countones(starving) <= 1);
 
 endmodule
