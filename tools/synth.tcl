@@ -53,6 +53,11 @@ link_design ire
 # Read the functional constraints, which source signoff's port helper
 read_sdc -read_dir /opt/signoff $root/constraints/ire_func.sdc
 
+# Raise the late derates by 5% for synthesis alone. gatesyn spends all spare
+# time on area, and this keeps some of it for what placement and routing lose.
+set_timing_derate -late -cell_delay 1.10
+set_timing_derate -late -cell_delay 1.15 [get_lib_cells {*/fakeregfile_128x64 */fakeram7_64x28}]
+
 # Keep the instantiated clock gates, those that are always open included
 set gates [get_cells -hierarchical *.u_icg]
 puts "synth: keeping [llength $gates] clock gates"
