@@ -143,6 +143,7 @@ module ire #(
 
   logic             issue;
   logic [8:0]       issue_slot;
+  logic [3:0]       claim;
   logic             issue_group_read;
   logic [5:0]       issue_group;
 
@@ -201,6 +202,7 @@ module ire #(
     .release_granted  (grant),
     .issue            (issue),
     .issue_slot       (issue_slot),
+    .claim            (claim),
     .issue_group_read (issue_group_read),
     .issue_group      (issue_group),
     .r_valid          (r_valid),
@@ -220,8 +222,7 @@ module ire #(
     .tick_us      (tick_us),
     .timeout      (timeout),
     .time_us      (time_us),
-    .issue        (issue),
-    .issue_bank   (issue_slot[1:0]),
+    .claim        (claim),
     .scan_read    (scan_read),
     .scan_address (scan_address),
     .bank_data    (bank_data),
@@ -253,6 +254,7 @@ module ire #(
     .sweep_index  (sweep_index),
     .issue        (issue),
     .issue_slot   (issue_slot),
+    .claim        (claim),
     .scan_read    (scan_read),
     .scan_address (scan_address),
     .bank_data    (bank_data),

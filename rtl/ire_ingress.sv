@@ -24,6 +24,7 @@ module ire_ingress #(
 
   output logic         issue,
   output logic [8:0]   issue_slot,
+  output logic [3:0]   claim,
   output logic         issue_group_read,
   output logic [5:0]   issue_group,
 
@@ -89,12 +90,22 @@ module ire_ingress #(
   assign expire_hazard = r_valid & (r_slot == expire_slot);
   assign reserve_open  = reserved < 4'd8;
 
+  // A waiting expire operation holds off every beat, even in a cycle in which
+  // its own hazard keeps it back, so that the issue slot is a registered choice.
   assign expire_issue = allowed & expire_valid & ~expire_hazard;
-  assign beat_issue   = allowed & head_valid & ~expire_issue & ~beat_hazard & reserve_open;
+  assign beat_issue   = allowed & ~expire_valid & head_valid & ~beat_hazard & reserve_open;
   assign issue        = expire_issue | beat_issue;
 
+  // Claim the banks that A may read
+  // The claim rests on registers alone, so that the scanner does not wait for
+  // the hazard and reservation checks. A claimed bank that A does not read in
+  // the end stays idle for that cycle.
+  for (genvar bank = 0; bank < 4; bank++) begin : g_claim
+    assign claim[bank] = allowed & (expire_valid ? expire_slot[1:0] == bank : head_valid & (head_slot[1:0] == bank));
+  end
+
   // Send the read addresses to the slot and group macros
-  assign issue_slot       = expire_issue ? expire_slot : head_slot;
+  assign issue_slot       = expire_valid ? expire_slot : head_slot;
   assign issue_group_read = beat_issue & ~head_kind;
   assign issue_group      = head_group;
 

@@ -8,6 +8,7 @@ module ire_slot_table (
 
   input  logic             issue,
   input  logic [8:0]       issue_slot,
+  input  logic [3:0]       claim,
   input  logic [3:0]       scan_read,
   input  logic [3:0][6:0]  scan_address,
   output logic [3:0][63:0] bank_data,
@@ -87,8 +88,9 @@ module ire_slot_table (
   logic [8:0]       store_slot;
   slot_entry_t      store_entry;
   logic             stored_valid;
-  logic [8:0]       stored_slot;
   slot_entry_t      stored_entry;
+  logic             store_match;
+  logic             stored_match;
 
   slot_entry_t      r_entry;
 
@@ -115,14 +117,14 @@ module ire_slot_table (
   end
 
   // Share the bank ports
-  // A's read takes the bank whenever it issues. The scanner is given only
-  // the banks that A leaves free, so the two never meet on one port.
+  // The scanner reads only the banks that A does not claim, and A reads only
+  // a bank that it claims, so the two never meet on one port.
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic a_read;
 
     assign a_read              = issue & (issue_slot[1:0] == bank);
     assign read_enable[bank]   = a_read | scan_read[bank];
-    assign read_address[bank]  = a_read ? issue_slot[8:2] : scan_address[bank];
+    assign read_address[bank]  = claim[bank] ? issue_slot[8:2] : scan_address[bank];
     assign write_enable[bank]  = sweeping | (store_valid & (store_slot[1:0] == bank));
 
     ire_sram_2p u_bank (
@@ -135,17 +137,25 @@ module ire_slot_table (
       .write_data    (write_data)
     );
 
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(a_read && scan_read[bank]));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(a_read && (scan_read[bank] || !claim[bank])));
   end
 
   assign write_address = sweeping ? sweep_index : store_slot[8:2];
   assign write_data    = sweeping ? 64'd0 : store_entry;
 
   // Forward the writes that a read in A could not see
+  // The op in U now writes while this read is in R, and the op writing now
+  // writes at the edge of the read. Both slots are compared in A, so that R
+  // only selects.
+  always_ff @(posedge clk) begin
+    store_match  <= u_slot == issue_slot;
+    stored_match <= store_slot == issue_slot;
+  end
+
   always_comb begin
-    if (store_valid && store_slot == r_slot) begin
+    if (store_valid && store_match) begin
       r_entry = store_entry;
-    end else if (stored_valid && stored_slot == r_slot) begin
+    end else if (stored_valid && stored_match) begin
       r_entry = stored_entry;
     end else begin
       r_entry = bank_data[r_slot[1:0]];
@@ -312,7 +322,6 @@ module ire_slot_table (
   always_ff @(posedge clk) begin
     store_slot   <= u_slot;
     store_entry  <= next_entry;
-    stored_slot  <= store_slot;
     stored_entry <= store_entry;
   end
 

@@ -8,8 +8,7 @@ module ire_timeout (
   input  logic [13:0]     timeout,
   output logic [13:0]     time_us,
 
-  input  logic            issue,
-  input  logic [1:0]      issue_bank,
+  input  logic [3:0]      claim,
   output logic [3:0]      scan_read,
   output logic [3:0][6:0] scan_address,
   input  logic [3:0][63:0] bank_data,
@@ -32,7 +31,6 @@ module ire_timeout (
   logic [3:0]      pending;
   logic [3:0][6:0] pending_address;
 
-  logic [3:0]      bank_busy;
   logic [3:0]      wanted;
   logic [3:0]      refused;
   logic [3:0]      starving;
@@ -57,16 +55,15 @@ module ire_timeout (
 
   assign enabled = (timeout != 14'd0) & ~sweeping;
 
-  // Scan each bank while the pipeline leaves its read port free
+  // Scan each bank that A does not claim
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic [1:0]  stamp_state;
     logic [13:0] stamp;
     logic [13:0] age;
 
-    assign bank_busy[bank]    = issue & (issue_bank == bank);
     assign wanted[bank]       = enabled & ~pending[bank];
-    assign scan_read[bank]    = wanted[bank] & ~bank_busy[bank];
-    assign refused[bank]      = wanted[bank] & bank_busy[bank];
+    assign scan_read[bank]    = wanted[bank] & ~claim[bank];
+    assign refused[bank]      = wanted[bank] & claim[bank];
     assign starving[bank]     = refused[bank] & (refusals[bank] == REFUSAL_LIMIT);
     assign scan_address[bank] = pointer[bank];
 
@@ -139,7 +136,9 @@ module ire_timeout (
     end
   end
 
-  assign request_free = ~expire_valid | expire_issue;
+  // The request register takes a new slot only when empty, one cycle after
+  // an issue, to keep the ingress checks off this path.
+  assign request_free = ~expire_valid;
 
   always_comb begin
     take = '0;
@@ -158,6 +157,8 @@ module ire_timeout (
       if (pick_valid) begin
         turn <= pick + 2'd1;
       end
+    end else if (expire_issue) begin
+      expire_valid <= 1'b0;
     end
   end
 
