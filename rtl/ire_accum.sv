@@ -166,6 +166,8 @@ module ire_accum #(
     logic        read_valid;
     logic [8:0]  read_slot;
     logic [3:0]  write_bank;
+    logic        write_match;
+    logic        written_match;
     logic        gclk_held;
     logic        gclk_written;
     logic [63:0] forwarded;
@@ -199,11 +201,17 @@ module ire_accum #(
 
     // Forward the accepted writes that the read could not see
     // The beat three ahead is in W now, and the beat four ahead wrote at the
-    // edge that took this read, which returns the old word.
+    // edge that took this read, which returns the old word. Both slots are
+    // compared with the read, so that U only selects.
+    always_ff @(posedge clk) begin
+      write_match   <= stage_slot[2+PHASE] == read_slot;
+      written_match <= stage_slot[3+PHASE] == read_slot;
+    end
+
     always_comb begin
-      if (stage_write[3+PHASE] && stage_slot[3+PHASE] == stage_slot[PHASE]) begin
+      if (stage_write[3+PHASE] && write_match) begin
         forwarded = column_result[column];
-      end else if (stage_write[4+PHASE] && stage_slot[4+PHASE] == stage_slot[PHASE]) begin
+      end else if (stage_write[4+PHASE] && written_match) begin
         forwarded = written[column];
       end else begin
         forwarded = macro_data[stage_slot[PHASE][1:0]][column];
