@@ -1,0 +1,80 @@
+# Placement
+
+source $::env(PNR_SETTINGS)
+set pnr_dir $::env(PNR_DIR)
+set reports $pnr_dir/reports
+file mkdir $reports
+read_db $pnr_dir/2_pdn.odb
+read_sdc $sdc_file
+source $rc_file
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+# Spread the cells once, for the scan order
+set start [clock seconds]
+global_placement -density $place_density -pad_left $place_padding -pad_right $place_padding
+puts "place: first global placement took [expr {[clock seconds] - $start}] s"
+
+# Stitch the chains by location and buffer the scan enable
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Place again for timing, from the first placement
+set start [clock seconds]
+global_placement -incremental -timing_driven -density $place_density \
+    -pad_left $place_padding -pad_right $place_padding
+puts "place: timing-driven global placement took [expr {[clock seconds] - $start}] s"
+
+# Repair slew, capacitance and fanout
+estimate_parasitics -placement
+repair_design
+
+# Legalize
+set start [clock seconds]
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+puts "place: detailed placement took [expr {[clock seconds] - $start}] s"
+
+# Report setup at the slow corner, clock by clock
+estimate_parasitics -placement
+report_design_area
+set summary [open $reports/place_timing.rpt w]
+puts $summary [format "%-10s %10s %12s %10s" clock "WNS (ps)" "TNS (ps)" "failing"]
+foreach clock {clk_core clk_pkt hclk} {
+    report_checks -path_delay max -scenes ss -path_group $clock -group_path_count 5 \
+        -fields {slew cap fanout} -digits 1 > $reports/place_setup_$clock.rpt
+    with_output_to_variable ends {
+        report_checks -path_delay max -scenes ss -path_group $clock -group_path_count 100000 \
+            -endpoint_path_count 1 -format end -digits 1
+    }
+    set worst ""
+    set total 0.0
+    set failing 0
+    foreach line [split $ends \n] {
+        set slack [lindex $line end-1]
+        if {[lindex $line end] ni {(MET) (VIOLATED)}} continue
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+        if {$slack < 0} {
+            set total [expr {$total + $slack}]
+            incr failing
+        }
+    }
+    set line [format "%-10s %10s %12.1f %10d" $clock $worst $total $failing]
+    puts $summary $line
+    puts "place: $line"
+}
+close $summary
+report_worst_slack -max
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+
+write_db $pnr_dir/3_place.odb
+write_def $pnr_dir/3_place.def
+
+# Estimate congestion with a global route that is not kept
+set start [clock seconds]
+tee -file $reports/place_congestion.rpt {global_route -verbose -allow_congestion}
+puts "place: trial global route took [expr {[clock seconds] - $start}] s"
