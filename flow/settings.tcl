@@ -61,7 +61,6 @@ set mouth_depth 3.24
 set channel_min 14.0
 
 # Pin plan
-set clock_pins {clk_core north rst_core_n north clk_pkt west rst_pkt_n west hclk east hresetn east}
 set bus_share 0.3
 
 # Power grid

@@ -80,7 +80,7 @@ def read_def(path):
         if words[0] == "END" and words[1] == section:
             section = None
             continue
-        statement += words
+        statement += [word.replace("\\", "") for word in words]
         if statement[-1] != ";":
             continue
         parse_statement(design, section, statement)
@@ -302,13 +302,13 @@ def check_pins(settings, design, channels):
         sides[name] = pin_side(item["placed"], die)
 
     def base(name):
-        return re.sub(r"\\?\[\d+\\?\]$", "", name)
+        return re.sub(r"\[\d+\]$", "", name)
 
     def bit(name):
-        return int(re.search(r"\[(\d+)\\?\]$", name).group(1))
+        return int(re.search(r"\[(\d+)\]$", name).group(1))
 
-    clocks = settings["clock_pins"].split()
-    clock_sides = dict(zip(clocks[0::2], clocks[1::2]))
+    clock_sides = {"clk_core": "north", "rst_core_n": "north", "clk_pkt": "west", "rst_pkt_n": "west",
+                   "hclk": "east", "hresetn": "east"}
     pt_out_low = min((pins[name]["placed"][1] for name in sides if base(name) == "pt_out"), default=None)
     for name, side in sides.items():
         port = base(name)
@@ -372,7 +372,7 @@ def check_chains(settings, design, masters, path):
             current = int(words[1])
             chains[current] = {"domain": words[2], "length": int(words[3]), "flops": []}
         else:
-            chains[current]["flops"].append(words[0])
+            chains[current]["flops"].append(words[0].replace("\\", ""))
 
     plan = settings["scan_chains"]
     planned = {}
@@ -422,7 +422,7 @@ def check_chains(settings, design, masters, path):
             if source is None or source[0] == "PIN":
                 break
             master = components[source[0]]["master"]
-            if master.startswith("INV"):
+            if master.startswith(("INV", "CKINV")):
                 inversions += 1
             elif not master.startswith(("BUF", "HB")):
                 break
@@ -465,13 +465,13 @@ def check_chains(settings, design, masters, path):
             problems.append(f"chain {index} holds {sorted(str(d) for d in domains)}, not {planned.get(index)}")
         if len(flops) > limit or len(flops) != chain["length"] or not flops:
             problems.append(f"chain {index} holds {len(flops)} flops")
-        if not flops or source_through_buffers(pin_net.get((flops[0], "SI"))) != ("PIN", f"scan_in\\[{index}\\]"):
+        if not flops or source_through_buffers(pin_net.get((flops[0], "SI"))) != ("PIN", f"scan_in[{index}]"):
             problems.append(f"chain {index} does not start at scan_in[{index}]")
         for before, after in zip(flops, flops[1:]):
             if source_through_buffers(pin_net.get((after, "SI"))) != (before, "QN"):
                 problems.append(f"chain {index} is broken between {before} and {after}")
                 break
-        if flops and source_through_buffers(pin_net.get(("PIN", f"scan_out\\[{index}\\]"))) != (flops[-1], "QN"):
+        if flops and source_through_buffers(pin_net.get(("PIN", f"scan_out[{index}]"))) != (flops[-1], "QN"):
             problems.append(f"chain {index} does not end at scan_out[{index}]")
         if flops and samples_other_domain(flops[-1]):
             problems.append(f"chain {index} ends on a synchronizer's first stage {flops[-1]}")
