@@ -1,0 +1,217 @@
+// Egress partner and scoreboard
+
+`timescale 1ns/1ps
+
+module ire_tb_egress
+  import ire_tb_pkg::*;
+(
+  input  logic         clk_core,
+  input  logic         rst_core_n,
+  input  longint       cycle,
+  input  logic         eg_valid,
+  input  logic [63:0]  eg_header,
+  input  logic [255:0] eg_payload,
+  output logic         eg_credit
+);
+
+  // Expected beats in egress order. An optional beat may be missing, and a
+  // beat with an alternative may take either form.
+  logic [63:0]  expected_header [$];
+  logic [255:0] expected_payload [$];
+  logic [63:0]  alternative_header [$];
+  logic [255:0] alternative_payload [$];
+  bit           has_alternative [$];
+  bit           optional [$];
+  int           tag [$];
+
+  // Beats seen, with the tag of the expectation they matched
+  int     seen_tag [$];
+  longint seen_cycle [$];
+  bit     seen_alternative [$];
+
+  int errors = 0;
+  int beats = 0;
+  int skipped = 0;
+  int error_limit = 20;
+
+  // Credit return, held by the run or in random stretches
+  bit hold = 1'b0;
+  bit random_hold = 1'b0;
+  int hold_left = 0;
+  int owed = 0;
+  int block_credits = CREDITS;
+  int low_edges = 0;
+  bit started = 1'b0;
+
+  initial begin
+    eg_credit = 1'b0;
+  end
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= error_limit) begin
+      $display("[%t] ERROR egress: cycle %0d: %s", $realtime, cycle, message);
+    end
+  endfunction
+
+  function automatic void expect_beat(logic [63:0] header, logic [255:0] payload, int beat_tag);
+    expected_header.push_back(header);
+    expected_payload.push_back(payload);
+    alternative_header.push_back(64'h0);
+    alternative_payload.push_back(256'h0);
+    has_alternative.push_back(1'b0);
+    optional.push_back(1'b0);
+    tag.push_back(beat_tag);
+  endfunction
+
+  function automatic void expect_either(logic [63:0] header, logic [255:0] payload,
+                                        logic [63:0] other_header, logic [255:0] other_payload,
+                                        int beat_tag);
+    expect_beat(header, payload, beat_tag);
+    alternative_header[$] = other_header;
+    alternative_payload[$] = other_payload;
+    has_alternative[$] = 1'b1;
+  endfunction
+
+  function automatic void expect_maybe(logic [63:0] header, logic [255:0] payload, int beat_tag);
+    expect_beat(header, payload, beat_tag);
+    optional[$] = 1'b1;
+  endfunction
+
+  // Every beat still expected may now be missing
+  function automatic void make_optional();
+    foreach (optional[index]) begin
+      optional[index] = 1'b1;
+    end
+  endfunction
+
+  function automatic int pending();
+    int count = 0;
+    foreach (optional[index]) begin
+      if (!optional[index]) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic void clear();
+    expected_header.delete();
+    expected_payload.delete();
+    alternative_header.delete();
+    alternative_payload.delete();
+    has_alternative.delete();
+    optional.delete();
+    tag.delete();
+  endfunction
+
+  function automatic void clear_log();
+    seen_tag.delete();
+    seen_cycle.delete();
+    seen_alternative.delete();
+  endfunction
+
+  function automatic void pop();
+    void'(expected_header.pop_front());
+    void'(expected_payload.pop_front());
+    void'(alternative_header.pop_front());
+    void'(alternative_payload.pop_front());
+    void'(has_alternative.pop_front());
+    void'(optional.pop_front());
+    void'(tag.pop_front());
+  endfunction
+
+  function automatic bit same_beat(int index, logic [63:0] header, logic [255:0] payload,
+                                 output bit alternative);
+    alternative = 1'b0;
+    if (header === expected_header[index] && payload === expected_payload[index]) begin
+      return 1'b1;
+    end
+    if (has_alternative[index] && header === alternative_header[index] &&
+        payload === alternative_payload[index]) begin
+      alternative = 1'b1;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Compare each beat with the head of the expected queue
+  bit trace = 1'b0;
+  initial trace = $test$plusargs("trace_egress");
+
+  task automatic check_beat(logic [63:0] header, logic [255:0] payload);
+    bit alternative;
+    if (trace) begin
+      $display("[%t] egress cycle %0d header %016h payload %064h", $realtime, cycle, header,
+               payload);
+    end
+    while (optional.size() > 0 && optional[0] && !same_beat(0, header, payload, alternative)) begin
+      skipped++;
+      pop();
+    end
+    if (expected_header.size() == 0) begin
+      fail($sformatf("unexpected beat header %016h payload %064h", header, payload));
+      return;
+    end
+    if (!same_beat(0, header, payload, alternative)) begin
+      fail($sformatf("beat %0d (tag %0d) differs:\n  expected header %016h payload %064h\n  seen     header %016h payload %064h",
+                     beats, tag[0], expected_header[0], expected_payload[0], header, payload));
+    end
+    seen_tag.push_back(tag[0]);
+    seen_cycle.push_back(cycle);
+    seen_alternative.push_back(alternative);
+    pop();
+  endtask
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      low_edges++;
+      owed = 0;
+      block_credits = CREDITS;
+      started = 1'b1;
+      eg_credit <= 1'b0;
+      if (low_edges >= 4 && eg_valid !== 1'b0) begin
+        fail("eg_valid while the engine is in reset");
+      end
+
+      // A beat may still leave before the engine enters its reset
+      if (low_edges < 4 && eg_valid === 1'b1) begin
+        beats++;
+        check_beat(eg_header, eg_payload);
+      end
+    end else begin
+      low_edges = 0;
+      if (started && $isunknown(eg_valid)) begin
+        fail("unknown eg_valid");
+      end
+
+      // Credit accounting as the partner sees it
+      if (eg_credit) begin
+        block_credits++;
+      end
+      if (eg_valid === 1'b1) begin
+        if (block_credits <= 0) begin
+          fail("beat sent without a credit");
+        end
+        block_credits--;
+        owed++;
+        beats++;
+        check_beat(eg_header, eg_payload);
+      end
+
+      // Return one credit a cycle
+      if (hold_left > 0) begin
+        hold_left--;
+      end else if (random_hold && $urandom_range(0, 39) == 0) begin
+        hold_left = $urandom_range(1, 30);
+      end
+      if (!hold && hold_left == 0 && owed > 0) begin
+        eg_credit <= 1'b1;
+        owed--;
+      end else begin
+        eg_credit <= 1'b0;
+      end
+    end
+  end
+
+endmodule
