@@ -67,7 +67,8 @@ for model in slot_protocol slot_pipeline; do
   if [ "$status" -eq 0 ] && grep -q 'No error found' "$log"; then
     echo "$model: PASS, ${states:-state count missing}, ${seconds} s"
   else
-    sed -n '/error trace for the error/,/^$/p;/violated/p' "$log" | head -5
+    grep -A2 'error trace for the error' "$log" | tail -1 || true
+    grep -E 'violated|not hit' "$log" || true
     echo "$model: FAIL, ${states:-state count missing}, ${seconds} s, trace in $log"
     failed=1
   fi
