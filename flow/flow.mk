@@ -26,7 +26,8 @@ endef
 # Run a stage script, keep its log, and drop its outputs if it fails
 define pnr_run
 	@echo "pnr: running $(1)"
-	@{ $(PNR_ENV) $(PNR) $(PNR_FLAGS) flow/$(1).tcl 2>&1; echo $$? > $(PNR_DIR)/$(2).status; } | tee $(PNR_DIR)/$(2).log
+	@{ $(PNR_ENV) /usr/bin/time -f "pnr: $(1) took %e s, peak %M kB" $(PNR) $(PNR_FLAGS) flow/$(1).tcl 2>&1; \
+		echo $$? > $(PNR_DIR)/$(2).status; } | tee $(PNR_DIR)/$(2).log
 	@if [ "$$(cat $(PNR_DIR)/$(2).status)" != 0 ]; then rm -f $(PNR_DIR)/$(2).odb $(PNR_DIR)/$(2).def; exit 1; fi
 	@touch $(PNR_DIR)/$(2).odb $(PNR_DIR)/$(2).def
 endef

@@ -34,17 +34,18 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # Strap M5 over every macro onto its M4 supply pins. The grid's halo is
 # narrower than the rows' cut, so that the core straps still reach the rails
-# next to each macro.
+# next to each macro, and the straps start 1.5 um into the grid, so that
+# none lies over the pin column at either edge.
 set halo [lrepeat 4 $pdn_macro_halo]
 define_pdn_grid -name regfiles -macro -cells $regfile_master -voltage_domains CORE -halo $halo
-add_pdn_stripe -grid regfiles -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_macro_pitch -offset 0.6
+add_pdn_stripe -grid regfiles -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_macro_pitch -offset 1.5
 add_pdn_connect -grid regfiles -layers {M4 M5}
 add_pdn_connect -grid regfiles -layers {M5 M6}
 
 # Give the group macro M6 straps of its own, since it is lower than the
 # pitch of the core's M6 straps
 define_pdn_grid -name group -macro -cells $group_master -voltage_domains CORE -halo $halo
-add_pdn_stripe -grid group -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_macro_pitch -offset 0.6
+add_pdn_stripe -grid group -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_macro_pitch -offset 1.5
 add_pdn_stripe -grid group -layer M6 -width $m6_width -spacing 0.096 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid group -layers {M4 M5}
 add_pdn_connect -grid group -layers {M5 M6}
