@@ -108,8 +108,7 @@ set macro_pitch [snap $macro_height $y_step]
 set free_height [expr {$core_height - 3 * $macro_pitch}]
 set field_south [expr {$core_margin + [snap [expr {$south_share * $free_height}] $y_step]}]
 set field_north [expr {$field_south + 2 * $macro_pitch}]
-puts [format "floorplan: tiles %.3f um wide with %.3f um channels, field from y %.3f to %.3f" \
-    $tile_width $channel_width $field_south $field_north]
+puts [format "floorplan: tiles %.3f um wide, field from y %.3f to %.3f" $tile_width $field_south $field_north]
 
 # Place one macro with its origin on the site and track grid, and return
 # its west edge
@@ -140,6 +139,8 @@ for {set column 0} {$column < 4} {incr column} {
         }
     }
     lappend channels [list $channel_west $channel_east]
+    puts [format "floorplan: channel %d from x %.3f to %.3f, %.3f um" \
+        $column $channel_west $channel_east [expr {$channel_east - $channel_west}]]
 }
 
 # Place the slot tile over tiles 1 and 2, two facing pairs
