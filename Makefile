@@ -3,15 +3,30 @@
 BUILD ?= build
 export BUILD
 
-.PHONY: all test bench model unit signoff early clean
+.PHONY: all test bench model unit signoff signoff-bench equiv-place early clean
 
 all: place
 
 include tools/tools.mk
 include flow/flow.mk
+-include flow/back.mk
 
 # Run the checks that CI runs
-test: unit
+test: unit signoff-bench check-place equiv-place early check-floorplan
+	@echo "test: every check passed"
+
+# Judge the lock, the design description and the testbench
+SIGNOFF_BENCH_CHECKS ?= lock,design,bench
+signoff-bench:
+	signoff run signoff/ire.toml --only $(SIGNOFF_BENCH_CHECKS) --out $(BUILD)/signoff-bench
+
+# Prove the placed netlist, with its scan chains, equal to the RTL
+equiv-place: $(BUILD)/pnr/3_place.v
+	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/pnr/3_place.v EQUIV_DIR=$(BUILD)/pnr/equiv
+
+# Judge the placed design's constraints and taps before routing
+early: $(BUILD)/pnr/3_place.def
+	signoff run signoff/ire.toml --early $(BUILD)/pnr/3_place.def
 
 # Run the protocol models (outside CI)
 model:

@@ -72,3 +72,14 @@ check-floorplan: $(PNR_DIR)/3_place.def $(PNR_DIR)/scan_chains.txt
 		echo "check-floorplan: the flipped copy passed"; exit 1; fi
 	@grep -m 3 FAIL $(PNR_DIR)/flipped.log
 	@echo "check-floorplan: the flipped copy failed as it must"
+
+# Hold the placed design to its constraints, macros and supplies, and write
+# the placed netlist for the equivalence proof
+.PHONY: check-place
+check-place: $(PNR_DIR)/3_place.v
+
+$(PNR_DIR)/3_place.v: $(PNR_DIR)/3_place.odb flow/check_place.tcl
+	@echo "pnr: running check_place"
+	@$(PNR_ENV) $(PNR) $(PNR_FLAGS) flow/check_place.tcl > $(PNR_DIR)/check_place.log 2>&1 || \
+		{ grep 'check_place:' $(PNR_DIR)/check_place.log; rm -f $@; exit 1; }
+	@grep 'check_place:' $(PNR_DIR)/check_place.log

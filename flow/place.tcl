@@ -19,6 +19,9 @@ puts "place: first global placement took [expr {[clock seconds] - $start}] s"
 # Stitch the chains by location and buffer the scan enable
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# Tie the new scan-enable buffers to the supplies
+global_connect
+
 # Place again for timing, from the first placement
 set start [clock seconds]
 global_placement -incremental -timing_driven -density $place_density \
@@ -71,6 +74,7 @@ report_worst_slack -max
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
 
+global_connect
 write_db $pnr_dir/3_place.odb
 write_def $pnr_dir/3_place.def
 
