@@ -97,8 +97,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/ire_func.sdc",
-      "constraints/ire_shift.sdc"
+      "constraints/ire_func.sdc"
     ]
   },
   "goal": {

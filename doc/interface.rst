@@ -401,6 +401,26 @@ whose address phase is taken while the ``hclk`` side is still in reset, or in
 the first cycle after ``hresetn`` rises, is held with ``hreadyout`` low and
 served once the reset has ended.
 
+Use of slots
+------------
+
+The header carries no instance number, so the block cannot tell two
+reductions on one slot apart. The protocol model found each of the following
+cases, and the fabric and software must avoid them.
+
+* After a reduction fails, wait before reusing its slot for at least twice
+  ``TIMEOUT`` plus twice the scanner bound (2 x 146 us) plus the fabric's
+  latency after its last beat. Sooner, a late beat of the old reduction can
+  be added into the new one, and a late release can free the new one.
+* Never duplicate a beat. A duplicate is dropped as REPEAT only while its slot
+  is collecting. After the slot has completed and been freed, the copy opens
+  it again.
+* Never rewrite a group's mask or operation while a reduction of the group is
+  under way. A slot that opens after the rewrite takes the new entry.
+* With ``TIMEOUT`` at zero, its reset value, no slot is ever freed by the
+  scanner, so a lost beat or release leaves its slot open until the engine is
+  reset.
+
 Where requests meet
 -------------------
 

@@ -137,13 +137,16 @@ Core pipeline
 Stage     Cycle Work
 ========= ===== ===============================================================
 (port)    0     The beat is taken into the skid buffer.
-A         1     Header decode, issue checks and hazard compare. Slot, group and
-                accumulator read addresses go to the macros.
-R         2     Macro read data (218 ps) through the forwarding multiplexers
-                into registers.
+A         1     Header decode, issue checks and hazard compare. Slot and group
+                read addresses go to the macros.
+R         2     Slot and group read data (218 ps) through the forwarding
+                multiplexers into registers. The accumulator read address goes
+                to its macros.
 U         3     Slot update: arrival bit, checks, accept or drop, completion
                 and the new slot entry, written to the macro one cycle later.
-                Lane stage 1 unpacks and flushes the incoming segment.
+                Lane stage 1 unpacks and flushes the incoming segment. The
+                accumulator word is registered through its forwarding
+                multiplexer.
 L2        4     The accumulator value joins, from R or forwarded. Alignment and
                 add.
 L3        5     Normalization and rounding into the result register.
@@ -164,10 +167,14 @@ Forwarding
 ~~~~~~~~~~
 
 Slot state is forwarded into U from every slot write that the macro would not
-yet return on a read. The accumulator value of a beat in L2 is taken from the
-result register, or from any accepted accumulator write that the macro would
-not yet return. Each beat carries U's accept bit to W, and a dropped beat is
-never a forwarding source. The add, normalize and round loop closes in two
+yet return on a read. These are the write of the beat two ahead, still
+pending, and the write of the beat three ahead, which the macro takes at the
+read's own edge. The accumulator is read one stage later than the slot table,
+in R, which saves a 256-bit register stage. Its word is forwarded into U from
+the result register (the beat three ahead) and from the write that the macro
+takes at the read's edge (the beat four ahead), and into L2 from the result
+register (the beat two ahead). Each beat carries U's accept bit to W, and a
+dropped beat is never a forwarding source. The add, normalize and round loop closes in two
 cycles (L2 and L3), so a beat whose slot matches the beat in R waits one
 cycle in A, and a beat two or more behind takes the forwarded sum without
 waiting. Beats to different slots issue one per cycle in any order (the slot

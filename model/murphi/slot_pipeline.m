@@ -274,6 +274,11 @@ begin
       error "R needs the slot entry that U is still computing";
     endif;
     next_u := r;
+    undefine next_u.stored;
+    if !isundefined(accumulator[r.slot])
+       & !(w.full & w.accept & w.slot = r.slot) then
+      next_u.stored := accumulator[r.slot];
+    endif;
     if slot_written.full & slot_written.slot = r.slot then
       cover "U takes the slot entry written at the read edge" true;
       next_u.entry := slot_written.entry;
@@ -306,6 +311,14 @@ begin
       next_l2.data := u.data;
       if !isundefined(u.stored) then
         next_l2.stored := u.stored;
+      endif;
+      if sum_history[1].full & sum_history[1].slot = u.slot then
+        cover "U takes the write at its read edge" true;
+        next_l2.stored := sum_history[1].result;
+      endif;
+      if w.full & w.accept & w.slot = u.slot then
+        cover "U takes the result register" true;
+        next_l2.stored := w.result;
       endif;
       next_l2.load := outcome.load;
       next_l2.send := outcome.send;
@@ -345,20 +358,11 @@ begin
         if !isundefined(l2.stored) then
           source := l2.stored;
         endif;
-        for k := 3 to 1 by -1 do
-          if sum_history[k].full & sum_history[k].slot = l2.slot then
-            source := sum_history[k].result;
-            depth := k;
-          endif;
-        end;
         if w.full & w.accept & w.slot = l2.slot then
           source := w.result;
           depth := 0;
         endif;
         cover "L2 takes the result register" l2.accept & w.full & w.accept & w.slot = l2.slot;
-        cover "L2 takes the write of the last edge" l2.accept & depth = 1;
-        cover "L2 takes the write of two edges ago" l2.accept & depth = 2;
-        cover "L2 takes the write at its read edge" l2.accept & depth = 3;
         if isundefined(source) then
           undefine next_l3.result;
         else
@@ -383,10 +387,6 @@ begin
     next_r.entry := slot_table[issue.slot];
     if slot_pending.full & slot_pending.slot = issue.slot then
       undefine next_r.entry;
-    endif;
-    if !isundefined(accumulator[issue.slot])
-       & !(w.full & w.accept & w.slot = issue.slot) then
-      next_r.stored := accumulator[issue.slot];
     endif;
   endif;
 
