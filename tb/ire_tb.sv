@@ -1,0 +1,2305 @@
+// Lyndon-IRE testbench
+
+`timescale 1ns/1ps
+
+module ire_tb;
+  import ire_tb_pkg::*;
+
+  // Reset lengths and the sweep, from the interface specification
+  localparam real CORE_RESET_NS = 80.0;
+  localparam real BUS_RESET_NS  = 40.0;
+  localparam real PKT_RESET_NS  = 10.0;
+  localparam int  SWEEP_EDGES   = 4 + 128;
+
+  // Each run keeps to a few tens of microseconds of simulated time
+  localparam real WATCHDOG_NS = 150000.0;
+
+  // Clocks
+  real  core_period = 1.111;
+  real  pkt_period  = 0.952;
+  real  bus_period  = 4.0;
+  logic clk_core = 1'b0;
+  logic clk_pkt  = 1'b0;
+  logic hclk     = 1'b0;
+
+  // Resets
+  logic rst_core_n = 1'b0;
+  logic rst_pkt_n  = 1'b0;
+  logic hresetn    = 1'b0;
+
+  // Ingress and egress
+  logic         in_valid = 1'b0;
+  logic [63:0]  in_header = '0;
+  logic [255:0] in_payload = '0;
+  logic         in_ready;
+  logic         eg_valid;
+  logic [63:0]  eg_header;
+  logic [255:0] eg_payload;
+  logic         eg_credit;
+  logic         tick_us = 1'b0;
+
+  // Pass-through
+  logic [271:0] pt_in;
+  logic [271:0] pt_out;
+
+  // Register port
+  logic        hsel;
+  logic [11:0] haddr;
+  logic [1:0]  htrans;
+  logic        hwrite;
+  logic [2:0]  hsize;
+  logic [31:0] hwdata;
+  logic        hready;
+  logic [31:0] hrdata;
+  logic        hreadyout;
+  logic        hresp;
+  logic        irq;
+
+  // Scan, functional mode
+  logic        scan_en = 1'b0;
+  logic [19:0] scan_in = '0;
+  logic [19:0] scan_out;
+
+  ire dut (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .clk_pkt    (clk_pkt),
+    .rst_pkt_n  (rst_pkt_n),
+    .hclk       (hclk),
+    .hresetn    (hresetn),
+    .in_valid   (in_valid),
+    .in_ready   (in_ready),
+    .in_header  (in_header),
+    .in_payload (in_payload),
+    .eg_valid   (eg_valid),
+    .eg_header  (eg_header),
+    .eg_payload (eg_payload),
+    .eg_credit  (eg_credit),
+    .tick_us    (tick_us),
+    .pt_in      (pt_in),
+    .pt_out     (pt_out),
+    .hsel       (hsel),
+    .haddr      (haddr),
+    .htrans     (htrans),
+    .hwrite     (hwrite),
+    .hsize      (hsize),
+    .hwdata     (hwdata),
+    .hready     (hready),
+    .hrdata     (hrdata),
+    .hreadyout  (hreadyout),
+    .hresp      (hresp),
+    .irq        (irq),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  longint cycle = 0;
+
+  ire_tb_ahb u_bus (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hwdata    (hwdata),
+    .hready    (hready),
+    .hrdata    (hrdata),
+    .hreadyout (hreadyout),
+    .hresp     (hresp)
+  );
+
+  ire_tb_ahb_check u_bus_check (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hready    (hready),
+    .hreadyout (hreadyout),
+    .hresp     (hresp)
+  );
+
+  ire_tb_egress u_egress (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .cycle      (cycle),
+    .eg_valid   (eg_valid),
+    .eg_header  (eg_header),
+    .eg_payload (eg_payload),
+    .eg_credit  (eg_credit)
+  );
+
+  ire_tb_pass u_pass (
+    .clk_pkt   (clk_pkt),
+    .rst_pkt_n (rst_pkt_n),
+    .pt_in     (pt_in),
+    .pt_out    (pt_out)
+  );
+
+  ire_tb_model u_model ();
+
+  // Clocks, time base and watchdog
+
+  string test = "workload";
+  int    seed = 1;
+  int    errors = 0;
+
+  // Start each clock at its own phase so that the edges drift against each other
+  initial begin
+    realtime next_edge;
+    void'($value$plusargs("period_ns=%f", core_period));
+    next_edge = 0.311;
+    forever begin
+      #(next_edge - $realtime);
+      clk_core = ~clk_core;
+      next_edge += core_period / 2.0;
+    end
+  end
+
+  initial begin
+    realtime next_edge;
+    next_edge = 0.127;
+    forever begin
+      #(next_edge - $realtime);
+      clk_pkt = ~clk_pkt;
+      next_edge += pkt_period / 2.0;
+    end
+  end
+
+  initial begin
+    realtime next_edge;
+    next_edge = 1.733;
+    forever begin
+      #(next_edge - $realtime);
+      hclk = ~hclk;
+      next_edge += bus_period / 2.0;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    cycle <= cycle + 1;
+  end
+
+  // A tick every tick_every cycles, or once each microsecond when it is zero
+  int      tick_every = 0;
+  bit      tick_enable = 1'b1;
+  int      tick_pulses = 0;
+  longint  tick_count = 0;
+  realtime next_tick = 1000.0;
+
+  always @(posedge clk_core) begin
+    if (tick_us) begin
+      tick_count++;
+    end
+    if (tick_pulses > 0) begin
+      tick_us <= 1'b1;
+      tick_pulses--;
+    end else if (!tick_enable) begin
+      tick_us <= 1'b0;
+    end else if (tick_every > 0) begin
+      tick_us <= (cycle % tick_every) == 0;
+    end else if ($realtime >= next_tick) begin
+      tick_us <= 1'b1;
+      next_tick += 1000.0;
+    end else begin
+      tick_us <= 1'b0;
+    end
+  end
+
+  initial begin
+    while ($realtime < WATCHDOG_NS) begin
+      #1000.0;
+    end
+    $display("[%t] ERROR watchdog: run %s did not finish", $realtime, test);
+    $display("BENCH FAIL");
+    $error("watchdog");
+    $finish;
+  end
+
+  // Reporting
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40) begin
+      $display("[%t] ERROR %s: cycle %0d: %s", $realtime, test, cycle, message);
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%t] %s: %s", $realtime, test, message);
+  endfunction
+
+  function automatic void check_value(string what, logic [31:0] seen, logic [31:0] expected);
+    if (seen !== expected) begin
+      fail($sformatf("%s is %08h, expected %08h", what, seen, expected));
+    end
+  endfunction
+
+  function automatic real random_ns(real low, real high);
+    return low + (high - low) * real'($urandom_range(0, 1000)) / 1000.0;
+  endfunction
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic bus_cycles(int count);
+    repeat (count) @(posedge hclk);
+  endtask
+
+  // Resets
+
+  // The engine must hold in_ready low from its reset until the sweep ends
+  int  core_fall_edges = 0;
+  int  core_rise_edges = 0;
+  bit  core_reset_watch = 1'b0;
+  bit  core_window = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      core_fall_edges++;
+      core_rise_edges = 0;
+      core_reset_watch = 1'b1;
+      if (core_fall_edges >= 4 && in_ready !== 1'b0) begin
+        fail("in_ready high while the engine is in reset");
+      end
+    end else begin
+      core_fall_edges = 0;
+      core_rise_edges++;
+      if (core_reset_watch) begin
+        if (core_rise_edges <= SWEEP_EDGES && in_ready !== 1'b0) begin
+          fail($sformatf("in_ready high %0d cycles after the reset, before the sweep ended",
+                         core_rise_edges));
+        end
+        if (in_ready === 1'b1) begin
+          core_reset_watch = 1'b0;
+        end else if (core_rise_edges > SWEEP_EDGES + 16) begin
+          fail("in_ready still low after the sweep");
+          core_reset_watch = 1'b0;
+        end
+      end
+    end
+  end
+
+  // Beats around a core reset may be lost, and the engine restarts empty
+  function automatic void core_reset_fall();
+    core_window = 1'b1;
+    u_egress.make_optional();
+  endfunction
+
+  function automatic void core_reset_rise();
+    u_egress.clear();
+    u_model.clear();
+    core_window = 1'b0;
+  endfunction
+
+  task automatic core_reset_pulse(real length);
+    core_reset_fall();
+    rst_core_n = 1'b0;
+    #(length);
+    rst_core_n = 1'b1;
+    core_reset_rise();
+  endtask
+
+  task automatic bus_reset_pulse(real length);
+    hresetn = 1'b0;
+    #(length);
+    hresetn = 1'b1;
+  endtask
+
+  task automatic pkt_reset_pulse(real length);
+    rst_pkt_n = 1'b0;
+    #(length);
+    rst_pkt_n = 1'b1;
+  endtask
+
+  // Wait for the sweep, then for the hclk side to see the engine idle
+  task automatic wait_engine_ready();
+    logic [31:0] status;
+    int resp;
+    int polls;
+    longint limit;
+
+    limit = cycle + SWEEP_EDGES + 200;
+    while (in_ready !== 1'b1 && cycle < limit) begin
+      @(posedge clk_core);
+    end
+    if (in_ready !== 1'b1) begin
+      fail("engine did not leave its reset");
+      return;
+    end
+    polls = 0;
+    do begin
+      u_bus.read(REG_STATUS, status, resp);
+      polls++;
+    end while (status[0] && polls < 20);
+    if (status[0]) begin
+      fail("STATUS.core_busy did not fall after the sweep");
+    end
+  endtask
+
+  // All three pins low together, each released after its own minimum length
+  task automatic power_on();
+    rst_core_n = 1'b0;
+    rst_pkt_n = 1'b0;
+    hresetn = 1'b0;
+    core_reset_fall();
+    #(100.0 + random_ns(0.0, 4.0));
+    fork
+      begin
+        #(random_ns(0.0, 4.0));
+        rst_pkt_n = 1'b1;
+      end
+      begin
+        #(random_ns(0.0, 4.0));
+        hresetn = 1'b1;
+      end
+      begin
+        #(random_ns(0.0, 4.0));
+        rst_core_n = 1'b1;
+        core_reset_rise();
+      end
+    join
+    bus_cycles(8);
+    wait_engine_ready();
+  endtask
+
+  // Register access
+
+  task automatic bus_write(logic [11:0] address, logic [31:0] data);
+    int resp;
+    u_bus.write(address, data, resp);
+    if (resp != RESP_OKAY) begin
+      fail($sformatf("write of %08h to %03h did not end OKAY", data, address));
+    end
+  endtask
+
+  task automatic bus_read(logic [11:0] address, output logic [31:0] data);
+    int resp;
+    u_bus.read(address, data, resp);
+    if (resp != RESP_OKAY) begin
+      fail($sformatf("read of %03h did not end OKAY", address));
+    end
+  endtask
+
+  task automatic bus_expect(logic [11:0] address, logic [31:0] expected);
+    logic [31:0] data;
+    bus_read(address, data);
+    check_value($sformatf("register %03h", address), data, expected);
+  endtask
+
+  task automatic program_group(int index, logic [27:0] entry);
+    bus_write(REG_GROUP_DATA, 32'(entry));
+    bus_write(REG_GROUP_CMD, 32'h100 | index);
+    u_model.group_table[index] = entry;
+  endtask
+
+  task automatic read_group(int index, output logic [27:0] entry, output bit okay);
+    int resp;
+    logic [31:0] data;
+    u_bus.write(REG_GROUP_CMD, 32'(index), resp);
+    okay = (resp == RESP_OKAY);
+    u_bus.read(REG_GROUP_READ, data, resp);
+    okay = okay && (resp == RESP_OKAY);
+    entry = data[27:0];
+  endtask
+
+  // Counters against the reference
+  task automatic check_counters();
+    for (int index = 0; index < DROP_CLASSES; index++) begin
+      logic [31:0] count;
+      bus_read(REG_DROP_BASE + 12'(4 * index), count);
+      check_value($sformatf("DROP_%s", drop_name(index)), count, 32'(u_model.drops[index]));
+    end
+    bus_expect(REG_ACCEPTED, 32'(u_model.accepted));
+    bus_expect(REG_SENT_UP, 32'(u_model.sent_up));
+    bus_expect(REG_SENT_DOWN, 32'(u_model.sent_down));
+  endtask
+
+  // Ingress
+
+  localparam int APPLY_MODEL = 0;
+  localparam int APPLY_NONE  = 1;
+
+  longint accept_cycle [$];
+  int     accept_count = 0;
+  realtime last_accept_time = 0.0;
+
+  task automatic idle(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  // Offer a beat and return at the edge that takes it. The driver changes
+  // the pins a little after each edge, since the simulator can otherwise let
+  // the engine see them at the same edge. It drops in_valid after each beat
+  // unless the next one is offered at that edge.
+  localparam real DRIVE_DELAY = 0.1;
+
+  logic [63:0]  offer_header;
+  logic [255:0] offer_payload;
+  int           offer_mode;
+  int           offers_posted = 0;
+  int           offers_taken = 0;
+  bit           trace_ingress = 1'b0;
+
+  task automatic offer(logic [63:0] header, logic [255:0] payload, int mode);
+    int ticket;
+    offer_header = header;
+    offer_payload = payload;
+    offer_mode = mode;
+    offers_posted++;
+    ticket = offers_posted;
+    wait (offers_taken == ticket);
+  endtask
+
+  // The model sees each beat in the order of acceptance, which is the order
+  // in which the engine applies them.
+  initial begin
+    logic [63:0]  egress_header_out;
+    logic [255:0] egress_payload_out;
+    forever begin
+      wait (offers_posted != offers_taken);
+      #(DRIVE_DELAY);
+      in_valid = 1'b1;
+      in_header = offer_header;
+      in_payload = offer_payload;
+      do begin
+        @(posedge clk_core);
+      end while (in_ready !== 1'b1);
+      accept_cycle.push_back(cycle);
+      last_accept_time = $realtime;
+      if (trace_ingress) begin
+        $display("[%t] ingress cycle %0d beat %0d header %016h payload %064h", $realtime, cycle,
+                 accept_count, offer_header, offer_payload);
+      end
+      if (offer_mode == APPLY_MODEL) begin
+        if (u_model.accept(offer_header, offer_payload, egress_header_out, egress_payload_out)) begin
+          if (core_window) begin
+            u_egress.expect_maybe(egress_header_out, egress_payload_out, accept_count);
+          end else begin
+            u_egress.expect_beat(egress_header_out, egress_payload_out, accept_count);
+          end
+        end
+      end
+      accept_count++;
+      offers_taken++;
+      #(DRIVE_DELAY);
+      if (offers_posted == offers_taken) begin
+        in_valid = 1'b0;
+      end
+    end
+  end
+
+  task automatic drain(int limit);
+    longint deadline;
+    deadline = cycle + limit;
+    while (u_egress.pending() > 0 && cycle < deadline) begin
+      @(posedge clk_core);
+    end
+    if (u_egress.pending() > 0) begin
+      fail($sformatf("%0d expected egress beats did not leave", u_egress.pending()));
+      u_egress.clear();
+    end
+    core_cycles(24);
+  endtask
+
+  // Generated traffic
+
+  int traffic_groups [$];
+  int traffic_slots [$];
+  int recent_slots [$];
+  int traffic_gap_max = 2;
+  bit traffic_stop = 1'b0;
+  bit traffic_any_group = 1'b1;
+  int traffic_beats = 0;
+
+  function automatic logic [31:0] random_float_word(logic [2:0] op);
+    /* verilator no_inline_task */
+    int choice;
+    logic [31:0] word;
+    choice = $urandom_range(0, 99);
+    if (op == OP_BF16_SUM) begin
+      logic [15:0] high;
+      logic [15:0] low;
+      high = random_half();
+      low = random_half();
+      return {high, low};
+    end
+    if (choice < 8) begin
+      case ($urandom_range(0, 7))
+        0: word = 32'h0000_0000;
+        1: word = 32'h8000_0000;
+        2: word = 32'h7F80_0000;
+        3: word = 32'hFF80_0000;
+        4: word = 32'h7FC0_0001 | ($urandom() & 32'h003F_FFFF);
+        5: word = $urandom() & 32'h807F_FFFF;
+        6: word = 32'h7F7F_FFFF;
+        default: word = 32'h0080_0000;
+      endcase
+      return word;
+    end
+    if (choice < 80) begin
+      word = $urandom();
+      word[30:23] = 8'(110 + $urandom_range(0, 36));
+      return word;
+    end
+    return $urandom();
+  endfunction
+
+  function automatic logic [15:0] random_half();
+    /* verilator no_inline_task */
+    logic [15:0] half;
+    half = 16'($urandom());
+    if ($urandom_range(0, 9) < 7) begin
+      half[14:7] = 8'(120 + $urandom_range(0, 14));
+    end else if ($urandom_range(0, 3) == 0) begin
+      half[14:7] = ($urandom_range(0, 1) != 0) ? 8'hFF : 8'h00;
+    end
+    return half;
+  endfunction
+
+  function automatic logic [255:0] random_payload(logic [2:0] op);
+    /* verilator no_inline_task */
+    logic [255:0] payload;
+    for (int word = 0; word < 8; word++) begin
+      if (op == OP_FP32_SUM || op == OP_BF16_SUM || op == OP_FP32_MIN || op == OP_FP32_MAX) begin
+        payload[word*32 +: 32] = random_float_word(op);
+      end else begin
+        case ($urandom_range(0, 9))
+          0: payload[word*32 +: 32] = 32'h7FFF_FFFF;
+          1: payload[word*32 +: 32] = 32'h8000_0000;
+          2: payload[word*32 +: 32] = 32'($signed(8'($urandom())));
+          default: payload[word*32 +: 32] = $urandom();
+        endcase
+      end
+    end
+    return payload;
+  endfunction
+
+  function automatic logic [27:0] random_group_entry();
+    logic [15:0] mask;
+    int children;
+    logic [2:0] op;
+    mask = 16'h0;
+    children = $urandom_range(1, 4);
+    for (int index = 0; index < children; index++) begin
+      mask[$urandom_range(0, 15)] = 1'b1;
+    end
+    op = ($urandom_range(0, 15) == 0) ? OP_RESERVED : 3'($urandom_range(0, 6));
+    return group_entry(mask, 6'($urandom()), 1'($urandom()), ($urandom_range(0, 9) != 0), op,
+                       1'($urandom()));
+  endfunction
+
+  function automatic int random_child(logic [15:0] mask);
+    int candidates [$];
+    for (int index = 0; index < 16; index++) begin
+      if (mask[index]) begin
+        candidates.push_back(index);
+      end
+    end
+    if (candidates.size() == 0) begin
+      return $urandom_range(0, 15);
+    end
+    return candidates[$urandom_range(0, candidates.size() - 1)];
+  endfunction
+
+  // A beat that is usually accepted and sometimes dropped, each class in turn
+  function automatic void random_beat(output logic [63:0] header, output logic [255:0] payload);
+    int slot;
+    int group;
+    int child;
+    logic kind;
+    logic [2:0] op;
+    logic [27:0] entry;
+    int roll;
+
+    if (recent_slots.size() > 0 && $urandom_range(0, 9) < 4) begin
+      slot = recent_slots[$urandom_range(0, recent_slots.size() - 1)];
+    end else begin
+      slot = traffic_slots[$urandom_range(0, traffic_slots.size() - 1)];
+    end
+    recent_slots.push_back(slot);
+    if (recent_slots.size() > 4) begin
+      void'(recent_slots.pop_front());
+    end
+
+    roll = $urandom_range(0, 99);
+    case (u_model.slot_state[slot])
+      SLOT_FREE: begin
+        kind = (roll < 4);
+        group = (traffic_any_group && $urandom_range(0, 19) == 0)
+                ? $urandom_range(0, 63)
+                : traffic_groups[$urandom_range(0, traffic_groups.size() - 1)];
+        entry = u_model.group_table[group];
+        child = ($urandom_range(0, 9) == 0) ? $urandom_range(0, 15) : random_child(entry[15:0]);
+        op = ($urandom_range(0, 14) == 0) ? 3'($urandom_range(0, 7)) : entry[26:24];
+      end
+      SLOT_COLLECTING: begin
+        kind = (roll < 6);
+        group = ($urandom_range(0, 14) == 0) ? traffic_groups[$urandom_range(0, traffic_groups.size() - 1)]
+                                             : int'(u_model.slot_group[slot]);
+        roll = $urandom_range(0, 99);
+        if (roll < 72) begin
+          child = random_child(u_model.slot_mask[slot] & ~u_model.slot_arrived[slot]);
+        end else if (roll < 86) begin
+          child = random_child(u_model.slot_arrived[slot]);
+        end else begin
+          child = $urandom_range(0, 15);
+        end
+        op = ($urandom_range(0, 14) == 0) ? 3'($urandom_range(0, 7)) : u_model.slot_op[slot];
+      end
+      default: begin
+        kind = (roll < 80);
+        group = ($urandom_range(0, 9) == 0) ? traffic_groups[$urandom_range(0, traffic_groups.size() - 1)]
+                                            : int'(u_model.slot_group[slot]);
+        child = $urandom_range(0, 15);
+        op = ($urandom_range(0, 19) == 0) ? OP_RESERVED : 3'($urandom_range(0, 6));
+      end
+    endcase
+    header = ingress_header(kind, op, 6'(group), 9'(slot), 4'(child), 41'({$urandom(), $urandom()}));
+    payload = random_payload(op);
+  endfunction
+
+  task automatic traffic(int beats);
+    logic [63:0]  header;
+    logic [255:0] payload;
+    for (int index = 0; index < beats && !traffic_stop; index++) begin
+      random_beat(header, payload);
+      if ($urandom_range(0, 1) == 0) begin
+        idle($urandom_range(0, traffic_gap_max));
+      end
+      offer(header, payload, APPLY_MODEL);
+      traffic_beats++;
+    end
+    idle(0);
+  endtask
+
+  task automatic setup_traffic(int group_count, int slot_count);
+    traffic_groups.delete();
+    traffic_slots.delete();
+    recent_slots.delete();
+    for (int index = 0; index < group_count; index++) begin
+      traffic_groups.push_back(index);
+      program_group(index, random_group_entry());
+    end
+    for (int index = 0; index < slot_count; index++) begin
+      traffic_slots.push_back($urandom_range(0, 511));
+    end
+  endtask
+
+  // Vector files
+
+  byte          step_kind [$];
+  int           step_number [$];
+  logic [27:0]  step_entry [$];
+  logic [63:0]  step_header [$];
+  logic [255:0] step_payload [$];
+  int           expect_trigger [$];
+  logic [63:0]  expect_header [$];
+  logic [255:0] expect_payload [$];
+  int           egress_of_beat [$];
+  logic [11:0]  check_offset [$];
+  logic [31:0]  check_data [$];
+  longint       vector_accept [$];
+  logic [8:0]   vector_slot [$];
+
+  function automatic bit load_vectors(string path);
+    int    file;
+    string line;
+    int    count;
+    int    number;
+    int    beat_count;
+    logic [63:0]  header;
+    logic [255:0] payload;
+    logic [31:0]  value;
+    logic [31:0]  offset;
+
+    step_kind.delete();
+    step_number.delete();
+    step_entry.delete();
+    step_header.delete();
+    step_payload.delete();
+    expect_trigger.delete();
+    expect_header.delete();
+    expect_payload.delete();
+    egress_of_beat.delete();
+    check_offset.delete();
+    check_data.delete();
+
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return 1'b0;
+    end
+    beat_count = 0;
+    while ($fgets(line, file) > 0) begin
+      if (line.len() == 0 || line.getc(0) == "#" || line.getc(0) == "\n") begin
+        continue;
+      end
+      case (line.getc(0))
+        "G": begin
+          count = $sscanf(line, "G %h %h", number, value);
+          step_kind.push_back("G");
+          step_number.push_back(number);
+          step_entry.push_back(value[27:0]);
+          step_header.push_back(64'h0);
+          step_payload.push_back(256'h0);
+        end
+        "T": begin
+          count = $sscanf(line, "T %h", value) + 1;
+          step_kind.push_back("T");
+          step_number.push_back(int'(value));
+          step_entry.push_back(28'h0);
+          step_header.push_back(64'h0);
+          step_payload.push_back(256'h0);
+        end
+        "B": begin
+          count = $sscanf(line, "B %d %h %h", number, header, payload) - 1;
+          step_kind.push_back("B");
+          step_number.push_back(number);
+          step_entry.push_back(28'h0);
+          step_header.push_back(header);
+          step_payload.push_back(payload);
+          egress_of_beat.push_back(0);
+          beat_count++;
+        end
+        "W": begin
+          count = $sscanf(line, "W %d", number) + 1;
+          step_kind.push_back("W");
+          step_number.push_back(number);
+          step_entry.push_back(28'h0);
+          step_header.push_back(64'h0);
+          step_payload.push_back(256'h0);
+        end
+        "X": begin
+          count = $sscanf(line, "X %d %h %h", number, header, payload) - 1;
+          expect_trigger.push_back(number);
+          expect_header.push_back(header);
+          expect_payload.push_back(payload);
+        end
+        "K": begin
+          count = $sscanf(line, "K %h %h", offset, value);
+          check_offset.push_back(offset[11:0]);
+          check_data.push_back(value);
+        end
+        "E": begin
+          count = 2;
+          break;
+        end
+        default: count = 0;
+      endcase
+      if (count != 2) begin
+        fail($sformatf("%s: cannot read line '%s'", path, line));
+        $fclose(file);
+        return 1'b0;
+      end
+    end
+    $fclose(file);
+    if (line.getc(0) != "E") begin
+      fail($sformatf("%s does not end with E", path));
+      return 1'b0;
+    end
+
+    foreach (expect_trigger[index]) begin
+      if (expect_trigger[index] < 0 || expect_trigger[index] >= beat_count) begin
+        fail($sformatf("%s: trigger %0d out of range", path, expect_trigger[index]));
+        return 1'b0;
+      end
+      egress_of_beat[expect_trigger[index]]++;
+    end
+    note($sformatf("%s: %0d beats, %0d expected egress beats, %0d register checks", path,
+                   beat_count, expect_trigger.size(), check_offset.size()));
+    return 1'b1;
+  endfunction
+
+  // Queue depth seen at the ports: beats taken that will send, less beats sent
+  bit queue_watch = 1'b0;
+  int queue_index = 0;
+  int queue_outstanding = 0;
+  int queue_worst = 0;
+  int refused_cycles = 0;
+
+  always @(posedge clk_core) begin
+    if (queue_watch) begin
+      if (in_valid && in_ready === 1'b1) begin
+        queue_outstanding += egress_of_beat[queue_index];
+        queue_index++;
+      end
+      if (eg_valid === 1'b1) begin
+        queue_outstanding--;
+      end
+      if (queue_outstanding > queue_worst) begin
+        queue_worst = queue_outstanding;
+      end
+
+      // The eight queue entries and the two-entry ingress buffer
+      if (queue_outstanding > 10) begin
+        fail($sformatf("%0d beats taken and not yet sent, more than the queue and buffer hold",
+                       queue_outstanding));
+      end
+      refused_cycles = (in_valid && in_ready !== 1'b1) ? refused_cycles + 1 : 0;
+    end
+  end
+
+  task automatic play_vectors(string path, bit full_rate, bit hold_credits);
+    int beat;
+    if (!load_vectors(path)) begin
+      return;
+    end
+    u_egress.clear_log();
+    foreach (expect_trigger[index]) begin
+      u_egress.expect_beat(expect_header[index], expect_payload[index], expect_trigger[index]);
+    end
+    vector_accept.delete();
+    vector_slot.delete();
+
+    if (hold_credits) begin
+      u_egress.hold = 1'b1;
+      queue_index = 0;
+      queue_outstanding = 0;
+      queue_worst = 0;
+      refused_cycles = 0;
+      queue_watch = 1'b1;
+      fork
+        begin
+          while (refused_cycles < 32 && u_egress.hold) begin
+            @(posedge clk_core);
+          end
+          note($sformatf("ingress refused for %0d cycles with %0d beats outstanding, returning credits",
+                         refused_cycles, queue_outstanding));
+          if (queue_outstanding != 10) begin
+            fail($sformatf("queue and buffer stopped at %0d beats, not 10", queue_outstanding));
+          end
+          u_egress.hold = 1'b0;
+        end
+      join_none
+    end
+
+    beat = 0;
+    foreach (step_kind[index]) begin
+      case (step_kind[index])
+        "G": begin
+          idle(0);
+          program_group(step_number[index], step_entry[index]);
+        end
+        "T": begin
+          idle(0);
+          bus_write(REG_TIMEOUT, 32'(step_number[index]));
+        end
+        "W": idle(step_number[index]);
+        default: begin
+          if (!full_rate) begin
+            idle(step_number[index]);
+          end
+          offer(step_header[index], step_payload[index], APPLY_NONE);
+          vector_accept.push_back(accept_cycle[$]);
+          vector_slot.push_back(step_header[index][18:10]);
+          beat++;
+        end
+      endcase
+    end
+    idle(0);
+    if (hold_credits && u_egress.hold) begin
+      fail("the queue never filled, so credits were held to the end");
+      u_egress.hold = 1'b0;
+    end
+
+    drain(4000);
+    queue_watch = 1'b0;
+    note($sformatf("%0d beats taken, %0d egress beats compared", beat, u_egress.seen_tag.size()));
+    foreach (check_offset[index]) begin
+      bus_expect(check_offset[index], check_data[index]);
+    end
+  endtask
+
+  function automatic real vector_gbps();
+    longint span;
+    if (vector_accept.size() < 2) begin
+      return 0.0;
+    end
+    span = vector_accept[$] - vector_accept[0];
+    return 256.0 * real'(vector_accept.size()) / (real'(span) * core_period);
+  endfunction
+
+  // Runs
+
+  // Sustained interleaved traffic at one beat a cycle
+  task automatic run_workload();
+    real gbps;
+    play_vectors("tests/cases/workload.vec", 1'b1, 1'b0);
+    gbps = vector_gbps();
+    $display("FIGURE ingress_gbps %0.2f", gbps);
+    if (gbps < 230.0) begin
+      fail($sformatf("ingress ran at %0.2f Gb/s, below 230.0", gbps));
+    end
+  endtask
+
+  // Acceptance of the trigger beat to eg_valid, against the issue order
+  task automatic run_latency();
+    longint issue [$];
+    longint expected_egress;
+    longint last_egress;
+    int     worst;
+    int     latency;
+    int     egress_index;
+
+    play_vectors("tests/cases/latency.vec", 1'b0, 1'b0);
+
+    // A beat issues the cycle after it is taken, unless the previous one is
+    // still ahead of it or went to the same slot in the previous cycle.
+    foreach (vector_accept[index]) begin
+      longint candidate;
+      candidate = vector_accept[index] + 1;
+      if (index > 0) begin
+        if (candidate <= issue[index - 1]) begin
+          candidate = issue[index - 1] + 1;
+        end
+        if (candidate == issue[index - 1] + 1 && vector_slot[index] == vector_slot[index - 1]) begin
+          candidate++;
+        end
+      end
+      issue.push_back(candidate);
+    end
+
+    worst = 0;
+    last_egress = 0;
+    egress_index = 0;
+    foreach (u_egress.seen_tag[index]) begin
+      int trigger;
+      trigger = u_egress.seen_tag[index];
+      latency = int'(u_egress.seen_cycle[index] - vector_accept[trigger]);
+      expected_egress = issue[trigger] + 7;
+      if (expected_egress <= last_egress) begin
+        expected_egress = last_egress + 1;
+      end
+      last_egress = expected_egress;
+      if (latency > worst) begin
+        worst = latency;
+      end
+      if (u_egress.seen_cycle[index] != expected_egress) begin
+        fail($sformatf("egress beat %0d (trigger %0d) left after %0d cycles, expected %0d",
+                       index, trigger, latency, int'(expected_egress - vector_accept[trigger])));
+      end
+      if (latency > 9) begin
+        fail($sformatf("egress beat %0d (trigger %0d) left after %0d cycles, limit 9", index,
+                       trigger, latency));
+      end
+      egress_index++;
+    end
+    note($sformatf("%0d latencies measured, worst %0d cycles", egress_index, worst));
+    $display("FIGURE partial_latency_cycles %0d", worst);
+  endtask
+
+  // Every drop class, then the format corners from a fresh engine
+  task automatic run_drops();
+    play_vectors("tests/cases/drops.vec", 1'b0, 1'b0);
+    note("core reset between the files");
+    core_reset_pulse(CORE_RESET_NS);
+    wait_engine_ready();
+    play_vectors("tests/cases/formats.vec", 1'b0, 1'b0);
+  endtask
+
+  // Credits held until the queue fills under back-to-back releases
+  task automatic run_credits();
+    play_vectors("tests/cases/releases.vec", 1'b0, 1'b1);
+    note($sformatf("worst queue and buffer depth %0d beats", queue_worst));
+    bus_expect(REG_CREDIT, CREDITS);
+  endtask
+
+  // One bank read every cycle: throughput, then expiry while the stream runs
+  task automatic run_bank0();
+    real gbps;
+    play_vectors("tests/cases/bank0.vec", 1'b1, 1'b0);
+    gbps = vector_gbps();
+    $display("FIGURE ingress_gbps %0.2f", gbps);
+    if (gbps < 230.0) begin
+      fail($sformatf("bank 0 stream ran at %0.2f Gb/s, below 230.0", gbps));
+    end
+    bank0_expiry();
+  endtask
+
+  localparam int OPEN_GROUP = 10;
+  localparam int STREAM_GROUP = 11;
+
+  task automatic stream_beat(int index);
+    int slot;
+    slot = 4 * (8 * (index / 7 % 16) + 1 + index % 7);
+    offer(ingress_header(1'b0, OP_INT32_SUM, 6'(STREAM_GROUP), 9'(slot), 4'd2, 41'h0),
+          random_payload(OP_INT32_SUM), APPLY_MODEL);
+  endtask
+
+  task automatic bank0_expiry();
+    localparam int TIMEOUT_US = 16;
+    localparam int TICK_CYCLES = 20;
+    int           open_slot [16];
+    logic [255:0] open_data [16];
+    bit           expired [16];
+    int           expired_count;
+    longint       open_first;
+    longint       open_last;
+    longint       irq_cycle;
+    longint       deadline;
+    longint       bound;
+    int           stream_index;
+    logic [31:0]  data;
+    logic [255:0] payload;
+
+    note("expiry of slots left open in bank 0 under the stream");
+    core_reset_pulse(CORE_RESET_NS);
+    wait_engine_ready();
+    program_group(OPEN_GROUP, group_entry(16'h0003, 6'd5, 1'b1, 1'b1, OP_INT32_SUM, 1'b0));
+    program_group(STREAM_GROUP, group_entry(16'h0004, 6'd6, 1'b1, 1'b1, OP_INT32_SUM, 1'b0));
+    bus_write(REG_INT_ENABLE, 32'h1);
+    bus_write(REG_STATUS, 32'h2);
+    bus_write(REG_IRQ_ENABLE, 32'h2);
+    tick_every = TICK_CYCLES;
+    bus_write(REG_TIMEOUT, TIMEOUT_US);
+
+    // Leave sixteen slots of bank 0 waiting for child 1, eight bank places apart
+    for (int index = 0; index < 16; index++) begin
+      open_slot[index] = 32 * index;
+      payload = random_payload(OP_INT32_SUM);
+      open_data[index] = payload;
+      offer(ingress_header(1'b0, OP_INT32_SUM, 6'(OPEN_GROUP), 9'(open_slot[index]), 4'd0, 41'h0),
+            payload, APPLY_MODEL);
+      if (index == 0) begin
+        open_first = accept_cycle[$];
+      end
+    end
+    open_last = accept_cycle[$];
+
+    // Stream to the other bank 0 slots until the first expiry shows on irq
+    irq_cycle = -1;
+    bound = open_last + (TIMEOUT_US + 1) * TICK_CYCLES + 8 * 1025 + 64;
+    deadline = bound + 2000;
+    fork
+      begin
+        while (irq !== 1'b1 && cycle < deadline) begin
+          @(posedge clk_core);
+        end
+        irq_cycle = cycle;
+      end
+    join_none
+    stream_index = 0;
+    while (irq_cycle < 0 && cycle < deadline) begin
+      stream_beat(stream_index++);
+    end
+    if (irq !== 1'b1) begin
+      fail("no slot expired while the stream ran");
+      idle(0);
+      drain(200);
+      return;
+    end
+    note($sformatf("first expiry seen %0d cycles after the last slot opened, bound %0d",
+                   irq_cycle - open_last, bound - open_last));
+    if (irq_cycle > bound) begin
+      fail($sformatf("expiry came %0d cycles after the slots opened, bound %0d",
+                     irq_cycle - open_last, bound - open_last));
+    end
+    if (irq_cycle < open_first + (TIMEOUT_US - 1) * TICK_CYCLES) begin
+      fail("a slot expired before its age reached TIMEOUT");
+    end
+
+    // Send child 1 to every open slot while the stream goes on. An expired
+    // slot drops it, and any other completes.
+    u_egress.clear_log();
+    for (int index = 0; index < 16; index++) begin
+      payload = random_payload(OP_INT32_SUM);
+      offer(ingress_header(1'b0, OP_INT32_SUM, 6'(OPEN_GROUP), 9'(open_slot[index]), 4'd1, 41'h0),
+            payload, APPLY_NONE);
+      u_egress.expect_maybe(egress_header(1'b1, OP_INT32_SUM, 6'(OPEN_GROUP), 9'(open_slot[index]),
+                                          6'd0, 16'h0003),
+                            reduce_segment(OP_INT32_SUM, open_data[index], payload), -1 - index);
+      stream_beat(stream_index++);
+    end
+    for (int index = 0; index < 16; index++) begin
+      stream_beat(stream_index++);
+    end
+    idle(0);
+    drain(200);
+
+    // Slots whose probe did not complete them are expired
+    foreach (expired[index]) begin
+      expired[index] = 1'b1;
+    end
+    foreach (u_egress.seen_tag[index]) begin
+      if (u_egress.seen_tag[index] < 0) begin
+        expired[-1 - u_egress.seen_tag[index]] = 1'b0;
+      end
+    end
+    expired_count = 0;
+    foreach (expired[index]) begin
+      if (expired[index]) begin
+        expired_count++;
+        u_model.slot_state[open_slot[index]] = SLOT_EXPIRED;
+      end else begin
+        u_model.free_slot(open_slot[index]);
+      end
+    end
+    u_model.drops[DROP_EXPIRED] += expired_count;
+    note($sformatf("%0d of 16 slots had expired when child 1 arrived", expired_count));
+    if (expired_count == 0) begin
+      fail("irq rose but no slot dropped its beat as EXPIRED");
+    end
+
+    // Quarantine: a new first contribution is still dropped well inside one
+    // more TIMEOUT after the expiry
+    foreach (expired[index]) begin
+      if (expired[index]) begin
+        offer(ingress_header(1'b0, OP_INT32_SUM, 6'(OPEN_GROUP), 9'(open_slot[index]), 4'd0, 41'h0),
+              random_payload(OP_INT32_SUM), APPLY_MODEL);
+      end
+    end
+    idle(0);
+    while (cycle < irq_cycle + (TIMEOUT_US - 4) * TICK_CYCLES) begin
+      @(posedge clk_core);
+    end
+    foreach (expired[index]) begin
+      if (expired[index]) begin
+        offer(ingress_header(1'b0, OP_INT32_SUM, 6'(OPEN_GROUP), 9'(open_slot[index]), 4'd1, 41'h0),
+              random_payload(OP_INT32_SUM), APPLY_MODEL);
+      end
+    end
+    idle(0);
+    drain(100);
+    bus_expect(REG_DROP_BASE + 12'(4 * DROP_EXPIRED), 32'(u_model.drops[DROP_EXPIRED]));
+    bus_expect(REG_EXPIRED, expired_count);
+    bus_read(REG_INT_STATUS, data);
+    check_value("INT_STATUS after the expiry", data & 32'h1, 32'h1);
+
+    // The expired slots free after their second TIMEOUT and then open again
+    deadline = irq_cycle + (TIMEOUT_US + 2) * TICK_CYCLES + 3 * 128 + 400;
+    do begin
+      bus_read(REG_FREED, data);
+    end while (data < 32'(expired_count) && cycle < deadline);
+    check_value("FREED", data, expired_count);
+    note($sformatf("expired slots freed %0d cycles after the first expiry", cycle - irq_cycle));
+    foreach (expired[index]) begin
+      if (expired[index]) begin
+        u_model.free_slot(open_slot[index]);
+        offer(ingress_header(1'b0, OP_INT32_SUM, 6'(OPEN_GROUP), 9'(open_slot[index]), 4'd1, 41'h0),
+              random_payload(OP_INT32_SUM), APPLY_MODEL);
+        offer(ingress_header(1'b0, OP_INT32_SUM, 6'(OPEN_GROUP), 9'(open_slot[index]), 4'd0, 41'h0),
+              random_payload(OP_INT32_SUM), APPLY_MODEL);
+      end
+    end
+    idle(0);
+    drain(200);
+
+    // Clear the status, so irq falls
+    bus_write(REG_TIMEOUT, 0);
+    bus_write(REG_INT_STATUS, 32'h1);
+    bus_cycles(8);
+    if (irq !== 1'b0) begin
+      fail("irq still high after INT_STATUS was cleared");
+    end
+    bus_expect(REG_EXPIRED, expired_count);
+    bus_expect(REG_FREED, expired_count);
+    tick_every = 0;
+  endtask
+
+  // Group entries that the bench may read back after racing writes
+  logic [27:0] group_options [64][$];
+  logic [27:0] staging_options [$];
+  bit          group_touched [64];
+
+  function automatic void reset_options();
+    staging_options.delete();
+    staging_options.push_back(28'h0);
+    for (int index = 0; index < 64; index++) begin
+      group_options[index].delete();
+      group_options[index].push_back(28'h0);
+    end
+  endfunction
+
+  // hclk cycles after the reset in which a group command started
+  realtime command_time;
+  bit      command_cycle_seen [70];
+  int      commands_okay = 0;
+  int      commands_error = 0;
+
+  // One group write as two accesses. OKAY means it took effect, ERROR that it
+  // may have. Until busy_until the engine is in reset or sweeping, so every
+  // access must end ERROR.
+  task automatic attempt_group_write(int index, logic [27:0] entry, realtime busy_until);
+    int resp;
+    bit busy;
+    busy = $realtime < busy_until;
+    u_bus.write(REG_GROUP_DATA, 32'(entry), resp);
+    if (busy && resp != RESP_ERROR) begin
+      fail("GROUP_DATA write during the core reset or sweep did not end ERROR");
+    end
+    if (resp == RESP_OKAY) begin
+      staging_options.delete();
+    end
+    staging_options.push_back(entry);
+    attempt_command(index, busy_until);
+  endtask
+
+  task automatic attempt_command(int index, realtime busy_until);
+    int resp;
+    bit busy;
+    busy = $realtime < busy_until;
+    u_bus.write(REG_GROUP_CMD, 32'h100 | index, resp);
+    command_time = u_bus.result_address_time[0];
+    if (resp == RESP_OKAY) begin
+      commands_okay++;
+    end else begin
+      commands_error++;
+    end
+    if (busy && resp != RESP_ERROR) begin
+      fail("GROUP_CMD write during the core reset or sweep did not end ERROR");
+    end
+    if (resp == RESP_OKAY) begin
+      group_options[index].delete();
+    end
+    foreach (staging_options[option]) begin
+      group_options[index].push_back(staging_options[option]);
+    end
+    group_touched[index] = 1'b1;
+  endtask
+
+  task automatic check_group(int index);
+    logic [27:0] entry;
+    bit okay;
+    bit found;
+    read_group(index, entry, okay);
+    if (!okay) begin
+      fail($sformatf("read of group %0d did not end OKAY", index));
+      return;
+    end
+    found = 1'b0;
+    foreach (group_options[index][option]) begin
+      if (group_options[index][option] == entry) begin
+        found = 1'b1;
+      end
+    end
+    if (!found) begin
+      fail($sformatf("group %0d reads %07h, expected %07h%s", index, entry, group_options[index][$],
+                     group_options[index].size() > 1 ? " or an entry written with ERROR" : ""));
+    end
+    u_model.group_table[index] = entry;
+    group_options[index].delete();
+    group_options[index].push_back(entry);
+  endtask
+
+  // A core reset of minimum length with group writes during it and after it.
+  // The writes run back to back from inside the reset, and the offset moves
+  // them against the rise of the pin from one reset to the next. The sweep
+  // takes 142 ns after the reset ends, so accesses that start within 100 ns
+  // of the rise still meet the busy engine.
+  task automatic reset_with_group_writes(int offset, bit all_groups, int target);
+    realtime fall_time;
+    realtime rise_time;
+    int group;
+    bit aimed;
+    reset_options();
+    foreach (group_touched[index]) begin
+      group_touched[index] = 1'b0;
+    end
+    fall_time = $realtime;
+    rise_time = fall_time + CORE_RESET_NS;
+    fork
+      core_reset_pulse(CORE_RESET_NS);
+      begin
+        #(24.0);
+        bus_cycles(offset);
+        group = 48;
+        aimed = target < 0;
+        while ($realtime < rise_time + 70.0 * bus_period) begin
+          int cycle_after;
+
+          // Start one command exactly in the target cycle
+          if (!aimed && $realtime > rise_time + real'(target - 12) * bus_period) begin
+            while ($floor(($realtime + bus_period - rise_time) / bus_period) < target) begin
+              @(posedge hclk);
+            end
+            aimed = 1'b1;
+            attempt_command(group, rise_time + 100.0);
+          end else begin
+            attempt_group_write(group, 28'($urandom()), rise_time + 100.0);
+          end
+          cycle_after = int'($floor((command_time - rise_time) / bus_period));
+          if (command_time > rise_time && cycle_after < 70) begin
+            command_cycle_seen[cycle_after] = 1'b1;
+          end
+
+          // The sweep clears whatever the reset overlapped
+          if (command_time < rise_time) begin
+            reset_options();
+          end
+          group = (group == 63) ? 48 : group + 1;
+          if ($urandom_range(0, 2) == 0) begin
+            bus_cycles($urandom_range(1, 3));
+          end
+        end
+      end
+    join
+    wait_engine_ready();
+    for (int index = 0; index < 64; index++) begin
+      if (all_groups || group_touched[index]) begin
+        check_group(index);
+      end
+    end
+  endtask
+
+  // Every slot takes a new first contribution and completes at once
+  task automatic check_slots_free(int group);
+    longint sent_before;
+    program_group(group, group_entry(16'h0002, 6'd0, 1'b1, 1'b1, OP_INT32_SUM, 1'b0));
+    sent_before = u_model.sent_down;
+    for (int slot = 0; slot < 512; slot++) begin
+      offer(ingress_header(1'b0, OP_INT32_SUM, 6'(group), 9'(slot), 4'd1, 41'h0),
+            random_payload(OP_INT32_SUM), APPLY_MODEL);
+    end
+    idle(0);
+    drain(400);
+    if (u_model.sent_down - sent_before != 512) begin
+      fail("the reference did not hold every slot free, so the check was incomplete");
+    end
+  endtask
+
+  task automatic run_core_reset();
+    logic [31:0] data;
+    int resp;
+
+    // Random tables, then a reset of minimum length in mid-traffic
+    note("random group table and slots, then a core reset in mid-traffic");
+    for (int index = 0; index < 64; index++) begin
+      program_group(index, random_group_entry());
+    end
+    traffic_groups.delete();
+    for (int index = 0; index < 48; index++) begin
+      traffic_groups.push_back(index);
+    end
+    traffic_slots.delete();
+    for (int index = 0; index < 96; index++) begin
+      traffic_slots.push_back($urandom_range(0, 511));
+    end
+    traffic_any_group = 1'b0;
+    traffic_stop = 1'b0;
+    fork
+      traffic(100000);
+      begin
+        core_cycles(600);
+        #(random_ns(0.0, core_period));
+        reset_with_group_writes(0, 1'b1, -1);
+        core_cycles(200);
+        traffic_stop = 1'b1;
+      end
+    join
+    drain(400);
+    check_counters();
+
+    // STATUS after the reset
+    bus_read(REG_STATUS, data);
+    check_value("STATUS after the core reset", data, 32'h2);
+    bus_write(REG_STATUS, 32'h2);
+    bus_expect(REG_STATUS, 32'h0);
+
+    note("every slot free after the reset");
+    check_slots_free(1);
+    traffic_any_group = 1'b1;
+
+    // Group writes starting in each of the first 70 hclk cycles after the reset
+    begin
+      int missing;
+      int offset;
+      offset = 1;
+      do begin
+        int target;
+        target = -1;
+        if (offset > 6) begin
+          foreach (command_cycle_seen[index]) begin
+            if (!command_cycle_seen[index] && target < 0) begin
+              target = index;
+            end
+          end
+        end
+        #(random_ns(0.0, bus_period));
+        reset_with_group_writes(offset % 4, 1'b0, target);
+        missing = 0;
+        foreach (command_cycle_seen[index]) begin
+          missing += command_cycle_seen[index] ? 0 : 1;
+        end
+        note($sformatf("group writes from cycle %0d, %0d of the first 70 cycles after the reset not yet covered",
+                       target < 0 ? offset % 4 : target, missing));
+        offset++;
+      end while (missing > 0 && offset < 40);
+      foreach (command_cycle_seen[index]) begin
+        if (!command_cycle_seen[index]) begin
+          fail($sformatf("no group command started in hclk cycle %0d after the reset", index));
+        end
+      end
+      note($sformatf("%0d group commands ended OKAY and %0d ERROR", commands_okay, commands_error));
+    end
+
+    // A reset in each hclk cycle of a read and of a write
+    for (int write = 0; write < 2; write++) begin
+      for (int offset = 0; offset < 10; offset++) begin
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        int address_count;
+        old_value = 32'h1000 + $urandom_range(0, 32'hFFF);
+        new_value = 32'h2000 + $urandom_range(0, 32'hFFF);
+        bus_write(REG_TIMEOUT, old_value);
+        bus_write(REG_STATUS, 32'h2);
+        address_count = u_bus.address_count;
+        fork
+          begin
+            if (write) begin
+              u_bus.write(REG_TIMEOUT, new_value, resp);
+            end else begin
+              u_bus.read(REG_TIMEOUT, data, resp);
+            end
+          end
+          begin
+            wait (u_bus.address_count != address_count);
+            bus_cycles(offset);
+            #(random_ns(0.2, bus_period - 0.2));
+            core_reset_pulse(CORE_RESET_NS);
+          end
+        join
+        if (!write && resp == RESP_OKAY) begin
+          check_value("TIMEOUT read across a core reset", data, old_value);
+        end
+        if (resp == RESP_LOST) begin
+          fail("access lost across a core reset");
+        end
+
+        // The first access after the pin rises meets the busy engine
+        u_bus.read(REG_TIMEOUT, data, resp);
+        if (resp != RESP_ERROR) begin
+          fail("engine read in the first cycle after the core reset did not end ERROR");
+        end
+        u_bus.read(REG_ID, data, resp);
+        check_value("ID during the sweep", data, ID_VALUE);
+        bus_read(REG_STATUS, data);
+        check_value("STATUS.core_busy and core_reset during the sweep", data & 32'h3, 32'h3);
+        wait_engine_ready();
+        bus_expect(REG_TIMEOUT, 32'h0);
+        bus_read(REG_STATUS, data);
+        check_value("STATUS.core_reset after the reset", data, 32'h2);
+        bus_write(REG_STATUS, 32'h2);
+        bus_expect(REG_STATUS, 32'h0);
+        bus_write(REG_TIMEOUT, new_value);
+        bus_expect(REG_TIMEOUT, new_value);
+      end
+    end
+    bus_write(REG_TIMEOUT, 0);
+    note($sformatf("worst engine access %0d wait states", u_bus_check.worst_engine_waits));
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] data;
+    int resp;
+    bit traffic_done;
+
+    setup_traffic(12, 48);
+    traffic_stop = 1'b0;
+    traffic_done = 1'b0;
+    fork
+      begin
+        traffic(100000);
+        traffic_done = 1'b1;
+      end
+    join_none
+
+    // hresetn alone in each hclk cycle of an engine read and write
+    note("hclk reset in each cycle of a read and of a write");
+    for (int write = 0; write < 2; write++) begin
+      for (int offset = 0; offset < 10; offset++) begin
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        logic [31:0] later_value;
+        int address_count;
+        old_value = 32'h1000 + $urandom_range(0, 32'hFFF);
+        new_value = 32'h2000 + $urandom_range(0, 32'hFFF);
+        bus_write(REG_TIMEOUT, old_value);
+        bus_write(REG_IRQ_ENABLE, 32'h3);
+        address_count = u_bus.address_count;
+        fork
+          begin
+            if (write) begin
+              u_bus.write(REG_TIMEOUT, new_value, resp);
+            end else begin
+              u_bus.read(REG_TIMEOUT, data, resp);
+            end
+          end
+          begin
+            wait (u_bus.address_count != address_count);
+            bus_cycles(offset);
+            #(random_ns(0.2, bus_period - 0.2));
+            bus_reset_pulse(BUS_RESET_NS);
+          end
+        join
+        if (resp == RESP_OKAY && !write) begin
+          check_value("TIMEOUT read before the hclk reset", data, old_value);
+        end
+
+        // An access in the first cycle after the pin rises is held and served
+        if (offset % 2 == 1) begin
+          @(posedge hclk);
+        end
+        if (offset % 4 < 2) begin
+          u_bus.read(REG_ID, data, resp);
+          check_value("ID read in the first cycle after hresetn", data, ID_VALUE);
+        end else begin
+          u_bus.read(REG_TIMEOUT, data, resp);
+          if (!(data == old_value || (write && data == new_value))) begin
+            fail($sformatf("TIMEOUT read in the first cycle after hresetn is %08h", data));
+          end
+        end
+        if (resp != RESP_OKAY) begin
+          fail("access in the first cycle after hresetn did not end OKAY");
+        end
+
+        // A write lost in the reset must not take effect later
+        bus_read(REG_TIMEOUT, data);
+        if (!(data == old_value || (write && data == new_value))) begin
+          fail($sformatf("TIMEOUT is %08h after the hclk reset", data));
+        end
+        later_value = 32'h3000 + $urandom_range(0, 32'hFFF);
+        bus_write(REG_TIMEOUT, later_value);
+        bus_cycles(8);
+        bus_expect(REG_TIMEOUT, later_value);
+        bus_expect(REG_IRQ_ENABLE, 32'h0);
+        bus_read(REG_STATUS, data);
+        check_value("STATUS after the hclk reset", data & 32'h3, 32'h0);
+      end
+    end
+
+    // rst_pkt_n alone while the other domains work
+    note("pass-through reset alone");
+    for (int pulse = 0; pulse < 6; pulse++) begin
+      int zero_before;
+      zero_before = u_pass.zero_edges;
+      fork
+        begin
+          #(random_ns(0.0, 20.0));
+          pkt_reset_pulse(PKT_RESET_NS);
+        end
+        begin
+          bus_expect(REG_ID, ID_VALUE);
+          bus_read(REG_TIMEOUT, data);
+        end
+      join
+      bus_cycles(4);
+      if (u_pass.zero_edges - zero_before < 8) begin
+        fail("pt_out was not forced to zero by rst_pkt_n");
+      end
+    end
+
+    // All three together from a random state
+    note("all three resets together");
+    bus_write(REG_INT_ENABLE, 32'h3);
+    bus_write(REG_IRQ_ENABLE, 32'h3);
+    bus_write(REG_TIMEOUT, 32'h1234);
+    core_cycles($urandom_range(50, 300));
+    #(random_ns(0.0, 4.0));
+    core_reset_fall();
+    rst_core_n = 1'b0;
+    hresetn = 1'b0;
+    rst_pkt_n = 1'b0;
+    fork
+      begin
+        #(PKT_RESET_NS);
+        rst_pkt_n = 1'b1;
+      end
+      begin
+        #(BUS_RESET_NS);
+        hresetn = 1'b1;
+      end
+      begin
+        #(CORE_RESET_NS);
+        rst_core_n = 1'b1;
+        core_reset_rise();
+      end
+    join
+    u_bus.read(REG_ID, data, resp);
+    check_value("ID in the first cycle after the resets", data, ID_VALUE);
+    wait_engine_ready();
+    traffic_stop = 1'b1;
+    wait (traffic_done);
+    drain(400);
+    bus_expect(REG_STATUS, 32'h2);
+    bus_expect(REG_IRQ_ENABLE, 32'h0);
+    bus_expect(REG_TIMEOUT, 32'h0);
+    bus_expect(REG_INT_ENABLE, 32'h0);
+    bus_expect(REG_CREDIT, CREDITS);
+    check_counters();
+    for (int index = 0; index < 4; index++) begin
+      logic [27:0] entry;
+      bit okay;
+      int group;
+      group = $urandom_range(0, 63);
+      read_group(group, entry, okay);
+      if (!okay || entry != 28'h0) begin
+        fail($sformatf("group %0d not cleared by the resets", group));
+      end
+    end
+    check_slots_free(2);
+    if (irq !== 1'b0) begin
+      fail("irq high after the resets");
+    end
+  endtask
+
+  // Register model for the back-to-back sequences
+  logic [31:0] shadow_irq_enable;
+  logic [31:0] shadow_timeout;
+  logic [31:0] shadow_group_data;
+  logic [31:0] shadow_int_enable;
+
+  function automatic logic [31:0] lane_mask(logic [11:0] address, logic [2:0] size);
+    case (size)
+      3'd0: return 32'hFF << (8 * address[1:0]);
+      3'd1: return 32'hFFFF << (16 * address[1]);
+      default: return 32'hFFFF_FFFF;
+    endcase
+  endfunction
+
+  function automatic bit shadow_read(logic [11:0] address, output logic [31:0] value);
+    case ({address[11:2], 2'b00})
+      REG_ID:         value = ID_VALUE;
+      REG_STATUS:     value = 32'h0;
+      REG_IRQ_ENABLE: value = shadow_irq_enable;
+      REG_TIMEOUT:    value = shadow_timeout;
+      REG_GROUP_DATA: value = shadow_group_data;
+      REG_INT_ENABLE: value = shadow_int_enable;
+      REG_CREDIT:     value = CREDITS;
+      12'h00C, 12'h0FC, 12'h13C, 12'h154, 12'h800, 12'hFFC: value = 32'h0;
+      default:        return 1'b0;
+    endcase
+    return 1'b1;
+  endfunction
+
+  function automatic void shadow_write(logic [11:0] address, logic [2:0] size, logic [31:0] data);
+    logic [31:0] mask;
+    mask = lane_mask(address, size);
+    case ({address[11:2], 2'b00})
+      REG_IRQ_ENABLE: shadow_irq_enable = ((shadow_irq_enable & ~mask) | (data & mask)) & 32'h3;
+      REG_TIMEOUT:    shadow_timeout = ((shadow_timeout & ~mask) | (data & mask)) & 32'h3FFF;
+      REG_GROUP_DATA: shadow_group_data = ((shadow_group_data & ~mask) | (data & mask)) & 32'h0FFF_FFFF;
+      REG_INT_ENABLE: shadow_int_enable = ((shadow_int_enable & ~mask) | (data & mask)) & 32'h3;
+      default: ;
+    endcase
+  endfunction
+
+  // Random back-to-back cycles: IDLE, BUSY inside bursts, reads, writes,
+  // narrow and wide sizes, and transfers to another slave
+  task automatic bus_sequence(int length);
+    logic [11:0] addresses [10] = '{REG_ID, REG_STATUS, REG_IRQ_ENABLE, REG_TIMEOUT,
+                                    REG_GROUP_DATA, REG_INT_ENABLE, REG_CREDIT, 12'h00C,
+                                    12'h13C, 12'h154};
+    logic [31:0] expected [$];
+    bit          checked [$];
+    bit          wide [$];
+    logic [31:0] masks [$];
+    int          count;
+
+    count = 0;
+    while (count < length) begin
+      int choice;
+      logic [11:0] address;
+      logic [2:0]  size;
+      logic [31:0] value;
+      logic [31:0] data;
+      bit          write;
+      choice = $urandom_range(0, 99);
+      address = addresses[$urandom_range(0, 9)];
+      write = $urandom_range(0, 1);
+      data = $urandom();
+      size = 3'd2;
+      if (choice < 10) begin
+        u_bus.add_cycle(1'b0, $urandom_range(0, 1), TRANS_IDLE, write, 3'd2, address, data);
+        expected.push_back(0); checked.push_back(0); wide.push_back(0); masks.push_back(0);
+      end else if (choice < 18) begin
+        u_bus.add_cycle(1'b1, 1'b0, TRANS_NONSEQ, write, 3'd2, 12'h000, data);
+        expected.push_back(0); checked.push_back(0); wide.push_back(0); masks.push_back(0);
+      end else if (choice < 24) begin
+
+        // An incrementing burst of reads with a BUSY cycle in it
+        u_bus.add_cycle(1'b0, 1'b1, TRANS_NONSEQ, 1'b0, 3'd2, REG_ID, 32'h0);
+        u_bus.add_cycle(1'b0, 1'b1, TRANS_BUSY, 1'b0, 3'd2, REG_STATUS, 32'h0);
+        u_bus.add_cycle(1'b0, 1'b1, TRANS_SEQ, 1'b0, 3'd2, REG_STATUS, 32'h0);
+        u_bus.add_cycle(1'b0, 1'b1, TRANS_SEQ, 1'b0, 3'd2, REG_IRQ_ENABLE, 32'h0);
+        expected.push_back(ID_VALUE); checked.push_back(1); wide.push_back(0); masks.push_back('1);
+        expected.push_back(0); checked.push_back(0); wide.push_back(0); masks.push_back(0);
+        expected.push_back(0); checked.push_back(1); wide.push_back(0); masks.push_back('1);
+        expected.push_back(shadow_irq_enable); checked.push_back(1); wide.push_back(0);
+        masks.push_back('1);
+        count += 3;
+      end else begin
+        if (choice < 30) begin
+          size = 3'($urandom_range(3, 7));
+        end else if (choice < 50) begin
+          size = 3'($urandom_range(0, 1));
+          address = address | 12'($urandom_range(0, 3) & (size == 3'd0 ? 3 : 2));
+        end
+        u_bus.add_cycle(1'b0, 1'b1, TRANS_NONSEQ, write, size, address, data);
+        if (size > 3'd2) begin
+          expected.push_back(0); checked.push_back(1); wide.push_back(1); masks.push_back(0);
+        end else if (write) begin
+          shadow_write(address, size, data);
+          expected.push_back(0); checked.push_back(0); wide.push_back(0); masks.push_back(0);
+        end else begin
+          void'(shadow_read(address, value));
+          expected.push_back(value); checked.push_back(1); wide.push_back(0);
+          masks.push_back(lane_mask(address, size));
+        end
+      end
+      count++;
+    end
+
+    u_bus.run();
+    foreach (expected[index]) begin
+      if (!checked[index]) begin
+        if (u_bus.result_resp[index] != RESP_OKAY) begin
+          fail($sformatf("sequence cycle %0d did not end OKAY", index));
+        end
+      end else if (wide[index]) begin
+        if (u_bus.result_resp[index] != RESP_ERROR) begin
+          fail($sformatf("sequence cycle %0d, a transfer wider than a word, did not end ERROR", index));
+        end
+      end else begin
+        if (u_bus.result_resp[index] != RESP_OKAY) begin
+          fail($sformatf("sequence cycle %0d did not end OKAY", index));
+        end
+        if ((u_bus.result_data[index] & masks[index]) !== (expected[index] & masks[index])) begin
+          fail($sformatf("sequence cycle %0d read %08h, expected %08h", index,
+                         u_bus.result_data[index], expected[index]));
+        end
+      end
+    end
+  endtask
+
+  // Wait up to a limit for irq to reach a level
+  task automatic expect_irq(logic level, int limit, string what);
+    int waited;
+    waited = 0;
+    while (irq !== level && waited < limit) begin
+      @(posedge hclk);
+      waited++;
+    end
+    if (irq !== level) begin
+      fail($sformatf("irq did not %s %s", level ? "rise" : "fall", what));
+    end
+  endtask
+
+  task automatic run_regs();
+    logic [31:0] data;
+    int resp;
+    logic [11:0] readonly [$];
+
+    // Reset values, with the time base stopped
+    note("reset values");
+    bus_expect(REG_ID, ID_VALUE);
+    bus_expect(REG_STATUS, 32'h2);
+    bus_expect(REG_IRQ_ENABLE, 32'h0);
+    bus_expect(REG_TIMEOUT, 32'h0);
+    bus_expect(REG_GROUP_DATA, 32'h0);
+    bus_expect(REG_GROUP_CMD, 32'h0);
+    bus_expect(REG_GROUP_READ, 32'h0);
+    bus_expect(REG_INT_STATUS, 32'h0);
+    bus_expect(REG_INT_ENABLE, 32'h0);
+    bus_expect(REG_CREDIT, CREDITS);
+    bus_expect(REG_TIME, 32'h0);
+    for (int index = 0; index < DROP_CLASSES; index++) begin
+      bus_expect(REG_DROP_BASE + 12'(4 * index), 32'h0);
+    end
+    bus_expect(REG_ACCEPTED, 32'h0);
+    bus_expect(REG_SENT_UP, 32'h0);
+    bus_expect(REG_SENT_DOWN, 32'h0);
+    bus_expect(REG_EXPIRED, 32'h0);
+    bus_expect(REG_FREED, 32'h0);
+    bus_expect(12'h00C, 32'h0);
+    bus_expect(12'h0FC, 32'h0);
+    bus_expect(12'h13C, 32'h0);
+    bus_expect(12'h154, 32'h0);
+    bus_expect(12'h800, 32'h0);
+    bus_expect(12'hFFC, 32'h0);
+
+    // Time base
+    note("microsecond time");
+    tick_pulses = 37;
+    core_cycles(60);
+    bus_expect(REG_TIME, 32'd37);
+
+    // core_reset interrupt, then its W1C clear
+    note("STATUS.core_reset and irq");
+    if (irq !== 1'b0) begin
+      fail("irq high with every enable clear");
+    end
+    bus_write(REG_IRQ_ENABLE, 32'h1);
+    expect_irq(1'b1, 2, "with STATUS.core_reset enabled");
+    bus_write(REG_STATUS, 32'h5);
+    bus_expect(REG_STATUS, 32'h2);
+    bus_write(REG_STATUS, 32'h2);
+    bus_expect(REG_STATUS, 32'h0);
+    expect_irq(1'b0, 2, "after STATUS.core_reset was cleared");
+    bus_write(REG_IRQ_ENABLE, 32'h0);
+
+    // Full-width writes keep only the defined bits
+    note("read-write registers");
+    bus_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    bus_expect(REG_IRQ_ENABLE, 32'h3);
+    bus_write(REG_IRQ_ENABLE, 32'h0);
+    bus_write(REG_TIMEOUT, 32'hFFFF_FFFF);
+    bus_expect(REG_TIMEOUT, 32'h3FFF);
+    bus_write(REG_TIMEOUT, 32'h0);
+    bus_write(REG_GROUP_DATA, 32'hFFFF_FFFF);
+    bus_expect(REG_GROUP_DATA, 32'h0FFF_FFFF);
+    bus_write(REG_INT_ENABLE, 32'hFFFF_FFFF);
+    bus_expect(REG_INT_ENABLE, 32'h3);
+    bus_write(REG_INT_ENABLE, 32'h0);
+    bus_write(REG_GROUP_CMD, 32'h0000_003F);
+    bus_expect(REG_GROUP_CMD, 32'h3F);
+    bus_expect(REG_GROUP_READ, 32'h0);
+    bus_write(REG_GROUP_CMD, 32'hFFFF_FFFF);
+    u_model.group_table[63] = 28'hFFF_FFFF;
+    bus_expect(REG_GROUP_CMD, 32'h13F);
+    bus_write(REG_GROUP_CMD, 32'h0000_003F);
+    bus_expect(REG_GROUP_READ, 32'h0FFF_FFFF);
+
+    // Byte lanes, with other lanes of hwdata carrying junk
+    note("narrow writes");
+    bus_write(REG_TIMEOUT, 32'h0);
+    u_bus.write_sized(REG_TIMEOUT + 1, 3'd0, 32'hA5A5_2AA5, resp);
+    bus_expect(REG_TIMEOUT, 32'h2A00);
+    u_bus.write_sized(REG_TIMEOUT, 3'd1, 32'h5A5A_1234, resp);
+    bus_expect(REG_TIMEOUT, 32'h1234);
+    u_bus.write_sized(REG_TIMEOUT + 2, 3'd1, 32'hFFFF_5A5A, resp);
+    bus_expect(REG_TIMEOUT, 32'h1234);
+    u_bus.write_sized(REG_TIMEOUT, 3'd0, 32'h5A5A_5A77, resp);
+    bus_expect(REG_TIMEOUT, 32'h1277);
+    bus_write(REG_TIMEOUT, 32'h0);
+    u_bus.write_sized(REG_IRQ_ENABLE + 1, 3'd0, 32'hFFFF_FFFF, resp);
+    bus_expect(REG_IRQ_ENABLE, 32'h0);
+    u_bus.write_sized(REG_INT_ENABLE, 3'd0, 32'hFFFF_FF02, resp);
+    bus_expect(REG_INT_ENABLE, 32'h2);
+    u_bus.write_sized(REG_INT_ENABLE + 2, 3'd1, 32'hFFFF_FFFF, resp);
+    bus_expect(REG_INT_ENABLE, 32'h2);
+    bus_write(REG_INT_ENABLE, 32'h0);
+
+    // Narrow writes to the staging word, then a command and a read-back
+    note("group entry merged from narrow writes");
+    bus_write(REG_GROUP_DATA, 32'h0A5A_5A5A);
+    u_bus.write_sized(REG_GROUP_DATA + 3, 3'd0, 32'h0C11_1111, resp);
+    u_bus.write_sized(REG_GROUP_DATA, 3'd0, 32'h2222_22EF, resp);
+    bus_expect(REG_GROUP_DATA, 32'h0C5A_5AEF);
+    u_bus.write_sized(REG_GROUP_DATA + 2, 3'd1, 32'h0BCD_3333, resp);
+    bus_expect(REG_GROUP_DATA, 32'h0BCD_5AEF);
+    bus_write(REG_GROUP_CMD, 32'h109);
+    u_model.group_table[9] = 28'hBCD_5AEF;
+    bus_write(REG_GROUP_CMD, 32'h009);
+    bus_expect(REG_GROUP_READ, 32'h0BCD_5AEF);
+
+    // Narrow writes to GROUP_CMD issue one command each with the lanes merged
+    bus_write(REG_GROUP_DATA, 32'h0123_4567);
+    u_bus.write_sized(REG_GROUP_CMD + 1, 3'd0, 32'h4444_0144, resp);
+    u_model.group_table[9] = 28'h123_4567;
+    bus_expect(REG_GROUP_CMD, 32'h109);
+    u_bus.write_sized(REG_GROUP_CMD, 3'd0, 32'h5555_550B, resp);
+    u_model.group_table[11] = 28'h123_4567;
+    bus_expect(REG_GROUP_CMD, 32'h10B);
+    bus_write(REG_GROUP_DATA, 32'h0);
+    u_bus.write_sized(REG_GROUP_CMD, 3'd1, 32'h6666_0009, resp);
+    bus_expect(REG_GROUP_CMD, 32'h009);
+    bus_expect(REG_GROUP_READ, 32'h0123_4567);
+    bus_write(REG_GROUP_CMD, 32'h00B);
+    bus_expect(REG_GROUP_READ, 32'h0123_4567);
+
+    // Read-only registers and unmapped addresses ignore writes
+    note("read-only and unmapped addresses");
+    readonly = '{REG_ID, REG_CREDIT, REG_TIME, REG_GROUP_READ, REG_ACCEPTED, REG_SENT_UP,
+                 REG_SENT_DOWN, REG_EXPIRED, REG_FREED, 12'h00C, 12'h13C, 12'h154, 12'h800,
+                 12'hFFC};
+    for (int index = 0; index < DROP_CLASSES; index++) begin
+      readonly.push_back(REG_DROP_BASE + 12'(4 * index));
+    end
+    foreach (readonly[index]) begin
+      bus_write(readonly[index], 32'hFFFF_FFFF);
+    end
+    bus_expect(REG_ID, ID_VALUE);
+    bus_expect(REG_CREDIT, CREDITS);
+    bus_expect(REG_TIME, 32'd37);
+    bus_expect(REG_GROUP_READ, 32'h0123_4567);
+    for (int index = 0; index < DROP_CLASSES; index++) begin
+      bus_expect(REG_DROP_BASE + 12'(4 * index), 32'h0);
+    end
+    bus_expect(REG_ACCEPTED, 32'h0);
+    bus_expect(REG_SENT_UP, 32'h0);
+    bus_expect(REG_SENT_DOWN, 32'h0);
+    bus_expect(REG_EXPIRED, 32'h0);
+    bus_expect(REG_FREED, 32'h0);
+    bus_expect(12'h00C, 32'h0);
+    bus_expect(12'h13C, 32'h0);
+    bus_expect(12'h800, 32'h0);
+    bus_expect(REG_IRQ_ENABLE, 32'h0);
+    bus_expect(REG_TIMEOUT, 32'h0);
+    bus_expect(REG_INT_ENABLE, 32'h0);
+    bus_expect(REG_STATUS, 32'h0);
+
+    // Wider than a word: ERROR and no effect
+    note("transfers wider than a word");
+    u_bus.write_sized(REG_TIMEOUT, 3'd3, 32'h55, resp);
+    if (resp != RESP_ERROR) begin
+      fail("64-bit write to TIMEOUT did not end ERROR");
+    end
+    u_bus.write_sized(REG_IRQ_ENABLE, 3'd4, 32'h3, resp);
+    if (resp != RESP_ERROR) begin
+      fail("128-bit write to IRQ_ENABLE did not end ERROR");
+    end
+    u_bus.add(REG_ID, 1'b0, 3'd5, 32'h0);
+    u_bus.run();
+    if (u_bus.result_resp[0] != RESP_ERROR) begin
+      fail("wide read of ID did not end ERROR");
+    end
+    bus_expect(REG_TIMEOUT, 32'h0);
+    bus_expect(REG_IRQ_ENABLE, 32'h0);
+
+    // Back-to-back cycles under the protocol checker
+    note("back-to-back sequences");
+    shadow_irq_enable = 32'h0;
+    shadow_timeout = 32'h0;
+    shadow_group_data = 32'h0;
+    shadow_int_enable = 32'h0;
+    for (int round = 0; round < 6; round++) begin
+      bus_sequence(40);
+    end
+    bus_write(REG_IRQ_ENABLE, 32'h0);
+    bus_write(REG_TIMEOUT, 32'h0);
+    bus_write(REG_INT_ENABLE, 32'h0);
+
+    // Dropped-beat interrupt through INT_STATUS, INT_ENABLE and IRQ_ENABLE
+    note("dropped-beat interrupt");
+    bus_write(REG_INT_ENABLE, 32'h2);
+    bus_write(REG_IRQ_ENABLE, 32'h2);
+    offer(ingress_header(1'b0, OP_INT32_SUM, 6'd40, 9'd17, 4'd0, 41'h0), 256'h0, APPLY_MODEL);
+    idle(0);
+    expect_irq(1'b1, 12, "after a dropped beat");
+    bus_expect(REG_INT_STATUS, 32'h2);
+    bus_expect(REG_STATUS, 32'h4);
+    bus_write(REG_INT_STATUS, 32'h1);
+    bus_expect(REG_INT_STATUS, 32'h2);
+    bus_write(REG_INT_STATUS, 32'h2);
+    bus_expect(REG_INT_STATUS, 32'h0);
+    expect_irq(1'b0, 8, "after INT_STATUS was cleared");
+    bus_expect(REG_STATUS, 32'h0);
+
+    // Status without its enable, then the enables in turn
+    bus_write(REG_INT_ENABLE, 32'h0);
+    offer(ingress_header(1'b0, OP_INT32_SUM, 6'd40, 9'd18, 4'd0, 41'h0), 256'h0, APPLY_MODEL);
+    idle(0);
+    bus_cycles(12);
+    bus_expect(REG_INT_STATUS, 32'h2);
+    bus_expect(REG_STATUS, 32'h0);
+    if (irq !== 1'b0) begin
+      fail("irq high with INT_ENABLE clear");
+    end
+    bus_write(REG_INT_ENABLE, 32'h2);
+    expect_irq(1'b1, 8, "when INT_ENABLE was set over a pending status");
+    bus_write(REG_IRQ_ENABLE, 32'h0);
+    expect_irq(1'b0, 4, "when IRQ_ENABLE was cleared");
+    bus_expect(REG_STATUS, 32'h4);
+    bus_write(REG_IRQ_ENABLE, 32'h2);
+
+    // A clear meeting a new drop leaves the status set
+    note("INT_STATUS clear racing drops");
+    fork
+      begin
+        for (int index = 0; index < 400; index++) begin
+          offer(ingress_header(1'b0, OP_INT32_SUM, 6'd41, 9'(index), 4'd0, 41'h0), 256'h0,
+                APPLY_MODEL);
+        end
+        idle(0);
+      end
+      begin
+        core_cycles(20);
+        for (int index = 0; index < 4; index++) begin
+          bus_write(REG_INT_STATUS, 32'h2);
+          bus_cycles(1);
+        end
+      end
+    join
+    bus_expect(REG_INT_STATUS, 32'h2);
+    bus_write(REG_INT_STATUS, 32'h2);
+    bus_expect(REG_INT_STATUS, 32'h0);
+    expect_irq(1'b0, 8, "after the last clear");
+
+    // Expired-slot interrupt, then the slot frees and opens again
+    note("expired-slot interrupt");
+    program_group(12, group_entry(16'h0003, 6'd9, 1'b0, 1'b1, OP_INT32_MAX, 1'b0));
+    bus_write(REG_INT_ENABLE, 32'h1);
+    tick_every = 10;
+    tick_enable = 1'b1;
+    bus_write(REG_TIMEOUT, 32'd3);
+    offer(ingress_header(1'b0, OP_INT32_MAX, 6'd12, 9'd77, 4'd0, 41'h0),
+          random_payload(OP_INT32_MAX), APPLY_MODEL);
+    idle(0);
+    expect_irq(1'b1, 200, "after a slot expired");
+    bus_expect(REG_INT_STATUS, 32'h1);
+    bus_expect(REG_EXPIRED, 32'h1);
+    begin
+      int polls;
+      polls = 0;
+      do begin
+        bus_read(REG_FREED, data);
+        polls++;
+      end while (data == 0 && polls < 40);
+      check_value("FREED", data, 32'h1);
+    end
+    u_model.free_slot(77);
+    bus_write(REG_TIMEOUT, 32'h0);
+    tick_every = 0;
+    bus_expect(REG_INT_STATUS, 32'h1);
+    bus_write(REG_INT_STATUS, 32'h1);
+    expect_irq(1'b0, 8, "after the expiry status was cleared");
+    offer(ingress_header(1'b0, OP_INT32_MAX, 6'd12, 9'd77, 4'd1, 41'h0),
+          random_payload(OP_INT32_MAX), APPLY_MODEL);
+    offer(ingress_header(1'b0, OP_INT32_MAX, 6'd12, 9'd77, 4'd0, 41'h0),
+          random_payload(OP_INT32_MAX), APPLY_MODEL);
+    idle(0);
+    drain(100);
+
+    // Credits held by the engine
+    note("credits");
+    program_group(13, group_entry(16'h0010, 6'd0, 1'b1, 1'b1, OP_INT32_SUM, 1'b0));
+    u_egress.hold = 1'b1;
+    for (int index = 0; index < 5; index++) begin
+      offer(ingress_header(1'b0, OP_INT32_SUM, 6'd13, 9'(200 + index), 4'd4, 41'h0),
+            random_payload(OP_INT32_SUM), APPLY_MODEL);
+    end
+    idle(0);
+    core_cycles(20);
+    bus_expect(REG_CREDIT, CREDITS - 5);
+    u_egress.hold = 1'b0;
+    drain(100);
+    bus_expect(REG_CREDIT, CREDITS);
+
+    check_counters();
+    bus_write(REG_IRQ_ENABLE, 32'h0);
+    bus_write(REG_INT_ENABLE, 32'h0);
+  endtask
+
+  task automatic run_passthrough();
+    note("random words on the pass-through");
+    repeat (6000) @(posedge clk_pkt);
+    if (u_pass.compared < 6000) begin
+      fail("pass-through compared too few cycles");
+    end
+  endtask
+
+  // A group command meeting a stream of beats, then MISMATCH and each drop
+  // class followed by an accepted beat
+  task automatic run_race();
+    localparam int RACE_GROUP = 20;
+    logic [27:0] valid_entry;
+    logic [27:0] old_entry;
+    logic [27:0] new_entry;
+    int slot;
+    int race_beats;
+    int race_seen;
+    longint base_drops;
+
+    valid_entry = group_entry(16'h0001, 6'd0, 1'b1, 1'b1, OP_INT32_SUM, 1'b0);
+    slot = 0;
+    race_beats = 0;
+    base_drops = u_model.drops[DROP_GROUP];
+    u_egress.clear_log();
+    program_group(RACE_GROUP, valid_entry);
+    for (int round = 0; round < 12; round++) begin
+      realtime command_time;
+      realtime done_time;
+      int address_count;
+      bit done;
+      old_entry = (round % 2 == 0) ? valid_entry : 28'h0;
+      new_entry = (round % 2 == 0) ? 28'h0 : valid_entry;
+      bus_write(REG_GROUP_DATA, 32'(new_entry));
+      command_time = 0.0;
+      done_time = 0.0;
+      done = 1'b0;
+      address_count = u_bus.address_count;
+      fork
+        begin
+          bus_cycles($urandom_range(1, 6));
+          bus_write(REG_GROUP_CMD, 32'h100 | RACE_GROUP);
+          done_time = $realtime;
+          done = 1'b1;
+        end
+        begin
+          wait (u_bus.address_count != address_count);
+          command_time = $realtime;
+        end
+        begin
+          int new_beats;
+          new_beats = 0;
+          while (new_beats < 12) begin
+            logic [63:0]  header;
+            logic [255:0] payload;
+            bit           sees_old;
+            bit           sees_new;
+            header = ingress_header(1'b0, OP_INT32_SUM, 6'(RACE_GROUP), 9'(slot), 4'd0, 41'h0);
+            payload = random_payload(OP_INT32_SUM);
+            if ($urandom_range(0, 3) == 0) begin
+              idle(1);
+            end
+            offer(header, payload, APPLY_NONE);
+            race_beats++;
+            sees_old = command_time == 0.0 || last_accept_time < command_time;
+            sees_new = done && last_accept_time > done_time;
+            if (sees_new) begin
+              new_beats++;
+            end
+            if ((sees_old && old_entry[23]) || (sees_new && new_entry[23])) begin
+              u_egress.expect_beat(egress_header(1'b1, OP_INT32_SUM, 6'(RACE_GROUP), 9'(slot), 6'd0,
+                                                 16'h0001), payload, slot);
+            end else if (!sees_old && !sees_new) begin
+              u_egress.expect_maybe(egress_header(1'b1, OP_INT32_SUM, 6'(RACE_GROUP), 9'(slot),
+                                                  6'd0, 16'h0001), payload, slot);
+            end
+            slot = (slot + 1) % 512;
+          end
+          idle(0);
+        end
+      join
+      u_model.group_table[RACE_GROUP] = new_entry;
+    end
+    drain(200);
+    race_seen = u_egress.seen_tag.size();
+    note($sformatf("%0d beats raced group commands, %0d sent", race_beats, race_seen));
+    u_model.drops[DROP_GROUP] = base_drops + (race_beats - race_seen);
+    u_model.accepted += race_seen;
+    u_model.sent_down += race_seen;
+
+    // MISMATCH and every other class, then an accepted beat 1 to 4 cycles later
+    note("each drop class followed by an accepted beat");
+    program_group(21, group_entry(16'h0003, 6'd7, 1'b0, 1'b1, OP_INT32_SUM, 1'b0));
+    program_group(22, group_entry(16'h0003, 6'd8, 1'b1, 1'b1, OP_INT32_SUM, 1'b0));
+    slot = 300;
+    for (int kind = 0; kind < 6; kind++) begin
+      for (int distance = 1; distance <= 4; distance++) begin
+        logic [63:0] bad;
+        case (kind)
+          0: bad = ingress_header(1'b0, OP_INT32_SUM, 6'd22, 9'(slot), 4'd1, 41'h0);
+          1: bad = ingress_header(1'b0, OP_INT32_SUM, 6'd21, 9'(slot), 4'd5, 41'h0);
+          2: bad = ingress_header(1'b0, OP_INT32_SUM, 6'd21, 9'(slot), 4'd0, 41'h0);
+          3: bad = ingress_header(1'b0, OP_INT32_MAX, 6'd21, 9'(slot), 4'd1, 41'h0);
+          4: bad = ingress_header(1'b1, OP_INT32_SUM, 6'd21, 9'(slot), 4'd0, 41'h0);
+          default: bad = ingress_header(1'b0, OP_INT32_SUM, 6'd42, 9'(slot + 1), 4'd0, 41'h0);
+        endcase
+        offer(ingress_header(1'b0, OP_INT32_SUM, 6'd21, 9'(slot), 4'd0, 41'h0),
+              random_payload(OP_INT32_SUM), APPLY_MODEL);
+        idle(1);
+        offer(bad, random_payload(OP_INT32_SUM), APPLY_MODEL);
+        if (distance > 1) begin
+          idle(distance - 1);
+        end
+        if (kind == 5) begin
+          offer(ingress_header(1'b0, OP_INT32_SUM, 6'd21, 9'(slot + 1), 4'd0, 41'h0),
+                random_payload(OP_INT32_SUM), APPLY_MODEL);
+        end
+        offer(ingress_header(1'b0, OP_INT32_SUM, 6'd21, 9'(slot), 4'd1, 41'h0),
+              random_payload(OP_INT32_SUM), APPLY_MODEL);
+        idle(2);
+
+        // A release of the wrong group, then of the right one
+        offer(ingress_header(1'b1, OP_INT32_SUM, 6'd22, 9'(slot), 4'd0, 41'h0),
+              random_payload(OP_INT32_SUM), APPLY_MODEL);
+        if (distance > 1) begin
+          idle(distance - 1);
+        end
+        offer(ingress_header(1'b1, OP_INT32_SUM, 6'd21, 9'(slot), 4'd0, 41'h0),
+              random_payload(OP_INT32_SUM), APPLY_MODEL);
+        if (kind == 5) begin
+          offer(ingress_header(1'b0, OP_INT32_SUM, 6'd21, 9'(slot + 1), 4'd1, 41'h0),
+                random_payload(OP_INT32_SUM), APPLY_MODEL);
+          offer(ingress_header(1'b1, OP_RESERVED, 6'd21, 9'(slot + 1), 4'd0, 41'h0),
+                random_payload(OP_INT32_SUM), APPLY_MODEL);
+          offer(ingress_header(1'b1, OP_FP32_SUM, 6'd21, 9'(slot + 1), 4'd0, 41'h0),
+                random_payload(OP_INT32_SUM), APPLY_MODEL);
+        end
+        idle(0);
+        slot += 2;
+      end
+    end
+    drain(200);
+    check_counters();
+  endtask
+
+  task automatic run_random();
+    setup_traffic(16, 40);
+    traffic_gap_max = 3;
+    u_egress.random_hold = 1'b1;
+    traffic(6000);
+    u_egress.random_hold = 1'b0;
+    drain(1000);
+    note($sformatf("%0d beats: %0d accepted, %0d dropped, %0d sent up, %0d sent down",
+                   traffic_beats, u_model.accepted, u_model.drop_total(), u_model.sent_up,
+                   u_model.sent_down));
+    check_counters();
+    for (int index = 0; index < DROP_CLASSES; index++) begin
+      if (index != DROP_EXPIRED && u_model.drops[index] == 0) begin
+        fail($sformatf("the traffic had no %s drop", drop_name(index)));
+      end
+    end
+    bus_expect(REG_INT_STATUS, 32'h2);
+  endtask
+
+  // Verdict
+
+  initial begin
+    int total;
+    $timeformat(-9, 3, " ns", 0);
+    trace_ingress = $test$plusargs("trace_ingress");
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    reset_options();
+    foreach (command_cycle_seen[index]) begin
+      command_cycle_seen[index] = 1'b0;
+    end
+    if (test == "regs") begin
+      tick_enable = 1'b0;
+    end
+
+    note($sformatf("start, clk_core period %0.3f ns", core_period));
+    power_on();
+    note("out of reset");
+
+    case (test)
+      "workload":    run_workload();
+      "latency":     run_latency();
+      "drops":       run_drops();
+      "credits":     run_credits();
+      "bank0":       run_bank0();
+      "core_reset":  run_core_reset();
+      "resets":      run_resets();
+      "regs":        run_regs();
+      "passthrough": run_passthrough();
+      "race":        run_race();
+      "random":      run_random();
+      default:       fail($sformatf("unknown run %s", test));
+    endcase
+    drain(200);
+
+    total = errors + u_egress.errors + u_bus_check.errors + u_pass.errors;
+    note($sformatf("%0d egress beats, %0d bus transfers, %0d pass-through cycles compared",
+                   u_egress.beats, u_bus_check.transfers, u_pass.compared));
+    note($sformatf("errors: bench %0d, egress %0d, bus %0d, pass-through %0d", errors,
+                   u_egress.errors, u_bus_check.errors, u_pass.errors));
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d checks failed", total);
+    end
+    $finish;
+  end
+
+endmodule

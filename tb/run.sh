@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# Testbench runs
+set -u
+cd "$(dirname "$0")/.."
+
+build="${BUILD:-build}/bench"
+runs="workload latency drops credits bank0 core_reset resets regs passthrough race random"
+if [ $# -gt 0 ]; then
+  runs="$*"
+fi
+
+# Build once
+mkdir -p "$build"
+echo "bench: building in $build"
+files="tb/ire_tb_pkg.sv tb/ire_tb_ahb.sv tb/ire_tb_ahb_check.sv tb/ire_tb_egress.sv"
+files="$files tb/ire_tb_pass.sv tb/ire_tb_model.sv tb/ire_tb.sv tb/cells/*.sv"
+files="$files rtl/*.sv rtl/macros/*.sv"
+if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    --top-module ire_tb -Mdir "$build/obj" $files > "$build/build.log" 2>&1; then
+  grep -m 20 "%Error" "$build/build.log"
+  echo "bench: build failed, see $build/build.log"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+# Run each and read its verdict
+passed=0
+failed=0
+total_start=$(date +%s.%N)
+for run in $runs; do
+  log="$build/$run.log"
+  start=$(date +%s.%N)
+  "$build/obj/Vire_tb" "+test=$run" +period_ns=1.111 > "$log" 2>&1
+  status=$?
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  if [ $status -eq 0 ] && grep -q "^BENCH PASS$" "$log" && ! grep -q "BENCH FAIL\|%Error" "$log"; then
+    verdict=PASS
+    passed=$((passed + 1))
+  else
+    verdict=FAIL
+    failed=$((failed + 1))
+  fi
+  printf "bench: %-12s %s  %5.1f s\n" "$run" "$verdict" "$seconds"
+  grep "^FIGURE" "$log" | sed 's/^/bench:   /'
+  if [ $verdict = FAIL ]; then
+    grep -m 5 "ERROR\|%Error" "$log" | sed 's/^/bench:   /'
+    if [ -f tb/pending ] && grep -q "^ire:bench:$run " tb/pending; then
+      echo "bench:   listed in tb/pending"
+    fi
+  fi
+done
+seconds=$(echo "$(date +%s.%N) - $total_start" | bc)
+printf "bench: runs took %.1f s\n" "$seconds"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
