@@ -1,0 +1,38 @@
+Runs
+====
+
+Each row is a run that decided something. Slacks are at the slow corner in
+ps. Placement figures use ideal clocks and placement parasitics, so they are
+estimates, and every figure rests on the macros' typical-only timing views.
+The record of each run is in the file named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS clk_core
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `synth-1 <synth-1.rst>`_
+     - 7b5dcb7
+     - synthesis
+     - +1.5 (estimate)
+     - 0
+     - --
+     - --
+     - --
+     - 10,318 (4,739 cells)
+   * - `place-1 <place-1.rst>`_
+     - e11c071
+     - placement
+     - +89.2
+     - 0
+     - --
+     - 0 (trial global route)
+     - --
+     - 10,434 (4,728 cells)
