@@ -83,3 +83,10 @@ $(PNR_DIR)/3_place.v: $(PNR_DIR)/3_place.odb flow/check_place.tcl
 	@$(PNR_ENV) $(PNR) $(PNR_FLAGS) flow/check_place.tcl > $(PNR_DIR)/check_place.log 2>&1 || \
 		{ grep 'check_place:' $(PNR_DIR)/check_place.log; rm -f $@; exit 1; }
 	@grep 'check_place:' $(PNR_DIR)/check_place.log
+
+# Time the legs of the accumulate loop and of the slot read-modify-write
+.PHONY: report-loops
+report-loops: $(PNR_DIR)/3_place.odb
+	@$(PNR_ENV) $(PNR) $(PNR_FLAGS) flow/report_loops.tcl > $(PNR_DIR)/report_loops.log 2>&1 || \
+		{ tail -20 $(PNR_DIR)/report_loops.log; exit 1; }
+	@cat $(PNR_DIR)/reports/loops.rpt

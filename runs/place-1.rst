@@ -18,6 +18,26 @@ clk_pkt  +199.5     0        0
 hclk     +1431.0    0        0
 ======== ========== ======== =======
 
+The two critical loops were timed leg by leg (``make report-loops``):
+
+==================================== ==========
+Leg                                  Slack (ps)
+==================================== ==========
+Accumulator read into U              +645.9
+Result register into the L2 add      +89.2
+Lane L3 into the result register     +102.5
+Accumulator write-back               +569.3
+Slot read into U                     +129.1
+Slot update into the write port      +403.0
+==================================== ==========
+
+The accumulate loop closes in L2 and L3 with 89 ps to spare, and its worst
+leg is the forwarding select from the result register into the L2 add. The
+accumulator read has most of a cycle, since its word is read in R and only
+registered through the forwarding multiplexer in U. The slot read into U is
+the tighter half of the read-modify-write, at +129 ps, behind the 218 ps
+access.
+
 A trial global route had no overflow. Track use was 15.8% over M2 to M7,
 with M6 the fullest at 24.7%, and 1.1% of the die above what detailed
 routing can fill, over slot bank 2. The placed design holds 55.0% of the core
