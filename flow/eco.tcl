@@ -1,0 +1,102 @@
+# Routed timing repair
+
+source $::env(PNR_SETTINGS)
+set pnr_dir $::env(PNR_DIR)
+read_db $pnr_dir/5_route.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# Free scan_en, so that hold repair also covers the shift paths between the
+# flops of a chain. Sign-off holds it in each mode by case analysis.
+unset_case_analysis [get_ports scan_en]
+source $rc_file
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set_global_routing_layer_adjustment $signal_layers 0.25
+set block [ord::get_db_block]
+
+# Extract the routed layout, and note its worst setup and hold slack and
+# its count of slew, capacitance and fanout violations
+proc misses {} {
+    extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    set limits [regexp -all -line {VIOLATED} $text]
+    puts [format "eco: setup %.1f ps, hold %.1f ps, %d limit violations" $setup $hold $limits]
+    list $setup $hold $limits
+}
+
+# Repair in rounds until the extracted layout misses nothing, three at most,
+# with only the repairs that a miss calls for
+set round 0
+lassign [misses] setup hold limits
+while {($setup < 0 || $hold < 0 || $limits > 0) && $round < 3} {
+    incr round
+    puts "eco: round $round"
+
+    # Note every cell's master and place
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+
+    # Repair on the extracted parasitics
+    remove_fillers
+    global_route -start_incremental
+    if {$limits > 0} { repair_design }
+    if {$setup < 0} { repair_timing -setup -setup_margin 2 -few_cells }
+    if {$hold < 0} { repair_timing -hold -hold_margin 2 }
+
+    # Legalize with the unchanged cells locked, so that only new and resized
+    # cells move
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set name [$inst getName]
+        if {![dict exists $cells $name] || [lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+
+    # Take the wires off every net that reaches a new, resized or moved cell
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells $name] && [dict get $cells $name] eq \
+                [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            dict set touched [$net getName] $net
+        }
+    }
+    foreach net [dict values $touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "eco: routing [dict size $touched] nets again"
+    global_route -end_incremental
+    detailed_route -output_drc $pnr_dir/reports/6_eco_drc_$round.rpt \
+        -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+    lassign [misses] setup hold limits
+}
+
+# Fill the rows, which the layout checks expect
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement
+
+# Report
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_clock_skew
+report_design_area
+
+write_db $pnr_dir/6_eco.odb
