@@ -112,16 +112,17 @@ module ire_tb;
   );
 
   ire_tb_ahb_check u_bus_check (
-    .hclk      (hclk),
-    .hresetn   (hresetn),
-    .hsel      (hsel),
-    .haddr     (haddr),
-    .htrans    (htrans),
-    .hwrite    (hwrite),
-    .hsize     (hsize),
-    .hready    (hready),
-    .hreadyout (hreadyout),
-    .hresp     (hresp)
+    .hclk       (hclk),
+    .hresetn    (hresetn),
+    .rst_core_n (rst_core_n),
+    .hsel       (hsel),
+    .haddr      (haddr),
+    .htrans     (htrans),
+    .hwrite     (hwrite),
+    .hsize      (hsize),
+    .hready     (hready),
+    .hreadyout  (hreadyout),
+    .hresp      (hresp)
   );
 
   ire_tb_egress u_egress (
@@ -343,6 +344,31 @@ module ire_tb;
     end
   endtask
 
+  // Release the three pins in the order of their delays. This is written
+  // without a fork, since the simulator's split of long initial blocks loses
+  // a fork's state there.
+  task automatic release_resets(real pkt_delay, real bus_delay, real core_delay);
+    real elapsed;
+    elapsed = 0.0;
+    for (int step = 0; step < 3; step++) begin
+      real next;
+      next = 1.0e9;
+      if (!rst_pkt_n && pkt_delay < next) next = pkt_delay;
+      if (!hresetn && bus_delay < next) next = bus_delay;
+      if (!rst_core_n && core_delay < next) next = core_delay;
+      #(next - elapsed);
+      elapsed = next;
+      if (!rst_pkt_n && pkt_delay == next) begin
+        rst_pkt_n = 1'b1;
+      end else if (!hresetn && bus_delay == next) begin
+        hresetn = 1'b1;
+      end else begin
+        rst_core_n = 1'b1;
+        core_reset_rise();
+      end
+    end
+  endtask
+
   // All three pins low together, each released after its own minimum length
   task automatic power_on();
     rst_core_n = 1'b0;
@@ -350,21 +376,7 @@ module ire_tb;
     hresetn = 1'b0;
     core_reset_fall();
     #(100.0 + random_ns(0.0, 4.0));
-    fork
-      begin
-        #(random_ns(0.0, 4.0));
-        rst_pkt_n = 1'b1;
-      end
-      begin
-        #(random_ns(0.0, 4.0));
-        hresetn = 1'b1;
-      end
-      begin
-        #(random_ns(0.0, 4.0));
-        rst_core_n = 1'b1;
-        core_reset_rise();
-      end
-    join
+    release_resets(random_ns(0.0, 4.0), random_ns(0.0, 4.0), random_ns(0.0, 4.0));
     bus_cycles(8);
     wait_engine_ready();
   endtask
@@ -2268,8 +2280,12 @@ module ire_tb;
       tick_enable = 1'b0;
     end
 
+    // Hold the assertions off until every domain has been reset once, since
+    // the registers hold no defined state before that
+    $assertoff;
     note($sformatf("start, clk_core period %0.3f ns", core_period));
     power_on();
+    $asserton;
     note("out of reset");
 
     case (test)

@@ -35,7 +35,14 @@ module ire_tb_ahb
   logic in_use = 1'b0;
   int   address_count = 0;
 
-  assign hready = data_phase_other ? other_ready : hreadyout;
+  // The bus holds hready high and htrans IDLE while hresetn is low
+  assign hready = !hresetn || (data_phase_other ? other_ready : hreadyout);
+
+  always @(negedge hresetn) begin
+    present_idle();
+    data_phase_other = 1'b0;
+    other_ready = 1'b1;
+  end
 
   initial begin
     hsel = 1'b0;

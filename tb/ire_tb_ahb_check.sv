@@ -5,11 +5,14 @@
 module ire_tb_ahb_check
   import ire_tb_pkg::*;
 #(
-  // An engine access may first wait for the previous handshake to fall and
-  // then for its own to rise. Each direction passes one synchronizer of three
-  // edges at most on each side and a register, which comes to ten hclk cycles,
-  // and two more cover the engine's group-table cycle.
-  parameter int ENGINE_WAIT_LIMIT = 12,
+  // An engine access takes 6 to 8 cycles of data phase in all
+  parameter int ENGINE_WAIT_LIMIT = 7,
+
+  // One that meets a core reset may first wait for the previous handshake to
+  // fall and then for the busy flag. Each passes one synchronizer of three
+  // edges at most on each side and a register, which comes to ten cycles, and
+  // the ERROR response takes two.
+  parameter int RESET_WAIT_LIMIT = 12,
 
   // A transfer taken while the slave is in reset is held until the reset ends,
   // at most five edges after hresetn rises.
@@ -17,6 +20,7 @@ module ire_tb_ahb_check
 ) (
   input logic        hclk,
   input logic        hresetn,
+  input logic        rst_core_n,
   input logic        hsel,
   input logic [11:0] haddr,
   input logic [1:0]  htrans,
@@ -44,6 +48,10 @@ module ire_tb_ahb_check
   int  high_edges = 1000;
   bit  started = 1'b0;
 
+  // The engine is in reset or sweeping for some 40 hclk cycles after its pin rises
+  int  core_quiet_edges = 0;
+  bit  core_touched;
+
   function automatic void fail(string message);
     errors++;
     if (errors > 20) begin
@@ -57,6 +65,12 @@ module ire_tb_ahb_check
   initial trace = $test$plusargs("trace_bus");
 
   always @(posedge hclk) begin
+    if (!rst_core_n) begin
+      core_quiet_edges = 0;
+      core_touched = 1'b1;
+    end else begin
+      core_quiet_edges++;
+    end
     if (trace) begin
       $display("[%t] bus sel %b trans %0d addr %03h write %b ready %b readyout %b resp %b active %b",
                $realtime, hsel, htrans, haddr, hwrite, hready, hreadyout, hresp, active);
@@ -111,10 +125,11 @@ module ire_tb_ahb_check
             end
           end else begin
             engine_transfers++;
-            if (waits > worst_engine_waits) begin
+            if (!core_touched && !held && waits > worst_engine_waits) begin
               worst_engine_waits = waits;
             end
-            if (waits > ENGINE_WAIT_LIMIT + (held ? RESET_HOLD_LIMIT : 0)) begin
+            if (waits > (core_touched ? RESET_WAIT_LIMIT : ENGINE_WAIT_LIMIT) +
+                        (held ? RESET_HOLD_LIMIT : 0)) begin
               fail("engine access waited too long");
             end
           end
@@ -125,7 +140,7 @@ module ire_tb_ahb_check
           end
           error_started = hresp;
           waits++;
-          if (waits > ENGINE_WAIT_LIMIT + RESET_HOLD_LIMIT + 2) begin
+          if (waits > RESET_WAIT_LIMIT + RESET_HOLD_LIMIT + 2) begin
             fail("hreadyout stuck low");
             active = 1'b0;
           end
@@ -142,6 +157,7 @@ module ire_tb_ahb_check
       write = hwrite;
       size = hsize;
       held = high_edges <= RESET_HOLD_LIMIT;
+      core_touched = core_quiet_edges < 60 || !rst_core_n;
       waits = 0;
       error_started = 1'b0;
     end
