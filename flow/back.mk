@@ -105,7 +105,9 @@ schedule: $(PNR_DIR)/6_eco.odb
 	@grep -m 3 FAIL $(PNR_DIR)/schedule_placed.log
 	@echo "schedule: the placed layout failed as it must"
 
-# Picture of the routed block for the documents
-layout-picture: $(PNR_DIR)/final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PNR_SETTINGS=$(PNR_SETTINGS) PNR_PICTURE_DEF=$< PNR_PICTURE=doc/layout.png \
-		PNR_PICTURE_WIDTH=800 openroad -no_splash -exit flow/picture.tcl > $(PNR_DIR)/layout_picture.log 2>&1
+# Picture of the routed block for the documents. OpenROAD itself draws it
+# from the DEF, since it can't read the router's database.
+layout-picture: $(PNR_DIR)/final.def flow/finish.tcl
+	QT_QPA_PLATFORM=offscreen $(BACK_ENV) PNR_PICTURE=doc/layout.png \
+		openroad -no_splash -exit flow/finish.tcl > $(PNR_DIR)/layout_picture.log 2>&1
+	@test -s doc/layout.png

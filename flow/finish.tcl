@@ -17,7 +17,28 @@ if {[info exists ::env(PNR_CORNER)]} {
 source $::env(PNR_SETTINGS)
 set pnr_dir $::env(PNR_DIR)
 
-if {![info exists view_corner]} {
+if {[info exists ::env(PNR_PICTURE)]} {
+    # Draw the routed block from its DEF, without fill, supplies and the
+    # lowest and highest layers
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    read_def $pnr_dir/final.def
+    set options {}
+    foreach layer {M1 M2 M3 M8 M9} {
+        lappend options -display_option [list Layers/$layer false]
+    }
+    foreach {control visible} {
+        Instances/Physical/Fill\ cell false
+        Nets/Power false
+        Nets/Ground false
+        Misc/Scale\ bar true
+    } {
+        lappend options -display_option [list $control $visible]
+    }
+    save_image -width 640 {*}$options $::env(PNR_PICTURE)
+} elseif {![info exists view_corner]} {
     # Write the database, DEF, netlist and abstract from the repaired layout
     read_db $pnr_dir/6_eco.odb
 
