@@ -1,0 +1,121 @@
+Clock skew schedule
+===================
+
+The 21 macros of Lyndon-IRE are clocked ahead of the ``clk_core``
+registers. Their 218 ps access then starts earlier in the cycle, which
+eases the accumulate loop and the slot read-modify-write that both start at
+a macro, and the data that registers launch into the macros arrives later
+against the macro's own edge, which meets the 50 ps input hold of the
+macros at the fast corner without a chain of buffers on every input.
+
+Schedule
+--------
+
+A group's offset is the mean latency of the ``clk_core`` registers minus
+the mean latency of the group's macro clock pins, at one corner. Both means
+take each pin's rising-edge latency midway between its early and late
+arrival, and the register mean leaves out the macros and the clock gates,
+as the port budgets of the constraints do.
+
+=========== ============================================ =========== ===========
+Group       Macros                                       Early at SS Early at FF
+=========== ============================================ =========== ===========
+accumulator 16 fakeregfile_128x64 under ``u_accum``      60 ps       35 ps
+slot        4 fakeregfile_128x64 under ``u_slot_table``  60 ps       35 ps
+group       1 fakeram7_64x28 under ``u_group_table``     60 ps       35 ps
+=========== ============================================ =========== ===========
+
+The offset is built by tree depth, so it is mostly cell delay. Cell delay
+falls by about 1.8 times from SS to FF while the wires stay as they are,
+which is why the FF offset is 35 ps rather than 60 ps. The figures come
+from placed timing and are kept in ``flow/skew_schedule.txt``, which the
+clock-tree stage and the check both read.
+
+Each group must land within 15 ps of its offset at both corners, and no
+offset may exceed 100 ps. Outside the groups the ``clk_core`` registers must
+stay within 80 ps of each other, insertion delay must stay at or under
+350 ps on ``clk_core`` and ``clk_pkt``, and hold buffers must take less than
+10% of the standard-cell area.
+
+How the tree is built
+---------------------
+
+The clock-tree stage (``flow/cts.tcl``) works as follows.
+
+1. The macros' clock pins are taken off ``clk_core``, so that the tree
+   builder balances the registers alone. Each clock then gets its own tree
+   of BUFx12 and BUFx12f cells, with clock wires priced on M5 and skew
+   bounded to 40 ps.
+2. Each scheduled macro gets a BUFx12f beside its clock pins. The two pins
+   of a two-port macro load 50 fF, which one such buffer drives within the
+   clock slew limit.
+3. The buffers of up to four neighbouring macros of one group, within
+   45 um of each other, share a trunk buffer. On the floorplan of the
+   specification this gives one trunk for each accumulator tile, two for the
+   slot tile and one for the group macro.
+4. Each trunk is hung on the net of the register tree, and given the size
+   from BUFx2 to BUFx24, that brings its macros' mean latency at SS nearest
+   the register mean less the offset. On the floorplan of the specification
+   most trunks tap the net of the root buffer, so their macros sit three
+   buffers below the clock port, against five to seven for the registers.
+   Each tap moves the register mean a little, so the trunks are tuned in
+   three rounds.
+5. Each macro's own buffer is then sized from BUFx8 to BUFx16f to bring its
+   pins nearer the target.
+6. The macro buffers and trunks are marked dont-touch, so that timing
+   repair after the tree and after routing keeps the schedule as built.
+
+After the tree the stage reads the constraints again, so that the port
+budgets count from the tree's mean arrival, and repairs setup and hold at
+SS and FF. Hold repair covers the shift paths of the scan chains too,
+because ``scan_en`` is left free in the layout stages.
+
+Checking the schedule
+---------------------
+
+``make schedule`` runs ``flow/skew_schedule.tcl`` on the repaired routed
+layout, once at SS and once at FF in separate sessions, and fails on any
+rule of the schedule section. It then runs the same check on the placed
+layout, which has no tree, and fails unless that check fails. You can check
+any stage yourself, for example the clock-tree database at FF::
+
+    PNR_SETTINGS=flow/settings.tcl SCHEDULE_DB=build/pnr/4_cts.odb SCHEDULE_CORNER=ff \
+        $PNR -threads 4 -no_splash -exit flow/skew_schedule.tcl
+
+where ``$PNR`` is the place-and-route command that ``tools/tools.mk``
+names. A routed layout is extracted, and a placed one is estimated with
+the clock wires on M5.
+
+Achieved figures
+----------------
+
+The figures below were measured on the placement of run place-1 (the
+synthesized netlist of run synth-1 on the floorplan of the specification),
+carried through the clock-tree, routing and repair stages of this flow.
+They rest on the macros' typical-only timing views and are therefore
+estimates.
+
+=========== ======= ======= ========= ======= ======= =========
+Group       SS plan SS tree SS routed FF plan FF tree FF routed
+=========== ======= ======= ========= ======= ======= =========
+accumulator 60.0    59.5    55.8      35.0    38.2    35.8
+slot        60.0    59.6    57.5      35.0    35.3    34.6
+group       60.0    56.4    54.5      35.0    34.7    33.5
+=========== ======= ======= ========= ======= ======= =========
+
+Offsets are in ps. "Tree" is the clock-tree database with placement
+estimates, and "Routed" the repaired routed database, extracted.
+
+================================ ============== ============== ============== ==============
+Register trees                   SS tree        SS routed      FF tree        FF routed
+================================ ============== ============== ============== ==============
+clk_core latency (ps)            228.8 to 243.7 212.4 to 227.7 131.6 to 147.8 123.2 to 135.4
+clk_core skew (ps)               14.9           15.3           16.3           12.2
+clk_pkt latency (ps)             158.6 to 167.4 147.0 to 157.0 96.7 to 104.9  90.1 to 97.6
+hclk latency (ps)                90.6 to 92.3   79.3 to 81.7   52.6 to 55.5   46.1 to 49.1
+Hold buffers, share of cell area 7.26%          8.56%          7.26%          8.56%
+================================ ============== ============== ============== ==============
+
+Every group stays within 6 ps of its plan at both corners. Routing lowers
+the register latencies by about 16 ps at SS against the placement
+estimate, and the macros move with them.
