@@ -16,7 +16,7 @@ test: unit signoff-bench check-place equiv-place early check-floorplan
 	@echo "test: every check passed"
 
 # Judge the lock, the design description and the testbench
-SIGNOFF_BENCH_CHECKS ?= lock,design,bench
+SIGNOFF_BENCH_CHECKS ?= lock,design,bench,mutants
 signoff-bench:
 	signoff run signoff/ire.toml --only $(SIGNOFF_BENCH_CHECKS) --out $(BUILD)/signoff-bench
 
