@@ -190,13 +190,9 @@ module ire_tb;
   int      tick_every = 0;
   bit      tick_enable = 1'b1;
   int      tick_pulses = 0;
-  longint  tick_count = 0;
   realtime next_tick = 1000.0;
 
   always @(posedge clk_core) begin
-    if (tick_us) begin
-      tick_count++;
-    end
     if (tick_pulses > 0) begin
       tick_us <= 1'b1;
       tick_pulses--;
@@ -272,6 +268,9 @@ module ire_tb;
     end else begin
       core_fall_edges = 0;
       core_rise_edges++;
+      if (core_rise_edges > 4 && $isunknown(in_ready)) begin
+        fail("unknown in_ready");
+      end
       if (core_reset_watch) begin
         if (core_rise_edges <= SWEEP_EDGES && in_ready !== 1'b0) begin
           fail($sformatf("in_ready high %0d cycles after the reset, before the sweep ended",
@@ -284,6 +283,12 @@ module ire_tb;
           core_reset_watch = 1'b0;
         end
       end
+    end
+  end
+
+  always @(posedge hclk) begin
+    if (hresetn && u_bus_check.high_edges > 4 && $isunknown(irq)) begin
+      fail("unknown irq");
     end
   end
 
@@ -688,7 +693,6 @@ module ire_tb;
       offer(header, payload, APPLY_MODEL);
       traffic_beats++;
     end
-    idle(0);
   endtask
 
   task automatic setup_traffic(int group_count, int slot_count);
@@ -896,11 +900,9 @@ module ire_tb;
     foreach (step_kind[index]) begin
       case (step_kind[index])
         "G": begin
-          idle(0);
           program_group(step_number[index], step_entry[index]);
         end
         "T": begin
-          idle(0);
           bus_write(REG_TIMEOUT, 32'(step_number[index]));
         end
         "W": idle(step_number[index]);
@@ -915,7 +917,6 @@ module ire_tb;
         end
       endcase
     end
-    idle(0);
     if (hold_credits && u_egress.hold) begin
       fail("the queue never filled, so credits were held to the end");
       u_egress.hold = 1'b0;
@@ -1103,7 +1104,6 @@ module ire_tb;
     end
     if (irq !== 1'b1) begin
       fail("no slot expired while the stream ran");
-      idle(0);
       drain(200);
       return;
     end
@@ -1132,7 +1132,6 @@ module ire_tb;
     for (int index = 0; index < 16; index++) begin
       stream_beat(stream_index++);
     end
-    idle(0);
     drain(200);
 
     // Slots whose probe did not complete them are expired
@@ -1167,7 +1166,6 @@ module ire_tb;
               random_payload(OP_INT32_SUM), APPLY_MODEL);
       end
     end
-    idle(0);
     while (cycle < irq_cycle + (TIMEOUT_US - 4) * TICK_CYCLES) begin
       @(posedge clk_core);
     end
@@ -1177,7 +1175,6 @@ module ire_tb;
               random_payload(OP_INT32_SUM), APPLY_MODEL);
       end
     end
-    idle(0);
     drain(100);
     bus_expect(REG_DROP_BASE + 12'(4 * DROP_EXPIRED), 32'(u_model.drops[DROP_EXPIRED]));
     bus_expect(REG_EXPIRED, expired_count);
@@ -1200,7 +1197,6 @@ module ire_tb;
               random_payload(OP_INT32_SUM), APPLY_MODEL);
       end
     end
-    idle(0);
     drain(200);
 
     // Clear the status, so irq falls
@@ -1369,7 +1365,6 @@ module ire_tb;
       offer(ingress_header(1'b0, OP_INT32_SUM, 6'(group), 9'(slot), 4'd1, 41'h0),
             random_payload(OP_INT32_SUM), APPLY_MODEL);
     end
-    idle(0);
     drain(400);
     if (u_model.sent_down - sent_before != 512) begin
       fail("the reference did not hold every slot free, so the check was incomplete");
@@ -1993,7 +1988,6 @@ module ire_tb;
     bus_write(REG_INT_ENABLE, 32'h2);
     bus_write(REG_IRQ_ENABLE, 32'h2);
     offer(ingress_header(1'b0, OP_INT32_SUM, 6'd40, 9'd17, 4'd0, 41'h0), 256'h0, APPLY_MODEL);
-    idle(0);
     expect_irq(1'b1, 12, "after a dropped beat");
     bus_expect(REG_INT_STATUS, 32'h2);
     bus_expect(REG_STATUS, 32'h4);
@@ -2007,7 +2001,6 @@ module ire_tb;
     // Status without its enable, then the enables in turn
     bus_write(REG_INT_ENABLE, 32'h0);
     offer(ingress_header(1'b0, OP_INT32_SUM, 6'd40, 9'd18, 4'd0, 41'h0), 256'h0, APPLY_MODEL);
-    idle(0);
     bus_cycles(12);
     bus_expect(REG_INT_STATUS, 32'h2);
     bus_expect(REG_STATUS, 32'h0);
@@ -2029,7 +2022,6 @@ module ire_tb;
           offer(ingress_header(1'b0, OP_INT32_SUM, 6'd41, 9'(index), 4'd0, 41'h0), 256'h0,
                 APPLY_MODEL);
         end
-        idle(0);
       end
       begin
         core_cycles(20);
@@ -2053,7 +2045,6 @@ module ire_tb;
     bus_write(REG_TIMEOUT, 32'd3);
     offer(ingress_header(1'b0, OP_INT32_MAX, 6'd12, 9'd77, 4'd0, 41'h0),
           random_payload(OP_INT32_MAX), APPLY_MODEL);
-    idle(0);
     expect_irq(1'b1, 200, "after a slot expired");
     bus_expect(REG_INT_STATUS, 32'h1);
     bus_expect(REG_EXPIRED, 32'h1);
@@ -2076,7 +2067,6 @@ module ire_tb;
           random_payload(OP_INT32_MAX), APPLY_MODEL);
     offer(ingress_header(1'b0, OP_INT32_MAX, 6'd12, 9'd77, 4'd0, 41'h0),
           random_payload(OP_INT32_MAX), APPLY_MODEL);
-    idle(0);
     drain(100);
 
     // Credits held by the engine
@@ -2087,7 +2077,6 @@ module ire_tb;
       offer(ingress_header(1'b0, OP_INT32_SUM, 6'd13, 9'(200 + index), 4'd4, 41'h0),
             random_payload(OP_INT32_SUM), APPLY_MODEL);
     end
-    idle(0);
     core_cycles(20);
     bus_expect(REG_CREDIT, CREDITS - 5);
     u_egress.hold = 1'b0;
@@ -2177,7 +2166,6 @@ module ire_tb;
             end
             slot = (slot + 1) % 512;
           end
-          idle(0);
         end
       join
       u_model.group_table[RACE_GROUP] = new_entry;
@@ -2236,7 +2224,6 @@ module ire_tb;
           offer(ingress_header(1'b1, OP_FP32_SUM, 6'd21, 9'(slot + 1), 4'd0, 41'h0),
                 random_payload(OP_INT32_SUM), APPLY_MODEL);
         end
-        idle(0);
         slot += 2;
       end
     end
