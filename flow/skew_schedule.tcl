@@ -1,6 +1,6 @@
 # Skew schedule
 
-# Read the planned offsets, one list of group, macro pattern, ss and ff a line
+# Read the plan, one group a line: name, macro pattern, offsets at ss and ff
 proc read_schedule {} {
     set schedule {}
     set chan [open flow/skew_schedule.txt]
