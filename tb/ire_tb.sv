@@ -1901,6 +1901,12 @@ module ire_tb;
     bus_expect(REG_GROUP_DATA, 32'h0C5A_5AEF);
     u_bus.write_sized(REG_GROUP_DATA + 2, 3'd1, 32'h0BCD_3333, resp);
     bus_expect(REG_GROUP_DATA, 32'h0BCD_5AEF);
+    u_bus.write_sized(REG_GROUP_DATA, 3'd1, 32'h4444_9A5A, resp);
+    bus_expect(REG_GROUP_DATA, 32'h0BCD_9A5A);
+    u_bus.write_sized(REG_GROUP_DATA + 1, 3'd0, 32'h5555_5A55, resp);
+    u_bus.write_sized(REG_GROUP_DATA + 2, 3'd0, 32'h66CD_6666, resp);
+    u_bus.write_sized(REG_GROUP_DATA, 3'd0, 32'h7777_77EF, resp);
+    bus_expect(REG_GROUP_DATA, 32'h0BCD_5AEF);
     bus_write(REG_GROUP_CMD, 32'h109);
     u_model.group_table[9] = 28'hBCD_5AEF;
     bus_write(REG_GROUP_CMD, 32'h009);
@@ -2036,38 +2042,74 @@ module ire_tb;
     bus_expect(REG_INT_STATUS, 32'h0);
     expect_irq(1'b0, 8, "after the last clear");
 
-    // Expired-slot interrupt, then the slot frees and opens again
+    // Expired-slot interrupt in every bank, from collecting and waiting
+    // slots, then the slots free and open again
     note("expired-slot interrupt");
     program_group(12, group_entry(16'h0003, 6'd9, 1'b0, 1'b1, OP_INT32_MAX, 1'b0));
     bus_write(REG_INT_ENABLE, 32'h1);
     tick_every = 10;
     tick_enable = 1'b1;
     bus_write(REG_TIMEOUT, 32'd3);
-    offer(ingress_header(1'b0, OP_INT32_MAX, 6'd12, 9'd77, 4'd0, 41'h0),
+    for (int slot = 76; slot < 80; slot++) begin
+      offer(ingress_header(1'b0, OP_INT32_MAX, 6'd12, 9'(slot), 4'd0, 41'h0),
+            random_payload(OP_INT32_MAX), APPLY_MODEL);
+    end
+    offer(ingress_header(1'b0, OP_INT32_MAX, 6'd12, 9'd78, 4'd1, 41'h0),
           random_payload(OP_INT32_MAX), APPLY_MODEL);
     expect_irq(1'b1, 200, "after a slot expired");
     bus_expect(REG_INT_STATUS, 32'h1);
-    bus_expect(REG_EXPIRED, 32'h1);
     begin
       int polls;
       polls = 0;
       do begin
         bus_read(REG_FREED, data);
         polls++;
-      end while (data == 0 && polls < 40);
-      check_value("FREED", data, 32'h1);
+      end while (data < 4 && polls < 60);
+      check_value("FREED", data, 32'h4);
     end
-    u_model.free_slot(77);
+    bus_expect(REG_EXPIRED, 32'h4);
     bus_write(REG_TIMEOUT, 32'h0);
     tick_every = 0;
     bus_expect(REG_INT_STATUS, 32'h1);
     bus_write(REG_INT_STATUS, 32'h1);
     expect_irq(1'b0, 8, "after the expiry status was cleared");
-    offer(ingress_header(1'b0, OP_INT32_MAX, 6'd12, 9'd77, 4'd1, 41'h0),
-          random_payload(OP_INT32_MAX), APPLY_MODEL);
-    offer(ingress_header(1'b0, OP_INT32_MAX, 6'd12, 9'd77, 4'd0, 41'h0),
-          random_payload(OP_INT32_MAX), APPLY_MODEL);
+    for (int slot = 76; slot < 80; slot++) begin
+      u_model.free_slot(slot);
+      offer(ingress_header(1'b0, OP_INT32_MAX, 6'd12, 9'(slot), 4'd1, 41'h0),
+            random_payload(OP_INT32_MAX), APPLY_MODEL);
+      offer(ingress_header(1'b0, OP_INT32_MAX, 6'd12, 9'(slot), 4'd0, 41'h0),
+            random_payload(OP_INT32_MAX), APPLY_MODEL);
+      offer(ingress_header(1'b1, OP_INT32_MAX, 6'd12, 9'(slot), 4'd0, 41'h0),
+            random_payload(OP_INT32_MAX), APPLY_MODEL);
+    end
     drain(100);
+
+    // Ages across the wrap of the 14-bit time
+    note("expiry across the wrap of the microsecond time");
+    tick_enable = 1'b0;
+    bus_read(REG_TIME, data);
+    tick_pulses = (16379 - int'(data[13:0]) + 16384) % 16384;
+    wait (tick_pulses == 0);
+    core_cycles(4);
+    bus_expect(REG_TIME, 32'd16379);
+    bus_write(REG_TIMEOUT, 32'd8);
+    offer(ingress_header(1'b0, OP_INT32_MAX, 6'd12, 9'd90, 4'd0, 41'h0),
+          random_payload(OP_INT32_MAX), APPLY_MODEL);
+    core_cycles(8);
+    tick_pulses = 6;
+    core_cycles(400);
+    bus_expect(REG_TIME, 32'd1);
+    bus_read(REG_INT_STATUS, data);
+    check_value("INT_STATUS at age 6 of 8", data & 32'h1, 32'h0);
+    tick_pulses = 2;
+    core_cycles(400);
+    bus_expect(REG_TIME, 32'd3);
+    bus_read(REG_INT_STATUS, data);
+    check_value("INT_STATUS at age 8 of 8", data & 32'h1, 32'h1);
+    bus_write(REG_TIMEOUT, 32'h0);
+    bus_write(REG_INT_STATUS, 32'h1);
+    bus_expect(REG_EXPIRED, 32'h5);
+    u_model.slot_state[90] = SLOT_EXPIRED;
 
     // Credits held by the engine
     note("credits");

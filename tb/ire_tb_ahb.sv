@@ -35,13 +35,22 @@ module ire_tb_ahb
   logic in_use = 1'b0;
   int   address_count = 0;
 
+  // Pins change a little after each edge, since the simulator can otherwise
+  // let the slave see them at the same edge
+  localparam real DRIVE_DELAY = 0.1;
+
   // The bus holds hready high and htrans IDLE while hresetn is low
   assign hready = !hresetn || (data_phase_other ? other_ready : hreadyout);
 
+  // A master in reset may drive any write data after the cut cycle, which
+  // the slave must not take
   always @(negedge hresetn) begin
     present_idle();
     data_phase_other = 1'b0;
     other_ready = 1'b1;
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    hwdata = $urandom();
   end
 
   initial begin
@@ -52,10 +61,6 @@ module ire_tb_ahb
     hsize = 3'd2;
     hwdata = 32'h0;
   end
-
-  // Pins change a little after each edge, since the simulator can otherwise
-  // let the slave see them at the same edge
-  localparam real DRIVE_DELAY = 0.1;
 
   // Address phase of one bus cycle
   task automatic present(bus_item_t item);
