@@ -547,7 +547,7 @@ module ire_tb;
       low = random_half();
       return {high, low};
     end
-    if (choice < 8) begin
+    if (choice < 14) begin
       case ($urandom_range(0, 7))
         0: word = 32'h0000_0000;
         1: word = 32'h8000_0000;
@@ -571,11 +571,18 @@ module ire_tb;
   function automatic logic [15:0] random_half();
     /* verilator no_inline_task */
     logic [15:0] half;
+    int choice;
     half = 16'($urandom());
-    if ($urandom_range(0, 9) < 7) begin
+    choice = $urandom_range(0, 99);
+    if (choice < 70) begin
       half[14:7] = 8'(120 + $urandom_range(0, 14));
-    end else if ($urandom_range(0, 3) == 0) begin
-      half[14:7] = ($urandom_range(0, 1) != 0) ? 8'hFF : 8'h00;
+    end else if (choice < 78) begin
+      half[14:0] = 15'h7F80;
+    end else if (choice < 82) begin
+      half[14:7] = 8'hFF;
+      half[6] = 1'b1;
+    end else if (choice < 88) begin
+      half[14:7] = 8'h00;
     end
     return half;
   endfunction
@@ -598,7 +605,8 @@ module ire_tb;
     return payload;
   endfunction
 
-  function automatic logic [27:0] random_group_entry();
+  // An operation of -1 draws one, the reserved code included
+  function automatic logic [27:0] random_group_entry(int operation);
     logic [15:0] mask;
     int children;
     logic [2:0] op;
@@ -607,7 +615,11 @@ module ire_tb;
     for (int index = 0; index < children; index++) begin
       mask[$urandom_range(0, 15)] = 1'b1;
     end
-    op = ($urandom_range(0, 15) == 0) ? OP_RESERVED : 3'($urandom_range(0, 6));
+    if (operation >= 0) begin
+      op = 3'(operation);
+    end else begin
+      op = ($urandom_range(0, 15) == 0) ? OP_RESERVED : 3'($urandom_range(0, 6));
+    end
     return group_entry(mask, 6'($urandom()), 1'($urandom()), ($urandom_range(0, 9) != 0), op,
                        1'($urandom()));
   endfunction
@@ -701,7 +713,7 @@ module ire_tb;
     recent_slots.delete();
     for (int index = 0; index < group_count; index++) begin
       traffic_groups.push_back(index);
-      program_group(index, random_group_entry());
+      program_group(index, random_group_entry(index < 14 ? index % 7 : -1));
     end
     for (int index = 0; index < slot_count; index++) begin
       traffic_slots.push_back($urandom_range(0, 511));
@@ -1341,7 +1353,7 @@ module ire_tb;
           if (command_time < rise_time) begin
             reset_options();
           end
-          group = (group == 63) ? 48 : group + 1;
+          group = (group == (all_groups ? 63 : 51)) ? 48 : group + 1;
           if ($urandom_range(0, 2) == 0) begin
             bus_cycles($urandom_range(1, 3));
           end
@@ -1378,7 +1390,7 @@ module ire_tb;
     // Random tables, then a reset of minimum length in mid-traffic
     note("random group table and slots, then a core reset in mid-traffic");
     for (int index = 0; index < 64; index++) begin
-      program_group(index, random_group_entry());
+      program_group(index, random_group_entry(-1));
     end
     traffic_groups.delete();
     for (int index = 0; index < 48; index++) begin
@@ -1446,12 +1458,20 @@ module ire_tb;
       note($sformatf("%0d group commands ended OKAY and %0d ERROR", commands_okay, commands_error));
     end
 
-    // A reset in each hclk cycle of a read and of a write
+    // A reset in each hclk cycle of a read and of a write, and at more phases
+    // of the cycles in which the response is due
     for (int write = 0; write < 2; write++) begin
-      for (int offset = 0; offset < 10; offset++) begin
+      int okay_count;
+      okay_count = 0;
+      for (int trial = 0; trial < 20; trial++) begin
         logic [31:0] old_value;
         logic [31:0] new_value;
         int address_count;
+        int offset;
+        real phase;
+        offset = (trial < 10) ? trial : 2 + (trial - 10) % 5;
+        phase = (trial < 10) ? random_ns(0.2, bus_period - 0.2)
+                             : 0.3 + 1.7 * real'((trial - 10) / 5) + random_ns(0.0, 0.4);
         old_value = 32'h1000 + $urandom_range(0, 32'hFFF);
         new_value = 32'h2000 + $urandom_range(0, 32'hFFF);
         bus_write(REG_TIMEOUT, old_value);
@@ -1468,10 +1488,13 @@ module ire_tb;
           begin
             wait (u_bus.address_count != address_count);
             bus_cycles(offset);
-            #(random_ns(0.2, bus_period - 0.2));
+            #(phase);
             core_reset_pulse(CORE_RESET_NS);
           end
         join
+        if (resp == RESP_OKAY) begin
+          okay_count++;
+        end
         if (!write && resp == RESP_OKAY) begin
           check_value("TIMEOUT read across a core reset", data, old_value);
         end
@@ -1496,6 +1519,11 @@ module ire_tb;
         bus_expect(REG_STATUS, 32'h0);
         bus_write(REG_TIMEOUT, new_value);
         bus_expect(REG_TIMEOUT, new_value);
+      end
+      if (write) begin
+        note($sformatf("%0d of 20 writes across a core reset ended OKAY, the others ERROR", okay_count));
+      end else begin
+        note($sformatf("%0d of 20 reads across a core reset ended OKAY, the others ERROR", okay_count));
       end
     end
     bus_write(REG_TIMEOUT, 0);
@@ -2043,14 +2071,15 @@ module ire_tb;
     expect_irq(1'b0, 8, "after the last clear");
 
     // Expired-slot interrupt in every bank, from collecting and waiting
-    // slots, then the slots free and open again
+    // slots and from two neighbours in each bank, then the slots free and
+    // open again
     note("expired-slot interrupt");
     program_group(12, group_entry(16'h0003, 6'd9, 1'b0, 1'b1, OP_INT32_MAX, 1'b0));
     bus_write(REG_INT_ENABLE, 32'h1);
     tick_every = 10;
     tick_enable = 1'b1;
     bus_write(REG_TIMEOUT, 32'd3);
-    for (int slot = 76; slot < 80; slot++) begin
+    for (int slot = 76; slot < 84; slot++) begin
       offer(ingress_header(1'b0, OP_INT32_MAX, 6'd12, 9'(slot), 4'd0, 41'h0),
             random_payload(OP_INT32_MAX), APPLY_MODEL);
     end
@@ -2064,16 +2093,16 @@ module ire_tb;
       do begin
         bus_read(REG_FREED, data);
         polls++;
-      end while (data < 4 && polls < 60);
-      check_value("FREED", data, 32'h4);
+      end while (data < 8 && polls < 60);
+      check_value("FREED", data, 32'h8);
     end
-    bus_expect(REG_EXPIRED, 32'h4);
+    bus_expect(REG_EXPIRED, 32'h8);
     bus_write(REG_TIMEOUT, 32'h0);
     tick_every = 0;
     bus_expect(REG_INT_STATUS, 32'h1);
     bus_write(REG_INT_STATUS, 32'h1);
     expect_irq(1'b0, 8, "after the expiry status was cleared");
-    for (int slot = 76; slot < 80; slot++) begin
+    for (int slot = 76; slot < 84; slot++) begin
       u_model.free_slot(slot);
       offer(ingress_header(1'b0, OP_INT32_MAX, 6'd12, 9'(slot), 4'd1, 41'h0),
             random_payload(OP_INT32_MAX), APPLY_MODEL);
@@ -2108,7 +2137,7 @@ module ire_tb;
     check_value("INT_STATUS at age 8 of 8", data & 32'h1, 32'h1);
     bus_write(REG_TIMEOUT, 32'h0);
     bus_write(REG_INT_STATUS, 32'h1);
-    bus_expect(REG_EXPIRED, 32'h5);
+    bus_expect(REG_EXPIRED, 32'h9);
     u_model.slot_state[90] = SLOT_EXPIRED;
 
     // Credits held by the engine

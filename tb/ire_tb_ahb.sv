@@ -23,9 +23,7 @@ module ire_tb_ahb
   bus_item_t   items [$];
   logic [31:0] result_data [$];
   int          result_resp [$];
-  int          result_waits [$];
   realtime     result_address_time [$];
-  realtime     result_done_time [$];
 
   // A second slave on the same bus, so that hready can fall while this one is not selected
   logic data_phase_other = 1'b0;
@@ -112,15 +110,11 @@ module ire_tb_ahb
     count = items.size();
     result_data.delete();
     result_resp.delete();
-    result_waits.delete();
     result_address_time.delete();
-    result_done_time.delete();
     for (int index = 0; index < count; index++) begin
       result_data.push_back(32'h0);
       result_resp.push_back(RESP_LOST);
-      result_waits.push_back(0);
       result_address_time.push_back(0.0);
-      result_done_time.push_back(0.0);
     end
 
     address_index = 0;
@@ -139,7 +133,6 @@ module ire_tb_ahb
         if (data_index >= 0) begin
           result_data[data_index] = hrdata;
           result_resp[data_index] = hresp ? RESP_ERROR : RESP_OKAY;
-          result_done_time[data_index] = $realtime;
         end
 
         // Move the address phase into the data phase
@@ -165,7 +158,6 @@ module ire_tb_ahb
           present_idle();
         end
       end else if (data_index >= 0) begin
-        result_waits[data_index]++;
         if (data_phase_other) begin
           other_waits--;
           #(DRIVE_DELAY);

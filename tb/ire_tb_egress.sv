@@ -14,25 +14,18 @@ module ire_tb_egress
   output logic         eg_credit
 );
 
-  // Expected beats in egress order. An optional beat may be missing, and a
-  // beat with an alternative may take either form.
+  // Expected beats in egress order. An optional beat may be missing.
   logic [63:0]  expected_header [$];
   logic [255:0] expected_payload [$];
-  logic [63:0]  alternative_header [$];
-  logic [255:0] alternative_payload [$];
-  bit           has_alternative [$];
   bit           optional [$];
   int           tag [$];
 
   // Beats seen, with the tag of the expectation they matched
   int     seen_tag [$];
   longint seen_cycle [$];
-  bit     seen_alternative [$];
 
   int errors = 0;
   int beats = 0;
-  int skipped = 0;
-  int error_limit = 20;
 
   // Credit return, held by the run or in random stretches
   bit hold = 1'b0;
@@ -49,7 +42,7 @@ module ire_tb_egress
 
   function automatic void fail(string message);
     errors++;
-    if (errors <= error_limit) begin
+    if (errors <= 20) begin
       $display("[%t] ERROR egress: cycle %0d: %s", $realtime, cycle, message);
     end
   endfunction
@@ -57,20 +50,8 @@ module ire_tb_egress
   function automatic void expect_beat(logic [63:0] header, logic [255:0] payload, int beat_tag);
     expected_header.push_back(header);
     expected_payload.push_back(payload);
-    alternative_header.push_back(64'h0);
-    alternative_payload.push_back(256'h0);
-    has_alternative.push_back(1'b0);
     optional.push_back(1'b0);
     tag.push_back(beat_tag);
-  endfunction
-
-  function automatic void expect_either(logic [63:0] header, logic [255:0] payload,
-                                        logic [63:0] other_header, logic [255:0] other_payload,
-                                        int beat_tag);
-    expect_beat(header, payload, beat_tag);
-    alternative_header[$] = other_header;
-    alternative_payload[$] = other_payload;
-    has_alternative[$] = 1'b1;
   endfunction
 
   function automatic void expect_maybe(logic [63:0] header, logic [255:0] payload, int beat_tag);
@@ -98,9 +79,6 @@ module ire_tb_egress
   function automatic void clear();
     expected_header.delete();
     expected_payload.delete();
-    alternative_header.delete();
-    alternative_payload.delete();
-    has_alternative.delete();
     optional.delete();
     tag.delete();
   endfunction
@@ -108,31 +86,17 @@ module ire_tb_egress
   function automatic void clear_log();
     seen_tag.delete();
     seen_cycle.delete();
-    seen_alternative.delete();
   endfunction
 
   function automatic void pop();
     void'(expected_header.pop_front());
     void'(expected_payload.pop_front());
-    void'(alternative_header.pop_front());
-    void'(alternative_payload.pop_front());
-    void'(has_alternative.pop_front());
     void'(optional.pop_front());
     void'(tag.pop_front());
   endfunction
 
-  function automatic bit same_beat(int index, logic [63:0] header, logic [255:0] payload,
-                                 output bit alternative);
-    alternative = 1'b0;
-    if (header === expected_header[index] && payload === expected_payload[index]) begin
-      return 1'b1;
-    end
-    if (has_alternative[index] && header === alternative_header[index] &&
-        payload === alternative_payload[index]) begin
-      alternative = 1'b1;
-      return 1'b1;
-    end
-    return 1'b0;
+  function automatic bit same_beat(int index, logic [63:0] header, logic [255:0] payload);
+    return header === expected_header[index] && payload === expected_payload[index];
   endfunction
 
   // Compare each beat with the head of the expected queue
@@ -140,26 +104,23 @@ module ire_tb_egress
   initial trace = $test$plusargs("trace_egress");
 
   task automatic check_beat(logic [63:0] header, logic [255:0] payload);
-    bit alternative;
     if (trace) begin
       $display("[%t] egress cycle %0d header %016h payload %064h", $realtime, cycle, header,
                payload);
     end
-    while (optional.size() > 0 && optional[0] && !same_beat(0, header, payload, alternative)) begin
-      skipped++;
+    while (optional.size() > 0 && optional[0] && !same_beat(0, header, payload)) begin
       pop();
     end
     if (expected_header.size() == 0) begin
       fail($sformatf("unexpected beat header %016h payload %064h", header, payload));
       return;
     end
-    if (!same_beat(0, header, payload, alternative)) begin
+    if (!same_beat(0, header, payload)) begin
       fail($sformatf("beat %0d (tag %0d) differs:\n  expected header %016h payload %064h\n  seen     header %016h payload %064h",
                      beats, tag[0], expected_header[0], expected_payload[0], header, payload));
     end
     seen_tag.push_back(tag[0]);
     seen_cycle.push_back(cycle);
-    seen_alternative.push_back(alternative);
     pop();
   endtask
 
