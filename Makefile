@@ -9,7 +9,8 @@ all: place
 
 include tools/tools.mk
 include flow/flow.mk
--include flow/back.mk
+include flow/back.mk
+include signoff/own.mk
 
 # Run the checks that CI runs
 test: unit signoff-bench check-place equiv-place early check-floorplan
@@ -23,6 +24,17 @@ signoff-bench:
 # Prove the placed netlist, with its scan chains, equal to the RTL
 equiv-place: $(BUILD)/pnr/3_place.v
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/pnr/3_place.v EQUIV_DIR=$(BUILD)/pnr/equiv
+
+# Rebuild to GDS and judge the whole block, then run the project's own checks.
+# Every check runs even where an earlier one fails, and the target fails at
+# the end if any did.
+signoff: final
+	@status=0; \
+	signoff run signoff/ire.toml || status=1; \
+	$(MAKE) own-checks schedule || status=1; \
+	python3 scripts/check_floorplan.py --def $(BUILD)/pnr/final.def --settings flow/settings.tcl \
+		--chains $(BUILD)/pnr/scan_chains.txt || status=1; \
+	exit $$status
 
 # Judge the placed design's constraints and taps before routing
 early: $(BUILD)/pnr/3_place.def

@@ -19,7 +19,10 @@ puts "place: first global placement took [expr {[clock seconds] - $start}] s"
 # Stitch the chains by location and buffer the scan enable
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
-# Tie the new scan-enable buffers to the supplies
+# Buffer every input port, so that each port drives one cell of known size
+buffer_ports -inputs
+
+# Tie the new scan-enable and port buffers to the supplies
 global_connect
 
 # Place again for timing, from the first placement
