@@ -12,7 +12,7 @@ SIM_THREADS ?= 4
 EQUIV_THREADS ?= 8
 
 PNR_FLAGS ?= -threads $(PNR_THREADS) -no_splash -exit
-SIM_FLAGS ?= --threads $(SIM_THREADS)
+SIM_FLAGS ?= --threads $(SIM_THREADS) --build-threads 1
 
 # Parameters of the top, such as LANES=4, for synthesis and the reference alike
 SYNTH_PARAMETERS ?=
