@@ -45,10 +45,14 @@ module ire_tb_pass (
     logic [271:0] sampled;
 
     sampled = pt_in;
+    // Judge pt_out only once the first reset has acted, since before it
+    // the stages hold whatever state they powered up in
     if (!rst_pkt_n) begin
       fall_edges++;
       rise_edges = 0;
-      started = 1'b1;
+      if (fall_edges >= 4) begin
+        started = 1'b1;
+      end
     end else begin
       rise_edges++;
       fall_edges = 0;
