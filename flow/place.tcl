@@ -19,8 +19,9 @@ puts "place: first global placement took [expr {[clock seconds] - $start}] s"
 # Stitch the chains by location and buffer the scan enable
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
-# Buffer every input port, so that each port drives one cell of known size
-buffer_ports -inputs
+# Buffer every port, the stitched scan outputs included, so that each port
+# meets one cell of known size
+buffer_ports -inputs -outputs
 
 # Tie the new scan-enable and port buffers to the supplies
 global_connect

@@ -70,13 +70,13 @@ set m5_pitch 5.4
 set m5_macro_pitch 2.7
 set pdn_macro_halo 0.54
 set m6_width 0.288
-set m6_pitch 10.8
+set m6_pitch 5.4
 set m7_width 0.544
 set m7_pitch 10.8
 set m8_width 1.6
-set m8_pitch 21.6
+set m8_pitch 10.8
 set m9_width 1.6
-set m9_pitch 21.6
+set m9_pitch 10.8
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 set tap_cell TAPCELL_ASAP7_75t_R
