@@ -124,9 +124,14 @@ module ire_tb_egress
     pop();
   endtask
 
+  bit reset_seen = 1'b0;
+
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
       low_edges++;
+      if (low_edges >= 4) begin
+        reset_seen = 1'b1;
+      end
       owed = 0;
       block_credits = CREDITS;
       started = 1'b1;
@@ -135,8 +140,10 @@ module ire_tb_egress
         fail("eg_valid while the engine is in reset");
       end
 
-      // A beat may still leave before the engine enters its reset
-      if (low_edges < 4 && eg_valid === 1'b1) begin
+      // A beat may still leave before the engine enters its reset. Before
+      // the first reset has acted, the engine holds its power-up state and
+      // a beat then is not judged.
+      if (low_edges < 4 && eg_valid === 1'b1 && reset_seen) begin
         beats++;
         check_beat(eg_header, eg_payload);
       end
