@@ -89,33 +89,32 @@ the clock wires on M5.
 Achieved figures
 ----------------
 
-The figures below were measured on the placement of run place-1 (the
-synthesized netlist of run synth-1 on the floorplan of the specification),
-carried through the clock-tree, routing and repair stages of this flow.
-They rest on the macros' typical-only timing views and are therefore
-estimates.
+The figures below were measured by ``make schedule`` on the repaired routed
+layout of run signoff-2, extracted, at SS and FF in separate sessions. They
+rest on the macros' typical-only timing views and are therefore estimates.
 
-=========== ======= ======= ========= ======= ======= =========
-Group       SS plan SS tree SS routed FF plan FF tree FF routed
-=========== ======= ======= ========= ======= ======= =========
-accumulator 60.0    59.5    55.8      35.0    38.2    35.8
-slot        60.0    59.6    57.5      35.0    35.3    34.6
-group       60.0    56.4    54.5      35.0    34.7    33.5
-=========== ======= ======= ========= ======= ======= =========
+=========== ======= ========= ======= =========
+Group       SS plan SS routed FF plan FF routed
+=========== ======= ========= ======= =========
+accumulator 60.0    56.1      35.0    31.9
+slot        60.0    55.1      35.0    41.6
+group       60.0    45.4      35.0    25.2
+=========== ======= ========= ======= =========
 
-Offsets are in ps. "Tree" is the clock-tree database with placement
-estimates, and "Routed" the repaired routed database, extracted.
+Offsets are in ps early against the ``clk_core`` register mean.
 
-================================ ============== ============== ============== ==============
-Register trees                   SS tree        SS routed      FF tree        FF routed
-================================ ============== ============== ============== ==============
-clk_core latency (ps)            228.8 to 243.7 212.4 to 227.7 131.6 to 147.8 123.2 to 135.4
-clk_core skew (ps)               14.9           15.3           16.3           12.2
-clk_pkt latency (ps)             158.6 to 167.4 147.0 to 157.0 96.7 to 104.9  90.1 to 97.6
-hclk latency (ps)                90.6 to 92.3   79.3 to 81.7   52.6 to 55.5   46.1 to 49.1
-Hold buffers, share of cell area 7.26%          8.56%          7.26%          8.56%
-================================ ============== ============== ============== ==============
+================================ ============== ==============
+Register trees                   SS routed      FF routed
+================================ ============== ==============
+clk_core latency (ps)            206.8 to 239.9 118.4 to 150.1
+clk_core skew (ps)               33.1           31.7
+clk_pkt latency (ps)             150.4 to 155.7 86.1 to 93.1
+hclk latency (ps)                81.5 to 83.8   47.4 to 50.6
+Hold buffers, share of cell area 8.25%          8.25%
+================================ ============== ==============
 
-Every group stays within 6 ps of its plan at both corners. Routing lowers
-the register latencies by about 16 ps at SS against the placement
-estimate, and the macros move with them.
+Every group is within 15 ps of its plan at both corners. The group macro is
+the closest to the limit, 14.6 ps late against its SS plan, since its single
+pin sits on a trunk of its own whose smallest step is one buffer size. The
+sign-off command read 34.7 ps of clock skew and 217 ps of mean latency on
+the same layout.
