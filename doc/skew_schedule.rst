@@ -114,7 +114,7 @@ Hold buffers, share of cell area 8.25%          8.25%
 ================================ ============== ==============
 
 Every group is within 15 ps of its plan at both corners. The group macro is
-the closest to the limit, 14.6 ps late against its SS plan, since its single
+the closest to the limit, 14.6 ps late against its SS plan, most likely because its single
 pin sits on a trunk of its own whose smallest step is one buffer size. The
 sign-off command read 34.7 ps of clock skew and 217 ps of mean latency on
 the same layout.

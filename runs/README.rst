@@ -36,3 +36,21 @@ The record of each run is in the file named in the first column.
      - 0 (trial global route)
      - --
      - 10,434 (4,728 cells)
+   * - `route-1 <route-1.rst>`_
+     - c72ce5b
+     - GDS and views
+     - +88.0 (extracted)
+     - 0
+     - +0.3 (FF)
+     - 0
+     - 0
+     - 11,917 (design area)
+   * - route-2, `signoff-1 <signoff-1.rst>`_
+     - 71bac93
+     - GDS, whole sign-off
+     - +55.6 (sign-off, func SS)
+     - 0
+     - +3.0 (sign-off, func FF)
+     - 0
+     - 0
+     - 6,159 cells, 20,404 core
