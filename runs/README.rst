@@ -54,3 +54,12 @@ The record of each run is in the file named in the first column.
      - 0
      - 0
      - 6,159 cells, 20,404 core
+   * - route-3, `signoff-2 <signoff-2.rst>`_
+     - 0551ebe
+     - GDS, whole sign-off
+     - +69.8 (sign-off, func SS)
+     - 0
+     - +2.1 (sign-off, func FF)
+     - 0
+     - 0
+     - 6,244 cells, 20,404 core
