@@ -278,6 +278,16 @@ M5 over every macro to its M4 supply pins and rises through M6 and M7 to M8
 and M9. The block's supply pins are the M9 straps. Static drop must stay under
 3% with each two-port macro at 3 mW and the group macro at 1 mW.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as of the run that first passed the whole sign-off on the
+layout apart from the testbench's start-up checks. The frozen outline is a
+die of 167.184 by 129.600 um and a core of 162.864 by 125.280 um (20,404 um2,
+aspect 1.300), sized from the first full synthesis (32,607 cells of 4,740 um2
+and the macros' 5,706 um2) at 52%. Later RTL changes need a reason from a
+report, a review or a failing test.
+
 Clock trees and skew schedule
 -----------------------------
 
