@@ -84,7 +84,8 @@
       "+test=regs",
       "+test=passthrough",
       "+test=race",
-      "+test=random"
+      "+test=random",
+      "+test=misuse"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2321,6 +2321,301 @@ module ire_tb;
     bus_expect(REG_INT_STATUS, 32'h2);
   endtask
 
+  // Misuse of slots
+
+  // Expected counters of the misuse run, from a fresh engine
+  longint misuse_drops [DROP_CLASSES];
+  longint misuse_accepted = 0;
+  longint misuse_sent_up = 0;
+  longint misuse_sent_down = 0;
+  longint misuse_expired = 0;
+  longint misuse_freed = 0;
+
+  task automatic misuse_beat(logic kind, int group, int slot, int child, logic [255:0] payload);
+    offer(ingress_header(kind, OP_INT32_SUM, 6'(group), 9'(slot), 4'(child), 41'h0), payload,
+          APPLY_NONE);
+  endtask
+
+  task automatic misuse_counters(string step);
+    logic [31:0] count;
+    note($sformatf("%s: counters", step));
+    for (int index = 0; index < DROP_CLASSES; index++) begin
+      bus_read(REG_DROP_BASE + 12'(4 * index), count);
+      check_value($sformatf("%s: DROP_%s", step, drop_name(index)), count,
+                  32'(misuse_drops[index]));
+    end
+    bus_read(REG_ACCEPTED, count);
+    check_value($sformatf("%s: ACCEPTED", step), count, 32'(misuse_accepted));
+    bus_read(REG_SENT_UP, count);
+    check_value($sformatf("%s: SENT_UP", step), count, 32'(misuse_sent_up));
+    bus_read(REG_SENT_DOWN, count);
+    check_value($sformatf("%s: SENT_DOWN", step), count, 32'(misuse_sent_down));
+    bus_read(REG_EXPIRED, count);
+    check_value($sformatf("%s: EXPIRED", step), count, 32'(misuse_expired));
+    bus_read(REG_FREED, count);
+    check_value($sformatf("%s: FREED", step), count, 32'(misuse_freed));
+  endtask
+
+  // Expect the result of a root slot or a release, sent down
+  function automatic void misuse_down(int group, int slot, logic [15:0] dest,
+                                      logic [255:0] payload, int beat_tag);
+    u_egress.expect_beat(egress_header(1'b1, OP_INT32_SUM, 6'(group), 9'(slot), 6'd0, dest),
+                         payload, beat_tag);
+    misuse_sent_down++;
+  endfunction
+
+  function automatic void misuse_up(int group, int slot, int parent, logic [255:0] payload,
+                                    int beat_tag);
+    u_egress.expect_beat(egress_header(1'b0, OP_INT32_SUM, 6'(group), 9'(slot), 6'(parent),
+                                       16'h0),
+                         payload, beat_tag);
+    misuse_sent_up++;
+  endfunction
+
+  task automatic misuse_duplicates();
+    localparam int GROUP = 1;
+    localparam int SLOT = 40;
+    logic [255:0] first [2];
+    logic [255:0] second [2];
+
+    note("duplicate beats to a root slot");
+    program_group(GROUP, group_entry(16'h0003, 6'd0, 1'b1, 1'b1, OP_INT32_SUM, 1'b0));
+    first[0] = random_payload(OP_INT32_SUM);
+    first[1] = random_payload(OP_INT32_SUM);
+    second[0] = random_payload(OP_INT32_SUM);
+    second[1] = random_payload(OP_INT32_SUM);
+
+    // Complete the slot once
+    misuse_beat(1'b0, GROUP, SLOT, 0, first[0]);
+    misuse_beat(1'b0, GROUP, SLOT, 1, first[1]);
+    misuse_accepted += 2;
+    misuse_down(GROUP, SLOT, 16'h0003, reduce_segment(OP_INT32_SUM, first[0], first[1]), 1);
+    drain(200);
+
+    // Copies of both beats after the slot has freed open it again
+    misuse_beat(1'b0, GROUP, SLOT, 0, first[0]);
+    misuse_beat(1'b0, GROUP, SLOT, 1, first[1]);
+    misuse_accepted += 2;
+    misuse_down(GROUP, SLOT, 16'h0003, reduce_segment(OP_INT32_SUM, first[0], first[1]), 2);
+    drain(200);
+    misuse_counters("copies after the slot freed");
+
+    // A copy while the slot is collecting is a REPEAT
+    misuse_beat(1'b0, GROUP, SLOT, 0, second[0]);
+    misuse_beat(1'b0, GROUP, SLOT, 0, second[0]);
+    misuse_beat(1'b0, GROUP, SLOT, 1, second[1]);
+    misuse_accepted += 2;
+    misuse_drops[DROP_REPEAT]++;
+    misuse_down(GROUP, SLOT, 16'h0003, reduce_segment(OP_INT32_SUM, second[0], second[1]), 3);
+    drain(200);
+    misuse_counters("copy while collecting");
+  endtask
+
+  task automatic misuse_no_timeout();
+    localparam int ROOT_GROUP = 2;
+    localparam int UP_GROUP = 3;
+    localparam int ROOT_SLOT = 81;
+    localparam int UP_SLOT = 82;
+    localparam int PARENT = 12;
+    localparam int TICKS = 17000;
+    logic [255:0] payload [3];
+    logic [31:0]  time_before;
+    logic [31:0]  time_after;
+    logic [31:0]  data;
+    longint       ticks;
+
+    note("slots left open with TIMEOUT at zero");
+    bus_expect(REG_TIMEOUT, 32'h0);
+    program_group(ROOT_GROUP, group_entry(16'h0003, 6'd0, 1'b1, 1'b1, OP_INT32_SUM, 1'b0));
+    program_group(UP_GROUP, group_entry(16'h0001, 6'(PARENT), 1'b0, 1'b1, OP_INT32_SUM, 1'b0));
+    foreach (payload[index]) begin
+      payload[index] = random_payload(OP_INT32_SUM);
+    end
+
+    // Leave one slot collecting and one waiting for its release
+    misuse_beat(1'b0, ROOT_GROUP, ROOT_SLOT, 0, payload[0]);
+    misuse_beat(1'b0, UP_GROUP, UP_SLOT, 0, payload[1]);
+    misuse_accepted += 2;
+    misuse_up(UP_GROUP, UP_SLOT, PARENT, payload[1], 11);
+    drain(200);
+
+    // Tick every cycle, so the 14-bit time wraps
+    bus_read(REG_TIME, time_before);
+    tick_every = 1;
+    core_cycles(TICKS);
+    tick_every = 0;
+    core_cycles(4);
+    bus_read(REG_TIME, time_after);
+
+    // The microsecond ticks around the burst add a few dozen
+    ticks = (longint'(time_after[13:0]) - longint'(time_before[13:0]) - TICKS) % 16384;
+    if (ticks < 0) begin
+      ticks += 16384;
+    end
+    note($sformatf("TIME went from %0d to %0d over %0d ticks", time_before, time_after, TICKS));
+    if (ticks > 64) begin
+      fail($sformatf("TIME moved %0d more than the %0d ticks, modulo 2^14", ticks, TICKS));
+    end
+    bus_read(REG_INT_STATUS, data);
+    check_value("INT_STATUS after the ticks", data & 32'h1, 32'h0);
+
+    // Both slots are still open
+    misuse_beat(1'b0, ROOT_GROUP, ROOT_SLOT, 1, payload[2]);
+    misuse_accepted++;
+    misuse_down(ROOT_GROUP, ROOT_SLOT, 16'h0003, reduce_segment(OP_INT32_SUM, payload[0], payload[2]),
+                12);
+    misuse_beat(1'b1, UP_GROUP, UP_SLOT, 0, payload[0]);
+    misuse_accepted++;
+    misuse_down(UP_GROUP, UP_SLOT, 16'h0001, payload[0], 13);
+    drain(200);
+    misuse_counters("TIMEOUT zero");
+  endtask
+
+  task automatic misuse_mask_rewrite();
+    localparam int GROUP = 4;
+    localparam int NEW_SLOT = 120;
+    localparam int OLD_SLOT = 121;
+    logic [27:0]  old_entry;
+    logic [27:0]  new_entry;
+    logic [27:0]  entry;
+    logic [255:0] payload [4];
+    bit           okay;
+
+    note("group mask rewritten before the first beat");
+    old_entry = group_entry(16'h0003, 6'd0, 1'b1, 1'b1, OP_INT32_SUM, 1'b0);
+    new_entry = group_entry(16'h0001, 6'd0, 1'b1, 1'b1, OP_INT32_SUM, 1'b0);
+    foreach (payload[index]) begin
+      payload[index] = random_payload(OP_INT32_SUM);
+    end
+    program_group(GROUP, old_entry);
+
+    // Open one slot under the old mask, then rewrite the entry
+    misuse_beat(1'b0, GROUP, OLD_SLOT, 0, payload[0]);
+    misuse_accepted++;
+    core_cycles(8);
+    program_group(GROUP, new_entry);
+    read_group(GROUP, entry, okay);
+    if (!okay) begin
+      fail("read of the rewritten group did not end OKAY");
+    end
+    check_value("rewritten group entry", 32'(entry), 32'(new_entry));
+
+    // A new slot takes the new mask and completes on child 0 alone
+    misuse_beat(1'b0, GROUP, NEW_SLOT, 0, payload[1]);
+    misuse_accepted++;
+    misuse_down(GROUP, NEW_SLOT, 16'h0001, payload[1], 21);
+    drain(200);
+
+    // Child 1 is no longer expected by a free slot
+    misuse_beat(1'b0, GROUP, NEW_SLOT, 1, payload[2]);
+    misuse_drops[DROP_CHILD]++;
+
+    // The slot opened before the rewrite keeps the old mask
+    misuse_beat(1'b0, GROUP, OLD_SLOT, 1, payload[3]);
+    misuse_accepted++;
+    misuse_down(GROUP, OLD_SLOT, 16'h0003, reduce_segment(OP_INT32_SUM, payload[0], payload[3]), 22);
+    drain(200);
+    misuse_counters("mask rewrite");
+  endtask
+
+  task automatic misuse_early_reuse();
+    localparam int GROUP = 5;
+    localparam int PARENT = 9;
+    localparam int BEAT_SLOT = 200;
+    localparam int RELEASE_SLOT = 201;
+    localparam int TIMEOUT_US = 8;
+    localparam int TICK_CYCLES = 20;
+    logic [255:0] old_beat [2];
+    logic [255:0] old_release;
+    logic [255:0] new_beat [4];
+    logic [255:0] new_release;
+    logic [31:0]  data;
+    longint       start;
+    longint       deadline;
+
+    note("slot reused before the old reduction's late beat and release");
+    program_group(GROUP, group_entry(16'h0003, 6'(PARENT), 1'b0, 1'b1, OP_INT32_SUM, 1'b0));
+    foreach (old_beat[index]) begin
+      old_beat[index] = random_payload(OP_INT32_SUM);
+    end
+    foreach (new_beat[index]) begin
+      new_beat[index] = random_payload(OP_INT32_SUM);
+    end
+    old_release = random_payload(OP_INT32_SUM);
+    new_release = random_payload(OP_INT32_SUM);
+    bus_write(REG_INT_STATUS, 32'h3);
+
+    // Reduction k: child 1 is late on one slot, the release on the other
+    misuse_beat(1'b0, GROUP, BEAT_SLOT, 0, old_beat[0]);
+    misuse_beat(1'b0, GROUP, RELEASE_SLOT, 0, old_beat[0]);
+    misuse_beat(1'b0, GROUP, RELEASE_SLOT, 1, old_beat[1]);
+    misuse_accepted += 3;
+    misuse_up(GROUP, RELEASE_SLOT, PARENT, reduce_segment(OP_INT32_SUM, old_beat[0], old_beat[1]),
+              31);
+    drain(200);
+
+    // Let both slots expire and free
+    start = cycle;
+    tick_every = TICK_CYCLES;
+    bus_write(REG_TIMEOUT, TIMEOUT_US);
+    deadline = cycle + 2 * (TIMEOUT_US + 2) * TICK_CYCLES + 4 * 1025;
+    do begin
+      bus_read(REG_FREED, data);
+    end while (data < 32'd2 && cycle < deadline);
+    tick_enable = 1'b0;
+    misuse_expired += 2;
+    misuse_freed += 2;
+    note($sformatf("FREED reached %0d after %0d cycles", data, cycle - start));
+    bus_read(REG_INT_STATUS, data);
+    check_value("INT_STATUS after the expiry", data & 32'h1, 32'h1);
+    misuse_counters("both slots expired and freed");
+
+    // Reduction k+1 opens both slots again with the time held
+    misuse_beat(1'b0, GROUP, BEAT_SLOT, 0, new_beat[0]);
+    misuse_beat(1'b0, GROUP, RELEASE_SLOT, 0, new_beat[2]);
+    misuse_beat(1'b0, GROUP, RELEASE_SLOT, 1, new_beat[3]);
+    misuse_accepted += 3;
+    misuse_up(GROUP, RELEASE_SLOT, PARENT, reduce_segment(OP_INT32_SUM, new_beat[2], new_beat[3]),
+              32);
+    drain(200);
+
+    // The late beat of k completes k+1, whose own child 1 is then a REPEAT
+    misuse_beat(1'b0, GROUP, BEAT_SLOT, 1, old_beat[1]);
+    misuse_accepted++;
+    misuse_up(GROUP, BEAT_SLOT, PARENT, reduce_segment(OP_INT32_SUM, new_beat[0], old_beat[1]), 33);
+    misuse_beat(1'b0, GROUP, BEAT_SLOT, 1, new_beat[1]);
+    misuse_drops[DROP_REPEAT]++;
+    drain(200);
+
+    // The late release of k frees k+1, whose own release is then dropped
+    misuse_beat(1'b1, GROUP, RELEASE_SLOT, 0, old_release);
+    misuse_accepted++;
+    misuse_down(GROUP, RELEASE_SLOT, 16'h0003, old_release, 34);
+    misuse_beat(1'b1, GROUP, RELEASE_SLOT, 0, new_release);
+    misuse_drops[DROP_RELEASE]++;
+    drain(200);
+
+    // Free the first slot with its release
+    misuse_beat(1'b1, GROUP, BEAT_SLOT, 0, new_release);
+    misuse_accepted++;
+    misuse_down(GROUP, BEAT_SLOT, 16'h0003, new_release, 35);
+    drain(200);
+    misuse_counters("early reuse");
+    bus_write(REG_TIMEOUT, 0);
+    tick_every = 0;
+    tick_enable = 1'b1;
+  endtask
+
+  task automatic run_misuse();
+    foreach (misuse_drops[index]) begin
+      misuse_drops[index] = 0;
+    end
+    misuse_duplicates();
+    misuse_no_timeout();
+    misuse_mask_rewrite();
+    misuse_early_reuse();
+  endtask
+
   // Verdict
 
   initial begin
@@ -2358,6 +2653,7 @@ module ire_tb;
       "passthrough": run_passthrough();
       "race":        run_race();
       "random":      run_random();
+      "misuse":      run_misuse();
       default:       fail($sformatf("unknown run %s", test));
     endcase
     drain(200);

@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 build="${BUILD:-build}/bench"
-runs="workload latency drops credits bank0 core_reset resets regs passthrough race random"
+runs="workload latency drops credits bank0 core_reset resets regs passthrough race random misuse"
 if [ $# -gt 0 ]; then
   runs="$*"
 fi
