@@ -63,3 +63,12 @@ The record of each run is in the file named in the first column.
      - 0
      - 0
      - 6,244 cells, 20,404 core
+   * - `signoff-3 <signoff-3.rst>`_
+     - 4b7c124
+     - whole sign-off, SIGNOFF PASS
+     - +69.8 (sign-off, func SS)
+     - 0
+     - +2.1 (sign-off, func FF)
+     - 0
+     - 0
+     - 6,244 cells, 20,404 core
