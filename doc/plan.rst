@@ -160,8 +160,9 @@ E         7     Merge grant with credit check and queue-head update, egress
 A beat never stalls after it leaves A. The egress queue has eight entries and
 is reserved at issue: a counter rises when A issues a beat and falls when U
 finds that the beat sends nothing or when E grants one, and A issues only
-while the counter is below 8. At full rate, with credits available, the
-counter settles at six, so the reservation costs no throughput.
+while the counter is below 8. At full rate, with credits available, a beat
+is granted about six cycles after its issue, so the counter stays below 8
+and the reservation costs no throughput (bench run ``workload``).
 
 Forwarding
 ~~~~~~~~~~
@@ -240,9 +241,9 @@ Critical loops
   Two loops start at a 218 ps macro access and return to the same banks: the
   accumulator read, add and write-back with its slot-address compare, and the
   slot table's bitmap read-modify-write. With the 33 ps uncertainty and 5%
-  derate, a cycle leaves about 1020 ps of path, so the macro's access and
-  the R-stage forwarding multiplexer use a quarter of the R cycle, and U
-  holds only the bitmap compare and the next-state select.
+  derate, a cycle leaves about 1020 ps of path, of which the macro's access
+  takes about a fifth. At placement the slot read into U had +129 ps and the
+  accumulate loop +89 ps (run place-1).
 
 Floorplan
 ---------
