@@ -280,6 +280,13 @@ issues nothing. A slot is therefore expired at most about 146 us after its age
 reaches ``TIMEOUT`` (128 slots of up to 1025 cycles at 900 MHz), and a stream
 that keeps one bank busy runs at 1024/1025 of the full rate (230.2 Gb/s).
 
+Each bank raises one expire operation at a time, and the four banks offer
+theirs in turn. A bank is not read while its own operation waits, and a stamp
+found expired by the read that was under way when the operation was raised is
+read again once the operation has issued. With no beats arriving, two slots of
+one bank at neighbouring addresses (slot indexes 4 apart) whose ages reach
+``TIMEOUT`` together are therefore expired within 16 cycles of each other.
+
 Register port
 -------------
 
