@@ -1826,6 +1826,106 @@ module ire_tb;
     end
   endtask
 
+  // Two neighbours in each bank, aged to TIMEOUT at one tick, must expire
+  // within 16 cycles of each other. EXPIRED is polled back to back, so the
+  // longest interval between two polls is added to the limit.
+  task automatic expiry_spacing();
+    localparam int GROUP = 12;
+    localparam int TIMEOUT_US = 2;
+    localparam int SPACING_CYCLES = 16;
+    localparam int POLL_LIMIT = 40;
+    logic [31:0] expired_before;
+    logic [31:0] freed_before;
+
+    note("expiry spacing of two neighbouring slots in each bank");
+    tick_enable = 1'b0;
+    bus_write(REG_TIMEOUT, TIMEOUT_US);
+    bus_read(REG_EXPIRED, expired_before);
+    bus_read(REG_FREED, freed_before);
+    for (int bank = 0; bank < 4; bank++) begin
+      int          slots [2];
+      longint      seen [2];
+      longint      last_poll;
+      longint      interval;
+      longint      spacing;
+      int          polls;
+      logic [31:0] base;
+      logic [31:0] data;
+
+      // Open both with the time held, so that they share a stamp
+      slots[0] = 4 * (24 + 8 * bank) + bank;
+      slots[1] = slots[0] + 4;
+      foreach (slots[index]) begin
+        offer(ingress_header(1'b0, OP_INT32_MAX, 6'(GROUP), 9'(slots[index]), 4'd0, 41'h0),
+              random_payload(OP_INT32_MAX), APPLY_MODEL);
+      end
+      core_cycles(16);
+      bus_read(REG_EXPIRED, base);
+
+      // Age both to TIMEOUT, then poll until both have expired
+      tick_pulses = TIMEOUT_US;
+      seen[0] = -1;
+      seen[1] = -1;
+      last_poll = -1;
+      interval = 0;
+      polls = 0;
+      while ((seen[1] < 0 || polls < 3) && polls < POLL_LIMIT) begin
+        bus_read(REG_EXPIRED, data);
+        polls++;
+        if (last_poll >= 0 && cycle - last_poll > interval) begin
+          interval = cycle - last_poll;
+        end
+        last_poll = cycle;
+        if (seen[0] < 0 && data >= base + 1) begin
+          seen[0] = cycle;
+        end
+        if (seen[1] < 0 && data >= base + 2) begin
+          seen[1] = cycle;
+        end
+        if (data > base + 2) begin
+          fail($sformatf("bank %0d: EXPIRED rose by %0d with two slots open", bank, data - base));
+        end
+      end
+
+      // Judge the spacing
+      if (seen[1] < 0) begin
+        fail($sformatf("bank %0d: slots %0d and %0d had not both expired after %0d polls", bank,
+                       slots[0], slots[1], polls));
+      end else begin
+        spacing = seen[1] - seen[0];
+        note($sformatf("bank %0d: slots %0d and %0d expired %0d cycles apart as polled, polls %0d cycles apart, limit %0d",
+                       bank, slots[0], slots[1], spacing, interval, SPACING_CYCLES + interval));
+        if (spacing > SPACING_CYCLES + interval) begin
+          fail($sformatf("bank %0d: second expiry %0d cycles after the first, limit %0d + %0d",
+                         bank, spacing, SPACING_CYCLES, interval));
+        end
+      end
+      foreach (slots[index]) begin
+        u_model.slot_state[slots[index]] = SLOT_EXPIRED;
+      end
+
+      // Age both to TIMEOUT again, so that the scanner frees them
+      bus_read(REG_FREED, base);
+      tick_pulses = TIMEOUT_US;
+      polls = 0;
+      do begin
+        bus_read(REG_FREED, data);
+        polls++;
+      end while (data < base + 2 && polls < POLL_LIMIT);
+      check_value($sformatf("FREED after the expiries of bank %0d", bank), data, base + 2);
+      foreach (slots[index]) begin
+        u_model.free_slot(slots[index]);
+      end
+    end
+
+    // Clear the expiry status for the steps that follow
+    bus_expect(REG_EXPIRED, expired_before + 8);
+    bus_expect(REG_FREED, freed_before + 8);
+    bus_write(REG_TIMEOUT, 32'h0);
+    bus_write(REG_INT_STATUS, 32'h1);
+    expect_irq(1'b0, 8, "after the spacing step's expiry status was cleared");
+  endtask
+
   task automatic run_regs();
     logic [31:0] data;
     int resp;
@@ -2112,6 +2212,7 @@ module ire_tb;
             random_payload(OP_INT32_MAX), APPLY_MODEL);
     end
     drain(100);
+    expiry_spacing();
 
     // Ages across the wrap of the 14-bit time
     note("expiry across the wrap of the microsecond time");
@@ -2137,7 +2238,7 @@ module ire_tb;
     check_value("INT_STATUS at age 8 of 8", data & 32'h1, 32'h1);
     bus_write(REG_TIMEOUT, 32'h0);
     bus_write(REG_INT_STATUS, 32'h1);
-    bus_expect(REG_EXPIRED, 32'h9);
+    bus_expect(REG_EXPIRED, 32'd17);
     u_model.slot_state[90] = SLOT_EXPIRED;
 
     // Credits held by the engine
