@@ -2,7 +2,9 @@
 
 `timescale 1ns/1ps
 
-module ire_tb;
+module ire_tb #(
+  parameter int LANES = 8
+);
   import ire_tb_pkg::*;
 
   // Reset lengths and the sweep, from the interface specification
@@ -10,6 +12,13 @@ module ire_tb;
   localparam real BUS_RESET_NS  = 40.0;
   localparam real PKT_RESET_NS  = 10.0;
   localparam int  SWEEP_EDGES   = 4 + 128;
+
+  // Issue interval, latency and required rate of the lane count. With four
+  // lanes A issues at most every second cycle, so the required rate halves
+  // and keeps the margin of one lost cycle in 576.
+  localparam int  ISSUE_INTERVAL = 8 / LANES;
+  localparam int  LATENCY_CYCLES = (LANES == 8) ? 8 : 9;
+  localparam real REQUIRED_GBPS  = 230.0 * LANES / 8;
 
   // Each run keeps to a few tens of microseconds of simulated time
   localparam real WATCHDOG_NS = 150000.0;
@@ -60,7 +69,9 @@ module ire_tb;
   logic [19:0] scan_in = '0;
   logic [19:0] scan_out;
 
-  ire dut (
+  ire #(
+    .LANES (LANES)
+  ) dut (
     .clk_core   (clk_core),
     .rst_core_n (rst_core_n),
     .clk_pkt    (clk_pkt),
@@ -951,6 +962,30 @@ module ire_tb;
     return 256.0 * real'(vector_accept.size()) / (real'(span) * core_period);
   endfunction
 
+  // Judge the rate of the vector beats against both limits of the lane count.
+  // A issues at most one beat each issue interval, and the two-entry buffer
+  // lets the port take at most two beats more than A has issued.
+  function automatic void check_rate(string what, real gbps);
+    longint span;
+    longint most;
+    if (vector_accept.size() < 2) begin
+      fail($sformatf("%s: too few beats to measure a rate", what));
+      return;
+    end
+    note($sformatf("%s: %0d beats in %0d cycles, %0d lanes, at least %0.2f Gb/s", what,
+                   vector_accept.size(), vector_accept[$] - vector_accept[0], LANES,
+                   REQUIRED_GBPS));
+    if (gbps < REQUIRED_GBPS) begin
+      fail($sformatf("%s ran at %0.2f Gb/s, below %0.2f", what, gbps, REQUIRED_GBPS));
+    end
+    span = vector_accept[$] - vector_accept[0];
+    most = span / ISSUE_INTERVAL + 3;
+    if (vector_accept.size() > most) begin
+      fail($sformatf("%s took %0d beats in %0d cycles, more than %0d at one issue every %0d cycles",
+                     what, vector_accept.size(), span, most, ISSUE_INTERVAL));
+    end
+  endfunction
+
   // Runs
 
   // Sustained interleaved traffic at one beat a cycle
@@ -959,9 +994,7 @@ module ire_tb;
     play_vectors("tests/cases/workload.vec", 1'b1, 1'b0);
     gbps = vector_gbps();
     $display("FIGURE ingress_gbps %0.2f", gbps);
-    if (gbps < 230.0) begin
-      fail($sformatf("ingress ran at %0.2f Gb/s, below 230.0", gbps));
-    end
+    check_rate("ingress", gbps);
   endtask
 
   // Acceptance of the trigger beat to eg_valid, against the issue order
@@ -972,17 +1005,20 @@ module ire_tb;
     int     worst;
     int     latency;
     int     egress_index;
+    int     prompt_count;
 
     play_vectors("tests/cases/latency.vec", 1'b0, 1'b0);
 
-    // A beat issues the cycle after it is taken, unless the previous one is
-    // still ahead of it or went to the same slot in the previous cycle.
+    // A beat issues the cycle after it is taken, unless the previous one
+    // issued less than an issue interval before or went to the same slot in
+    // the previous cycle. With four lanes the interval already covers the
+    // slot hazard.
     foreach (vector_accept[index]) begin
       longint candidate;
       candidate = vector_accept[index] + 1;
       if (index > 0) begin
-        if (candidate <= issue[index - 1]) begin
-          candidate = issue[index - 1] + 1;
+        if (candidate < issue[index - 1] + ISSUE_INTERVAL) begin
+          candidate = issue[index - 1] + ISSUE_INTERVAL;
         end
         if (candidate == issue[index - 1] + 1 && vector_slot[index] == vector_slot[index - 1]) begin
           candidate++;
@@ -991,16 +1027,24 @@ module ire_tb;
       issue.push_back(candidate);
     end
 
+    // A beat that issues at once leaves LATENCY_CYCLES after it was taken.
+    // The limit of 9 holds with eight lanes, where the slot hazard is the only
+    // wait. With four lanes a beat taken right behind others waits for the
+    // issue interval, so the issue order alone judges it.
     worst = 0;
     last_egress = 0;
     egress_index = 0;
+    prompt_count = 0;
     foreach (u_egress.seen_tag[index]) begin
       int trigger;
+      bit prompt;
       trigger = u_egress.seen_tag[index];
       latency = int'(u_egress.seen_cycle[index] - vector_accept[trigger]);
-      expected_egress = issue[trigger] + 7;
+      expected_egress = issue[trigger] + LATENCY_CYCLES - 1;
+      prompt = issue[trigger] == vector_accept[trigger] + 1;
       if (expected_egress <= last_egress) begin
         expected_egress = last_egress + 1;
+        prompt = 1'b0;
       end
       last_egress = expected_egress;
       if (latency > worst) begin
@@ -1010,13 +1054,24 @@ module ire_tb;
         fail($sformatf("egress beat %0d (trigger %0d) left after %0d cycles, expected %0d",
                        index, trigger, latency, int'(expected_egress - vector_accept[trigger])));
       end
-      if (latency > 9) begin
+      if (prompt) begin
+        prompt_count++;
+        if (latency != LATENCY_CYCLES) begin
+          fail($sformatf("egress beat %0d (trigger %0d) issued at once and left after %0d cycles, not %0d",
+                         index, trigger, latency, LATENCY_CYCLES));
+        end
+      end
+      if (LANES == 8 && latency > 9) begin
         fail($sformatf("egress beat %0d (trigger %0d) left after %0d cycles, limit 9", index,
                        trigger, latency));
       end
       egress_index++;
     end
-    note($sformatf("%0d latencies measured, worst %0d cycles", egress_index, worst));
+    note($sformatf("%0d latencies measured at %0d lanes, worst %0d cycles; %0d beats issued at once, each due after %0d cycles",
+                   egress_index, LANES, worst, prompt_count, LATENCY_CYCLES));
+    if (prompt_count == 0) begin
+      fail("no egress beat came from a beat that issued at once");
+    end
     $display("FIGURE partial_latency_cycles %0d", worst);
   endtask
 
@@ -1042,9 +1097,7 @@ module ire_tb;
     play_vectors("tests/cases/bank0.vec", 1'b1, 1'b0);
     gbps = vector_gbps();
     $display("FIGURE ingress_gbps %0.2f", gbps);
-    if (gbps < 230.0) begin
-      fail($sformatf("bank 0 stream ran at %0.2f Gb/s, below 230.0", gbps));
-    end
+    check_rate("bank 0 stream", gbps);
     bank0_expiry();
   endtask
 

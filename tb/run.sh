@@ -3,7 +3,16 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build="${BUILD:-build}/bench"
+lanes="${LANES:-8}"
+case "$lanes" in
+  8) build="${BUILD:-build}/bench" ;;
+  4) build="${BUILD:-build}/bench-lanes4" ;;
+  *)
+    echo "bench: LANES must be 8 or 4, not $lanes"
+    echo "0 passed, 1 failed"
+    exit 1
+    ;;
+esac
 runs="workload latency drops credits bank0 core_reset resets regs passthrough race random misuse"
 if [ $# -gt 0 ]; then
   runs="$*"
@@ -12,11 +21,12 @@ fi
 # Build once
 mkdir -p "$build"
 echo "bench: building in $build"
+echo "bench: $lanes lanes"
 files="tb/ire_tb_pkg.sv tb/ire_tb_ahb.sv tb/ire_tb_ahb_check.sv tb/ire_tb_egress.sv"
 files="$files tb/ire_tb_pass.sv tb/ire_tb_model.sv tb/ire_tb.sv tb/cells/*.sv"
 files="$files rtl/*.sv rtl/macros/*.sv"
 if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    --top-module ire_tb -Mdir "$build/obj" $files > "$build/build.log" 2>&1; then
+    --top-module ire_tb -GLANES="$lanes" -Mdir "$build/obj" $files > "$build/build.log" 2>&1; then
   grep -m 20 "%Error" "$build/build.log"
   echo "bench: build failed, see $build/build.log"
   echo "0 passed, 1 failed"
