@@ -13,7 +13,7 @@ include flow/back.mk
 include signoff/own.mk
 
 # Run the checks that CI runs
-test: unit signoff-bench check-place equiv-place early check-floorplan
+test: unit signoff-bench bench-lanes4 check-place equiv-place early check-floorplan
 	@echo "test: every check passed"
 
 # Judge the lock, the design description and the testbench
@@ -52,6 +52,11 @@ unit:
 # Run the testbench on the RTL
 bench:
 	bash tb/run.sh
+
+# Run the testbench on the RTL with four lanes. The pass-through run is left
+# out, since its clock domain holds no lane logic.
+bench-lanes4:
+	LANES=4 bash tb/run.sh workload latency drops credits bank0 core_reset resets regs race random misuse
 
 clean:
 	rm -rf $(BUILD)/*
