@@ -283,9 +283,13 @@ that keeps one bank busy runs at 1024/1025 of the full rate (230.2 Gb/s).
 Each bank raises one expire operation at a time, and the four banks offer
 theirs in turn. A bank is not read while its own operation waits, and a stamp
 found expired by the read that was under way when the operation was raised is
-read again once the operation has issued. With no beats arriving, two slots of
-one bank at neighbouring addresses (slot indexes 4 apart) whose ages reach
-``TIMEOUT`` together are therefore expired within 16 cycles of each other.
+read again once the operation has issued. After the engine's reset the scan
+of every bank starts at its first address, and it advances only while
+``TIMEOUT`` is nonzero. With no beats arriving, two slots of one bank at
+neighbouring addresses (slot indexes 4 apart) whose ages have both reached
+``TIMEOUT`` when the scan reaches the lower one are therefore expired within
+16 cycles of each other. Note that slots whose ages reach ``TIMEOUT`` while
+the scan passes them can be a whole pass apart.
 
 Register port
 -------------

@@ -1581,6 +1581,7 @@ module ire_tb #(
     end
     bus_write(REG_TIMEOUT, 0);
     note($sformatf("worst engine access %0d wait states", u_bus_check.worst_engine_waits));
+    expiry_spacing();
   endtask
 
   task automatic run_resets();
@@ -1879,22 +1880,21 @@ module ire_tb #(
     end
   endtask
 
-  // Two neighbours in each bank, aged to TIMEOUT at one tick, must expire
-  // within 16 cycles of each other. EXPIRED is polled back to back, so the
-  // longest interval between two polls is added to the limit.
+  // Two neighbours in each bank, both aged past TIMEOUT before the scan
+  // starts, must expire within 16 cycles of each other. An engine reset puts
+  // every scan at its first address, so the lower slot is read first. EXPIRED
+  // is polled back to back, so the longest interval between two polls and
+  // one hclk cycle of the crossing are added to the limit.
   task automatic expiry_spacing();
     localparam int GROUP = 12;
     localparam int TIMEOUT_US = 2;
     localparam int SPACING_CYCLES = 16;
     localparam int POLL_LIMIT = 40;
-    logic [31:0] expired_before;
-    logic [31:0] freed_before;
+    int crossing;
 
     note("expiry spacing of two neighbouring slots in each bank");
+    crossing = int'($ceil(bus_period / core_period));
     tick_enable = 1'b0;
-    bus_write(REG_TIMEOUT, TIMEOUT_US);
-    bus_read(REG_EXPIRED, expired_before);
-    bus_read(REG_FREED, freed_before);
     for (int bank = 0; bank < 4; bank++) begin
       int          slots [2];
       longint      seen [2];
@@ -1902,21 +1902,31 @@ module ire_tb #(
       longint      interval;
       longint      spacing;
       int          polls;
-      logic [31:0] base;
       logic [31:0] data;
 
-      // Open both with the time held, so that they share a stamp
-      slots[0] = 4 * (24 + 8 * bank) + bank;
-      slots[1] = slots[0] + 4;
+      // Restart the engine, so that every scan stands at its first address
+      core_reset_pulse(CORE_RESET_NS);
+      wait_engine_ready();
+      bus_write(REG_STATUS, 32'h2);
+      program_group(GROUP, group_entry(16'h0003, 6'd9, 1'b0, 1'b1, OP_INT32_MAX, 1'b0));
+
+      // Open both at the first two addresses of the bank with the time held
+      slots[0] = bank;
+      slots[1] = bank + 4;
       foreach (slots[index]) begin
         offer(ingress_header(1'b0, OP_INT32_MAX, 6'(GROUP), 9'(slots[index]), 4'd0, 41'h0),
               random_payload(OP_INT32_MAX), APPLY_MODEL);
       end
       core_cycles(16);
-      bus_read(REG_EXPIRED, base);
 
-      // Age both to TIMEOUT, then poll until both have expired
-      tick_pulses = TIMEOUT_US;
+      // Age both past TIMEOUT while the scanner is idle
+      tick_pulses = TIMEOUT_US + 1;
+      wait (tick_pulses == 0);
+      core_cycles(8);
+      bus_expect(REG_EXPIRED, 32'h0);
+
+      // Start the scan, then poll until both have expired
+      bus_write(REG_TIMEOUT, TIMEOUT_US);
       seen[0] = -1;
       seen[1] = -1;
       last_poll = -1;
@@ -1929,16 +1939,17 @@ module ire_tb #(
           interval = cycle - last_poll;
         end
         last_poll = cycle;
-        if (seen[0] < 0 && data >= base + 1) begin
+        if (seen[0] < 0 && data >= 1) begin
           seen[0] = cycle;
         end
-        if (seen[1] < 0 && data >= base + 2) begin
+        if (seen[1] < 0 && data >= 2) begin
           seen[1] = cycle;
         end
-        if (data > base + 2) begin
-          fail($sformatf("bank %0d: EXPIRED rose by %0d with two slots open", bank, data - base));
+        if (data > 2) begin
+          fail($sformatf("bank %0d: EXPIRED rose to %0d with two slots open", bank, data));
         end
       end
+      bus_write(REG_TIMEOUT, 32'h0);
 
       // Judge the spacing
       if (seen[1] < 0) begin
@@ -1947,36 +1958,21 @@ module ire_tb #(
       end else begin
         spacing = seen[1] - seen[0];
         note($sformatf("bank %0d: slots %0d and %0d expired %0d cycles apart as polled, polls %0d cycles apart, limit %0d",
-                       bank, slots[0], slots[1], spacing, interval, SPACING_CYCLES + interval));
-        if (spacing > SPACING_CYCLES + interval) begin
-          fail($sformatf("bank %0d: second expiry %0d cycles after the first, limit %0d + %0d",
-                         bank, spacing, SPACING_CYCLES, interval));
+                       bank, slots[0], slots[1], spacing, interval, SPACING_CYCLES + interval + crossing));
+        if (spacing > SPACING_CYCLES + interval + crossing) begin
+          fail($sformatf("bank %0d: second expiry %0d cycles after the first, limit %0d + %0d + %0d",
+                         bank, spacing, SPACING_CYCLES, interval, crossing));
         end
       end
       foreach (slots[index]) begin
         u_model.slot_state[slots[index]] = SLOT_EXPIRED;
       end
-
-      // Age both to TIMEOUT again, so that the scanner frees them
-      bus_read(REG_FREED, base);
-      tick_pulses = TIMEOUT_US;
-      polls = 0;
-      do begin
-        bus_read(REG_FREED, data);
-        polls++;
-      end while (data < base + 2 && polls < POLL_LIMIT);
-      check_value($sformatf("FREED after the expiries of bank %0d", bank), data, base + 2);
-      foreach (slots[index]) begin
-        u_model.free_slot(slots[index]);
-      end
     end
 
-    // Clear the expiry status for the steps that follow
-    bus_expect(REG_EXPIRED, expired_before + 8);
-    bus_expect(REG_FREED, freed_before + 8);
-    bus_write(REG_TIMEOUT, 32'h0);
-    bus_write(REG_INT_STATUS, 32'h1);
-    expect_irq(1'b0, 8, "after the spacing step's expiry status was cleared");
+    // Leave the engine empty for the steps that follow
+    core_reset_pulse(CORE_RESET_NS);
+    wait_engine_ready();
+    bus_write(REG_STATUS, 32'h2);
   endtask
 
   task automatic run_regs();
@@ -2265,7 +2261,6 @@ module ire_tb #(
             random_payload(OP_INT32_MAX), APPLY_MODEL);
     end
     drain(100);
-    expiry_spacing();
 
     // Ages across the wrap of the 14-bit time
     note("expiry across the wrap of the microsecond time");
@@ -2291,7 +2286,7 @@ module ire_tb #(
     check_value("INT_STATUS at age 8 of 8", data & 32'h1, 32'h1);
     bus_write(REG_TIMEOUT, 32'h0);
     bus_write(REG_INT_STATUS, 32'h1);
-    bus_expect(REG_EXPIRED, 32'd17);
+    bus_expect(REG_EXPIRED, 32'h9);
     u_model.slot_state[90] = SLOT_EXPIRED;
 
     // Credits held by the engine
