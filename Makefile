@@ -3,7 +3,7 @@
 BUILD ?= build
 export BUILD
 
-.PHONY: all test bench model unit signoff signoff-bench equiv-place early clean
+.PHONY: all test bench bench-lanes4 model unit signoff signoff-bench equiv-place early clean
 
 all: place
 

@@ -205,7 +205,11 @@ The block has ``LANES`` lanes, 8 planned. ``LANES`` is the only sizing
 parameter and takes 8 or 4, checked at elaboration. Each accumulator tile
 holds two lanes or one, and 5 to 7 lanes give no issue interval shorter than
 that of 4. With 4 lanes a beat takes two cycles in the lanes, A issues at most
-every second cycle counted from its last issue, and the latency is 9 cycles.
+every second cycle counted from its last issue, and the latency is 9 cycles
+for a beat that issues at once. The port still takes a beat in every cycle
+while the ingress buffer has room, so a beat taken right behind another waits
+for the issue interval as well (up to 11 cycles in the ``latency`` run at 4
+lanes). The rate is then 115.2 Gb/s, half the 8-lane figure.
 
 Each lane handles one 32-bit word in every format. Stage 1 (U) unpacks the
 word, flushes subnormal inputs and marks NaNs and infinities. Stage 2 (L2)
