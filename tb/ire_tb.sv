@@ -2,10 +2,15 @@
 
 `timescale 1ns/1ps
 
-module ire_tb #(
-  parameter int LANES = 8
-);
+module ire_tb;
   import ire_tb_pkg::*;
+
+  // Lane count of the engine under test
+`ifdef IRE_TB_LANES4
+  localparam int  LANES          = 4;
+`else
+  localparam int  LANES          = 8;
+`endif
 
   // Reset lengths and the sweep, from the interface specification
   localparam real CORE_RESET_NS = 80.0;
@@ -69,9 +74,14 @@ module ire_tb #(
   logic [19:0] scan_in = '0;
   logic [19:0] scan_out;
 
+  // Elaborate the engine at its default size unless the 4-lane build asks
+`ifdef IRE_TB_LANES4
   ire #(
     .LANES (LANES)
   ) dut (
+`else
+  ire dut (
+`endif
     .clk_core   (clk_core),
     .rst_core_n (rst_core_n),
     .clk_pkt    (clk_pkt),

@@ -4,9 +4,13 @@ set -u
 cd "$(dirname "$0")/.."
 
 lanes="${LANES:-8}"
+defines=""
 case "$lanes" in
   8) build="${BUILD:-build}/bench" ;;
-  4) build="${BUILD:-build}/bench-lanes4" ;;
+  4)
+    build="${BUILD:-build}/bench-lanes4"
+    defines="-DIRE_TB_LANES4"
+    ;;
   *)
     echo "bench: LANES must be 8 or 4, not $lanes"
     echo "0 passed, 1 failed"
@@ -26,7 +30,7 @@ files="tb/ire_tb_pkg.sv tb/ire_tb_ahb.sv tb/ire_tb_ahb_check.sv tb/ire_tb_egress
 files="$files tb/ire_tb_pass.sv tb/ire_tb_model.sv tb/ire_tb.sv tb/cells/*.sv"
 files="$files rtl/*.sv rtl/macros/*.sv"
 if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    --top-module ire_tb -GLANES="$lanes" -Mdir "$build/obj" $files > "$build/build.log" 2>&1; then
+    --top-module ire_tb $defines -Mdir "$build/obj" $files > "$build/build.log" 2>&1; then
   grep -m 20 "%Error" "$build/build.log"
   echo "bench: build failed, see $build/build.log"
   echo "0 passed, 1 failed"
