@@ -72,3 +72,31 @@ The record of each run is in the file named in the first column.
      - 0
      - 0
      - 6,244 cells, 20,404 core
+   * - `signoff-4 <signoff-4.rst>`_
+     - 101e5e0
+     - ``make signoff`` from an empty build folder, SIGNOFF PASS (lock not
+       compared)
+     - +69.8 (sign-off, func SS)
+     - 0
+     - +2.1 (sign-off, func FF)
+     - 0
+     - 0
+     - 6,244 cells, 20,404 core
+   * - `eco-hold-1 <eco-hold-1.rst>`_
+     - 101e5e0, trial
+     - routed repair to 5 ps of hold, not kept
+     - +61.6 (repair's extraction)
+     - 0
+     - +7.0 (repair's extraction)
+     - 0
+     - 0
+     - 901 hold buffers more, 9.29% share
+   * - `signoff-5 <signoff-5.rst>`_
+     - 37c890d
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +69.8 (sign-off, func SS)
+     - 0
+     - +2.1 (sign-off, func FF)
+     - 0
+     - 0
+     - 6,244 cells, 20,404 core
