@@ -53,10 +53,9 @@ unit:
 bench:
 	bash tb/run.sh
 
-# Run the testbench on the RTL with four lanes. The pass-through run is left
-# out, since its clock domain holds no lane logic.
+# Run the testbench on the RTL with four lanes
 bench-lanes4:
-	LANES=4 bash tb/run.sh workload latency drops credits bank0 core_reset resets regs race random misuse
+	LANES=4 bash tb/run.sh
 
 clean:
 	rm -rf $(BUILD)/*

@@ -17,7 +17,15 @@ case "$lanes" in
     exit 1
     ;;
 esac
-runs="workload latency drops credits bank0 core_reset resets regs passthrough race random misuse"
+# Take the runs from the design description, which the sign-off also reads
+if ! runs=$(python3 -c '
+import json
+plusargs = json.load(open("design.json"))["bench"]["plusargs"]
+print(" ".join(entry.split("=", 1)[1] for entry in plusargs))'); then
+  echo "bench: no runs read from design.json"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
 if [ $# -gt 0 ]; then
   runs="$*"
 fi
