@@ -100,7 +100,7 @@ their ``+test`` argument.
      - ``LANES`` is 8 or 4, checked at elaboration, and with 4 lanes the issue
        interval counts from the last issue.
      - Elaboration at 6 that fails; throughput and latency at 8 (1 cycle a
-       beat, 8 cycles) in the bench, and eleven bench runs at 4
+       beat, 8 cycles) in the bench, and all twelve bench runs at 4
        (``make bench-lanes4``: 115.24 Gb/s, 9 cycles for a beat that issues
        at once, each egress beat at the cycle its issue order gives).
    * - R9

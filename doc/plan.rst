@@ -289,9 +289,11 @@ RTL freeze
 The RTL is frozen as of the run that first passed the whole sign-off on the
 layout apart from the testbench's start-up checks. The frozen outline is a
 die of 167.184 by 129.600 um and a core of 162.864 by 125.280 um (20,404 um2,
-aspect 1.300), sized from the first full synthesis (32,607 cells of 4,740 um2
-and the macros' 5,706 um2) at 52%. Later RTL changes need a reason from a
-report, a review or a failing test.
+aspect 1.300). The floorplan stage sizes it from the netlist for 52%
+(32,579 cells of 4,728.4 um2 and the macros' 5,705.7 um2 need 20,065.6 um2),
+and rounding the core up to the row and track grid gives 51.1% (run
+signoff-5). Later RTL changes need a reason from a report, a review or a
+failing test.
 
 Clock trees and skew schedule
 -----------------------------

@@ -5,8 +5,8 @@ A fresh clone of commit 101e5e0, with an empty build folder, ran one
 ``make signoff``: synthesis, floorplan, grid, scan, placement, clock trees,
 routing, the routed repair and the hand-off views, then the whole sign-off
 run, the project's own checks, ``make schedule`` and the floorplan check.
-It ended with exit status 0 after 26 min 20 s of wall time, 6.6 GB at its
-peak. The sign-off run ended
+It ended with exit status 0 after 26 min 20 s of wall time, with 6.6 GB for
+its largest process. The sign-off run ended
 
     SIGNOFF PASS ire: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 

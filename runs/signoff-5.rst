@@ -40,7 +40,8 @@ Bench runs            12, 8 lanes                   12 at 8 lanes, and 11 at 4
                                                     lanes in ``make test``
 ===================== ============================= =============================
 
-The draw is the same in both runs. The new expiry-spacing step of the
+Both runs drew the same mutants, except that signoff-4 set number 18 aside
+and drew number 33 in its place. The new expiry-spacing step of the
 ``core_reset`` run now catches the bank-3 pointer rewind of the timeout
 scanner, which survived in signoff-4. Survivor 18 of the module draw, a lost
 reset of one lane's L2 valid bit, was set aside in signoff-4 and left
@@ -49,6 +50,13 @@ produces lasts at least two cycles, and the bit takes the cleared U-stage
 valid in the second, so no port can show it. Survivor 104, the reload of
 the register crossing's write data in every cycle, is described in the
 README's open items.
+
+The floorplan stage sized the core from the rebuilt netlist:
+
+    floorplan: standard cells       32579 cells      4728.4 um2
+    floorplan: macros                  21            5705.7 um2
+    floorplan: core at 52%                         20065.6 um2
+    floorplan: core snapped      162.864 x 125.280 um, aspect 1.300, utilization 51.1%
 
 The own checks and the schedule gave the figures of signoff-4: SLVT share
 7.52%, 20 of 20 chains shifted, 7 of 7 control outputs known after reset,
