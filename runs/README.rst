@@ -91,6 +91,16 @@ The record of each run is in the file named in the first column.
      - 0
      - 0
      - 901 hold buffers more, 9.29% share
+   * - `signoff-5, first attempt <signoff-5-first.rst>`_
+     - 7beb82b
+     - ``make signoff`` from a clean checkout, stopped at the failed design
+       check
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - 6,244 cells, 20,404 core
    * - `signoff-5 <signoff-5.rst>`_
      - 37c890d
      - ``make signoff`` from a clean checkout, SIGNOFF PASS
