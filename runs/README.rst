@@ -110,3 +110,13 @@ The record of each run is in the file named in the first column.
      - 0
      - 0
      - 6,244 cells, 20,404 core
+   * - `signoff-6 <signoff-6.rst>`_
+     - dd50402
+     - ``make signoff`` from a clean checkout on a replaced machine, SIGNOFF
+       PASS
+     - +69.8 (sign-off, func SS)
+     - 0
+     - +2.1 (sign-off, func FF)
+     - 0
+     - 0
+     - 6,244 cells, 20,404 core
