@@ -28,26 +28,21 @@ proc misses {} {
     list $setup $hold $limits
 }
 
-# Repair in rounds until the extracted layout misses nothing, three at most,
-# with only the repairs that a miss calls for
-set round 0
-lassign [misses] setup hold limits
-while {($setup < 0 || $hold < 0 || $limits > 0) && $round < 3} {
-    incr round
-    puts "eco: round $round"
-
-    # Note every cell's master and place
+# Note every cell's master and place, take the fillers off and open an
+# incremental global route, ahead of the edits of a round
+proc open_round {} {
     set cells [dict create]
-    foreach inst [$block getInsts] {
+    foreach inst [$::block getInsts] {
         dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
-
-    # Repair on the extracted parasitics
     remove_fillers
     global_route -start_incremental
-    if {$limits > 0} { repair_design }
-    if {$setup < 0} { repair_timing -setup -setup_margin 2 -few_cells }
-    if {$hold < 0} { repair_timing -hold -hold_margin 2 }
+    return $cells
+}
+
+# Legalize and route again what the edits of a round changed
+proc close_round {cells label} {
+    set block $::block
 
     # Legalize with the unchanged cells locked, so that only new and resized
     # cells move
@@ -80,8 +75,48 @@ while {($setup < 0 || $hold < 0 || $limits > 0) && $round < 3} {
     }
     puts "eco: routing [dict size $touched] nets again"
     global_route -end_incremental
-    detailed_route -output_drc $pnr_dir/reports/6_eco_drc_$round.rpt \
+    detailed_route -output_drc $::pnr_dir/reports/6_eco_drc_$label.rpt \
         -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+}
+
+# Hold margin at the input ports. A port's data comes from a neighbour
+# whose clock and wires this block's timing does not see, so each path from
+# an input port keeps port_hold_margin ps of hold slack at the fast corner
+# on top of the constraints' uncertainty; the paths inside the block keep
+# the repair's margin. One buffer goes in front of each endpoint under the
+# margin, in up to three rounds. Their names begin with hold, as the
+# repair's do, so that the hold-buffer share counts them.
+set port_hold_margin 8
+set port_buffer BUFx2_ASAP7_75t_L
+for {set port_round 1} {$port_round <= 3} {incr port_round} {
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    set short [find_timing_paths -path_delay min -from [all_inputs] -corner ff \
+        -group_path_count 100000 -endpoint_path_count 1 -slack_max $port_hold_margin]
+    puts [format "eco: port round %d, %d endpoints under %d ps of hold" \
+        $port_round [llength $short] $port_hold_margin]
+    if {[llength $short] == 0} break
+    set cells [open_round]
+    set index 0
+    foreach path $short {
+        insert_buffer -buffer_cell $port_buffer -load_pins [get_property $path endpoint] \
+            -buffer_name hold_port_${port_round}_$index -net_name hold_port_${port_round}_$index
+        incr index
+    }
+    close_round $cells port_$port_round
+}
+
+# Repair in rounds until the extracted layout misses nothing, three at most,
+# with only the repairs that a miss calls for
+set round 0
+lassign [misses] setup hold limits
+while {($setup < 0 || $hold < 0 || $limits > 0) && $round < 3} {
+    incr round
+    puts "eco: round $round"
+    set cells [open_round]
+    if {$limits > 0} { repair_design }
+    if {$setup < 0} { repair_timing -setup -setup_margin 2 -few_cells }
+    if {$hold < 0} { repair_timing -hold -hold_margin 2 }
+    close_round $cells $round
     lassign [misses] setup hold limits
 }
 
