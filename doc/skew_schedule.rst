@@ -90,7 +90,9 @@ Achieved figures
 ----------------
 
 The figures below were measured by ``make schedule`` on the repaired routed
-layout of run signoff-2, extracted, at SS and FF in separate sessions. They
+layout of run signoff-7, extracted, at SS and FF in separate sessions. The
+runs signoff-2 to signoff-6 read the same tree figures, with 8.25% of hold
+buffers before the input ports' margin. They
 rest on the macros' typical-only timing views and are therefore estimates.
 
 =========== ======= ========= ======= =========
@@ -110,7 +112,7 @@ clk_core latency (ps)            206.8 to 239.9 118.4 to 150.1
 clk_core skew (ps)               33.1           31.7
 clk_pkt latency (ps)             150.4 to 155.7 86.1 to 93.1
 hclk latency (ps)                81.5 to 83.8   47.4 to 50.6
-Hold buffers, share of cell area 8.25%          8.25%
+Hold buffers, share of cell area 8.34%          8.34%
 ================================ ============== ==============
 
 Every group is within 15 ps of its plan at both corners. The group macro is

@@ -120,3 +120,13 @@ The record of each run is in the file named in the first column.
      - 0
      - 0
      - 6,244 cells, 20,404 core
+   * - `signoff-7 <signoff-7.rst>`_
+     - 906686b
+     - hold margin at the input ports, then ``make signoff`` from a clean
+       checkout, SIGNOFF PASS
+     - +69.8 (sign-off, func SS)
+     - 0
+     - +4.8 (sign-off, func FF)
+     - 0
+     - 0
+     - 6,250 cells, 20,404 core

@@ -32,3 +32,10 @@ ps of hold cost about 900 buffers and a point of area, and brought the
 hold-buffer share within 0.7 points of its 10% limit. The change was not
 kept: the layout stays as routed, and the margin stays +2.1 ps on top of the
 uncertainty. Neither trial was judged by the sign-off command.
+
+Correction, from the hold report of signoff-6: the block's worst hold slack
+of +2.1 ps is on the pass-through inputs (``pt_in[252]`` into
+``u_pass.west_stage[252]``, clock ``clk_pkt``), not on the scan-shift links.
+The links quoted above are the worst of ``clk_core``, at +4.8 ps. A margin on
+every endpoint was therefore the wrong depth for the fix. Run signoff-7 gives
+the input ports alone a margin, with 85 buffers.
