@@ -112,3 +112,10 @@ max = 9
 [[goal]]
 figure = "macro_area_um2"
 min = 5705.0
+
+# Outline frozen at RTL freeze: a die of 167.184 by 129.600 um, sized for
+# 52% utilization at an aspect ratio of 1.3
+[[goal]]
+figure = "die_area_um2"
+min = 21666.0
+max = 21668.0
