@@ -17,7 +17,10 @@ SIM_FLAGS ?= --threads $(SIM_THREADS) --build-threads 1
 # Parameters of the top, such as LANES=4, for synthesis and the reference alike
 SYNTH_PARAMETERS ?=
 
-export SYNTH PNR SIM EQUIV PNR_FLAGS SIM_FLAGS
+# Layout hook that makes the estimates follow the extraction rules
+PNR_ESTIMATE_HOOK ?= tools/hooks/estimates.tcl
+
+export SYNTH PNR SIM EQUIV PNR_FLAGS SIM_FLAGS PNR_ESTIMATE_HOOK
 
 # Synthesis, redone only when an input's content changes
 SYNTH_DIR := $(BUILD)/synth
