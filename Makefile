@@ -33,7 +33,7 @@ signoff: final
 	signoff run signoff/ire.toml || status=1; \
 	$(MAKE) own-checks schedule || status=1; \
 	python3 scripts/check_floorplan.py --def $(BUILD)/pnr/final.def --settings flow/settings.tcl \
-		--chains $(BUILD)/pnr/scan_chains.txt || status=1; \
+		--chains $(BUILD)/pnr/scan_chains_cts.txt || status=1; \
 	exit $$status
 
 # Judge the placed design's constraints and taps before routing

@@ -29,13 +29,13 @@ endef
 # Clock trees. Each stamp comes from pnr_stamp of the placement stages and
 # holds the hash of its inputs' content, so that a stage is redone only when
 # that changes.
-$(PNR_DIR)/4_cts.sha256: $(PNR_DIR)/3_place.sha256 flow/cts.tcl flow/skew_schedule.tcl \
-		flow/skew_schedule.txt $(PNR_SETTINGS) constraints/ire_func.sdc FORCE
+$(PNR_DIR)/4_cts.sha256: $(PNR_DIR)/3_place.sha256 flow/cts.tcl flow/scan_order.tcl flow/skew_schedule.tcl \
+		flow/skew_schedule.txt $(PNR_SETTINGS) $(PNR_ESTIMATE_HOOK) constraints/ire_func.sdc FORCE
 	$(pnr_stamp)
 
-$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/4_cts.sha256 | $(PNR_DIR)/3_place.odb
+$(PNR_DIR)/4_cts.odb $(PNR_DIR)/scan_chains_cts.txt &: $(PNR_DIR)/4_cts.sha256 | $(PNR_DIR)/3_place.odb
 	$(call back_run,cts,4_cts)
-	@touch $@
+	@touch $(PNR_DIR)/4_cts.odb $(PNR_DIR)/scan_chains_cts.txt
 
 # Routing
 $(PNR_DIR)/5_route.sha256: $(PNR_DIR)/4_cts.sha256 flow/route.tcl FORCE

@@ -33,6 +33,17 @@ clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -root_buf BUFx12f_ASAP7_75t_L -max_skew 40
 report_cts
 
+# Let the estimates follow the extraction rules from here on, where the
+# make include names a hook for it. Without it the trunks are tuned on M5
+# wires, and the routed macro offsets then land up to 8 ps away from the
+# estimate at SS.
+if {[info exists ::env(PNR_ESTIMATE_HOOK)] && $::env(PNR_ESTIMATE_HOOK) ne ""} {
+    source $::env(PNR_ESTIMATE_HOOK)
+}
+
+# Order the scan chains by clock leaf
+source flow/scan_order.tcl
+
 # Time the ports from the mean arrival of the tree
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -43,8 +54,18 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
-proc cluster_latency {pins} {
-    mean [lmap pin $pins { pin_latency $pin clk_core ss }]
+proc cluster_latency {pins scene} {
+    mean [lmap pin $pins { pin_latency $pin clk_core $scene }]
+}
+
+# Targets of a group at both corners, from the register means
+proc group_targets {group} {
+    global offsets
+    set targets [dict create]
+    foreach scene {ss ff} {
+        dict set targets $scene [expr {[mean [register_latencies clk_core $scene]] - [dict get $offsets $group $scene]}]
+    }
+    return $targets
 }
 
 # Nets of the clk_core tree, with the latency at their drivers at ss and
@@ -70,35 +91,18 @@ proc tree_nets {} {
     return $found
 }
 
-# Give a buffer the size that brings its pins nearest the target latency at ss
-proc best_size {buffer pins target sizes} {
-    set best {}
-    foreach size $sizes {
-        $buffer swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
-        estimate_parasitics -placement
-        set latency [cluster_latency $pins]
-        if {$best eq "" || abs($latency - $target) < abs([lindex $best 1] - $target)} {
-            set best [list $size $latency]
-        }
-    }
-    $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]_ASAP7_75t_L]
-    return $best
-}
-
-# Hang a trunk on the tree net, and give it the size, that bring its pins
-# nearest the target latency at ss. The trunk's own stage is read where it
-# hangs now, first on the root buffer's net, and the four nets that should
-# then land closest are tried.
-proc tune_trunk {trunk pins target} {
+# Tree nets for a trunk to tap: the root buffer's net, and the six whose
+# latency at ss, with the trunk's own stage as it hangs now, lands nearest
+# the target, with a small charge for distance
+proc candidate_taps {trunk pins target} {
     global units
-    set sizes {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
     set input [$trunk findITerm A]
     lassign [$input getAvgXY] ok tx ty
     set candidates [tree_nets]
     if {[$input getNet] eq "NULL"} { $input connect [sta::sta_to_db_net [lindex $candidates 0 0]] }
     set present [$input getNet]
     estimate_parasitics -placement
-    set stage [cluster_latency $pins]
+    set stage [cluster_latency $pins ss]
     foreach candidate $candidates {
         lassign $candidate net latency
         if {[sta::sta_to_db_net $net] eq $present} { set stage [expr {$stage - $latency}] }
@@ -107,23 +111,89 @@ proc tune_trunk {trunk pins target} {
     foreach candidate $candidates {
         lassign $candidate net latency x y
         set distance [expr {hypot($x - $tx, $y - $ty) / $units}]
-        lappend ranked [list [expr {abs($latency + $stage - $target) + 0.1 * $distance}] $net]
+        lappend ranked [list [expr {abs($latency + $stage - $target) + 0.1 * $distance}] [sta::sta_to_db_net $net]]
     }
-    set best {}
-    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 3] {
-        set net [sta::sta_to_db_net [lindex $candidate 1]]
+    set taps [list [sta::sta_to_db_net [lindex $candidates 0 0]]]
+    foreach candidate [lsort -real -index 0 $ranked] {
+        if {[llength $taps] == 7} break
+        if {[lindex $candidate 1] ni $taps} { lappend taps [lindex $candidate 1] }
+    }
+    return $taps
+}
+
+# Put a trunk or macro buffer on a setting: a tap net, or empty to keep
+# the present one, and a size. On global routes a new tap is routed at once.
+proc apply_setting {buffer setting {estimate -placement}} {
+    lassign $setting net size
+    set input [$buffer findITerm A]
+    if {$net ne "" && $net ne [$input getNet]} {
+        if {$estimate eq "-global_routing"} { global_route -start_incremental }
         $input disconnect
         $input connect $net
-        lassign [best_size $trunk $pins $target $sizes] size latency
-        if {$best eq "" || abs($latency - $target) < abs([lindex $best 2] - $target)} {
-            set best [list $net $size $latency]
+        if {$estimate eq "-global_routing"} { global_route -end_incremental }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+}
+
+# Latencies of a member's pins at SS and FF for each of its settings
+proc member_options {buffer pins settings estimate} {
+    set present [list [[$buffer findITerm A] getNet] [string map {_ASAP7_75t_L ""} [[$buffer getMaster] getName]]]
+    set options {}
+    foreach setting $settings {
+        apply_setting $buffer $setting $estimate
+        estimate_parasitics $estimate
+        lappend options [list $setting [cluster_latency $pins ss] [cluster_latency $pins ff]]
+    }
+    if {[lindex $present 0] ne "NULL"} { apply_setting $buffer $present $estimate }
+    return $options
+}
+
+# Worst distance of a group's mean latency from its targets at SS and FF,
+# from each member's pin count and latencies
+proc group_error {latencies targets} {
+    set count 0
+    set sum_ss 0.0
+    set sum_ff 0.0
+    foreach item $latencies {
+        lassign $item weight ss ff
+        incr count $weight
+        set sum_ss [expr {$sum_ss + $weight * $ss}]
+        set sum_ff [expr {$sum_ff + $weight * $ff}]
+    }
+    expr {max(abs($sum_ss / $count - [dict get $targets ss]), abs($sum_ff / $count - [dict get $targets ff]))}
+}
+
+proc present_latencies {members} {
+    lmap member $members {
+        lassign $member buffer pins
+        list [llength $pins] [cluster_latency $pins ss] [cluster_latency $pins ff]
+    }
+}
+
+# Choose a setting for each member of a group in turn, for the group's mean,
+# in two passes. Each choice is made against the others' latencies as they
+# stand, read again after it. A group's members differ in their share of
+# wire and cell delay, so a mix of taps and sizes can meet SS and FF
+# together where one setting for all cannot.
+proc settle_group {members targets estimate} {
+    estimate_parasitics $estimate
+    set latencies [present_latencies $members]
+    for {set pass 0} {$pass < 2} {incr pass} {
+        for {set index 0} {$index < [llength $members]} {incr index} {
+            lassign [lindex $members $index] buffer pins settings
+            set best {}
+            foreach option [member_options $buffer $pins $settings $estimate] {
+                lassign $option setting ss ff
+                set trial [lreplace $latencies $index $index [list [llength $pins] $ss $ff]]
+                set error [group_error $trial $targets]
+                if {$best eq "" || $error < [lindex $best 1]} { set best [list $setting $error] }
+            }
+            apply_setting $buffer [lindex $best 0] $estimate
+            estimate_parasitics $estimate
+            set latencies [present_latencies $members]
         }
     }
-    lassign $best net size latency
-    $input disconnect
-    $input connect $net
-    $trunk swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
-    return [list [$net getName] $size $latency]
+    group_error $latencies $targets
 }
 
 # Place a clock buffer amid the input pins that it drives
@@ -149,8 +219,10 @@ proc add_buffer {name loads} {
 # Give each scheduled macro its own buffer beside its clock pins. The two
 # pins of a macro load 50 fF, which one BUFx12f drives within the slew limit.
 set schedule [read_schedule]
+set offsets [dict create]
 foreach entry $schedule {
-    lassign $entry group pattern
+    lassign $entry group pattern offset_ss offset_ff
+    dict set offsets $group [dict create ss $offset_ss ff $offset_ff]
     set buffers($group) {}
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
@@ -191,28 +263,77 @@ foreach entry $schedule {
 global_connect
 detailed_placement
 
-# Tune each trunk for its pins, in three rounds, since each tap moves the
-# mean a little
-foreach round {1 2 3} {
-    set mean_ss [mean [register_latencies clk_core ss]]
-    puts [format "cts: round %d, registers at %.1f ps mean at ss" $round $mean_ss]
+# Tune the trunks of each group, taps and sizes, for the group's mean on
+# the estimate named
+set trunk_sizes {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
+set macro_sizes {BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+proc tune_trunks {group estimate} {
+    global trunks trunk_sizes
+    set targets [group_targets $group]
+    set members {}
     foreach trunk $trunks {
-        lassign $trunk buffer pins offset group
-        lassign [tune_trunk $buffer $pins [expr {$mean_ss - $offset}]] net size latency
-        puts [format "cts: %s %s (%s, %d pins) on %s at %.1f ps, %.1f ps early" $group \
-            [$buffer getName] $size [llength $pins] $net $latency [expr {$mean_ss - $latency}]]
+        lassign $trunk buffer pins offset trunk_group
+        if {$trunk_group ne $group} continue
+        set settings {}
+        foreach net [candidate_taps $buffer $pins [dict get $targets ss]] {
+            foreach size $trunk_sizes { lappend settings [list $net $size] }
+        }
+        lappend members [list $buffer $pins $settings]
+    }
+    settle_group $members $targets $estimate
+}
+
+# Size each macro's own buffer for the group's mean
+proc size_macro_buffers {group estimate} {
+    global buffers macro_sizes
+    set targets [group_targets $group]
+    set members {}
+    foreach item $buffers($group) {
+        lassign $item buffer pins
+        lappend members [list $buffer $pins [lmap size $macro_sizes { list "" $size }]]
+    }
+    settle_group $members $targets $estimate
+}
+
+# Tune first on the placement estimate, in two rounds, since each tap moves
+# the register means a little
+foreach round {1 2} {
+    foreach entry $schedule {
+        set group [lindex $entry 0]
+        puts [format "cts: round %d, %s trunks on the placement estimate, %.1f ps off at worst" \
+            $round $group [tune_trunks $group -placement]]
     }
 }
 
-# Size each macro's own buffer to bring its pins nearer the target
+# Tune again on a trial global route. Its wires come within about 2 ps of
+# the routed extraction, where the placement estimate missed the group
+# macro's long trunk wire by 5 ps.
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_route
 foreach entry $schedule {
-    lassign $entry group pattern offset_ss
+    set group [lindex $entry 0]
+    puts [format "cts: %s trunks on the trial route, %.1f ps off at worst" $group \
+        [tune_trunks $group -global_routing]]
+    puts [format "cts: %s macro buffers on the trial route, %.1f ps off at worst" $group \
+        [size_macro_buffers $group -global_routing]]
+}
+foreach entry $schedule {
+    lassign $entry group pattern offset_ss offset_ff
+    set pins [macro_clock_pins $pattern]
+    set targets [group_targets $group]
+    puts [format "cts: %s on the trial route, %.1f ps early at ss and %.1f at ff" $group \
+        [expr {[dict get $targets ss] + $offset_ss - [cluster_latency $pins ss]}] \
+        [expr {[dict get $targets ff] + $offset_ff - [cluster_latency $pins ff]}]]
+}
+foreach trunk $trunks {
+    lassign $trunk buffer pins offset group
+    puts "cts: $group [$buffer getName] [[$buffer getMaster] getName] on [[[$buffer findITerm A] getNet] getName]"
+}
+foreach entry $schedule {
+    set group [lindex $entry 0]
     foreach item $buffers($group) {
-        lassign $item buffer pins
-        set target [expr {$mean_ss - $offset_ss}]
-        lassign [best_size $buffer $pins $target {BUFx8 BUFx10 BUFx12f BUFx16f}] size latency
-        puts [format "cts: %s %s (%s) at %.1f ps, %.1f ps early" $group [$buffer getName] \
-            $size $latency [expr {$mean_ss - $latency}]]
+        set buffer [lindex $item 0]
+        puts "cts: $group [$buffer getName] [[$buffer getMaster] getName]"
     }
 }
 
@@ -226,10 +347,12 @@ estimate_parasitics -placement
 report_clock_latency
 report_clock_skew
 
-# Repair setup and hold at both corners, and count the hold buffers
+# Repair setup and hold at both corners, and count the hold buffers. The
+# hold margin of 10 ps leaves room for the chip level's flat timing, which
+# can read a block's inner hold some picoseconds worse than the block alone.
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 set cell_area 0.0
 set hold_area 0.0
 foreach inst [$block getInsts] {

@@ -86,7 +86,7 @@ proc close_round {cells label} {
 # the repair's margin. One buffer goes in front of each endpoint under the
 # margin, in up to three rounds. Their names begin with hold, as the
 # repair's do, so that the hold-buffer share counts them.
-set port_hold_margin 8
+set port_hold_margin 12
 set port_buffer BUFx2_ASAP7_75t_L
 for {set port_round 1} {$port_round <= 3} {incr port_round} {
     extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules

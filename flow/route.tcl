@@ -22,11 +22,12 @@ set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -congestion_report_file $pnr_dir/reports/5_global_congestion.rpt
 puts "route: global route has no overflow"
 
-# Repair on the global routes, then route the changed nets again
+# Repair on the global routes, with the clock-tree stage's hold margin,
+# then route the changed nets again
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
 global_route -start_incremental

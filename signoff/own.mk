@@ -7,9 +7,15 @@ include tools/tools.mk
 endif
 
 OWN_DIR := $(BUILD)/own
-# Take the routed netlist once it exists, fixed for the whole run
+# Take the routed netlist once it exists, fixed for the whole run, with the
+# chain order of the clock-tree stage, and otherwise the placed ones
 ifndef OWN_NETLIST
-OWN_NETLIST := $(firstword $(wildcard $(BUILD)/pnr/final.v) $(BUILD)/pnr/3_place.v)
+ifneq ($(wildcard $(BUILD)/pnr/final.v),)
+OWN_NETLIST := $(BUILD)/pnr/final.v
+OWN_CHAINS ?= $(BUILD)/pnr/scan_chains_cts.txt
+else
+OWN_NETLIST := $(BUILD)/pnr/3_place.v
+endif
 endif
 OWN_CHAINS ?= $(BUILD)/pnr/scan_chains.txt
 OWN_SLVT_LIMIT ?= 32
