@@ -253,9 +253,20 @@ Floorplan
 ---------
 
 The core is sized for 52% utilization of standard cells and macros, at an
-aspect ratio of 1.3 (width over height). With 50,000 cells of 0.13 um2 on
-average (6,500 um2) and the macros' 5,706 um2, the core is 23,470 um2, about
-175 by 135 um. It is fixed at RTL freeze from the first full synthesis.
+aspect ratio of 1.3 (width over height), and is fixed at RTL freeze. The
+first plan took 50,000 cells of 0.13 um2 on average and came to about 175 by
+135 um. The planned size is corrected to the measured netlist as follows.
+
+* Synthesis at ``LANES`` = 8 gives 32,579 cells of 4,728.4 um2. With the
+  macros' 5,705.7 um2 the core needs 20,065.6 um2 at 52%.
+* At an aspect ratio of 1.3 that is 124.238 um high and 161.509 um wide.
+* Rounded up to the row and track grid, the core is 162.864 by 125.280 um
+  (20,404 um2, aspect 1.300), which is 51.1% of synthesized area.
+* A margin of 2.16 um on each side gives the die, 167.184 by 129.600 um
+  (21,667 um2).
+
+Scan flip-flops, clock trees, tap cells and repair buffers then bring the
+block to 43,357 placed cells and 58.6% utilization (run signoff-7).
 
 Data flows north to south through four bit-sliced tiles, and the pass-through
 crosses west to east over them.
@@ -287,13 +298,8 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen as of the run that first passed the whole sign-off on the
-layout apart from the testbench's start-up checks. The frozen outline is a
-die of 167.184 by 129.600 um and a core of 162.864 by 125.280 um (20,404 um2,
-aspect 1.300). The floorplan stage sizes it from the netlist for 52%
-(32,579 cells of 4,728.4 um2 and the macros' 5,705.7 um2 need 20,065.6 um2),
-and rounding the core up to the row and track grid gives 51.1% (run
-signoff-5). Later RTL changes need a reason from a report, a review or a
-failing test.
+layout apart from the testbench's start-up checks, with the outline above.
+Later RTL changes need a reason from a report, a review or a failing test.
 
 Clock trees and skew schedule
 -----------------------------
@@ -322,8 +328,10 @@ Scan
 Every register but the two synchronizer stages of each reset synchronizer is a
 scan flip-flop. Each chain holds registers of one clock domain, about 600 at
 most, and is stitched by placement after the first global placement. The block
-has 20 chains. Chain order keeps each scheduled group contiguous, so that a
-shift path crosses a schedule offset at most twice a chain. ASAP7's scan
+has 20 chains. Once the clock trees are built, each half of a chain is
+ordered again so that the flops of one clock leaf follow each other. A shift
+link between two leaves sees their skew, which at the fast corner can exceed
+the flop's clock-to-output, so fewer such links need fewer hold buffers. ASAP7's scan
 flip-flops have only an inverting output, so chains invert, and the shift
 simulation expects that.
 

@@ -46,29 +46,37 @@ The clock-tree stage (``flow/cts.tcl``) works as follows.
    builder balances the registers alone. Each clock then gets its own tree
    of BUFx12 and BUFx12f cells, with clock wires priced on M5 and skew
    bounded to 40 ps.
-2. Each scheduled macro gets a BUFx12f beside its clock pins. The two pins
+2. From here on the estimates follow the kit's extraction rules, where the
+   layout tool offers that (``tools/README.rst``). On M5 prices the register
+   mean read 7.7 ps later at SS than the routed layout, and a trunk's long
+   wire 5 ps faster at FF (run cts-schedule-1).
+3. Each scheduled macro gets a BUFx12f beside its clock pins. The two pins
    of a two-port macro load 50 fF, which one such buffer drives within the
    clock slew limit.
-3. The buffers of up to four neighbouring macros of one group, within
+4. The buffers of up to four neighbouring macros of one group, within
    45 um of each other, share a trunk buffer. On the floorplan of the
    specification this gives one trunk for each accumulator tile, two for the
    slot tile and one for the group macro.
-4. Each trunk is hung on the net of the register tree, and given the size
-   from BUFx2 to BUFx24, that brings its macros' mean latency at SS nearest
-   the register mean less the offset. On the floorplan of the specification
-   most trunks tap the net of the root buffer, so their macros sit three
-   buffers below the clock port, against five to seven for the registers.
-   Each tap moves the register mean a little, so the trunks are tuned in
-   three rounds.
-5. Each macro's own buffer is then sized from BUFx8 to BUFx16f to bring its
-   pins nearer the target.
-6. The macro buffers and trunks are marked dont-touch, so that timing
+5. Each group is tuned for its mean offset at SS and FF together. Each trunk
+   in turn takes the tap net (the root buffer's net or one of the six nets
+   whose latency suits it best) and the size from BUFx2 to BUFx24 that bring
+   the group's mean nearest both targets, against the other members as they
+   stand. This runs twice on the placement estimate, since each tap moves
+   the register means a little.
+6. A trial global route follows, whose wires come within about 2 ps of the
+   routed layout. The trunks are tuned once more on it, and then each
+   macro's own buffer is sized from BUFx6f to BUFx24 in the same way.
+   Members that differ in their share of wire and cell delay can meet both
+   corners together where one setting for all cannot, so the macros of one
+   group may spread by some tens of picoseconds around the group's mean.
+7. The macro buffers and trunks are marked dont-touch, so that timing
    repair after the tree and after routing keeps the schedule as built.
 
-After the tree the stage reads the constraints again, so that the port
-budgets count from the tree's mean arrival, and repairs setup and hold at
-SS and FF. Hold repair covers the shift paths of the scan chains too,
-because ``scan_en`` is left free in the layout stages.
+After the tree the stage orders each scan chain again by clock leaf, reads
+the constraints again, so that the port budgets count from the tree's mean
+arrival, and repairs setup and hold at SS and FF with 10 ps of hold margin.
+Hold repair covers the shift paths of the scan chains too, because
+``scan_en`` is left free in the layout stages.
 
 Checking the schedule
 ---------------------

@@ -130,3 +130,13 @@ The record of each run is in the file named in the first column.
      - 0
      - 0
      - 6,250 cells, 20,404 core
+   * - `cts-schedule-1 <cts-schedule-1.rst>`_
+     - f072694, trial
+     - routed repair; macro trunks tuned at SS and FF, chains ordered by
+       clock leaf, hold margin 10 ps
+     - +50.7 (repair's extraction)
+     - 0
+     - +8.7 (repair's extraction)
+     - 0
+     - 0
+     - 6.54% hold buffers, schedule within 7.4 ps
