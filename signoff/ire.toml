@@ -75,3 +75,7 @@ reason = "read data, held while xack is high and loaded only once the synchroniz
 [[retimed]]
 registers = ["u_accum.stage_write*", "u_accum.g_column*.held_word*"]
 reason = "synthesis merges stage_write[4] with an equal register, which the held words load through; the equivalence proof of the final netlist covers them"
+
+[[fault]]
+patch = "tests/faults/scan_rewind_bank3.patch"
+fails = "bench:run/test=core_reset"

@@ -1594,10 +1594,76 @@ module ire_tb;
     expiry_spacing();
   endtask
 
+  // An engine access cut by hresetn in one of its hclk cycles, then the
+  // first access after the pin rises and a later write
+  task automatic bus_reset_during_access(bit write, int offset);
+    logic [31:0] data;
+    int resp;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] later_value;
+    int address_count;
+    old_value = 32'h1000 + $urandom_range(0, 32'hFFF);
+    new_value = 32'h2000 + $urandom_range(0, 32'hFFF);
+    bus_write(REG_TIMEOUT, old_value);
+    bus_write(REG_IRQ_ENABLE, 32'h3);
+    address_count = u_bus.address_count;
+    fork
+      begin
+        if (write) begin
+          u_bus.write(REG_TIMEOUT, new_value, resp);
+        end else begin
+          u_bus.read(REG_TIMEOUT, data, resp);
+        end
+      end
+      begin
+        wait (u_bus.address_count != address_count);
+        bus_cycles(offset);
+        #(random_ns(0.2, bus_period - 0.2));
+        bus_reset_pulse(BUS_RESET_NS);
+      end
+    join
+    if (resp == RESP_OKAY && !write) begin
+      check_value("TIMEOUT read before the hclk reset", data, old_value);
+    end
+
+    // An access in the first cycle after the pin rises is held and served
+    if (offset % 2 == 1) begin
+      @(posedge hclk);
+    end
+    if (offset % 4 < 2) begin
+      u_bus.read(REG_ID, data, resp);
+      check_value("ID read in the first cycle after hresetn", data, ID_VALUE);
+    end else begin
+      u_bus.read(REG_TIMEOUT, data, resp);
+      if (!(data == old_value || (write && data == new_value))) begin
+        fail($sformatf("TIMEOUT read in the first cycle after hresetn is %08h", data));
+      end
+    end
+    if (resp != RESP_OKAY) begin
+      fail("access in the first cycle after hresetn did not end OKAY");
+    end
+
+    // A write lost in the reset must not take effect later
+    bus_read(REG_TIMEOUT, data);
+    if (!(data == old_value || (write && data == new_value))) begin
+      fail($sformatf("TIMEOUT is %08h after the hclk reset", data));
+    end
+    later_value = 32'h3000 + $urandom_range(0, 32'hFFF);
+    bus_write(REG_TIMEOUT, later_value);
+    bus_cycles(8);
+    bus_expect(REG_TIMEOUT, later_value);
+    bus_expect(REG_IRQ_ENABLE, 32'h0);
+    bus_read(REG_STATUS, data);
+    check_value("STATUS after the hclk reset", data & 32'h3, 32'h0);
+  endtask
+
   task automatic run_resets();
+    localparam real SLOW_CORE_NS = 5.0;
     logic [31:0] data;
     int resp;
     bit traffic_done;
+    real nominal_period;
 
     setup_traffic(12, 48);
     traffic_stop = 1'b0;
@@ -1613,65 +1679,28 @@ module ire_tb;
     note("hclk reset in each cycle of a read and of a write");
     for (int write = 0; write < 2; write++) begin
       for (int offset = 0; offset < 10; offset++) begin
-        logic [31:0] old_value;
-        logic [31:0] new_value;
-        logic [31:0] later_value;
-        int address_count;
-        old_value = 32'h1000 + $urandom_range(0, 32'hFFF);
-        new_value = 32'h2000 + $urandom_range(0, 32'hFFF);
-        bus_write(REG_TIMEOUT, old_value);
-        bus_write(REG_IRQ_ENABLE, 32'h3);
-        address_count = u_bus.address_count;
-        fork
-          begin
-            if (write) begin
-              u_bus.write(REG_TIMEOUT, new_value, resp);
-            end else begin
-              u_bus.read(REG_TIMEOUT, data, resp);
-            end
-          end
-          begin
-            wait (u_bus.address_count != address_count);
-            bus_cycles(offset);
-            #(random_ns(0.2, bus_period - 0.2));
-            bus_reset_pulse(BUS_RESET_NS);
-          end
-        join
-        if (resp == RESP_OKAY && !write) begin
-          check_value("TIMEOUT read before the hclk reset", data, old_value);
-        end
-
-        // An access in the first cycle after the pin rises is held and served
-        if (offset % 2 == 1) begin
-          @(posedge hclk);
-        end
-        if (offset % 4 < 2) begin
-          u_bus.read(REG_ID, data, resp);
-          check_value("ID read in the first cycle after hresetn", data, ID_VALUE);
-        end else begin
-          u_bus.read(REG_TIMEOUT, data, resp);
-          if (!(data == old_value || (write && data == new_value))) begin
-            fail($sformatf("TIMEOUT read in the first cycle after hresetn is %08h", data));
-          end
-        end
-        if (resp != RESP_OKAY) begin
-          fail("access in the first cycle after hresetn did not end OKAY");
-        end
-
-        // A write lost in the reset must not take effect later
-        bus_read(REG_TIMEOUT, data);
-        if (!(data == old_value || (write && data == new_value))) begin
-          fail($sformatf("TIMEOUT is %08h after the hclk reset", data));
-        end
-        later_value = 32'h3000 + $urandom_range(0, 32'hFFF);
-        bus_write(REG_TIMEOUT, later_value);
-        bus_cycles(8);
-        bus_expect(REG_TIMEOUT, later_value);
-        bus_expect(REG_IRQ_ENABLE, 32'h0);
-        bus_read(REG_STATUS, data);
-        check_value("STATUS after the hclk reset", data & 32'h3, 32'h0);
+        bus_reset_during_access(write, offset);
       end
     end
+
+    // The same writes with clk_core slower than hclk. The engine then takes
+    // the request bundle only after the master in reset has driven other
+    // write data, so a bundle that does not hold shows in TIMEOUT.
+    note($sformatf("hclk reset in the first cycles of a write, clk_core at %0.1f ns",
+                   SLOW_CORE_NS));
+    nominal_period = core_period;
+    core_period = SLOW_CORE_NS;
+
+    // Allow each access six slow engine cycles more, three for the request
+    // to pass its synchronizer and be served and three for its fall
+    u_bus_check.engine_extra_waits = int'($ceil(6.0 * (SLOW_CORE_NS - nominal_period) / bus_period));
+    back_to_back_writes();
+    for (int offset = 0; offset < 4; offset++) begin
+      bus_reset_during_access(1'b1, offset);
+    end
+    core_period = nominal_period;
+    core_cycles(4);
+    u_bus_check.engine_extra_waits = 0;
 
     // rst_pkt_n alone while the other domains work
     note("pass-through reset alone");
@@ -1892,26 +1921,27 @@ module ire_tb;
 
   // Two neighbours in each bank, both aged past TIMEOUT before the scan
   // starts, must expire within 16 cycles of each other. An engine reset puts
-  // every scan at its first address, so the lower slot is read first. EXPIRED
-  // is polled back to back, so the longest interval between two polls and
-  // one hclk cycle of the crossing are added to the limit.
+  // every scan at its first address, so the lower slot is read first. Beats
+  // of one child to the other three banks keep A issuing in every issue
+  // slot, so each expire operation takes the place of a beat and shows as a
+  // missing beat at the egress. These beats never claim the bank under test,
+  // so its scan runs as with no beats arriving.
   task automatic expiry_spacing();
     localparam int GROUP = 12;
     localparam int TIMEOUT_US = 2;
     localparam int SPACING_CYCLES = 16;
-    localparam int POLL_LIMIT = 40;
-    int crossing;
+    localparam int STREAM_LIMIT = 1200;
+    int worst;
 
-    note("expiry spacing of two neighbouring slots in each bank");
-    crossing = int'($ceil(bus_period / core_period));
+    note("expiry spacing of two neighbouring slots in each bank, timed at the egress");
     tick_enable = 1'b0;
+    worst = 0;
     for (int bank = 0; bank < 4; bank++) begin
       int          slots [2];
-      longint      seen [2];
-      longint      last_poll;
-      longint      interval;
-      longint      spacing;
-      int          polls;
+      longint      hole [$];
+      int          stream_beats;
+      bit          stream_stop;
+      bit          stream_done;
       logic [31:0] data;
 
       // Restart the engine, so that every scan stands at its first address
@@ -1919,6 +1949,7 @@ module ire_tb;
       wait_engine_ready();
       bus_write(REG_STATUS, 32'h2);
       program_group(GROUP, group_entry(16'h0003, 6'd9, 1'b0, 1'b1, OP_INT32_MAX, 1'b0));
+      program_group(STREAM_GROUP, group_entry(16'h0004, 6'd6, 1'b1, 1'b1, OP_INT32_SUM, 1'b0));
 
       // Open both at the first two addresses of the bank with the time held
       slots[0] = bank;
@@ -1935,54 +1966,112 @@ module ire_tb;
       core_cycles(8);
       bus_expect(REG_EXPIRED, 32'h0);
 
-      // Start the scan, then poll until both have expired
+      // Stream beats that each complete a slot of another bank, start the
+      // scan, and stop the stream a little after both expiries have counted
+      u_egress.clear_log();
+      stream_beats = 0;
+      stream_stop = 1'b0;
+      stream_done = 1'b0;
+      fork
+        begin
+          while (!stream_stop && stream_beats < STREAM_LIMIT) begin
+            int slot;
+            slot = 4 * (8 + stream_beats / 3 % 64) + (bank + 1 + stream_beats % 3) % 4;
+            offer(ingress_header(1'b0, OP_INT32_SUM, 6'(STREAM_GROUP), 9'(slot), 4'd2, 41'h0),
+                  random_payload(OP_INT32_SUM), APPLY_MODEL);
+            stream_beats++;
+          end
+          stream_done = 1'b1;
+        end
+      join_none
+      core_cycles(16);
       bus_write(REG_TIMEOUT, TIMEOUT_US);
-      seen[0] = -1;
-      seen[1] = -1;
-      last_poll = -1;
-      interval = 0;
-      polls = 0;
-      while ((seen[1] < 0 || polls < 3) && polls < POLL_LIMIT) begin
+      do begin
         bus_read(REG_EXPIRED, data);
-        polls++;
-        if (last_poll >= 0 && cycle - last_poll > interval) begin
-          interval = cycle - last_poll;
-        end
-        last_poll = cycle;
-        if (seen[0] < 0 && data >= 1) begin
-          seen[0] = cycle;
-        end
-        if (seen[1] < 0 && data >= 2) begin
-          seen[1] = cycle;
-        end
-        if (data > 2) begin
-          fail($sformatf("bank %0d: EXPIRED rose to %0d with two slots open", bank, data));
-        end
-      end
+      end while (data < 2 && stream_beats < STREAM_LIMIT);
+      core_cycles(16);
+      stream_stop = 1'b1;
+      wait (stream_done);
+      drain(200);
+      check_value($sformatf("bank %0d: EXPIRED", bank), data, 32'h2);
       bus_write(REG_TIMEOUT, 32'h0);
 
-      // Judge the spacing
-      if (seen[1] < 0) begin
-        fail($sformatf("bank %0d: slots %0d and %0d had not both expired after %0d polls", bank,
-                       slots[0], slots[1], polls));
+      // Find the issue slots that carried no beat. Each gap between two
+      // egress beats beyond the issue interval is one issue slot per interval.
+      for (int index = 1; index < u_egress.seen_cycle.size(); index++) begin
+        longint step;
+        step = u_egress.seen_cycle[index] - u_egress.seen_cycle[index - 1];
+        for (longint missing = ISSUE_INTERVAL; missing < step; missing += ISSUE_INTERVAL) begin
+          hole.push_back(u_egress.seen_cycle[index - 1] + missing);
+        end
+      end
+
+      // Judge the spacing of the two expire operations
+      if (hole.size() != 2) begin
+        fail($sformatf("bank %0d: %0d issue slots without a beat in a stream of %0d beats, expected one for each of the two expiries",
+                       bank, hole.size(), stream_beats));
+        foreach (hole[index]) begin
+          note($sformatf("bank %0d: issue slot without a beat %0d cycles after the stream's first beat",
+                         bank, hole[index] - u_egress.seen_cycle[0]));
+        end
       end else begin
-        spacing = seen[1] - seen[0];
-        note($sformatf("bank %0d: slots %0d and %0d expired %0d cycles apart as polled, polls %0d cycles apart, limit %0d",
-                       bank, slots[0], slots[1], spacing, interval, SPACING_CYCLES + interval + crossing));
-        if (spacing > SPACING_CYCLES + interval + crossing) begin
-          fail($sformatf("bank %0d: second expiry %0d cycles after the first, limit %0d + %0d + %0d",
-                         bank, spacing, SPACING_CYCLES, interval, crossing));
+        note($sformatf("bank %0d: slots %0d and %0d expired %0d cycles apart, limit %0d",
+                       bank, slots[0], slots[1], hole[1] - hole[0], SPACING_CYCLES));
+        if (hole[1] - hole[0] > SPACING_CYCLES) begin
+          fail($sformatf("bank %0d: second expiry %0d cycles after the first, limit %0d",
+                         bank, hole[1] - hole[0], SPACING_CYCLES));
+        end
+        if (hole[1] - hole[0] > worst) begin
+          worst = int'(hole[1] - hole[0]);
         end
       end
       foreach (slots[index]) begin
         u_model.slot_state[slots[index]] = SLOT_EXPIRED;
       end
     end
+    note($sformatf("worst expiry spacing %0d cycles", worst));
 
     // Leave the engine empty for the steps that follow
     core_reset_pulse(CORE_RESET_NS);
     wait_engine_ready();
     bus_write(REG_STATUS, 32'h2);
+  endtask
+
+  // Pairs of engine writes back to back, the second of each with the
+  // complement of the first, then a read. The second write's data is on
+  // hwdata while the crossing of the first is still returning to idle.
+  // TIMEOUT stays between 4096 and 8191 us, so no slot of a run's traffic
+  // expires on the way.
+  task automatic back_to_back_writes();
+    logic [11:0] address [4];
+    logic [31:0] value [4];
+    logic [31:0] first;
+    logic [31:0] mask;
+
+    note("back-to-back engine writes of differing data");
+    foreach (address[pair]) begin
+      address[pair] = pair % 2 == 0 ? REG_GROUP_DATA : REG_TIMEOUT;
+      first = $urandom();
+      value[pair] = ~first;
+      if (address[pair] == REG_TIMEOUT) begin
+        first = (first & 32'hFFFF_CFFF) | 32'h1000;
+        value[pair] = (value[pair] & 32'hFFFF_CFFF) | 32'h1000;
+      end
+      u_bus.add(address[pair], 1'b1, 3'd2, first);
+      u_bus.add(address[pair], 1'b1, 3'd2, value[pair]);
+      u_bus.add(address[pair], 1'b0, 3'd2, 32'h0);
+    end
+    u_bus.run();
+    foreach (address[pair]) begin
+      for (int index = 3 * pair; index < 3 * pair + 3; index++) begin
+        if (u_bus.result_resp[index] != RESP_OKAY) begin
+          fail($sformatf("back-to-back transfer %0d did not end OKAY", index));
+        end
+      end
+      mask = address[pair] == REG_TIMEOUT ? 32'h3FFF : 32'h0FFF_FFFF;
+      check_value($sformatf("register %03h after two writes back to back", address[pair]),
+                  u_bus.result_data[3 * pair + 2], value[pair] & mask);
+    end
   endtask
 
   task automatic run_regs();
@@ -2172,6 +2261,7 @@ module ire_tb;
     for (int round = 0; round < 6; round++) begin
       bus_sequence(40);
     end
+    back_to_back_writes();
     bus_write(REG_IRQ_ENABLE, 32'h0);
     bus_write(REG_TIMEOUT, 32'h0);
     bus_write(REG_INT_ENABLE, 32'h0);

@@ -40,8 +40,8 @@ module ire_tb_ahb
   // The bus holds hready high and htrans IDLE while hresetn is low
   assign hready = !hresetn || (data_phase_other ? other_ready : hreadyout);
 
-  // A master in reset may drive any write data after the cut cycle, which
-  // the slave must not take
+  // A master in reset may drive any write data after the cut cycle, and any
+  // address and control beside IDLE, which the slave must not take
   always @(negedge hresetn) begin
     present_idle();
     data_phase_other = 1'b0;
@@ -49,6 +49,9 @@ module ire_tb_ahb
     @(posedge hclk);
     #(DRIVE_DELAY);
     hwdata = $urandom();
+    haddr = 12'($urandom());
+    hwrite = 1'($urandom());
+    hsize = 3'($urandom());
   end
 
   initial begin

@@ -31,6 +31,10 @@ module ire_tb_ahb_check
   input logic        hresp
 );
 
+  // Waits that a run allows engine accesses beyond the limits above, while
+  // it slows clk_core
+  int engine_extra_waits = 0;
+
   int errors = 0;
   int transfers = 0;
   int engine_transfers = 0;
@@ -125,11 +129,12 @@ module ire_tb_ahb_check
             end
           end else begin
             engine_transfers++;
-            if (!core_touched && !held && waits > worst_engine_waits) begin
+            if (!core_touched && !held && engine_extra_waits == 0 &&
+                waits > worst_engine_waits) begin
               worst_engine_waits = waits;
             end
             if (waits > (core_touched ? RESET_WAIT_LIMIT : ENGINE_WAIT_LIMIT) +
-                        (held ? RESET_HOLD_LIMIT : 0)) begin
+                        engine_extra_waits + (held ? RESET_HOLD_LIMIT : 0)) begin
               fail("engine access waited too long");
             end
           end
@@ -140,7 +145,7 @@ module ire_tb_ahb_check
           end
           error_started = hresp;
           waits++;
-          if (waits > RESET_WAIT_LIMIT + RESET_HOLD_LIMIT + 2) begin
+          if (waits > RESET_WAIT_LIMIT + RESET_HOLD_LIMIT + engine_extra_waits + 2) begin
             fail("hreadyout stuck low");
             active = 1'b0;
           end

@@ -37,6 +37,10 @@ echo "bench: $lanes lanes"
 files="tb/ire_tb_pkg.sv tb/ire_tb_ahb.sv tb/ire_tb_ahb_check.sv tb/ire_tb_egress.sv"
 files="$files tb/ire_tb_pass.sv tb/ire_tb_model.sv tb/ire_tb.sv tb/cells/*.sv"
 files="$files rtl/*.sv rtl/macros/*.sv"
+
+# Add the crossing checks, which reach inside the RTL and so stay out of the
+# sign-off bench of design.json
+files="$files tb/ire_tb_crossing.sv"
 if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --top-module ire_tb $defines -Mdir "$build/obj" $files > "$build/build.log" 2>&1; then
   grep -m 20 "%Error" "$build/build.log"
