@@ -10,6 +10,7 @@ all: place
 include tools/tools.mk
 include flow/flow.mk
 include flow/back.mk
+include flow/handoff.mk
 include signoff/own.mk
 
 # Run the checks that CI runs

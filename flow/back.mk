@@ -14,7 +14,8 @@ BACK_LYT = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 cts: $(PNR_DIR)/4_cts.odb
 route: $(PNR_DIR)/5_route.odb
 eco: $(PNR_DIR)/6_eco.odb
-final: $(PNR_DIR)/final.gds $(PNR_DIR)/ire_ss.lib $(PNR_DIR)/ire_ff.lib
+final: $(PNR_DIR)/final.gds $(addprefix $(PNR_DIR)/,final_ss.spef final_ff.spef \
+	ire_func_ss.lib ire_func_ff.lib ire_shift_ss.lib ire_shift_ff.lib)
 
 # Run a stage script with its environment, keep its log, and drop the
 # stage's database if it fails
@@ -63,20 +64,32 @@ $(FINAL_VIEWS) &: $(PNR_DIR)/final.sha256 | $(PNR_DIR)/6_eco.odb
 	$(call back_run,finish,final)
 	@touch $(FINAL_VIEWS)
 
-# Timing views and parasitics, one session a corner, from the constraints
-# without their driving cells, which would count into every arc
-$(PNR_DIR)/ire_model.sdc: constraints/ire_func.sdc
+# Parasitics, one session a corner
+$(PNR_DIR)/final_%.spef: $(PNR_DIR)/final.sha256 | $(PNR_DIR)/final.odb
+	$(call back_run,finish,extract_$*,PNR_CORNER=$*)
+	@touch $@
+
+# Timing views, one session a mode and corner, from the constraints without
+# their driving cells, which would count into every arc
+$(PNR_DIR)/ire_%_model.sdc: constraints/ire_%.sdc
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(PNR_DIR)/model_%.sha256: $(PNR_DIR)/final.sha256 $(PNR_DIR)/ire_model.sdc FORCE
+$(PNR_DIR)/model_func_%.sha256: $(PNR_DIR)/final.sha256 $(PNR_DIR)/ire_func_model.sdc FORCE
 	$(pnr_stamp)
 
-.PRECIOUS: $(PNR_DIR)/model_%.sha256
+$(PNR_DIR)/model_shift_%.sha256: $(PNR_DIR)/final.sha256 $(PNR_DIR)/ire_shift_model.sdc FORCE
+	$(pnr_stamp)
 
-$(PNR_DIR)/ire_%.lib $(PNR_DIR)/final_%.spef: $(PNR_DIR)/model_%.sha256 | $(PNR_DIR)/final.odb
-	$(call back_run,finish,model_$*,PNR_CORNER=$* PNR_MODEL_SDC=$(PNR_DIR)/ire_model.sdc)
-	@touch $(PNR_DIR)/ire_$*.lib $(PNR_DIR)/final_$*.spef
+.PRECIOUS: $(PNR_DIR)/model_func_%.sha256 $(PNR_DIR)/model_shift_%.sha256
+
+$(PNR_DIR)/ire_func_%.lib: $(PNR_DIR)/model_func_%.sha256 $(PNR_DIR)/final_%.spef | $(PNR_DIR)/final.odb
+	$(call back_run,finish,model_func_$*,PNR_CORNER=$* PNR_MODE=func PNR_MODEL_SDC=$(PNR_DIR)/ire_func_model.sdc)
+	@touch $@
+
+$(PNR_DIR)/ire_shift_%.lib: $(PNR_DIR)/model_shift_%.sha256 $(PNR_DIR)/final_%.spef | $(PNR_DIR)/final.odb
+	$(call back_run,finish,model_shift_$*,PNR_CORNER=$* PNR_MODE=shift PNR_MODEL_SDC=$(PNR_DIR)/ire_shift_model.sdc)
+	@touch $@
 
 # GDS, with the kit's cell layouts merged in. The fake macros have no layout
 # in the kit and stay empty.

@@ -62,23 +62,29 @@ if {[info exists ::env(PNR_PICTURE)]} {
     puts $chan [join [lsort [glob $platform/gds/*.gds]] \n]
     close $chan
     puts "finish: wrote final.odb, final.def, final.v and ire.lef"
+} elseif {![info exists ::env(PNR_MODE)]} {
+    # Extract one corner's parasitics
+    read_db $pnr_dir/final.odb
+    source $rc_file
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $pnr_dir/final_$view_corner.spef
+    puts "finish: wrote final_$view_corner.spef"
 } else {
-    # Extract one corner, and write its parasitics and timing view from the
+    # Write one mode's timing view at one corner from its parasitics and the
     # constraints without the driving cells
+    set view ire_$::env(PNR_MODE)_$view_corner
     read_db $pnr_dir/final.odb
     set ::clock_tree_built 1
     read_sdc $::env(PNR_MODEL_SDC)
     set_propagated_clock [all_clocks]
     source $rc_file
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $pnr_dir/final_$view_corner.spef
     read_spef $pnr_dir/final_$view_corner.spef
-    write_timing_model -library_name ire_$view_corner -cell_name ire $pnr_dir/ire_$view_corner.lib
+    write_timing_model -library_name $view -cell_name ire $pnr_dir/$view.lib
 
     # Report the corner as the view sees it, with ideal input edges
     report_worst_slack -max
     report_worst_slack -min
     report_clock_skew
     report_check_types -max_slew -max_capacitance -max_fanout -violators
-    puts "finish: wrote final_$view_corner.spef and ire_$view_corner.lib"
+    puts "finish: wrote $view.lib"
 }

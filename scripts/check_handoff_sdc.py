@@ -1,0 +1,115 @@
+#!/usr/bin/env python3
+"""Hand-off constraints against the project's"""
+
+import argparse
+import math
+import os
+import sys
+
+from timing_facts import FactsError, PORT_FIELDS, differ, read_facts, run_sessions
+
+failures = []
+
+
+def report(name, ok, detail):
+    print(f"check_handoff_sdc: {'PASS' if ok else 'FAIL'} {name}: {detail}")
+    if not ok:
+        failures.append(name)
+
+
+def compare_ports(project, handoff, tolerance):
+    """Worst difference of each port figure, and the ports beyond the tolerance"""
+    worst = {}
+    beyond = []
+    for port, figures in project.items():
+        other = handoff.get(port)
+        if other is None:
+            beyond.append(f"{port} missing")
+            continue
+        for field in PORT_FIELDS[:8]:
+            first, second = figures[field], other[field]
+            if differ(first, second, tolerance):
+                beyond.append(f"{port} {field} {first:.2f} against {second:.2f}")
+            elif not math.isinf(first) and abs(first - second) > worst.get(field, (0, ""))[0]:
+                worst[field] = (abs(first - second), port)
+    beyond += [f"{port} not in the project's session" for port in handoff if port not in project]
+    return worst, beyond
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--pnr", required=True, help="command that runs a timing script")
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--spef", required=True)
+    parser.add_argument("--corner", required=True)
+    parser.add_argument("--project", required=True, help="the project's constraints of the mode")
+    parser.add_argument("--handoff", required=True, help="the hand-off constraints of the mode")
+    parser.add_argument("--work", required=True, help="folder for the sessions' facts and logs")
+    parser.add_argument("--tolerance", type=float, default=3.0, help="ps")
+    args = parser.parse_args()
+
+    os.makedirs(args.work, exist_ok=True)
+    label = "check_handoff_sdc"
+    print(f"{label}: {args.handoff} against {args.project} at {args.corner}, tolerance {args.tolerance} ps")
+    common = {
+        "PNR_SETTINGS": args.settings, "HANDOFF_JOB": "facts", "HANDOFF_CORNERS": args.corner,
+        "HANDOFF_NETLIST": args.netlist, "HANDOFF_TOP": "ire", "HANDOFF_SPEF": args.spef,
+    }
+    stem = os.path.splitext(os.path.basename(args.handoff))[0]
+    sessions = [
+        {"name": "project's constraints", "out": os.path.join(args.work, f"{stem}_{args.corner}_project.txt"),
+         "env": {**common, "HANDOFF_SDC": args.project}},
+        {"name": "hand-off constraints", "out": os.path.join(args.work, f"{stem}_{args.corner}_handoff.txt"),
+         "env": {**common, "HANDOFF_SDC": args.handoff}},
+    ]
+    try:
+        run_sessions(args.pnr, sessions, label)
+        project, handoff = (read_facts(session["out"]) for session in sessions)
+    except FactsError as error:
+        report("sessions", False, str(error))
+        return 1
+
+    # Worst slacks of the whole block, as sign-off reads them
+    for check in ("setup", "hold"):
+        first, second = project["worst"].get(check), handoff["worst"].get(check)
+        if first is None or second is None:
+            report(f"worst {check}", False, "not reported")
+            continue
+        report(f"worst {check}", not differ(first, second, args.tolerance),
+               f"{second:.2f} ps against {first:.2f} ps with the project's constraints")
+
+    # Endpoints without a check. An input that drives nothing is no endpoint,
+    # and both sessions must list the same ones.
+    report("unconstrained endpoints", not handoff["unconstrained"],
+           f"{len(handoff['unconstrained'])} with the hand-off constraints"
+           + (f" ({', '.join(handoff['unconstrained'][:5])})" if handoff["unconstrained"] else "")
+           + f", {len(project['unconstrained'])} with the project's")
+    report("unread inputs", sorted(project["unread"]) == sorted(handoff["unread"]),
+           f"{len(handoff['unread'])} inputs drive nothing, as with the project's constraints")
+
+    # Each port's slacks and arrivals without pessimism removal, which
+    # depend only on the reference's arrival
+    worst, beyond = compare_ports(project["bare"], handoff["bare"], args.tolerance)
+    largest = max(worst.values(), default=(0.0, "none"))
+    report("port slacks and arrivals", not beyond,
+           f"{len(project['bare'])} ports, largest difference {largest[0]:.2f} ps ({largest[1]})"
+           + (f"; {len(beyond)} beyond: " + "; ".join(beyond[:5]) if beyond else ""))
+
+    # With pessimism removal, a port whose own register or a close neighbour
+    # is the reference gains that common path's credit, which differs
+    # between registers of equal latency. It is shown, not judged.
+    worst, beyond = compare_ports(project["port"], handoff["port"], math.inf)
+    largest = max(worst.values(), default=(0.0, "none"))
+    print(f"{label}: note: with pessimism removal the largest port difference is "
+          f"{largest[0]:.2f} ps ({largest[1]})")
+
+    if failures:
+        print(f"{label}: FAIL at {args.corner}: {', '.join(failures)}")
+        return 1
+    print(f"{label}: PASS at {args.corner}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
