@@ -98,17 +98,15 @@ Achieved figures
 ----------------
 
 The figures below were measured by ``make schedule`` on the repaired routed
-layout of run signoff-7, extracted, at SS and FF in separate sessions. The
-runs signoff-2 to signoff-6 read the same tree figures, with 8.25% of hold
-buffers before the input ports' margin. They
+layout of run signoff-8, extracted, at SS and FF in separate sessions. They
 rest on the macros' typical-only timing views and are therefore estimates.
 
 =========== ======= ========= ======= =========
 Group       SS plan SS routed FF plan FF routed
 =========== ======= ========= ======= =========
-accumulator 60.0    56.1      35.0    31.9
-slot        60.0    55.1      35.0    41.6
-group       60.0    45.4      35.0    25.2
+accumulator 60.0    58.9      35.0    33.6
+slot        60.0    52.6      35.0    35.2
+group       60.0    66.4      35.0    36.2
 =========== ======= ========= ======= =========
 
 Offsets are in ps early against the ``clk_core`` register mean.
@@ -116,15 +114,17 @@ Offsets are in ps early against the ``clk_core`` register mean.
 ================================ ============== ==============
 Register trees                   SS routed      FF routed
 ================================ ============== ==============
-clk_core latency (ps)            206.8 to 239.9 118.4 to 150.1
-clk_core skew (ps)               33.1           31.7
-clk_pkt latency (ps)             150.4 to 155.7 86.1 to 93.1
-hclk latency (ps)                81.5 to 83.8   47.4 to 50.6
-Hold buffers, share of cell area 8.34%          8.34%
+clk_core latency (ps)            207.9 to 234.6 118.9 to 148.9
+clk_core skew (ps)               26.8           30.0
+clk_pkt latency (ps)             150.1 to 155.1 86.0 to 92.7
+hclk latency (ps)                82.4 to 84.5   47.9 to 51.0
+Hold buffers, share of cell area 6.54%          6.54%
 ================================ ============== ==============
 
-Every group is within 15 ps of its plan at both corners. The group macro is
-the closest to the limit, 14.6 ps late against its SS plan, most likely because its single
-pin sits on a trunk of its own whose smallest step is one buffer size. The
-sign-off command read 34.7 ps of clock skew and 217 ps of mean latency on
-the same layout.
+Every group is within 7.4 ps of its plan at both corners, against the limit
+of 15 ps. The slot group is the farthest, 7.4 ps late at SS. Its four macros
+spread from 143.0 to 173.3 ps at SS, because the tuning mixes tap nets and
+sizes to meet the group's mean at both corners. The sign-off command read
+30.7 ps of clock skew and 218.0 ps of mean latency on the same layout. In
+run signoff-7, before the tuning at both corners, the worst error was
+14.6 ps (group macro at SS).

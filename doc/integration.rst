@@ -1,0 +1,425 @@
+Lyndon-IRE integration
+======================
+
+Lyndon-IRE is placed as one hard block, ``ire``, in its quadrant of the
+collective switch. It is a flat ASAP7 block with a die of 167.184 by
+129.600 um, 41,716 placed standard cells and 21 SRAM macros. Reduction beats
+enter on the north edge from the quadrant's packet pipeline, partial results
+and releases leave on the south edge, and software reaches the engine through
+an AHB-Lite slave on the east edge. The neighbouring quadrant's 272-bit
+egress bus crosses the block from the west edge to the east edge. The block
+has three asynchronous clocks (``clk_core``, ``clk_pkt``, ``hclk``) and the
+modes ``func`` and ``shift``.
+
+This guide gives what you need to place the block in its quadrant, connect
+it and close timing around it. The ports and their protocols are described
+in the Lyndon-IRE interface document. Every figure below was measured on the
+signed-off layout of run signoff-8, either in that run's records or on its
+build, unless the text names another source. Every timing,
+power and drop figure rests on the macros' typical-only timing views and is
+therefore an estimate.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - View
+     - How it is made
+   * - GDS
+     - The routed DEF is streamed by KLayout with the kit's layer map, and the
+       kit's standard-cell layouts are merged in by cell name. The kit has no
+       layout for the two macro types (``fakeregfile_128x64``,
+       ``fakeram7_64x28``), so their cells are empty in the GDS.
+   * - LEF abstract
+     - Written by the place-and-route tool from the final database. Its pins
+       are those of the routed DEF, and one obstruction covers the whole
+       outline on M1 to M9.
+   * - Liberty
+     - One timing model of the extracted block for each mode (``func``,
+       ``shift``) and corner (SS, FF). Each is written in a session of its
+       own, with only that corner's libraries loaded, because a session with
+       both corners loaded gives the fast model the slow clock-to-output.
+       The models are written from the mode's constraints without
+       ``set_driving_cell``, which would otherwise be counted into every arc.
+   * - Netlist
+     - The routed Verilog netlist, with the scan chains, clock trees and
+       repair buffers, written without fill and tap cells.
+   * - SPEF
+     - The routed layout extracted for SS and for FF with the kit's
+       extraction rules, one file a corner.
+   * - SDC
+     - One stand-alone file for each mode, with the clocks, uncertainties,
+       derates, port budgets and exceptions of the block's own constraints.
+   * - Skew schedule
+     - The planned macro offsets at SS and FF that the clock-tree stage
+       builds and ``make schedule`` checks, with the achieved figures in
+       doc/skew_schedule.rst.
+
+``make handoff`` builds ``build/handoff/`` from committed files. It holds
+``ire.gds``, ``ire.lef``, ``ire.v``, ``ire_ss.spef``, ``ire_ff.spef``,
+``ire_func_ss.lib``, ``ire_func_ff.lib``, ``ire_shift_ss.lib``,
+``ire_shift_ff.lib``, ``ire_func.sdc``, ``ire_shift.sdc`` and
+``skew_schedule.rst``, and ``manifest.txt`` lists each file with the target
+that made it and its SHA-256 checksum. The target also runs three checks, and
+writes the manifest only once all of them pass.
+
+* Each hand-off SDC is timed against the project's constraints in a fresh
+  session with the netlist and SPEF, at SS and FF. Worst setup, worst hold
+  and every port's slack must agree within 3 ps, and no endpoint may be
+  unconstrained.
+* Each Liberty model's port arcs (input setup and hold, clock to output) and
+  pin limits are compared with the flat routed block at the same mode and
+  corner, within 3 ps and 0.5 fF.
+* The LEF abstract's pins must match the routed DEF in name, side, layer and
+  place, it must obstruct M1 to M7 over the outline, and its supply pins must
+  be the M9 straps.
+
+Each check is also run on a deliberately edited copy (an SDC without the
+``clk_core`` reference pin, a model with one setup arc moved by 10 ps, a LEF
+with one pin on another layer), which must fail.
+
+The hand-off SDCs state every port delay against a named register clock pin
+(``-reference_pin``), the one whose latency lies nearest the register mean at
+SS and FF together. In run signoff-8 these are
+``u_ingress.r_payload[165]$_DFF_P_/CLK`` for ``clk_core``,
+``u_pass.west_stage[36]$_SDFF_PP0_/CLK`` for ``clk_pkt`` and
+``u_ahb.hrdata[0]$_SDFFE_PP0P_/CLK`` for ``hclk``, each within 0.3 ps of its
+mean at both corners. The header of each file lists them with their
+latencies.
+
+Outline and pins
+----------------
+
+The die spans (0, 0) to (167.184, 129.600) um with north at the top. The core
+is 162.864 by 125.280 um, set 2.16 um inside the die on every side. All 1,323
+signal pins lie on the die edge and reach 0.3 um into the block. Each is as
+wide as its layer's minimum wire (0.024 um on M4 and M5, 0.032 um on M6 and
+M7), and the pins of an edge alternate between its two layers.
+
+The pins below were counted in the routed DEF and the LEF abstract of run
+signoff-8, which agree pin for pin. A place along the edge is the x
+coordinate on the north and south edges and the y coordinate on the west and
+east edges.
+
+======== ====== ====== ====== ====== ===== ===================================
+Edge     M4     M5     M6     M7     Total Ports
+======== ====== ====== ====== ====== ===== ===================================
+North    --     163    --     162    325   Ingress, ``tick_us``, ``clk_core``,
+                                           ``rst_core_n``
+South    --     182    --     181    363   Egress, scan
+West     137    --     137    --     274   ``pt_in``, ``clk_pkt``,
+                                           ``rst_pkt_n``
+East     181    --     180    --     361   ``pt_out``, register port, ``irq``
+All      318    345    317    343    1,323
+======== ====== ====== ====== ====== ===== ===================================
+
+========================================== ===== ======== ==============================
+Ports                                      Edge  Clock    Place (um)
+========================================== ===== ======== ==============================
+``in_payload``                             north clk_core 19.740 to 147.600, four groups
+                                                          of 64 bits above the channels
+``in_valid``, ``in_ready``, ``in_header``  north clk_core 75.276 to 91.280
+``tick_us``, ``clk_core``, ``rst_core_n``  north clk_core 91.548 to 92.028
+``eg_payload``                             south clk_core 19.740 to 147.600, four groups
+                                                          of 64 bits below the channels
+``eg_valid``, ``eg_header``, ``eg_credit`` south clk_core 75.276 to 92.048
+``scan_en``, ``scan_in``, ``scan_out``     south by chain 3.036 to 164.220, four groups
+                                                          between and beside the payload
+``pt_in``                                  west  clk_pkt  2.412 to 127.184
+``clk_pkt``, ``rst_pkt_n``                 west  clk_pkt  64.572 and 65.040
+``pt_out``                                 east  clk_pkt  39.900 to 127.248
+``hclk``, ``hresetn``, AHB-Lite, ``irq``   east  hclk     2.364 to 39.516
+========================================== ===== ======== ==============================
+
+Each chain's ``scan_in`` and ``scan_out`` stand side by side, and
+``clk_pkt`` and ``rst_pkt_n`` lie between ``pt_in[135]`` and ``pt_in[136]``.
+Neighbouring pins are about 0.3 um apart on the north and south edges,
+0.46 um on the west edge and 0.33 um on the east edge.
+
+Port budgets
+------------
+
+The budgets are those of the functional constraints (constraints/ire_func.sdc),
+which keep to the specification's limits in signoff/ire.limits.toml. An input
+budget is the delay from the clock edge to the pin that your logic may use,
+and an output budget is the delay after the pin that your logic needs up to
+its own register. Both count from the mean clock arrival at the block's
+registers, not from the clock pin. Every minimum delay is 0. The constraints
+drive every input with a ``BUFx4_ASAP7_75t_L`` and load every output with
+5 fF.
+
+============================================ ======== ========== ===========
+Ports                                        Clock    Input (ps) Output (ps)
+============================================ ======== ========== ===========
+``in_valid``, ``in_header``, ``in_payload``  clk_core 450        --
+``in_ready``                                 clk_core --         450
+``eg_valid``, ``eg_header``, ``eg_payload``  clk_core --         500
+``eg_credit``                                clk_core 500        --
+``tick_us``                                  clk_core 555.5      --
+``pt_in``                                    clk_pkt  475        --
+``pt_out``                                   clk_pkt  --         475
+AHB-Lite inputs                              hclk     2000       --
+AHB-Lite outputs, ``irq``                    hclk     --         2000
+``scan_in``, ``scan_out``, chains 0 to 17    clk_core 555.5      555.5
+``scan_in[18]``, ``scan_out[18]``            clk_pkt  476        476
+``scan_in[19]``, ``scan_out[19]``            hclk     2000       2000
+============================================ ======== ========== ===========
+
+In ``shift`` every port has 4000 ps in and out against the 10,000 ps test
+period. The reset pins are timed to no clock. Each is bounded to one period of
+its own domain (1111, 952 and 4000 ps) without clock latency, and has no hold
+check.
+
+Every port except ``hreadyout`` is registered inside the block. Because the
+minimum budgets are 0, data at an input must not change before the clock
+edge reaches the block's registers at their mean arrival. The routed repair
+gives every path from an input port 12 ps of hold slack at FF in its own
+extraction, and sign-off read +10.7 ps at the worst port (``pt_in[202]``,
+``func`` at FF) in run signoff-8.
+
+Clocks
+------
+
+======== ========= ========= =========== ============ =========
+Clock    Pin edge  Period    Setup unc.  Registers    Shift
+======== ========= ========= =========== ============ =========
+clk_core north     1111 ps   33.3 ps     6,921        10,000 ps
+clk_pkt  west      952 ps    28.6 ps     548          10,000 ps
+hclk     east      4000 ps   120 ps      115          10,000 ps
+======== ========= ========= =========== ============ =========
+
+The clocks are asynchronous to each other. Hold uncertainty is 8 ps on every
+clock, and setup uncertainty is 300 ps in ``shift``. Each clock has its own
+tree inside the block. The figures below were measured by ``make schedule``
+on the routed and extracted layout of run signoff-8, from the clock pin to
+the register clock pins, each pin midway between its early and late arrival.
+
+======== =========================== =========================== ===========
+Clock    Insertion at SS (ps)        Insertion at FF (ps)        Skew SS/FF
+======== =========================== =========================== ===========
+clk_core 207.9 to 234.6, mean 217.8  118.9 to 148.9, mean 131.5  26.8 / 30.0
+clk_pkt  150.1 to 155.1, mean 152.3  86.0 to 92.7, mean 89.1     5.0 / 6.7
+hclk     82.4 to 84.5, mean 83.2     47.9 to 51.0, mean 49.0     2.2 / 3.1
+======== =========================== =========================== ===========
+
+The specification allows at most 350 ps of insertion on ``clk_core`` and
+``clk_pkt``. Balance the quadrant's trees so that the register mean arrival
+inside the block lines up with that of the logic it talks to, since the port
+budgets count from that mean, and check the balance at both corners. The
+Liberty models carry the block's insertion as minimum and maximum clock-tree
+paths on each clock pin.
+
+Macro schedule
+~~~~~~~~~~~~~~
+
+Inside the block the 21 macros are clocked ahead of the ``clk_core``
+registers, so that their 218 ps access starts earlier in the cycle and their
+50 ps input hold at FF is met without buffer chains. An offset is the register
+mean less the mean of the group's macro clock pins. The schedule is internal
+and asks nothing of you. The figures below were measured by
+``make schedule`` in run signoff-8, as the Achieved figures section of the
+clock skew schedule document gives them.
+
+=========== ========================== ======= ========= ======= =========
+Group       Macros                     SS plan SS routed FF plan FF routed
+=========== ========================== ======= ========= ======= =========
+accumulator 16 ``fakeregfile_128x64``  60.0    58.9      35.0    33.6
+slot        4 ``fakeregfile_128x64``   60.0    52.6      35.0    35.2
+group       1 ``fakeram7_64x28``       60.0    66.4      35.0    36.2
+=========== ========================== ======= ========= ======= =========
+
+Offsets are in ps early. Each group must land within 15 ps of its plan at both
+corners. The slot group is the farthest from its plan, 7.4 ps late at SS.
+
+Resets
+------
+
+Each domain has its own active-low reset pin. The pin is asserted
+asynchronously into a two-stage synchronizer, and two further registers align
+both edges to the clock. A domain therefore enters reset two or three cycles
+after its pin falls and leaves it four or five cycles after the pin rises.
+Hold each reset low for at least its minimum length with every clock running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 9 10 67
+
+   * - Reset
+     - Edge
+     - Minimum
+     - Effect of this reset alone
+   * - ``rst_core_n``
+     - north
+     - 80 ns
+     - Clears the engine, drops every slot, empties the egress queue,
+       restores the 16 egress credits and clears the engine registers and
+       counters. The engine then sweeps the group and slot tables to zero in
+       128 cycles, with ``in_ready`` low. ``STATUS.core_busy`` reads 1 until
+       the sweep ends, and every engine register access ends with ERROR.
+       Reset the egress partner with the same pin.
+   * - ``hresetn``
+     - east
+     - 40 ns
+     - Clears the ``hclk`` registers. An engine access already in the
+       register crossing takes effect at most once and its response is lost.
+       The engine is not otherwise affected. Drive ``htrans`` IDLE with
+       ``hready`` high while the pin is low.
+   * - ``rst_pkt_n``
+     - west
+     - 10 ns
+     - Forces both pass-through stages to zero. ``pt_out`` is all zero from
+       the third ``clk_pkt`` edge after the pin falls until two cycles after
+       the stages leave reset.
+
+The reasons for the minimum lengths are given in the Resets section of the
+specification.
+
+Scan
+----
+
+Every register is on a scan chain except the first two stages of the three
+reset synchronizers, which have an asynchronous reset and no scan twin. Each
+chain holds registers of one clock domain. The chains were counted in the
+routed layout of run signoff-8, and the scan shift simulation of its routed
+netlist passed on all 20. The chains are stitched by place after the first
+global placement and ordered again by clock leaf once the trees are built,
+so the order of the flops in a chain follows the layout and not the RTL.
+
+==================================== ======== ========== ======================
+Chains                               Domain   Flip-flops ``scan_out`` against
+                                                         ``scan_in``
+==================================== ======== ========== ======================
+0, 1, 3, 4, 6, 8, 9, 11, 13, 14, 16  clk_core 384        true
+2, 5, 7, 10, 12, 15, 17              clk_core 385        inverted
+18                                   clk_pkt  546        true
+19                                   hclk     113        inverted
+==================================== ======== ========== ======================
+
+The kit's scan flip-flops have only an inverting output, and the chains hold
+no other inverter. A chain of odd length therefore returns its input
+inverted, and one of even length returns it unchanged. Write the test
+patterns with this parity.
+
+In ``shift`` each clock pin carries a 100 MHz test clock and ``scan_en`` is 1.
+The block has no clock multiplexer of its own, so the quadrant must select the
+test clock ahead of the clock pins. ``scan_en`` drives every scan flip-flop
+and the test enable of every clock gate through its own buffer tree. Hold
+``scan_en`` low in functional mode. The ``func`` constraints, the ``func``
+timing models and the equivalence proof of the netlist all assume it at 0.
+
+Power
+-----
+
+The block has one supply, ``VDD``, and its ground, ``VSS``. Its supply pins
+are the M9 straps of its grid, 15 for each net. They run upright, 1.6 um
+wide, from y = 2.151 to 127.449 um. The first ``VSS`` strap starts at
+x = 3.36 um and the first ``VDD`` strap at 5.96 um, and each net repeats
+every 10.8 um. The grid below them is as follows.
+
+===== ========== ========== ========== =====================================
+Layer Direction  Width (um) Pitch (um) Use
+===== ========== ========== ========== =====================================
+M1/M2 along rows 0.018      0.54       Cell rails
+M5    upright    0.12       5.4        Straps, at 2.7 over the macros, onto
+                                       their M4 supply pins
+M6    across     0.288      5.4        Straps
+M7    upright    0.544      10.8       Straps
+M8    across     1.6        10.8       Straps
+M9    upright    1.6        10.8       Straps, the block's supply pins
+===== ========== ========== ========== =====================================
+
+The block drew 186.16 mW at TT on the sign-off workload in run signoff-8. The
+static drop at that power was 1.43% of the 0.7 V supply (10.0 mV) on the
+worse rail, against the block's limit of 3%, with each two-port macro at 3 mW
+and the group macro at 1 mW. The sign-off command takes each net's M9
+straps as ideal sources, so this figure is the drop inside the block alone.
+
+In the chip the drops of the two levels add. If the 3% limit is to hold from
+the quadrant's supply to every cell, the quadrant's grid may drop at most the
+remaining 1.57% (11.0 mV) up to the block's straps. Connect the quadrant's
+grid to every one of the 30 straps, and count the drop along the straps to
+your feed points in the quadrant's share.
+
+Routing over the block and keep-outs
+------------------------------------
+
+Inside the block, signals use M2 to M7 and clock nets M4 to M7. M8 and M9
+carry only the power grid. The LEF abstract obstructs M1 to M9 over the whole
+outline, so the quadrant's router must not cross the block on any layer. Reach
+the signal pins at the edges and the supply only at the M9 straps. The
+neighbouring quadrant's bus crosses the block only through the pass-through.
+
+The block's own keep-outs are listed below (flow/floorplan.tcl and
+flow/settings.tcl). They are inside the outline and need nothing from you,
+but they explain where the block has no cells.
+
+================================= ========= =================================
+Keep-out                          Size      Where
+================================= ========= =================================
+Core margin                       2.16 um   Between the die edge and the
+                                            rows, on every side
+Macro halo                        1.08 um   Around each macro, rows cut
+Grid halo                         0.54 um   Around each macro, for the core
+                                            straps
+Channel mouths (soft)             3.24 um   At the ends of the four tile
+                                            channels, for the first global
+                                            placement only
+================================= ========= =================================
+
+The block's views set no halo around it at the chip level.
+
+Pass-through
+------------
+
+The 272-bit bus enters at ``pt_in`` on the west edge and leaves at ``pt_out``
+on the east edge, in the neighbouring quadrant's ``clk_pkt`` domain. It passes
+exactly two ``clk_pkt`` register stages, the first along the west edge and the
+second along the east edge, so ``pt_out`` carries ``pt_in`` two cycles later.
+The bus has no logic but the reset gate in front of each register and the
+buffers along its wires, and nothing else in the block reads or drives it.
+Between the stages the wires cross the macro field on M5 to M7, with
+repeaters in the tile channels.
+
+The input budget at the west edge and the output budget at the east edge
+are both 475 ps of the 952 ps period, counted from the block's ``clk_pkt``
+register mean as given under Clocks. The two stages add two cycles (1904 ps)
+to the bus's latency across the quadrant. The block's worst input hold,
+given under Port budgets, is on this bus.
+
+The register that launches into ``pt_in`` and the one that captures from
+``pt_out`` both sit outside the block on ``clk_pkt``. Balance the
+neighbouring quadrant's tree at both ends against the block's ``clk_pkt``
+register mean.
+
+What was not analysed
+---------------------
+
+The following were not analysed for the block. Cover them at the chip level
+or accept them as open.
+
+* Crosstalk. No analysis of coupled delay or noise was made, and no timing
+  margin is set aside for it.
+* RC variation. The kit has one set of extraction rules, so the SS and FF
+  parasitics, and the sign-off timing at both corners, carry the same
+  resistances and capacitances.
+* Electromigration. The sign-off drop check writes each supply segment's
+  current but judges no current density, on signal or supply wires.
+* The macros. They are black boxes with typical-only timing views, which take
+  a derate of 0.90 early and 1.10 late, twice that of the standard cells. Every
+  path through a macro is therefore an estimate. Their cells are empty in the
+  GDS, so the design-rule check saw nothing inside them, and the layout
+  comparison took them as their LEF pins.
+* Antennas. The kit has no antenna rules, so the sign-off antenna check had
+  nothing to judge and no diodes were inserted. The LEF abstract carries no
+  antenna figures for the pins, so a chip-level antenna check cannot see the
+  gates inside the block that the quadrant's wires reach.
+* Transistor-level layout comparison. The kit has no LVS deck, so sign-off
+  traced the GDS's metal and vias to the cells' pins and extracted no device.
+* Design rules over the whole die. The sign-off check runs the kit's deck on
+  a sample of the die's windows, and does not judge the markers of rules that
+  the kit's own stock blocks break too.
+* The switching of ``scan_en``. Both modes hold it constant, so its change
+  between shift and capture is not timed inside the block.
