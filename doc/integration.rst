@@ -421,5 +421,12 @@ or accept them as open.
 * Design rules over the whole die. The sign-off check runs the kit's deck on
   a sample of the die's windows, and does not judge the markers of rules that
   the kit's own stock blocks break too.
+* The reset pins in the Liberty models. The constraints bound
+  ``rst_core_n``, ``rst_pkt_n`` and ``hresetn`` by ``set_max_delay
+  -ignore_clock_latency``, but the models store those bounds as setup arcs
+  against the clock with its latency, which reads them 64 to 196 ps more
+  optimistic than the flat block. The model check lists these three pins
+  and does not compare them. Time the resets flat, with the netlist and
+  SPEF, or against the clock at the chip level.
 * The switching of ``scan_en``. Both modes hold it constant, so its change
   between shift and capture is not timed inside the block.

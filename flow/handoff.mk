@@ -2,7 +2,7 @@
 
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff-checks
-HANDOFF_HELPER := /opt/signoff/sdc.tcl
+HANDOFF_SIGNOFF_SDC := /opt/signoff/sdc.tcl
 HANDOFF_PNR = $(PNR) -threads $(BACK_THREADS) -no_splash -exit
 HANDOFF_TOLERANCE := 3
 HANDOFF_MODES := func shift
@@ -50,9 +50,9 @@ $(HANDOFF_DIR)/ire_%.lib: $(PNR_DIR)/ire_%.lib
 $(HANDOFF_DIR)/skew_schedule.rst: doc/skew_schedule.rst
 	$(handoff_copy)
 
-# Port references of each mode, resolved by the constraints' helper in the
-# routed layout at each corner alone and at both together (references_MODE_ss,
-# _ff and _both)
+# Resolve each mode's port references as the project's constraints do, in
+# the routed layout at each corner alone and at both together
+# (references_MODE_ss, _ff and _both)
 handoff_mode = $(firstword $(subst _, ,$*))
 handoff_set = $(lastword $(subst _, ,$*))
 handoff_corners = $(if $(filter both,$(handoff_set)),$(HANDOFF_CORNERS),$(handoff_set))
@@ -68,8 +68,9 @@ $(HANDOFF_WORK)/references_%.txt: $(PNR_DIR)/final.v $(PNR_DIR)/final_ss.spef $(
 		$(HANDOFF_PNR) scripts/handoff_timing.tcl > $@.log 2>&1 || { tail -20 $@.log; rm -f $@; exit 1; }
 	@grep 'resolves to' $@.log
 
-# Hand-off constraints, and the two copies that the model check times with:
-# every port delay 0 against its clock's edge, with and without drivers
+# Write the hand-off constraints, and the two copies that the model check
+# times with, which give every port a delay of 0 against its clock's edge,
+# with and without drivers
 handoff-sdc: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/ire_$(mode).sdc)
 
 HANDOFF_REFERENCES = $(HANDOFF_WORK)/references_%_ss.txt $(HANDOFF_WORK)/references_%_ff.txt \
@@ -77,13 +78,13 @@ HANDOFF_REFERENCES = $(HANDOFF_WORK)/references_%_ss.txt $(HANDOFF_WORK)/referen
 
 $(HANDOFF_DIR)/ire_%.sdc: constraints/ire_%.sdc scripts/handoff_sdc.tcl $(HANDOFF_REFERENCES)
 	@mkdir -p $(@D)
-	tclsh scripts/handoff_sdc.tcl handoff $< $(HANDOFF_HELPER) $@ $(filter %.txt,$^)
+	tclsh scripts/handoff_sdc.tcl handoff $< $(HANDOFF_SIGNOFF_SDC) $@ $(filter %.txt,$^)
 
 $(HANDOFF_WORK)/ire_%_zero.sdc: constraints/ire_%.sdc scripts/handoff_sdc.tcl $(HANDOFF_REFERENCES)
-	tclsh scripts/handoff_sdc.tcl zero $< $(HANDOFF_HELPER) $@ $(filter %.txt,$^)
+	tclsh scripts/handoff_sdc.tcl zero $< $(HANDOFF_SIGNOFF_SDC) $@ $(filter %.txt,$^)
 
 $(HANDOFF_WORK)/ire_%_undriven.sdc: constraints/ire_%.sdc scripts/handoff_sdc.tcl $(HANDOFF_REFERENCES)
-	tclsh scripts/handoff_sdc.tcl undriven $< $(HANDOFF_HELPER) $@ $(filter %.txt,$^)
+	tclsh scripts/handoff_sdc.tcl undriven $< $(HANDOFF_SIGNOFF_SDC) $@ $(filter %.txt,$^)
 
 .PRECIOUS: $(HANDOFF_WORK)/references_%.txt $(HANDOFF_WORK)/ire_%_zero.sdc $(HANDOFF_WORK)/ire_%_undriven.sdc
 
@@ -108,12 +109,12 @@ check-handoff-sdc: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/ire_$(mode).sd
 		--project constraints/ire_func.sdc --handoff $(HANDOFF_WORK)/ire_func_unreferenced.sdc \
 		--work $(HANDOFF_WORK)/sdc --tolerance $(HANDOFF_TOLERANCE) > $(HANDOFF_WORK)/unreferenced.log 2>&1; then \
 		echo "check-handoff-sdc: the copy passed"; exit 1; fi
-	@grep 'FAIL port slacks' $(HANDOFF_WORK)/unreferenced.log | cut -c1-240 || \
+	@grep -m 3 'FAIL port slacks' $(HANDOFF_WORK)/unreferenced.log || \
 		{ echo "check-handoff-sdc: no verdict, see $(HANDOFF_WORK)/unreferenced.log"; exit 1; }
 	@echo "check-handoff-sdc: the copy failed as it must"
 
-# Perl program that moves eg_credit's transition limit and setup tables of a
-# model 10 ps up
+# Edit of a model that moves eg_credit's transition limit and setup tables
+# 10 ps up
 handoff_move_credit = '$$pin = 1 if /pin\("eg_credit"\)/; $$pin = 0 if $$pin && /pin\("(?!eg_credit)/; s/(max_transition : )([\d.]+)/$$1 . ($$2 + 10)/e if $$pin; $$setup = $$pin && (/setup_rising/ || ($$setup && !/timing\(\)/)); s/(-?\d+\.?\d*)/$$1 + 10/ge if $$setup && /^\s*(values\(|")/'
 
 # Time each model against the flat block, then a copy of the functional SS
@@ -141,7 +142,7 @@ check-liberty: $(addprefix $(PNR_DIR)/,$(addsuffix .lib,$(HANDOFF_MODELS))) \
 		--sdc $(HANDOFF_WORK)/ire_func_zero.sdc --undriven $(HANDOFF_WORK)/ire_func_undriven.sdc \
 		--work $(HANDOFF_WORK)/liberty --tolerance $(HANDOFF_TOLERANCE) > $(HANDOFF_WORK)/moved.log 2>&1; then \
 		echo "check-liberty: the copy passed"; exit 1; fi
-	@grep 'check_liberty: FAIL' $(HANDOFF_WORK)/moved.log | cut -c1-240 || \
+	@grep -m 3 'check_liberty: FAIL' $(HANDOFF_WORK)/moved.log || \
 		{ echo "check-liberty: no verdict, see $(HANDOFF_WORK)/moved.log"; exit 1; }
 	@echo "check-liberty: the copy failed as it must"
 
@@ -157,6 +158,6 @@ check-lef: $(PNR_DIR)/ire.lef $(PNR_DIR)/final.def scripts/check_lef.py
 	@if python3 scripts/check_lef.py --lef $(HANDOFF_WORK)/ire_moved.lef --def $(PNR_DIR)/final.def \
 		> $(HANDOFF_WORK)/lef_moved.log 2>&1; then \
 		echo "check-lef: the copy passed"; exit 1; fi
-	@grep 'FAIL' $(HANDOFF_WORK)/lef_moved.log | cut -c1-240 || \
+	@grep -m 3 'FAIL' $(HANDOFF_WORK)/lef_moved.log || \
 		{ echo "check-lef: no verdict, see $(HANDOFF_WORK)/lef_moved.log"; exit 1; }
 	@echo "check-lef: the copy failed as it must"

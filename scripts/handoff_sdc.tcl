@@ -1,9 +1,9 @@
 # Hand-off constraints
 
-lassign $argv variant sdc_file helper_file out_file
+lassign $argv variant sdc_file procedures_file out_file
 set references_files [lrange $argv 4 end]
 if {$variant ni {handoff zero undriven} || ![llength $references_files]} {
-    puts stderr "usage: tclsh handoff_sdc.tcl handoff|zero|undriven SDC HELPER OUT REFERENCES..."
+    puts stderr "usage: tclsh handoff_sdc.tcl handoff|zero|undriven SDC SIGNOFF_SDC_TCL OUT REFERENCES..."
     exit 2
 }
 set zero_ports [expr {$variant ne "handoff"}]
@@ -11,7 +11,7 @@ set zero_ports [expr {$variant ne "handoff"}]
 # Read the references that the timing sessions resolved, one line a clock
 # and session: CLOCK CORNERS PIN {CORNER MEAN LATENCY ...}. The pin of the
 # session with both corners is the one written, and each corner's session
-# alone names the pin that the helper picks at that corner.
+# alone names the pin that the project's constraints take there.
 set references {}
 set alone {}
 foreach file $references_files {
@@ -126,11 +126,11 @@ foreach command {set_input_delay set_output_delay} {
     }} $command
 }
 
-# Port references. The helper is not read, and its at_mean_arrival gives
-# the resolved pin instead. It would also propagate the clocks, so that is
-# written out where it is sourced.
+# Port references. The sign-off command's procedures are not read, and
+# at_mean_arrival gives the resolved pin instead. They would also propagate
+# the clocks, so that is written out where they are sourced.
 interp alias $sandbox source {} apply {{file} {
-    if {[file normalize $file] ne [file normalize $::helper_file]} {
+    if {[file normalize $file] ne [file normalize $::procedures_file]} {
         error "handoff_sdc: the constraints source $file, which the hand-off can't copy"
     }
     if {$::zero_ports} {

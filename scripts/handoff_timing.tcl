@@ -52,7 +52,7 @@ proc pin_latency {pin clock corner} {
 }
 
 if {$job eq "references"} {
-    # Resolve each clock's port reference as the constraints' helper does,
+    # Resolve each clock's port reference as the sign-off command's procedures do,
     # and give its latency and the clock's mean at each corner
     foreach clock [get_clocks *] {
         set name [get_name $clock]

@@ -53,7 +53,7 @@ def read_facts(path):
         raise FactsError(f"{path} is missing")
     facts = {"worst": {}, "port": {}, "bare": {}, "limit": {}, "unconstrained": [], "unread": [],
              "latency": {}}
-    for number_, line in enumerate(open(path), 1):
+    for line_number, line in enumerate(open(path), 1):
         words = line.rstrip("\n").split("\t")
         kind = words[0]
         try:
@@ -71,7 +71,7 @@ def read_facts(path):
             else:
                 raise ValueError
         except ValueError:
-            raise FactsError(f"{path} line {number_} can't be read: {line.strip()}")
+            raise FactsError(f"{path} line {line_number} can't be read: {line.strip()}")
     for part in ("worst", "port", "bare", "latency"):
         if not facts[part]:
             raise FactsError(f"{path} has no {part} lines")
