@@ -140,3 +140,12 @@ The record of each run is in the file named in the first column.
      - 0
      - 0
      - 6.54% hold buffers, schedule within 7.4 ps
+   * - `signoff-8 <signoff-8.rst>`_
+     - 0ff5391
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +66.0 (sign-off, func SS)
+     - 0
+     - +9.1 (sign-off, func FF)
+     - 0
+     - 0
+     - 6,136 cells, 20,404 core
