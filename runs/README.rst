@@ -149,3 +149,13 @@ The record of each run is in the file named in the first column.
      - 0
      - 0
      - 6,136 cells, 20,404 core
+   * - `release-1.0 <release-1.0.rst>`_
+     - 4592ee0
+     - release bars on the build of signoff-8, SIGNOFF PASS, and
+       ``make handoff``
+     - +66.0 (sign-off, func SS)
+     - 0
+     - +9.1 (sign-off, func FF)
+     - 0
+     - 0
+     - 6,136 cells, 20,404 core
