@@ -6,7 +6,7 @@ import math
 import os
 import sys
 
-from timing_facts import FactsError, PORT_FIELDS, differ, read_facts, run_sessions
+from timing_facts import FactsError, PORT_FIELDS, add_session_arguments, differ, read_facts, run_sessions
 
 failures = []
 
@@ -38,11 +38,7 @@ def compare_ports(project, handoff, tolerance):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--pnr", required=True, help="command that runs a timing script")
-    parser.add_argument("--settings", required=True)
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--spef", required=True)
-    parser.add_argument("--corner", required=True)
+    add_session_arguments(parser)
     parser.add_argument("--project", required=True, help="the project's constraints of the mode")
     parser.add_argument("--handoff", required=True, help="the hand-off constraints of the mode")
     parser.add_argument("--work", required=True, help="folder for the sessions' facts and logs")

@@ -7,7 +7,7 @@ import os
 import re
 import sys
 
-from timing_facts import FactsError, differ, read_facts, run_sessions
+from timing_facts import FactsError, add_session_arguments, differ, read_facts, run_sessions
 
 failures = []
 
@@ -59,11 +59,7 @@ def write_top(netlist, path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--pnr", required=True, help="command that runs a timing script")
-    parser.add_argument("--settings", required=True)
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--spef", required=True)
-    parser.add_argument("--corner", required=True)
+    add_session_arguments(parser)
     parser.add_argument("--model", required=True, help="Liberty model of the block")
     parser.add_argument("--lef", required=True, help="abstract of the block")
     parser.add_argument("--sdc", required=True, help="constraints with every port delay 0 against its clock")

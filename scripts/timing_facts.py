@@ -84,3 +84,11 @@ def differ(first, second, tolerance):
     if math.isinf(first) or math.isinf(second):
         return first != second
     return abs(first - second) > tolerance
+
+def add_session_arguments(parser):
+    """Options of the routed block's timing sessions, shared by the checks"""
+    parser.add_argument("--pnr", required=True, help="command that runs a timing script")
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--spef", required=True)
+    parser.add_argument("--corner", required=True)
