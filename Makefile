@@ -12,6 +12,7 @@ include flow/flow.mk
 include flow/back.mk
 include flow/handoff.mk
 include signoff/own.mk
+include eco/eco.mk
 
 # Run the checks that CI runs
 test: unit signoff-bench bench-lanes4 check-place equiv-place early check-floorplan

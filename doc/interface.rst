@@ -207,8 +207,9 @@ Slot protocol
 
 A beat is handled by the first rule below that matches it. *G* is the group
 entry that the header names, *S* is the slot entry, and the child bit is
-``1 << child``. Each drop increments the counter of its class and sets the
-dropped-beat interrupt status.
+``1 << child``. Each drop increments the counter of its class. It also sets
+the dropped-beat interrupt status if its class is enabled in
+``DROP_IRQ_MASK``, as every class is after reset.
 
 Contribution (kind 0):
 
@@ -328,7 +329,8 @@ Offset  Name          Type Reset Bits
 0x104   GROUP_DATA    RW   0     27:0 staging word for the group table
 0x108   GROUP_CMD     RW   0     5:0 group index, 8 direction (1 write, 0 read)
 0x10C   GROUP_READ    RO   0     27:0 entry read by the last read command
-0x110   INT_STATUS    W1C  0     0 a slot has expired, 1 a beat was dropped
+0x110   INT_STATUS    W1C  0     0 a slot has expired, 1 a beat of a class
+                                 enabled in DROP_IRQ_MASK was dropped
 0x114   INT_ENABLE    RW   0     1:0 enables for INT_STATUS
 0x118   CREDIT        RO   --    4:0 egress credits held now
 0x11C   TIME          RO   0     13:0 current microsecond time
@@ -339,12 +341,22 @@ Offset  Name          Type Reset Bits
 0x130   DROP_RELEASE  RO   0     31:0 count
 0x134   DROP_EXPIRED  RO   0     31:0 count
 0x138   DROP_MISMATCH RO   0     31:0 count
+0x13C   DROP_IRQ_MASK RW   0x7F  6:0 bit *i* lets drop class *i* set
+                                 INT_STATUS bit 1 (release 1.1)
 0x140   ACCEPTED      RO   0     31:0 accepted beats
 0x144   SENT_UP       RO   0     31:0 partial sums sent to the parent
 0x148   SENT_DOWN     RO   0     31:0 results and releases sent down
 0x14C   EXPIRED       RO   0     31:0 slots expired
 0x150   FREED         RO   0     31:0 expired slots freed
 ======= ============= ==== ===== =================================================
+
+``DROP_IRQ_MASK`` was added in release 1.1. A drop of a class whose bit is 0
+still counts in its ``DROP_*`` counter and sets no status. With its reset value
+every class sets the status, as in release 1.0, where offset 0x13C is unmapped
+(it reads 0 and ignores writes). Bits 31:7 read 0 and ignore writes, and a
+write changes only the byte lanes that it strobes. Like every engine register,
+``DROP_IRQ_MASK`` is set to 0x7F by ``rst_core_n`` and keeps its value through
+``hresetn`` alone.
 
 ``irq`` is high while ``STATUS.core_reset`` and ``IRQ_ENABLE[0]`` are both set, or
 while ``STATUS.core_irq`` and ``IRQ_ENABLE[1]`` are both set. The engine's
@@ -459,4 +471,13 @@ Sweep and every other request        The sweep owns both tables. No beat is acce
 Register write and counter update    A counter counts on. A write to INT_STATUS clears
                                      the bits written with 1 except one set in the
                                      same cycle, which stays set.
+DROP_IRQ_MASK write and a drop       The drop counts in its counter in every case. A
+                                     drop that the engine records at the same
+                                     ``clk_core`` edge as the write, or earlier, is
+                                     judged by the old mask, and a later one by the
+                                     new mask. Because the write reaches the engine
+                                     through the register crossing, which of the two a
+                                     drop near the write's data phase meets is free.
+                                     Every drop recorded after the write's OKAY
+                                     response meets the new mask.
 ==================================== ==================================================
