@@ -159,3 +159,171 @@ their ``+test`` argument.
      - The limit is 1024 refusals, which gives 230.18 Gb/s and a full scan of
        a bank within about 146 us.
      - ``bank0`` (throughput of that stream at 230.0 Gb/s or more).
+
+ECO 1: drop-interrupt mask
+--------------------------
+
+The drop-interrupt mask of release 1.1 was reviewed before its layout stage
+was scripted, against the interface document, the RTL patch, the ECO plan in
+the engineering changes document and the sign-off configuration of ECO 1, at
+commit 7f48026. Bench runs were made on the copy of the sources that
+``make eco-sources`` builds from that commit, and layout figures come from the
+routed layout and chain list of run signoff-8. Each row gives the failing
+case, its severity, the fix or the reason for none, and the test or run that
+should cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The released ``regs`` run treats 0x13C as unmapped. It expects 0 after
+       reset and after a write of 0xFFFFFFFF, and its random back-to-back
+       sequences write 0x13C with random data, which leaves the mask at a
+       random value ahead of the dropped-beat interrupt checks of the same
+       run. On the patched copy ``regs`` fails 11 checks, the first being
+       "register 13c is 0000007f, expected 00000000", while ``drops``,
+       ``random``, ``misuse``, ``core_reset`` and ``resets`` pass. The
+       sign-off configuration of ECO 1 runs the released bench on that copy,
+       so its bench, gate simulation and mutant checks cannot pass.
+     - serious
+     - A testbench patch beside the RTL patch moves 0x13C from the unmapped
+       addresses to the RW registers of the bench's register model, with
+       reset 0x7F and bits 6:0, and writes 0x7F back after the random
+       sequences.
+     - ``regs`` on the patched copy, and the bench check of the ECO 1
+       sign-off.
+   * - E2
+     - No run clears a mask bit. Every drop in the released runs meets the
+       reset value, or in ``regs`` a random mask that in this draw enables
+       the classes of its drops. The patched RTL with the mask ignored,
+       which is the next state of release 1.0, therefore passes every run,
+       and so does any mutant of the new select. With E1 fixed, reads of
+       0x13C catch mutants of the register itself but still none of the
+       select.
+     - serious
+     - Add a run for the mask to the patched bench and to the copy's design
+       description. It drops a beat of each class with its bit clear and
+       with it set, and checks the counter, ``INT_STATUS`` bit 1 and ``irq``
+       against the reference model, which already holds the mask. It also
+       writes each byte lane and the halfword at 0x13E, writes 0xFFFFFFFF
+       and reads 0x7F, and checks that a write during the sweep ends with
+       ERROR and leaves 0x7F, that ``hresetn`` alone keeps the mask, and that
+       ``rst_core_n`` restores it.
+     - The new run, and the mutant check of the ECO 1 sign-off.
+   * - E3
+     - The row on a ``DROP_IRQ_MASK`` write and a drop, under Where requests
+       meet, places the boundary at a ``clk_core`` edge. The RTL does exactly
+       that, because ``int_status`` takes the mask as it stood before the
+       edge at which the write loads it. From the ports, though, neither the
+       edge at which the write lands nor the edge at which a drop is counted
+       can be seen. A test that offers a beat of a masked class a few cycles
+       before the write's address phase therefore has no expected value.
+     - minor
+     - Give the old-mask side in port terms as well. A beat accepted at the
+       ingress at least the ingress-to-counter latency before the write's
+       address phase meets the old mask, and one accepted after the OKAY
+       meets the new one. Check the exact edge with a probe of ``u_regs``,
+       as the crossing checks of the bench already reach inside.
+     - The mask run (both bounds from the ports, the exact edge by probe).
+   * - E4
+     - Under Resets, ``rst_core_n`` "clears the engine registers and
+       counters", but it sets ``DROP_IRQ_MASK`` to 0x7F. The register map
+       text says "Like every engine register, DROP_IRQ_MASK is set to 0x7F",
+       which reads as if every engine register were set to 0x7F. Neither
+       says that clearing a mask bit leaves an ``INT_STATUS`` bit 1 that is
+       already set, so software must clear ``INT_STATUS`` after the write's
+       OKAY.
+     - minor
+     - The reset table names the mask as set to 0x7F, and the register map
+       text states the pending-bit case in one sentence.
+     - The mask run (reset value after ``rst_core_n``, a bit set before a
+       mask write stays set).
+   * - E5
+     - The flops of ``int_status`` and ``int_enable`` share clock leaf
+       ``clknet_leaf_60_clk_core``, whose flops lie 23 in chain 13 and 4 in
+       chain 12. The Scan section of the integration document gives chain
+       13 as 384 flops that return ``scan_in`` unchanged and chain 12 as 385
+       that invert it. Seven
+       new links make chain 13 odd or chain 12 even, and any split of an odd
+       number of flops flips at least one chain. The block's shift
+       simulation takes the parity from the netlist it traces, so it passes,
+       and a chip test pattern written from that section fails on the
+       chain.
+     - serious
+     - The ECO stage writes its own chain list. The Scan table of the
+       integration document for release 1.1 is taken from that list, and a
+       check compares the two for length and parity, seen to fail on the
+       release 1.0 table.
+     - The shift simulation of the ECO netlist on the new chain list, and
+       that comparison.
+   * - E6
+     - The sign-off's frozen check counts a clock tree's sinks, so seven new
+       sinks on a leaf fail a kept clock tree. A kept placement forbids the
+       removal of any start cell, and the plan removes the released cells
+       that only fed the replaced logic. A kept logic allows sizes, buffers
+       and like changes only, never new gates or registers. The plan's
+       freeze therefore cannot pass as written. The committed
+       configuration of ECO 1 has no frozen section and no goals at all, so
+       a layout rebuilt from scratch passes the frozen check with nothing to
+       judge. "The routed database of release 1.0" can also be read as the
+       route stage's database, which lacks the released port hold buffers.
+     - serious
+     - Freeze against the final database of release 1.0, from which its DEF
+       and GDS were written. Keep ports, pins, pin order, outline, placement
+       and the clock tree, and list as exceptions each removed cell and each
+       leaf net that gains sinks, with a reason. Keep the wires on M8 and
+       M9, which carry only power. Bound the added, removed and moved cells
+       and the rerouted nets by the netlist difference of plan step 3.
+     - The frozen and goals checks of the ECO 1 sign-off, once on the ECO
+       layout and once on a copy with one more released cell moved, which
+       must fail.
+   * - E7
+     - Plan step 6 runs the released routed repair again. That repair
+       touches hold only when the worst slack is negative and then repairs
+       to 2 ps. Release 1.0 repaired every path inside the block to 10 ps
+       at the clock-tree stage, to leave room for the chip's flat timing,
+       and every input path to 12 ps. A new shift link or a reset path into
+       ``drop_mask`` that lands at +3 ps at FF is left as it is and can fail
+       at chip level.
+     - minor
+     - Repair hold on every new and reconnected endpoint with 10 ps of
+       margin, 12 ps on any path from an input port, and report each such
+       endpoint's hold slack at FF.
+     - The ECO stage's endpoint report at FF, and the slack check of the
+       ECO 1 sign-off at FF.
+   * - E8
+     - The leaf of ``int_status`` and ``int_enable`` drives 27 flops, and
+       the largest register leaf of ``clk_core`` drives 30. All seven new
+       flops on that leaf raise its load by a quarter and move the clock of
+       27 released flops, whose paths the plan does not count as reached by
+       the change. A flop placed on one leaf but linked between flops of
+       another adds two links across leaves, which need hold buffers in
+       shift.
+     - minor
+     - Spread the new flops over the two nearest register leaves of
+       ``u_regs`` and link each inside a run of its own leaf. Count every
+       path through a leaf that gains sinks as reached by the change, for
+       the repair and its report.
+     - The clock skew report and the schedule check on the ECO layout, and
+       setup and hold of that leaf's flops at SS and FF.
+
+The review found no fault in the following. A write that the sweep meets ends
+with ERROR and leaves the reset value, because ``core_busy`` stays high from
+the reset to the end of the sweep. ``hresetn`` alone leaves the mask as it is.
+Byte lanes, bits 31:7 and the write enable follow ``INT_ENABLE``, so the new
+flops load only once the synchronized request is seen, as the qualified
+scheme of the request bundle requires, and the reference model merges the
+lanes in the same way. Chain 13 or 12 grows to 391 or 392 flops, well under
+600, and a flop inserted between two links never ends a chain. The
+``event_class`` and ``event_drop`` registers lie within 15 um of
+``int_status[1]`` in run signoff-8, so the added select is short next to the
+released paths at SS. Bit 7 of ``drop_select`` is constant, but the slot table
+never records class 7, so a mutant of it changes no output and the mutant
+check replaces it by proof. A Verilator lint with every warning on gives the
+same result on the released and the patched RTL.

@@ -354,9 +354,9 @@ Offset  Name          Type Reset Bits
 still counts in its ``DROP_*`` counter and sets no status. With its reset value
 every class sets the status, as in release 1.0, where offset 0x13C is unmapped
 (it reads 0 and ignores writes). Bits 31:7 read 0 and ignore writes, and a
-write changes only the byte lanes that it strobes. Like every engine register,
-``DROP_IRQ_MASK`` is set to 0x7F by ``rst_core_n`` and keeps its value through
-``hresetn`` alone.
+write changes only the byte lanes that it strobes. Clearing a mask bit leaves
+a status bit that is already set as it is. ``rst_core_n`` returns the register
+to 0x7F, and ``hresetn`` alone leaves it unchanged.
 
 ``irq`` is high while ``STATUS.core_reset`` and ``IRQ_ENABLE[0]`` are both set, or
 while ``STATUS.core_irq`` and ``IRQ_ENABLE[1]`` are both set. The engine's
@@ -388,8 +388,9 @@ must be held low for at least its minimum length with every clock running.
 Reset       Minimum    Effect of this reset alone
 =========== ========== =====================================================
 rst_core_n  80 ns      Clears the engine. Drops every slot, empties the
-                       egress queue, restores the credits to CREDITS and
-                       clears the engine registers and counters. After the
+                       egress queue, restores the credits to CREDITS,
+                       returns the engine registers to their reset
+                       values and clears the counters. After the
                        reset the engine sweeps the group and slot tables to
                        zero in 128 cycles. Until the sweep ends ``in_ready``
                        is low, the scanner is idle and the group table
