@@ -233,6 +233,10 @@ group       1 ``fakeram7_64x28``       60.0    66.4      35.0    36.2
 
 Offsets are in ps early. Each group must land within 15 ps of its plan at both
 corners. The slot group is the farthest from its plan, 7.4 ps late at SS.
+Single macros spread around their group's mean. In run signoff-8 banks 0
+and 2 of the slot table lay 15.2 ps late against the SS plan, the farthest
+of all 21. The Achieved figures by macro section of the clock skew schedule
+document lists every macro at both corners.
 
 Resets
 ------
@@ -314,10 +318,36 @@ Power
 -----
 
 The block has one supply, ``VDD``, and its ground, ``VSS``. Its supply pins
-are the M9 straps of its grid, 15 for each net. They run upright, 1.6 um
-wide, from y = 2.151 to 127.449 um. The first ``VSS`` strap starts at
-x = 3.36 um and the first ``VDD`` strap at 5.96 um, and each net repeats
-every 10.8 um. The grid below them is as follows.
+are the M9 straps of its grid, 15 for each net. The figures below were read
+from the routed DEF and the LEF abstract of run signoff-8. Places are
+measured from the block's origin, the lower left corner of its outline.
+
+===== ===== ========= ========== ========== ============== ====== =================
+Net   Layer Direction Width (um) Pitch (um) First strap,   Straps Length, y (um)
+                                            x (um)
+===== ===== ========= ========== ========== ============== ====== =================
+VSS   M9    upright   1.6        10.8       3.36 to 4.96   15     2.151 to 127.449
+VDD   M9    upright   1.6        10.8       5.96 to 7.56   15     2.151 to 127.449
+===== ===== ========= ========== ========== ============== ====== =================
+
+The centre of ``VSS`` strap k (k = 0 to 14) is therefore at
+x = 4.16 + 10.8 k um and that of ``VDD`` strap k at x = 6.76 + 10.8 k um.
+Each ``VDD`` strap lies 2.6 um to the right of a ``VSS`` strap, with
+1.0 um of space between them.
+
+Land the quadrant's grid on the straps in one of two ways. Run its own M9
+straps, 1.6 um wide at the same places, across the block so that they
+overlap the pins, or drop onto the pins from the layer above through vias.
+With the block placed unmirrored at (X, Y), the quadrant's ``VSS`` lines
+must lie at X + 4.16 um and its ``VDD`` lines at X + 6.76 um, modulo
+10.8 um. The outline's width of 167.184 um is not a multiple of the pitch,
+so a block mirrored about its vertical axis needs ``VSS`` at X + 1.024 um
+and ``VDD`` at X + 9.224 um instead, modulo 10.8 um, with each ``VDD``
+strap 2.6 um to the left of a ``VSS`` strap.
+
+The grid below the pins is as follows. The M8 straps run across under the
+pins, ``VSS`` centred at y = 4.16 + 10.8 k um and ``VDD`` at
+y = 6.76 + 10.8 k um (k = 0 to 11).
 
 ===== ========== ========== ========== =====================================
 Layer Direction  Width (um) Pitch (um) Use
@@ -347,10 +377,18 @@ Routing over the block and keep-outs
 ------------------------------------
 
 Inside the block, signals use M2 to M7 and clock nets M4 to M7. M8 and M9
-carry only the power grid. The LEF abstract obstructs M1 to M9 over the whole
-outline, so the quadrant's router must not cross the block on any layer. Reach
-the signal pins at the edges and the supply only at the M9 straps. The
+carry only the power grid. The hand-off LEF abstract obstructs M1 to M8 over
+the whole outline. On M9 it leaves a channel open along every supply strap,
+from the bottom edge of the outline to the top edge, reaching 1.0 um beyond
+the strap on each side, which is the layer's spacing beside a wide strap.
+The rest of M9 is obstructed. A channel has no room for another wire beside
+its strap, and the quadrant's router must not cross the block on any layer.
+Reach the signal pins at the edges and the supply only at the M9 straps. The
 neighbouring quadrant's bus crosses the block only through the pass-through.
+
+The abstract that the layout stage writes obstructs M9 over the straps as
+well, and ``make handoff`` opens the channels in the copy that it hands
+off. Use the abstract of the hand-off set.
 
 The block's own keep-outs are listed below (flow/floorplan.tcl and
 flow/settings.tcl). They are inside the outline and need nothing from you,

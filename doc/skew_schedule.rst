@@ -94,6 +94,18 @@ where ``$PNR`` is the place-and-route command that ``tools/tools.mk``
 names. A routed layout is extracted, and a placed one is estimated with
 the clock wires on M5.
 
+The check judges each group's mean only. To see every macro, run
+``scripts/skew_members.tcl`` in the same way. It runs the check first, with
+the same verdicts and figures, and then lists each macro's offset, its
+distance from the plan and each group's worst member::
+
+    PNR_SETTINGS=flow/settings.tcl SCHEDULE_DB=build/pnr/6_eco.odb SCHEDULE_CORNER=ss \
+        $PNR -threads 4 -no_splash -exit scripts/skew_members.tcl
+
+A macro's offset is the register mean less the mean of its own clock pins
+(two on a two-port macro, one on the group macro). The script marks every
+macro more than 15 ps from its plan, but fails only where the check fails.
+
 Achieved figures
 ----------------
 
@@ -128,3 +140,58 @@ sizes to meet the group's mean at both corners. The sign-off command read
 30.7 ps of clock skew and 218.0 ps of mean latency on the same layout. In
 run signoff-7, before the tuning at both corners, the worst error was
 14.6 ps (group macro at SS).
+
+Achieved figures by macro
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table below was measured by ``scripts/skew_members.tcl`` on the same
+layout of run signoff-8 (``6_eco.odb``), at SS and FF in separate sessions.
+Offsets are in ps early against the ``clk_core`` register mean of that
+corner (217.8 ps at SS, 131.5 ps at FF), and the error is the offset less
+the plan (60 ps at SS, 35 ps at FF), negative where a macro is later than
+planned.
+
+================================================= =========== ======== ======== ======== ========
+Macro                                             Group       SS early SS error FF early FF error
+================================================= =========== ======== ======== ======== ========
+``u_accum.g_column[0].g_bank[0].u_macro.u_macro`` accumulator 60.9     +0.9     35.2     +0.2
+``u_accum.g_column[0].g_bank[1].u_macro.u_macro`` accumulator 61.2     +1.2     35.5     +0.5
+``u_accum.g_column[0].g_bank[2].u_macro.u_macro`` accumulator 62.7     +2.7     36.9     +1.9
+``u_accum.g_column[0].g_bank[3].u_macro.u_macro`` accumulator 62.8     +2.8     37.0     +2.0
+``u_accum.g_column[1].g_bank[0].u_macro.u_macro`` accumulator 64.0     +4.0     37.9     +2.9
+``u_accum.g_column[1].g_bank[1].u_macro.u_macro`` accumulator 64.2     +4.2     38.1     +3.1
+``u_accum.g_column[1].g_bank[2].u_macro.u_macro`` accumulator 65.5     +5.5     39.3     +4.3
+``u_accum.g_column[1].g_bank[3].u_macro.u_macro`` accumulator 65.9     +5.9     39.7     +4.7
+``u_accum.g_column[2].g_bank[0].u_macro.u_macro`` accumulator 56.6     -3.4     30.8     -4.2
+``u_accum.g_column[2].g_bank[1].u_macro.u_macro`` accumulator 56.5     -3.5     30.7     -4.3
+``u_accum.g_column[2].g_bank[2].u_macro.u_macro`` accumulator 58.3     -1.7     32.4     -2.6
+``u_accum.g_column[2].g_bank[3].u_macro.u_macro`` accumulator 57.0     -3.0     32.7     -2.3
+``u_accum.g_column[3].g_bank[0].u_macro.u_macro`` accumulator 50.9     -9.1     27.0     -8.0
+``u_accum.g_column[3].g_bank[1].u_macro.u_macro`` accumulator 51.0     -9.0     27.1     -7.9
+``u_accum.g_column[3].g_bank[2].u_macro.u_macro`` accumulator 52.6     -7.4     28.6     -6.4
+``u_accum.g_column[3].g_bank[3].u_macro.u_macro`` accumulator 52.5     -7.5     28.5     -6.5
+``u_slot_table.g_bank[0].u_bank.u_macro``         slot        44.8     -15.2    32.4     -2.6
+``u_slot_table.g_bank[1].u_bank.u_macro``         slot        46.0     -14.0    32.6     -2.4
+``u_slot_table.g_bank[2].u_bank.u_macro``         slot        44.8     -15.2    32.3     -2.7
+``u_slot_table.g_bank[3].u_bank.u_macro``         slot        74.7     +14.7    43.7     +8.7
+``u_group_table.u_macro.u_macro``                 group       66.4     +6.4     36.2     +1.2
+================================================= =========== ======== ======== ======== ========
+
+Each group's worst member, the one farthest from the plan, is as follows.
+
+=========== ================================= ======== ================================= ========
+Group       Worst at SS                       Error    Worst at FF                       Error
+=========== ================================= ======== ================================= ========
+accumulator ``u_accum.g_column[3].g_bank[0]`` -9.1     ``u_accum.g_column[3].g_bank[0]`` -8.0
+slot        ``u_slot_table.g_bank[0]``,       -15.2    ``u_slot_table.g_bank[3]``        +8.7
+            ``u_slot_table.g_bank[2]``
+group       ``u_group_table``                 +6.4     ``u_group_table``                 +1.2
+=========== ================================= ======== ================================= ========
+
+Two macros lie more than 15 ps from their plan, both in the slot group at
+SS: banks 0 and 2 of ``u_slot_table``, each 15.2 ps late. Bank 1 is 14.0 ps
+late and bank 3 is 14.7 ps early, so the group's mean lands 7.4 ps late
+while its members straddle the plan. The 15 ps rule applies to the group's
+mean, so the schedule still passes. Bank 3 hangs on its own trunk
+(``macro_trunk_5``, a BUFx6f on the root net) and banks 0 to 2 share
+``macro_trunk_4`` on a branch net.

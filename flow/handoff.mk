@@ -1,7 +1,25 @@
 # Hand-off views
 
-HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_WORK := $(BUILD)/handoff-checks
+# Layout to hand off. By default the views of $(BUILD)/pnr go to
+# $(BUILD)/handoff. HANDOFF_LAYOUT=eco1 takes those of $(BUILD)/eco1/pnr
+# instead and writes $(BUILD)/handoff-1.1, and another layout needs its
+# HANDOFF_RELEASE as well. The layout's folder must hold the names that the
+# finishing stage writes.
+HANDOFF_LAYOUT ?=
+HANDOFF_RELEASE ?= $(if $(filter eco1,$(HANDOFF_LAYOUT)),1.1)
+ifneq ($(HANDOFF_LAYOUT),)
+ifeq ($(HANDOFF_RELEASE),)
+$(error HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) needs HANDOFF_RELEASE, the release that its views make up)
+endif
+HANDOFF_VIEWS ?= $(BUILD)/$(HANDOFF_LAYOUT)/pnr
+HANDOFF_NAME := handoff-$(HANDOFF_RELEASE)
+else
+HANDOFF_VIEWS ?= $(PNR_DIR)
+HANDOFF_NAME := handoff
+endif
+
+HANDOFF_DIR := $(BUILD)/$(HANDOFF_NAME)
+HANDOFF_WORK := $(BUILD)/$(HANDOFF_NAME)-checks
 HANDOFF_SIGNOFF_SDC := /opt/signoff/sdc.tcl
 HANDOFF_PNR = $(PNR) -threads $(BACK_THREADS) -no_splash -exit
 HANDOFF_TOLERANCE := 3
@@ -12,17 +30,18 @@ HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_COR
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,ire.gds ire.lef ire.v ire_ss.spef ire_ff.spef \
 	$(addsuffix .lib,$(HANDOFF_MODELS)) ire_func.sdc ire_shift.sdc skew_schedule.rst)
 
-.PHONY: handoff handoff-sdc check-handoff-sdc check-liberty check-lef
+.PHONY: handoff handoff-lef handoff-sdc check-handoff-sdc check-liberty check-lef
 
 # Collect the views, check them, and list them with their checksums. Each
 # check first removes the manifest, so that it stands only beside views that
 # passed.
 handoff: $(HANDOFF_FILES) check-handoff-sdc check-liberty check-lef scripts/handoff_manifest.py
-	python3 scripts/handoff_manifest.py --out $(HANDOFF_DIR)/manifest.txt \
-		ire.gds:final:$(PNR_DIR)/final.gds:copy ire.lef:final:$(PNR_DIR)/ire.lef:copy \
-		ire.v:final:$(PNR_DIR)/final.v:copy \
-		$(foreach corner,$(HANDOFF_CORNERS),ire_$(corner).spef:final:$(PNR_DIR)/final_$(corner).spef:copy) \
-		$(foreach view,$(HANDOFF_MODELS),$(view).lib:final:$(PNR_DIR)/$(view).lib:copy) \
+	@echo "handoff: views of $(HANDOFF_VIEWS) into $(HANDOFF_DIR)"
+	python3 scripts/handoff_manifest.py --out $(HANDOFF_DIR)/manifest.txt --layout $(HANDOFF_VIEWS) \
+		ire.gds:final:$(HANDOFF_VIEWS)/final.gds:copy ire.lef:handoff-lef:$(HANDOFF_VIEWS)/ire.lef:made \
+		ire.v:final:$(HANDOFF_VIEWS)/final.v:copy \
+		$(foreach corner,$(HANDOFF_CORNERS),ire_$(corner).spef:final:$(HANDOFF_VIEWS)/final_$(corner).spef:copy) \
+		$(foreach view,$(HANDOFF_MODELS),$(view).lib:final:$(HANDOFF_VIEWS)/$(view).lib:copy) \
 		$(foreach mode,$(HANDOFF_MODES),ire_$(mode).sdc:handoff-sdc:constraints/ire_$(mode).sdc:made) \
 		skew_schedule.rst:committed:doc/skew_schedule.rst:copy
 	@echo "handoff: $(HANDOFF_DIR) holds every view, and every check passed"
@@ -32,20 +51,25 @@ define handoff_copy
 	cp $< $@
 endef
 
-$(HANDOFF_DIR)/ire.gds: $(PNR_DIR)/final.gds
+$(HANDOFF_DIR)/ire.gds: $(HANDOFF_VIEWS)/final.gds
 	$(handoff_copy)
 
-$(HANDOFF_DIR)/ire.lef: $(PNR_DIR)/ire.lef
+$(HANDOFF_DIR)/ire.v: $(HANDOFF_VIEWS)/final.v
 	$(handoff_copy)
 
-$(HANDOFF_DIR)/ire.v: $(PNR_DIR)/final.v
+$(HANDOFF_DIR)/ire_%.spef: $(HANDOFF_VIEWS)/final_%.spef
 	$(handoff_copy)
 
-$(HANDOFF_DIR)/ire_%.spef: $(PNR_DIR)/final_%.spef
+$(HANDOFF_DIR)/ire_%.lib: $(HANDOFF_VIEWS)/ire_%.lib
 	$(handoff_copy)
 
-$(HANDOFF_DIR)/ire_%.lib: $(PNR_DIR)/ire_%.lib
-	$(handoff_copy)
+# Open the supply straps in the layout's abstract, whose obstruction on the
+# top layer covers them, so that the chip's grid can reach them
+handoff-lef: $(HANDOFF_DIR)/ire.lef
+
+$(HANDOFF_DIR)/ire.lef: $(HANDOFF_VIEWS)/ire.lef $(HANDOFF_VIEWS)/final_lefs.txt scripts/abstract_lef.py
+	@mkdir -p $(@D)
+	python3 scripts/abstract_lef.py --lef $< --lefs $(HANDOFF_VIEWS)/final_lefs.txt --out $@
 
 $(HANDOFF_DIR)/skew_schedule.rst: doc/skew_schedule.rst
 	$(handoff_copy)
@@ -57,13 +81,13 @@ handoff_mode = $(firstword $(subst _, ,$*))
 handoff_set = $(lastword $(subst _, ,$*))
 handoff_corners = $(if $(filter both,$(handoff_set)),$(HANDOFF_CORNERS),$(handoff_set))
 
-$(HANDOFF_WORK)/references_%.txt: $(PNR_DIR)/final.v $(PNR_DIR)/final_ss.spef $(PNR_DIR)/final_ff.spef \
+$(HANDOFF_WORK)/references_%.txt: $(HANDOFF_VIEWS)/final.v $(HANDOFF_VIEWS)/final_ss.spef $(HANDOFF_VIEWS)/final_ff.spef \
 		constraints/ire_func.sdc constraints/ire_shift.sdc scripts/handoff_timing.tcl
 	@mkdir -p $(@D)
 	@echo "handoff: resolving the $(handoff_mode) references at $(handoff_corners)"
 	@PNR_SETTINGS=$(PNR_SETTINGS) HANDOFF_JOB=references HANDOFF_CORNERS="$(handoff_corners)" \
-		HANDOFF_NETLIST=$(PNR_DIR)/final.v HANDOFF_TOP=ire \
-		HANDOFF_SPEF="$(foreach corner,$(handoff_corners),$(PNR_DIR)/final_$(corner).spef)" \
+		HANDOFF_NETLIST=$(HANDOFF_VIEWS)/final.v HANDOFF_TOP=ire \
+		HANDOFF_SPEF="$(foreach corner,$(handoff_corners),$(HANDOFF_VIEWS)/final_$(corner).spef)" \
 		HANDOFF_SDC=constraints/ire_$(handoff_mode).sdc HANDOFF_OUT=$@ \
 		$(HANDOFF_PNR) scripts/handoff_timing.tcl > $@.log 2>&1 || { tail -20 $@.log; rm -f $@; exit 1; }
 	@grep 'resolves to' $@.log
@@ -91,12 +115,12 @@ $(HANDOFF_WORK)/ire_%_undriven.sdc: constraints/ire_%.sdc scripts/handoff_sdc.tc
 # Time each hand-off SDC against the project's in each mode and corner, then
 # a copy whose clk_core ports count from the clock pin, which must fail
 check-handoff-sdc: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/ire_$(mode).sdc) \
-		$(PNR_DIR)/final.v $(PNR_DIR)/final_ss.spef $(PNR_DIR)/final_ff.spef scripts/check_handoff_sdc.py
+		$(HANDOFF_VIEWS)/final.v $(HANDOFF_VIEWS)/final_ss.spef $(HANDOFF_VIEWS)/final_ff.spef scripts/check_handoff_sdc.py
 	@rm -f $(HANDOFF_DIR)/manifest.txt
 	@status=0; \
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 		python3 scripts/check_handoff_sdc.py --pnr "$(HANDOFF_PNR)" --settings $(PNR_SETTINGS) \
-			--netlist $(PNR_DIR)/final.v --spef $(PNR_DIR)/final_$$corner.spef --corner $$corner \
+			--netlist $(HANDOFF_VIEWS)/final.v --spef $(HANDOFF_VIEWS)/final_$$corner.spef --corner $$corner \
 			--project constraints/ire_$$mode.sdc --handoff $(HANDOFF_DIR)/ire_$$mode.sdc \
 			--work $(HANDOFF_WORK)/sdc --tolerance $(HANDOFF_TOLERANCE) || status=1; \
 	done; done; \
@@ -105,7 +129,7 @@ check-handoff-sdc: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/ire_$(mode).sd
 	@sed '/-clock clk_core /s/ -reference_pin \[get_pins {[^}]*}\]//' $(HANDOFF_DIR)/ire_func.sdc \
 		> $(HANDOFF_WORK)/ire_func_unreferenced.sdc
 	@if python3 scripts/check_handoff_sdc.py --pnr "$(HANDOFF_PNR)" --settings $(PNR_SETTINGS) \
-		--netlist $(PNR_DIR)/final.v --spef $(PNR_DIR)/final_ss.spef --corner ss \
+		--netlist $(HANDOFF_VIEWS)/final.v --spef $(HANDOFF_VIEWS)/final_ss.spef --corner ss \
 		--project constraints/ire_func.sdc --handoff $(HANDOFF_WORK)/ire_func_unreferenced.sdc \
 		--work $(HANDOFF_WORK)/sdc --tolerance $(HANDOFF_TOLERANCE) > $(HANDOFF_WORK)/unreferenced.log 2>&1; then \
 		echo "check-handoff-sdc: the copy passed"; exit 1; fi
@@ -120,25 +144,25 @@ handoff_move_credit = '$$pin = 1 if /pin\("eg_credit"\)/; $$pin = 0 if $$pin && 
 # Time each model against the flat block, then a copy of the functional SS
 # model whose eg_credit setup is 10 ps later and transition limit 10 ps
 # higher, which must fail
-check-liberty: $(addprefix $(PNR_DIR)/,$(addsuffix .lib,$(HANDOFF_MODELS))) \
+check-liberty: $(addprefix $(HANDOFF_VIEWS)/,$(addsuffix .lib,$(HANDOFF_MODELS))) \
 		$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/ire_$(mode)_zero.sdc $(HANDOFF_WORK)/ire_$(mode)_undriven.sdc) \
-		$(PNR_DIR)/ire.lef scripts/check_liberty.py
+		$(HANDOFF_DIR)/ire.lef scripts/check_liberty.py
 	@rm -f $(HANDOFF_DIR)/manifest.txt
 	@status=0; \
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 		python3 scripts/check_liberty.py --pnr "$(HANDOFF_PNR)" --settings $(PNR_SETTINGS) \
-			--netlist $(PNR_DIR)/final.v --spef $(PNR_DIR)/final_$$corner.spef --corner $$corner \
-			--model $(PNR_DIR)/ire_$${mode}_$$corner.lib --lef $(PNR_DIR)/ire.lef \
+			--netlist $(HANDOFF_VIEWS)/final.v --spef $(HANDOFF_VIEWS)/final_$$corner.spef --corner $$corner \
+			--model $(HANDOFF_VIEWS)/ire_$${mode}_$$corner.lib --lef $(HANDOFF_DIR)/ire.lef \
 			--sdc $(HANDOFF_WORK)/ire_$${mode}_zero.sdc --undriven $(HANDOFF_WORK)/ire_$${mode}_undriven.sdc \
 			--work $(HANDOFF_WORK)/liberty --tolerance $(HANDOFF_TOLERANCE) || status=1; \
 	done; done; \
 	[ $$status = 0 ] || { echo "check-liberty: FAIL"; exit 1; }
 	@echo "check-liberty: checking a copy with eg_credit's setup and transition limit moved, which must fail"
 	@perl -pe $(handoff_move_credit) \
-		$(PNR_DIR)/ire_func_ss.lib > $(HANDOFF_WORK)/ire_func_ss_moved.lib
+		$(HANDOFF_VIEWS)/ire_func_ss.lib > $(HANDOFF_WORK)/ire_func_ss_moved.lib
 	@if python3 scripts/check_liberty.py --pnr "$(HANDOFF_PNR)" --settings $(PNR_SETTINGS) \
-		--netlist $(PNR_DIR)/final.v --spef $(PNR_DIR)/final_ss.spef --corner ss \
-		--model $(HANDOFF_WORK)/ire_func_ss_moved.lib --lef $(PNR_DIR)/ire.lef \
+		--netlist $(HANDOFF_VIEWS)/final.v --spef $(HANDOFF_VIEWS)/final_ss.spef --corner ss \
+		--model $(HANDOFF_WORK)/ire_func_ss_moved.lib --lef $(HANDOFF_DIR)/ire.lef \
 		--sdc $(HANDOFF_WORK)/ire_func_zero.sdc --undriven $(HANDOFF_WORK)/ire_func_undriven.sdc \
 		--work $(HANDOFF_WORK)/liberty --tolerance $(HANDOFF_TOLERANCE) > $(HANDOFF_WORK)/moved.log 2>&1; then \
 		echo "check-liberty: the copy passed"; exit 1; fi
@@ -146,18 +170,27 @@ check-liberty: $(addprefix $(PNR_DIR)/,$(addsuffix .lib,$(HANDOFF_MODELS))) \
 		{ echo "check-liberty: no verdict, see $(HANDOFF_WORK)/moved.log"; exit 1; }
 	@echo "check-liberty: the copy failed as it must"
 
-# Hold the abstract to the routed DEF, then a copy with one pin on another
-# layer, which must fail
-check-lef: $(PNR_DIR)/ire.lef $(PNR_DIR)/final.def scripts/check_lef.py
+# Hold the hand-off abstract to the routed DEF, then two copies that must
+# fail: one with a pin on another layer, and the abstract as the layout
+# wrote it, whose obstruction covers the supply pins
+HANDOFF_CHECK_LEF = python3 scripts/check_lef.py --def $(HANDOFF_VIEWS)/final.def --lefs $(HANDOFF_VIEWS)/final_lefs.txt
+
+check-lef: $(HANDOFF_DIR)/ire.lef $(HANDOFF_VIEWS)/ire.lef $(HANDOFF_VIEWS)/final.def $(HANDOFF_VIEWS)/final_lefs.txt \
+		scripts/check_lef.py
 	@rm -f $(HANDOFF_DIR)/manifest.txt
-	python3 scripts/check_lef.py --lef $(PNR_DIR)/ire.lef --def $(PNR_DIR)/final.def
+	$(HANDOFF_CHECK_LEF) --lef $(HANDOFF_DIR)/ire.lef
 	@mkdir -p $(HANDOFF_WORK)
 	@echo "check-lef: checking a copy with eg_credit on M3, which must fail"
-	@sed '/^  PIN eg_credit$$/,/^  END eg_credit$$/s/LAYER M[0-9]/LAYER M3/' $(PNR_DIR)/ire.lef \
+	@sed '/^  PIN eg_credit$$/,/^  END eg_credit$$/s/LAYER M[0-9]/LAYER M3/' $(HANDOFF_DIR)/ire.lef \
 		> $(HANDOFF_WORK)/ire_moved.lef
-	@if python3 scripts/check_lef.py --lef $(HANDOFF_WORK)/ire_moved.lef --def $(PNR_DIR)/final.def \
-		> $(HANDOFF_WORK)/lef_moved.log 2>&1; then \
+	@if $(HANDOFF_CHECK_LEF) --lef $(HANDOFF_WORK)/ire_moved.lef > $(HANDOFF_WORK)/lef_moved.log 2>&1; then \
 		echo "check-lef: the copy passed"; exit 1; fi
 	@grep -m 3 'FAIL' $(HANDOFF_WORK)/lef_moved.log || \
 		{ echo "check-lef: no verdict, see $(HANDOFF_WORK)/lef_moved.log"; exit 1; }
 	@echo "check-lef: the copy failed as it must"
+	@echo "check-lef: checking the layout's own abstract, whose obstruction covers the supply pins, which must fail"
+	@if $(HANDOFF_CHECK_LEF) --lef $(HANDOFF_VIEWS)/ire.lef > $(HANDOFF_WORK)/lef_covered.log 2>&1; then \
+		echo "check-lef: the layout's own abstract passed"; exit 1; fi
+	@grep -m 3 'FAIL .*pin clearance' $(HANDOFF_WORK)/lef_covered.log || \
+		{ echo "check-lef: no verdict on the supply pins, see $(HANDOFF_WORK)/lef_covered.log"; exit 1; }
+	@echo "check-lef: the layout's own abstract failed as it must"

@@ -159,3 +159,13 @@ The record of each run is in the file named in the first column.
      - 0
      - 0
      - 6,136 cells, 20,404 core
+   * - `cts-grt-1 <cts-grt-1.rst>`_
+     - 9962a58, trial
+     - clock-tree stage with every trial setting in an incremental route
+       session, then route and routed repair, not kept
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - group error 7.1 ps, was 7.4

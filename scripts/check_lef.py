@@ -8,7 +8,7 @@ from collections import Counter, defaultdict
 
 failures = []
 
-SIGNAL_LAYERS = [f"M{index}" for index in range(1, 8)]
+COVERED_LAYERS = [f"M{index}" for index in range(1, 9)]
 SUPPLY_LAYER = "M9"
 
 
@@ -72,10 +72,19 @@ def read_def(path):
     die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
     pins_section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
     specials = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
-    if not (units and die and pins_section and specials):
-        raise ValueError(f"{path} lacks units, die area, pins or special nets")
+    nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    if not (units and die and pins_section and specials and nets):
+        raise ValueError(f"{path} lacks units, die area, pins, special nets or nets")
     scale = float(units.group(1))
     design = {"die": tuple(int(value) / scale for value in die.groups()), "pins": {}, "stripes": defaultdict(list)}
+
+    # Signal wires and vias on the supply layer
+    vias = re.search(r"^VIAS \d+ ;(.*?)^END VIAS", text, re.M | re.S)
+    supply_vias = {name for name, body in re.findall(r"^\s*-\s+(\S+)(.*?);", vias.group(1) if vias else "", re.M | re.S)
+                   if re.search(rf"\b{SUPPLY_LAYER}\b", body)}
+    design["signal_on_supply_layer"] = len(re.findall(rf"(?:ROUTED|FIXED|COVER|NEW) {SUPPLY_LAYER}\b", nets.group(1)))
+    design["signal_on_supply_layer"] += sum(len(re.findall(rf"\) {re.escape(name)}\b", nets.group(1)))
+                                            for name in supply_vias)
 
     for entry in pins_section.group(1).split(";"):
         name = re.search(r"^\s*-\s+(\S+)", entry)
@@ -127,6 +136,35 @@ def same(first, second):
     return all(abs(a - b) < 0.0015 for a, b in zip(first, second))
 
 
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def grown(rect, margin):
+    return (rect[0] - margin, rect[1] - margin, rect[2] + margin, rect[3] + margin)
+
+
+def layer_spacing(paths, layer):
+    """Largest spacing of a routing layer in the technology LEF, in um"""
+    for path in paths:
+        layer_block = None
+        values = []
+        for line in open(path):
+            words = line.replace(";", " ").split()
+            if words[:1] == ["LAYER"] and len(words) == 2 and layer_block is None:
+                layer_block = words[1] == layer
+            elif words[:1] == ["END"] and layer_block is not None and len(words) == 2:
+                if layer_block:
+                    break
+                layer_block = None
+            elif layer_block and words[:1] in (["SPACING"], ["WIDTH"]) and len(words) > 1:
+                numbers = [float(word) for word in words[1:] if re.fullmatch(r"[\d.]+", word)]
+                values += numbers[1:] if words[0] == "WIDTH" else numbers[:1]
+        if layer_block and values:
+            return max(values)
+    raise ValueError(f"no spacing for {layer} in {', '.join(paths)}")
+
+
 def covered(rects, box):
     """Whether the rectangles cover the box, by the rectangles' own grid"""
     xs = sorted({box[0], box[2]} | {value for rect in rects for value in (rect[0], rect[2])
@@ -145,11 +183,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lefs", required=True, help="list of the layout's LEF files, with the technology")
     args = parser.parse_args()
 
     try:
         macro = read_lef(args.lef)
         design = read_def(args.def_file)
+        spacing = layer_spacing([line.strip() for line in open(args.lefs) if line.strip()], SUPPLY_LAYER)
     except (OSError, ValueError, IndexError) as error:
         report("read", False, str(error))
         return 1
@@ -196,13 +236,13 @@ def main():
             print(f"check_lef: {edge:5} " + ", ".join(f"{layer} {count}" for layer, count in layers.items())
                   + f", {sum(layers.values())} in all")
 
-    # Obstruction of the signal layers over the whole outline
+    # Obstruction of the layers under the supply layer over the whole outline
     box = (0.0, 0.0, width, height)
-    open_layers = [layer for layer in SIGNAL_LAYERS if not covered(macro["obstructions"].get(layer, []), box)]
+    open_layers = [layer for layer in COVERED_LAYERS if not covered(macro["obstructions"].get(layer, []), box)]
     report("obstructions", not open_layers,
-           f"{SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[-1]} obstructed over the outline"
+           f"{COVERED_LAYERS[0]} to {COVERED_LAYERS[-1]} obstructed over the outline"
            if not open_layers else f"{', '.join(open_layers)} not obstructed over the whole outline")
-    others = sorted(layer for layer in macro["obstructions"] if layer not in SIGNAL_LAYERS)
+    others = sorted(layer for layer in macro["obstructions"] if layer not in COVERED_LAYERS + [SUPPLY_LAYER])
     print(f"check_lef: note: also obstructed: {', '.join(others) or 'nothing'}")
 
     # Supply pins: the supply layer's straps of each supply net, and nothing else
@@ -225,11 +265,34 @@ def main():
                f"{name} has {len(shapes)} shapes, {len(stripes)} {SUPPLY_LAYER} straps in the DEF"
                + (f"; on {', '.join(sorted(set(wrong_layer)))}" if wrong_layer else "")
                + (f"; {len(unmatched)} match no strap" if unmatched else ""))
-        overlap = [rect for rect in macro["obstructions"].get(SUPPLY_LAYER, [])
-                   if any(rect[0] < shape[2] and shape[0] < rect[2] and rect[1] < shape[3] and shape[1] < rect[3]
-                          for _, shape in shapes)]
-        if overlap:
-            print(f"check_lef: note: the {SUPPLY_LAYER} obstruction covers the {name} pins")
+
+        # Each supply pin free of the obstruction on its own layer, and on the
+        # supply layer by that layer's spacing
+        pins_covered = [shape for layer, shape in shapes
+                        if any(overlaps(rect, shape) for rect in macro["obstructions"].get(layer, []))]
+        pins_near = [shape for layer, shape in shapes if layer == SUPPLY_LAYER and shape not in pins_covered
+                     and any(overlaps(rect, grown(shape, spacing - 0.0005))
+                             for rect in macro["obstructions"].get(layer, []))]
+        report(f"{use.lower()} pin clearance", bool(shapes) and not pins_covered and not pins_near,
+               f"{len(pins_covered)} of the {len(shapes)} {name} pins covered by the {SUPPLY_LAYER} obstruction, "
+               f"{len(pins_near)} more within its spacing of {spacing:g} um")
+
+    # The supply layer open only along the supply pins, edge to edge
+    openings = []
+    for name, pin in macro["pins"].items():
+        if pin["use"] not in ("POWER", "GROUND"):
+            continue
+        for layer, (x1, y1, x2, y2) in pin["shapes"]:
+            if layer == SUPPLY_LAYER and y2 - y1 >= x2 - x1:
+                openings.append((x1 - spacing, 0.0, x2 + spacing, height))
+            elif layer == SUPPLY_LAYER:
+                openings.append((0.0, y1 - spacing, width, y2 + spacing))
+    closed = covered(macro["obstructions"].get(SUPPLY_LAYER, []) + openings, box)
+    report("supply layer obstruction", closed,
+           f"{SUPPLY_LAYER} obstructed over the outline but along {len(openings)} supply pins" if closed
+           else f"{SUPPLY_LAYER} open away from the {len(openings)} supply pins")
+    report("supply layer contents", design["signal_on_supply_layer"] == 0,
+           f"{design['signal_on_supply_layer']} signal wires or vias on {SUPPLY_LAYER} in the DEF")
 
     if failures:
         print(f"check_lef: FAIL: {', '.join(failures)}")

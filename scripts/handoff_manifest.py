@@ -19,6 +19,7 @@ def sha256(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True, help="manifest to write, beside the views")
+    parser.add_argument("--layout", required=True, help="folder of the layout that the views come from")
     parser.add_argument("views", nargs="+",
                         help="FILE:TARGET:SOURCE:copy or FILE:TARGET:SOURCE:made, FILE in the manifest's folder")
     args = parser.parse_args()
@@ -51,7 +52,8 @@ def main():
 
     widths = [max(len(str(row[column])) for row in rows + [("File", "Target", "Made from", "Bytes", "")])
               for column in range(4)]
-    lines = ["Lyndon-IRE hand-off views", "", f"Commit {commit or 'unknown'}", ""]
+    lines = ["Lyndon-IRE hand-off views", "", f"Commit {commit or 'unknown'}",
+             f"Layout {os.path.abspath(args.layout)}", ""]
     header = ("File", "Target", "Made from", "Bytes", "SHA-256")
     lines.append("  ".join(f"{word:{width}}" for word, width in zip(header, widths + [64])).rstrip())
     for row in rows:
