@@ -3,7 +3,7 @@
 BUILD ?= build
 export BUILD
 
-.PHONY: all test bench bench-lanes4 model unit signoff signoff-bench equiv-place early clean
+.PHONY: all test bench bench-lanes4 model unit signoff signoff-bench signoff-eco1-bench equiv-place early clean
 
 all: place
 
@@ -15,7 +15,7 @@ include signoff/own.mk
 include eco/eco.mk
 
 # Run the checks that CI runs
-test: unit signoff-bench bench-lanes4 check-place equiv-place early check-floorplan
+test: unit signoff-bench signoff-eco1-bench bench-lanes4 check-place equiv-place early check-floorplan
 	@echo "test: every check passed"
 
 # Judge the lock, the design description and the testbench
@@ -23,20 +23,54 @@ SIGNOFF_BENCH_CHECKS ?= lock,design,bench,mutants
 signoff-bench:
 	signoff run signoff/ire.toml --only $(SIGNOFF_BENCH_CHECKS) --out $(BUILD)/signoff-bench
 
+# Judge the lock, the design description and the testbench of the patched
+# copy that the first engineering change builds on
+signoff-eco1-bench: eco-sources
+	signoff run signoff/ire_eco1.toml --only lock,design,bench --out $(BUILD)/signoff-eco1-bench
+
 # Prove the placed netlist, with its scan chains, equal to the RTL
 equiv-place: $(BUILD)/pnr/3_place.v
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/pnr/3_place.v EQUIV_DIR=$(BUILD)/pnr/equiv
 
-# Rebuild to GDS and judge the whole block, then run the project's own checks.
-# Every check runs even where an earlier one fails, and the target fails at
-# the end if any did.
-signoff: final
+# Rebuild release 1.0 to GDS and judge it with the project's own checks,
+# then apply the first engineering change to its routed database and judge
+# that layout the same way under its own configuration. Every check runs
+# even where an earlier one fails, and the target fails at the end if any
+# did.
+signoff: final eco1
 	@status=0; \
 	signoff run signoff/ire.toml || status=1; \
 	$(MAKE) own-checks schedule || status=1; \
 	python3 scripts/check_floorplan.py --def $(BUILD)/pnr/final.def --settings flow/settings.tcl \
 		--chains $(BUILD)/pnr/scan_chains_cts.txt || status=1; \
+	signoff run signoff/ire_eco1.toml || status=1; \
+	$(MAKE) eco1-checks || status=1; \
 	exit $$status
+
+# Run the project's own checks on the layout of the first engineering change
+ECO_PNR_DIR = $(ECO_DIR)/pnr
+
+.PHONY: eco1-checks eco1-schedule eco1-bench
+
+eco1-checks: eco1-schedule
+	$(MAKE) own-checks BUILD=$(ECO_DIR) OWN_NETLIST=$(ECO_PNR_DIR)/final.v \
+		OWN_CHAINS=$(ECO_PNR_DIR)/scan_chains_eco1.txt
+	python3 scripts/check_floorplan.py --def $(ECO_PNR_DIR)/final.def --settings flow/settings.tcl \
+		--chains $(ECO_PNR_DIR)/scan_chains_eco1.txt
+
+# Skew schedule of the changed layout at both corners
+eco1-schedule: $(ECO_PNR_DIR)/6_eco.odb
+	@for corner in ss ff; do \
+		PNR_SETTINGS=$(PNR_SETTINGS) PNR_DIR=$(ECO_PNR_DIR) SCHEDULE_DB=$< SCHEDULE_CORNER=$$corner \
+			$(PNR) -threads $(BACK_THREADS) -no_splash -exit flow/skew_schedule.tcl \
+			> $(ECO_PNR_DIR)/schedule_$$corner.log 2>&1; \
+		status=$$?; grep 'schedule:' $(ECO_PNR_DIR)/schedule_$$corner.log; \
+		[ $$status = 0 ] || exit 1; \
+	done
+
+# Run the patched testbench on the patched RTL
+eco1-bench: eco-sources
+	BUILD=$(abspath $(ECO_DIR)) bash $(ECO_SRC)/tb/run.sh
 
 # Judge the placed design's constraints and taps before routing
 early: $(BUILD)/pnr/3_place.def
