@@ -1,9 +1,20 @@
 # Lyndon-IRE synthesis with gatesyn
 
-# Take the output folder, the thread count and parameters of the top
+# Take the options, the output folder, the thread count and parameters of
+# the top. -rtl names another RTL folder, -keep a module to keep as it is.
+set root [file normalize [file join [file dirname [info script]] ..]]
+set rtl_dir $root/rtl
+set kept {}
+while {[string match -* [lindex $argv 0]]} {
+    set argv [lassign $argv option value]
+    switch -- $option {
+        -rtl { set rtl_dir [file normalize $value] }
+        -keep { lappend kept $value }
+        default { error "synth: unknown option $option" }
+    }
+}
 lassign $argv out threads
 set parameters [lrange $argv 2 end]
-set root [file normalize [file join [file dirname [info script]] ..]]
 file mkdir $out
 puts "synth: writing to $out with $threads threads"
 
@@ -41,8 +52,15 @@ set_design_rules -same_polarity
 set_reset_inputs {rst_core_n rst_pkt_n hresetn}
 set_thread_count $threads
 
+# Keep the named modules with the ports of their text, so that nothing
+# crosses their borders
+foreach module $kept {
+    puts "synth: keeping module $module"
+    set_keep_hierarchy -ports $module
+}
+
 # Read the RTL, one module a file, with the kit's cells and macros from Liberty
-set sources [lsort [glob $root/rtl/*.sv]]
+set sources [lsort [glob $rtl_dir/*.sv]]
 set options {}
 foreach parameter $parameters {
     lappend options -parameter $parameter
