@@ -13,6 +13,7 @@ include flow/back.mk
 include flow/handoff.mk
 include signoff/own.mk
 include eco/eco.mk
+include flow/eco1.mk
 
 # Run the checks that CI runs
 test: unit signoff-bench bench-lanes4 check-place equiv-place early check-floorplan
