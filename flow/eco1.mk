@@ -115,8 +115,9 @@ eco1: eco1-synth $(ECO1_PNR)/final.gds $(addprefix $(ECO1_PNR)/,final_ss.spef fi
 
 # Hold the changed layout to the released one: no released cell moved or
 # resized, and the outline, pins, grid and rows as they were. Then show that
-# both checks fail on a bad input: the difference with the released RTL in
-# place of the patched one, and a DEF with one released cell moved.
+# the checks fail on bad inputs: the difference with the released RTL in
+# place of the patched one, a DEF with one released cell moved, and the
+# repair on a clock so short that the changed paths miss setup.
 .PHONY: eco1-check
 eco1-check: $(ECO1_PNR)/final.def $(ECO1_PNR)/difference.txt
 	python3 scripts/eco_figures.py --before $(PNR_DIR)/final.def --after $(ECO1_PNR)/final.def \
@@ -133,4 +134,14 @@ eco1-check: $(ECO1_PNR)/final.def $(ECO1_PNR)/difference.txt
 	@if python3 scripts/eco_figures.py --before $(PNR_DIR)/final.def --after $(ECO1_PNR)/moved.def \
 		> $(ECO1_PNR)/moved.log 2>&1; then echo "eco1-check: the moved copy passed"; exit 1; fi
 	@grep -m 1 FAIL $(ECO1_PNR)/moved.log
-	@echo "eco1-check: both bad inputs failed as they must"
+	@echo "eco1-check: the repair of the change with clk_core at 300 ps must stop on setup"
+	@mkdir -p $(ECO1_PNR)/tight
+	@sed 's/^create_clock -name clk_core -period 1111 /create_clock -name clk_core -period 300 /' \
+		constraints/ire_func.sdc > $(ECO1_PNR)/tight/ire_func.sdc
+	@sed 's|^set sdc_file .*|set sdc_file $(ECO1_PNR)/tight/ire_func.sdc|' $(PNR_SETTINGS) > $(ECO1_PNR)/tight/settings.tcl
+	@ln -sf ../6c_routed.odb ../touched_nets.txt $(ECO1_PNR)/tight/
+	@if PNR_SETTINGS=$(ECO1_PNR)/tight/settings.tcl PNR_DIR=$(ECO1_PNR)/tight ECO1_BASE=$(PNR_DIR) ECO1_STEP=repair \
+		$(PNR) -threads $(BACK_THREADS) -no_splash -exit flow/eco1.tcl > $(ECO1_PNR)/tight/repair.log 2>&1; then \
+		echo "eco1-check: the repair met setup at 300 ps"; exit 1; fi
+	@grep -m 1 'miss setup' $(ECO1_PNR)/tight/repair.log
+	@echo "eco1-check: the three bad inputs failed as they must"
