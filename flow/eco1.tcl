@@ -4,7 +4,7 @@ source $::env(PNR_SETTINGS)
 set pnr_dir $::env(PNR_DIR)
 set base_dir $::env(ECO1_BASE)
 set step $::env(ECO1_STEP)
-set hold_margin 2
+set hold_margin [expr {[info exists ::env(ECO1_HOLD_MARGIN)] ? $::env(ECO1_HOLD_MARGIN) : 2}]
 
 # Time the layout as the routed repair of release 1.0 does
 proc load_timing {} {
