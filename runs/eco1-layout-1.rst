@@ -126,10 +126,20 @@ it, these checks passed on this layout::
 Without the table's exceptions, frozen failed on exactly the 76 removed cells
 (placement) and the seven added flops (clock tree).
 
+A second run of drc, lvs, size, power and ir with ``--seed 2`` passed as
+well. In the same run gatesim failed the bench's register test on the
+synthesized and on the routed netlist alike, at the same cycle, because the
+bench still expects the new word to read 0::
+
+    FAIL  gatesim      22 of 24 items passed, 259 s
+          fail final/test=regs: ... ERROR regs: cycle 754: register 13c is 0000007f, expected 00000000
+
 Not checked
 -----------
 
-The bench, coverage and mutants were not run on the patched sources here.
-The drc check samples 45 of the die's 221 windows. The hold repair of the
-stage and its setup stop were not exercised, since no end that the change
-reaches fell under the margin.
+The bench, coverage and mutants were not run on the patched sources here,
+and goals, which need the figures of the whole run, could not be judged. The
+drc check samples 45 of the die's 221 windows in each draw. No end that the
+change reaches fell under the hold margin, so the stage's hold repair added
+nothing. It ran only in a trial with a margin of 20 ps, which added 15
+buffers and routed clean in 10 s, and was not kept.
