@@ -55,9 +55,9 @@ ECO_PNR_DIR = $(ECO_DIR)/pnr
 
 eco1-checks: eco1-schedule
 	$(MAKE) own-checks BUILD=$(ECO_DIR) OWN_NETLIST=$(ECO_PNR_DIR)/final.v \
-		OWN_CHAINS=$(ECO_PNR_DIR)/scan_chains_eco1.txt
+		OWN_CHAINS=$(ECO_PNR_DIR)/scan_chains_cts.txt
 	python3 scripts/check_floorplan.py --def $(ECO_PNR_DIR)/final.def --settings flow/settings.tcl \
-		--chains $(ECO_PNR_DIR)/scan_chains_eco1.txt
+		--chains $(ECO_PNR_DIR)/scan_chains_cts.txt
 
 # Skew schedule of the changed layout at both corners
 eco1-schedule: $(ECO_PNR_DIR)/6_eco.odb

@@ -4,7 +4,10 @@ source $::env(PNR_SETTINGS)
 set pnr_dir $::env(PNR_DIR)
 set base_dir $::env(ECO1_BASE)
 set step $::env(ECO1_STEP)
-set hold_margin [expr {[info exists ::env(ECO1_HOLD_MARGIN)] ? $::env(ECO1_HOLD_MARGIN) : 2}]
+
+# Keep the release's hold margin of 10 ps inside the block on every end that
+# the change reaches, so that the chip's flat timing finds the same room there
+set hold_margin [expr {[info exists ::env(ECO1_HOLD_MARGIN)] ? $::env(ECO1_HOLD_MARGIN) : 10}]
 
 # Time the layout as the routed repair of release 1.0 does
 proc load_timing {} {
@@ -717,6 +720,21 @@ if {$step eq "layout"} {
             -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
     }
     lassign [misses] setup hold limits
+
+    # Report the least hold slack at FF over the ends that the change reaches
+    set least ""
+    foreach path [find_timing_paths -path_delay min -corner ff -group_path_count 100000 \
+            -endpoint_path_count 1 -slack_max 50] {
+        set name [get_full_name [get_property $path endpoint]]
+        if {![dict exists $reached [escaped [plain $name]]] && ![dict exists $reached $name]} continue
+        set slack [get_property $path slack]
+        if {$least eq "" || $slack < [lindex $least 0]} { set least [list $slack $name] }
+    }
+    if {$least eq ""} {
+        puts "eco1: every end that the change reaches has over 50 ps of hold slack at FF"
+    } else {
+        puts [format "eco1: least hold slack at FF over the reached ends %.1f ps, at %s" {*}$least]
+    }
 
     # Stop where a path that the change reaches misses setup at SS, since a
     # setup repair would resize released cells

@@ -80,3 +80,48 @@ reason = "synthesis merges stage_write[4] with an equal register, which the held
 patch = "tests/faults/scan_rewind_bank3.patch"
 build = "make eco-sources"
 fails = "bench:run/test=core_reset"
+
+# The change on the routed layout of release 1.0
+[frozen]
+start = "build/pnr/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["M8", "V8", "M9"]
+except = [
+    # New clock sinks on clknet_leaf_62_clk_core
+    "u_regs.drop_mask*",
+    # Released read multiplexer of bits 6:0 and set logic of int_status[1]
+    "_35327_", "_35328_", "_35333_", "_35345_", "_35346_", "_35347_", "_35348_", "_35351_",
+    "_35359_", "_35360_", "_35507_", "_35508_", "_35509_", "_35510_", "_35511_", "_35512_",
+    "_35513_", "_35514_", "_35515_", "_35520_", "_35521_", "_35522_", "_35523_", "_35524_",
+    "_35525_", "_35526_", "_35528_", "_35529_", "_35530_", "_35531_", "_35533_", "_35534_",
+    "_35535_", "_35536_", "_35537_", "_35538_", "_35539_", "_35540_", "_35541_", "_35542_",
+    "_35543_", "_35544_", "_35545_", "_35546_", "_35547_", "_35548_", "_35549_", "_35550_",
+    "_35551_", "_35552_", "_35553_", "_35554_", "_35555_", "_35556_", "_35557_", "_35558_",
+    "_35559_", "_35560_", "_35561_", "_35562_", "_35563_", "_35564_", "_35565_", "_35566_",
+    "_35567_", "_35568_", "_35569_", "_35570_", "_35571_", "_35572_", "_35573_", "_35574_",
+    "_35575_", "_35576_", "_35798_", "_35799_",
+]
+reason = "the seven drop_mask flops are new clock sinks, and the 76 released cells of the old read multiplexer and interrupt set logic drive nothing once the changed registers take their new data inputs, so the change removes them"
+
+# Netlist difference of the change: 197 cells of the new logic and 11
+# buffers beside released drivers, 76 cells removed, nothing released moved
+# or resized, and the nets that the change rewires
+[[goal]]
+figure = "cells_added"
+max = 208
+
+[[goal]]
+figure = "cells_removed"
+max = 76
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 531
