@@ -53,8 +53,8 @@ ECO_PNR_DIR = $(ECO_DIR)/pnr
 
 .PHONY: eco1-checks eco1-schedule eco1-bench
 
-eco1-checks: eco1-schedule
-	$(MAKE) own-checks BUILD=$(ECO_DIR) OWN_NETLIST=$(ECO_PNR_DIR)/final.v \
+eco1-checks: eco1-schedule eco1-check
+	$(MAKE) own-checks OWN_BUILD=$(ECO_DIR) OWN_NETLIST=$(ECO_PNR_DIR)/final.v \
 		OWN_CHAINS=$(ECO_PNR_DIR)/scan_chains_cts.txt
 	python3 scripts/check_floorplan.py --def $(ECO_PNR_DIR)/final.def --settings flow/settings.tcl \
 		--chains $(ECO_PNR_DIR)/scan_chains_cts.txt

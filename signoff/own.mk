@@ -6,7 +6,9 @@ ifeq ($(filter tools/tools.mk,$(MAKEFILE_LIST)),)
 include tools/tools.mk
 endif
 
-OWN_DIR := $(BUILD)/own
+# Work under OWN_BUILD, which a layout other than the release's names
+OWN_BUILD ?= $(BUILD)
+OWN_DIR := $(OWN_BUILD)/own
 # Take the routed netlist once it exists, fixed for the whole run, with the
 # chain order of the clock-tree stage, and otherwise the placed ones
 ifndef OWN_NETLIST
@@ -39,9 +41,9 @@ own-slvt: $(OWN_NETLIST)
 # which must fail
 own-scan: $(OWN_NETLIST) $(OWN_CHAINS)
 	@mkdir -p $(OWN_DIR)
-	bash scripts/scan_shift.sh $(OWN_NETLIST) $(OWN_CHAINS)
+	BUILD=$(OWN_BUILD) bash scripts/scan_shift.sh $(OWN_NETLIST) $(OWN_CHAINS)
 	@echo "own-scan: checking a copy with two chain links swapped, which must fail"
-	@if bash scripts/scan_shift.sh --swap $(OWN_NETLIST) $(OWN_CHAINS) > $(OWN_DIR)/scan_swapped.log 2>&1; then \
+	@if BUILD=$(OWN_BUILD) bash scripts/scan_shift.sh --swap $(OWN_NETLIST) $(OWN_CHAINS) > $(OWN_DIR)/scan_swapped.log 2>&1; then \
 		echo "own-scan: the swapped copy passed"; exit 1; fi
 	@grep -m 1 'swapped the scan inputs' $(OWN_DIR)/scan_swapped.log
 	@grep 'scan: chain .* FAIL' $(OWN_DIR)/scan_swapped.log || { echo "own-scan: no verdict, see $(OWN_DIR)/scan_swapped.log"; exit 1; }
@@ -51,9 +53,9 @@ own-scan: $(OWN_NETLIST) $(OWN_CHAINS)
 # which must fail
 own-xcheck: $(OWN_NETLIST)
 	@mkdir -p $(OWN_DIR)
-	bash scripts/xcheck.sh $(OWN_NETLIST)
+	BUILD=$(OWN_BUILD) bash scripts/xcheck.sh $(OWN_NETLIST)
 	@echo "own-xcheck: checking a run without hresetn, which must fail"
-	@if bash scripts/xcheck.sh --skip-reset hresetn $(OWN_NETLIST) > $(OWN_DIR)/xcheck_without_hresetn.log 2>&1; then \
+	@if BUILD=$(OWN_BUILD) bash scripts/xcheck.sh --skip-reset hresetn $(OWN_NETLIST) > $(OWN_DIR)/xcheck_without_hresetn.log 2>&1; then \
 		echo "own-xcheck: the run without hresetn passed"; exit 1; fi
 	@grep 'xcheck: .* FAIL' $(OWN_DIR)/xcheck_without_hresetn.log || \
 		{ echo "own-xcheck: no verdict, see $(OWN_DIR)/xcheck_without_hresetn.log"; exit 1; }
