@@ -286,11 +286,13 @@ Scan
 
 Every register is on a scan chain except the first two stages of the three
 reset synchronizers, which have an asynchronous reset and no scan twin. Each
-chain holds registers of one clock domain. The chains were counted in the
-routed layout of run signoff-8, and the scan shift simulation of its routed
-netlist passed on all 20. The chains are stitched by place after the first
-global placement and ordered again by clock leaf once the trees are built,
-so the order of the flops in a chain follows the layout and not the RTL.
+chain holds registers of one clock domain. The chains are stitched by place
+after the first global placement and ordered again by clock leaf once the
+trees are built, so the order of the flops in a chain follows the layout and
+not the RTL.
+
+Release 1.0, counted in the routed layout of run signoff-8, whose scan shift
+simulation passed on all 20 chains:
 
 ==================================== ======== ========== ======================
 Chains                               Domain   Flip-flops ``scan_out`` against
@@ -301,6 +303,25 @@ Chains                               Domain   Flip-flops ``scan_out`` against
 18                                   clk_pkt  546        true
 19                                   hclk     113        inverted
 ==================================== ======== ========== ======================
+
+Release 1.1, counted in the routed layout of ECO 1, whose scan shift
+simulation passed on all 20 chains:
+
+==================================== ======== ========== ======================
+Chains                               Domain   Flip-flops ``scan_out`` against
+                                                         ``scan_in``
+==================================== ======== ========== ======================
+0, 1, 3, 4, 6, 8, 9, 11, 13, 16      clk_core 384        true
+2, 5, 7, 10, 12, 15, 17              clk_core 385        inverted
+14                                   clk_core 391        inverted
+18                                   clk_pkt  546        true
+19                                   hclk     113        inverted
+==================================== ======== ========== ======================
+
+ECO 1 adds the seven flip-flops of ``DROP_IRQ_MASK`` to chain 14, between
+``u_regs.sent_down_count[9]`` and ``u_regs.accepted_count[10]``. The chain
+grows from 384 to 391 flops and so returns its input inverted from release
+1.1 on. Test patterns written for release 1.0 must change on that chain.
 
 The kit's scan flip-flops have only an inverting output, and the chains hold
 no other inverter. A chain of odd length therefore returns its input

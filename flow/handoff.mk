@@ -30,12 +30,12 @@ HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_COR
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,ire.gds ire.lef ire.v ire_ss.spef ire_ff.spef \
 	$(addsuffix .lib,$(HANDOFF_MODELS)) ire_func.sdc ire_shift.sdc skew_schedule.rst)
 
-.PHONY: handoff handoff-lef handoff-sdc check-handoff-sdc check-liberty check-lef
+.PHONY: handoff handoff-lef handoff-sdc check-handoff-sdc check-liberty check-lef check-scan-table
 
 # Collect the views, check them, and list them with their checksums. Each
 # check first removes the manifest, so that it stands only beside views that
 # passed.
-handoff: $(HANDOFF_FILES) check-handoff-sdc check-liberty check-lef scripts/handoff_manifest.py
+handoff: $(HANDOFF_FILES) check-handoff-sdc check-liberty check-lef check-scan-table scripts/handoff_manifest.py
 	@echo "handoff: views of $(HANDOFF_VIEWS) into $(HANDOFF_DIR)"
 	python3 scripts/handoff_manifest.py --out $(HANDOFF_DIR)/manifest.txt --layout $(HANDOFF_VIEWS) \
 		ire.gds:final:$(HANDOFF_VIEWS)/final.gds:copy ire.lef:handoff-lef:$(HANDOFF_VIEWS)/ire.lef:made \
@@ -194,3 +194,20 @@ check-lef: $(HANDOFF_DIR)/ire.lef $(HANDOFF_VIEWS)/ire.lef $(HANDOFF_VIEWS)/fina
 	@grep -m 3 'FAIL .*pin clearance' $(HANDOFF_WORK)/lef_covered.log || \
 		{ echo "check-lef: no verdict on the supply pins, see $(HANDOFF_WORK)/lef_covered.log"; exit 1; }
 	@echo "check-lef: the layout's own abstract failed as it must"
+
+# Hold the scan table of the integration notes for this release to the
+# layout's chain list, then a list with one flop taken off chain 0, which
+# must fail
+HANDOFF_SCAN_RELEASE = $(or $(HANDOFF_RELEASE),1.0)
+
+check-scan-table: $(HANDOFF_VIEWS)/scan_chains_cts.txt doc/integration.rst scripts/check_scan_table.py
+	@rm -f $(HANDOFF_DIR)/manifest.txt
+	python3 scripts/check_scan_table.py --doc doc/integration.rst --release $(HANDOFF_SCAN_RELEASE) --chains $<
+	@mkdir -p $(HANDOFF_WORK)
+	@echo "check-scan-table: checking a list with chain 0 one flop shorter, which must fail"
+	@awk '$$1 == "chain" && $$2 == 0 { $$4 = $$4 - 1 } { print }' $< > $(HANDOFF_WORK)/scan_chains_short.txt
+	@if python3 scripts/check_scan_table.py --doc doc/integration.rst --release $(HANDOFF_SCAN_RELEASE) \
+		--chains $(HANDOFF_WORK)/scan_chains_short.txt > $(HANDOFF_WORK)/scan_short.log 2>&1; then \
+		echo "check-scan-table: the shorter list passed"; exit 1; fi
+	@grep -m 2 'chain 0 is\|FAIL' $(HANDOFF_WORK)/scan_short.log
+	@echo "check-scan-table: the shorter list failed as it must"

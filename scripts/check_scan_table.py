@@ -1,0 +1,114 @@
+#!/usr/bin/env python3
+"""Scan table of the integration notes against a layout's chain list"""
+
+import argparse
+import re
+import sys
+
+
+def fail(message):
+    print(f"check_scan_table: FAIL {message}")
+    sys.exit(1)
+
+
+def read_chains(path):
+    chains = {}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"can't read {path}: {error}")
+    for line in lines:
+        if not line.startswith("chain "):
+            continue
+        fields = line.split()
+        if len(fields) != 4 or not fields[1].isdigit() or not fields[3].isdigit():
+            fail(f"unparsed chain line in {path}: {line}")
+        chains[int(fields[1])] = (fields[2], int(fields[3]))
+    if not chains:
+        fail(f"no chain in {path}")
+    return chains
+
+
+def read_table(path, release):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"can't read {path}: {error}")
+
+    # Find the table that follows the release's caption in the Scan section
+    caption = re.compile(rf"^Release {re.escape(release)}\b")
+    start = next((index for index, line in enumerate(lines) if caption.match(line)), None)
+    while start is not None and not lines[start].endswith(":"):
+        start = start + 1 if lines[start + 1].strip() else None
+    if start is None:
+        fail(f"no paragraph 'Release {release} ...:' ahead of a scan table in {path}")
+    borders = [index for index in range(start + 1, len(lines)) if re.match(r"^=+( +=+)+$", lines[index])]
+    if len(borders) < 3 or any(lines[index].strip() == "" for index in range(start + 2, borders[0])):
+        fail(f"no table after the caption of release {release}")
+    border = lines[borders[0]]
+    columns = [match.span() for match in re.finditer(r"=+", border)]
+    if len(columns) != 4:
+        fail(f"the table of release {release} has {len(columns)} columns, not 4")
+
+    # Read the body, joining lines whose first column is empty
+    rows = []
+    for line in lines[borders[1] + 1:borders[2]]:
+        cells = []
+        for index, (begin, end) in enumerate(columns):
+            stop = columns[index + 1][0] if index + 1 < len(columns) else len(line)
+            cells.append(line[begin:stop].strip())
+        if cells[0] == "" and rows:
+            rows[-1] = [f"{old} {new}".strip() for old, new in zip(rows[-1], cells)]
+        else:
+            rows.append(cells)
+
+    table = {}
+    for chains, domain, flops, polarity in rows:
+        if not flops.isdigit() or polarity not in ("true", "inverted"):
+            fail(f"unparsed row of release {release}: {chains} | {domain} | {flops} | {polarity}")
+        for chain in re.split(r",\s*", chains):
+            if not chain.isdigit():
+                fail(f"unparsed chain number '{chain}' in release {release}")
+            if int(chain) in table:
+                fail(f"chain {chain} stands twice in the table of release {release}")
+            table[int(chain)] = (domain.strip("`"), int(flops), polarity)
+    return table
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--doc", required=True)
+    parser.add_argument("--release", required=True)
+    parser.add_argument("--chains", required=True)
+    args = parser.parse_args()
+
+    chains = read_chains(args.chains)
+    table = read_table(args.doc, args.release)
+    print(f"check_scan_table: {len(chains)} chains in {args.chains}, {len(table)} in the table of "
+          f"release {args.release}")
+
+    # Compare each chain's domain, length and parity
+    errors = 0
+    for chain in sorted(set(chains) | set(table)):
+        if chain not in table:
+            print(f"check_scan_table: chain {chain} is missing from the table")
+            errors += 1
+            continue
+        if chain not in chains:
+            print(f"check_scan_table: chain {chain} of the table is not in the layout")
+            errors += 1
+            continue
+        domain, length = chains[chain]
+        polarity = "inverted" if length % 2 else "true"
+        if table[chain] != (domain, length, polarity):
+            print(f"check_scan_table: chain {chain} is {domain}, {length} flops, {polarity}, "
+                  f"the table gives {', '.join(map(str, table[chain]))}")
+            errors += 1
+    if errors:
+        fail(f"{errors} chains differ from the table of release {args.release}")
+    print(f"check_scan_table: PASS every chain's domain, length and parity as the table of release "
+          f"{args.release} gives them")
+
+
+if __name__ == "__main__":
+    main()
