@@ -195,3 +195,26 @@ while its members straddle the plan. The 15 ps rule applies to the group's
 mean, so the schedule still passes. Bank 3 hangs on its own trunk
 (``macro_trunk_5``, a BUFx6f on the root net) and banks 0 to 2 share
 ``macro_trunk_4`` on a branch net.
+
+Release 1.1
+~~~~~~~~~~~
+
+ECO 1 adds seven flip-flops on the ``clk_core`` leaf
+``clknet_leaf_62_clk_core`` and no clock-tree cell, so the schedule of
+release 1.0 stands unchanged. ``make eco1-schedule`` measured the routed
+layout of ECO 1 (run eco1-layout-1) at SS and FF in separate sessions:
+
+=========== ========= =========
+Group       SS routed FF routed
+=========== ========= =========
+accumulator 58.9      33.6
+slot        52.6      35.3
+group       66.4      36.2
+=========== ========= =========
+
+The ``clk_core`` registers (6,928 with the new flops) keep their latency of
+207.9 to 234.6 ps at SS and 118.9 to 148.9 ps at FF, with skew of 26.8 and
+30.0 ps, and hold buffers take 6.53% of the standard-cell area. Every group
+is again within 7.4 ps of its plan. ``scripts/skew_members.tcl`` on the
+same layout gave every macro's offset within 0.1 ps of the table above, so
+slot banks 0 and 2 stay 15.1 and 15.2 ps late at SS.
