@@ -28,6 +28,7 @@ DROP_CLASSES = ("GROUP", "CHILD", "REPEAT", "OP", "RELEASE", "EXPIRED", "MISMATC
 REG_TIMEOUT = 0x100
 REG_INT_STATUS = 0x110
 REG_DROP_BASE = 0x120
+REG_DROP_IRQ_MASK = 0x13C
 REG_ACCEPTED = 0x140
 REG_SENT_UP = 0x144
 REG_SENT_DOWN = 0x148
@@ -36,6 +37,9 @@ REG_FREED = 0x150
 
 INT_EXPIRED = 0x1
 INT_DROPPED = 0x2
+
+# Every drop class sets the dropped-beat status after a core reset
+DROP_IRQ_MASK_RESET = 0x7F
 
 FP32_FRACTION = 23
 BF16_FRACTION = 7
@@ -317,6 +321,7 @@ class Engine:
         self.expired = 0
         self.freed = 0
         self.int_status = 0
+        self.drop_irq_mask = DROP_IRQ_MASK_RESET
         self.beats = 0
         self.egress = []
 
@@ -336,7 +341,8 @@ class Engine:
 
         if drop is not None:
             self.drops[drop] = (self.drops[drop] + 1) & WORD_MASK
-            self.int_status |= INT_DROPPED
+            if self.drop_irq_mask >> DROP_CLASSES.index(drop) & 1:
+                self.int_status |= INT_DROPPED
             return Outcome(drop, None)
 
         self.accepted = (self.accepted + 1) & WORD_MASK
@@ -431,8 +437,26 @@ class Engine:
     def clear_int_status(self, value):
         self.int_status &= ~value & 0x3
 
+    def write_register(self, offset, value, strobes=0xF):
+        """Write the byte lanes in ``strobes`` of INT_STATUS or DROP_IRQ_MASK; other offsets are ignored."""
+        lanes = 0
+        for lane in range(4):
+            if strobes >> lane & 1:
+                lanes |= 0xFF << (8 * lane)
+        if offset == REG_INT_STATUS:
+            self.clear_int_status(value & lanes)
+        elif offset == REG_DROP_IRQ_MASK:
+            merged = (self.drop_irq_mask & ~lanes) | (value & lanes)
+            self.drop_irq_mask = merged & ((1 << len(DROP_CLASSES)) - 1)
+
+    def read_register(self, offset):
+        """Register read; an offset that the model does not hold reads 0."""
+        if offset == REG_DROP_IRQ_MASK:
+            return self.drop_irq_mask
+        return self.registers().get(offset, 0)
+
     def registers(self):
-        """Counter and status registers by offset."""
+        """Counter and status registers by offset, as the vector files check them."""
         values = {REG_INT_STATUS: self.int_status}
         for index, name in enumerate(DROP_CLASSES):
             values[REG_DROP_BASE + 4 * index] = self.drops[name]

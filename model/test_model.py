@@ -216,6 +216,71 @@ def test_every_drop_class():
     assert registers[model.REG_DROP_BASE + 4 * 3] == 5
 
 
+def test_drop_irq_mask_selects_the_classes_that_set_the_status():
+    engine = model.Engine(SUM_TABLE)
+    assert engine.read_register(model.REG_DROP_IRQ_MASK) == 0x7F
+    assert model.REG_DROP_IRQ_MASK not in engine.registers()
+
+    # Open a collecting, a waiting and an expired slot
+    engine.accept(contribution(INT32_SUM, NON_ROOT, 0, 1), segment(10))
+    engine.accept(contribution(INT32_SUM, NON_ROOT, 1, 1), segment(10))
+    engine.accept(contribution(INT32_SUM, NON_ROOT, 1, 2), segment(10))
+    engine.accept(contribution(INT32_SUM, NON_ROOT, 2, 1), segment(10))
+    engine.expire(2)
+    beats = {
+        "GROUP": contribution(INT32_SUM, INVALID, 5, 1),
+        "CHILD": contribution(INT32_SUM, NON_ROOT, 0, 3),
+        "REPEAT": contribution(INT32_SUM, NON_ROOT, 0, 1),
+        "OP": contribution(INT32_MAX, NON_ROOT, 0, 2),
+        "RELEASE": release(INT32_SUM, NON_ROOT, 5),
+        "EXPIRED": contribution(INT32_SUM, NON_ROOT, 2, 2),
+        "MISMATCH": release(INT32_SUM, OTHER, 1),
+    }
+
+    # Drop each class with only its own bit clear, then with only its bit set
+    for index, name in enumerate(model.DROP_CLASSES):
+        for mask, status in ((0x7F & ~(1 << index), 0), (1 << index, model.INT_DROPPED)):
+            engine.write_register(model.REG_INT_STATUS, 0x3)
+            engine.write_register(model.REG_DROP_IRQ_MASK, mask)
+            count = engine.drops[name]
+            assert drop_of(engine, beats[name]) == name
+            assert engine.drops[name] == count + 1
+            assert engine.registers()[model.REG_INT_STATUS] == status, (name, hex(mask))
+    assert engine.slots[0].state == model.COLLECTING
+    assert engine.slots[1].state == model.WAITING
+
+
+def test_drop_irq_mask_writes():
+    engine = model.Engine(SUM_TABLE)
+
+    # Bits 31:7 read 0, and only the strobed lanes change
+    engine.write_register(model.REG_DROP_IRQ_MASK, 0xFFFFFF80)
+    assert engine.read_register(model.REG_DROP_IRQ_MASK) == 0x00
+    engine.write_register(model.REG_DROP_IRQ_MASK, 0xFFFFFFFF, strobes=0xE)
+    assert engine.read_register(model.REG_DROP_IRQ_MASK) == 0x00
+    engine.write_register(model.REG_DROP_IRQ_MASK, 0xFFFFFF2A, strobes=0x1)
+    assert engine.read_register(model.REG_DROP_IRQ_MASK) == 0x2A
+
+    # Other offsets leave it alone, and INT_STATUS clears by lane 0 only
+    engine.write_register(0x138, 0)
+    engine.write_register(model.REG_ACCEPTED, 0)
+    assert engine.read_register(model.REG_DROP_IRQ_MASK) == 0x2A
+    engine.write_register(model.REG_DROP_IRQ_MASK, 0x7F)
+    drop_of(engine, contribution(INT32_SUM, INVALID, 0, 1))
+    engine.write_register(model.REG_INT_STATUS, 0x0202, strobes=0x2)
+    assert engine.read_register(model.REG_INT_STATUS) == model.INT_DROPPED
+    engine.write_register(model.REG_INT_STATUS, 0x2)
+    assert engine.read_register(model.REG_INT_STATUS) == 0
+
+    # A masked drop leaves a status set by an expiry alone
+    engine.write_register(model.REG_DROP_IRQ_MASK, 0x7E)
+    engine.accept(contribution(INT32_SUM, NON_ROOT, 3, 1), segment(1))
+    engine.expire(3)
+    drop_of(engine, contribution(INT32_SUM, INVALID, 4, 1))
+    assert engine.read_register(model.REG_INT_STATUS) == model.INT_EXPIRED
+    assert engine.read_register(0x154) == 0
+
+
 def test_expire_needs_an_open_slot():
     engine = model.Engine(SUM_TABLE)
     with pytest.raises(ValueError):
