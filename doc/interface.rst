@@ -476,9 +476,11 @@ DROP_IRQ_MASK write and a drop       The drop counts in its counter in every cas
                                      drop that the engine records at the same
                                      ``clk_core`` edge as the write, or earlier, is
                                      judged by the old mask, and a later one by the
-                                     new mask. Because the write reaches the engine
-                                     through the register crossing, which of the two a
-                                     drop near the write's data phase meets is free.
-                                     Every drop recorded after the write's OKAY
-                                     response meets the new mask.
+                                     new mask. At the ports, a dropped beat that the
+                                     ingress accepted before the write's address
+                                     phase meets the old mask, and one accepted after
+                                     the write's OKAY response meets the new mask.
+                                     Between those, which of the two it meets is free,
+                                     but once a drop has met the new mask every later
+                                     one does.
 ==================================== ==================================================
