@@ -28,7 +28,8 @@ for file in "${liberty[@]}"; do
   libraries+=(--lib "$file")
 done
 
-# Write the reference from the RTL without the scan outputs
+# Write the reference from the RTL without the scan outputs. EQUIV_RTL
+# names another RTL folder, such as the patched copy of a change.
 overrides=()
 for parameter in "${parameters[@]}"; do
   overrides+=(-G "$parameter")
@@ -36,7 +37,7 @@ done
 echo "equiv: writing the reference"
 "${SYNTH:-gatesyn}" ref --top ire "${libraries[@]}" "${overrides[@]}" --ignore-assertions \
   --remove-port scan_out --findings "$work/in/ref.findings" \
-  -o "$work/in/ref.v" rtl/*.sv 2> "$work/ref.log" || { cat "$work/ref.log"; exit 1; }
+  -o "$work/in/ref.v" "${EQUIV_RTL:-rtl}"/*.sv 2> "$work/ref.log" || { cat "$work/ref.log"; exit 1; }
 
 # Take the scan outputs off a copy of the netlist, since the chains drive them
 python3 "$here/drop_ports.py" "$netlist" "$work/in/net.v" --top ire --port scan_out
