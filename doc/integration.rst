@@ -35,8 +35,8 @@ Views
        ``fakeram7_64x28``), so their cells are empty in the GDS.
    * - LEF abstract
      - Written by the place-and-route tool from the final database. Its pins
-       are those of the routed DEF, and one obstruction covers the whole
-       outline on M1 to M9.
+       are those of the routed DEF. Obstructions cover the whole outline on
+       M1 to M8, and M9 apart from a channel along each supply strap.
    * - Liberty
      - One timing model of the extracted block for each mode (``func``,
        ``shift``) and corner (SS, FF). Each is written in a session of its
@@ -58,13 +58,14 @@ Views
        builds and ``make schedule`` checks, with the achieved figures in
        doc/skew_schedule.rst.
 
-``make handoff`` builds ``build/handoff/`` from committed files. It holds
+``make handoff`` builds ``build/handoff/`` (release 1.0) and
+``build/handoff-1.1/`` (release 1.1) from committed files. Each holds
 ``ire.gds``, ``ire.lef``, ``ire.v``, ``ire_ss.spef``, ``ire_ff.spef``,
 ``ire_func_ss.lib``, ``ire_func_ff.lib``, ``ire_shift_ss.lib``,
 ``ire_shift_ff.lib``, ``ire_func.sdc``, ``ire_shift.sdc`` and
 ``skew_schedule.rst``, and ``manifest.txt`` lists each file with the target
-that made it and its SHA-256 checksum. The target also runs three checks, and
-writes the manifest only once all of them pass.
+that made it and its SHA-256 checksum. For each release the target also runs
+four checks, and writes the manifest only once all of them pass.
 
 * Each hand-off SDC is timed against the project's constraints in a fresh
   session with the netlist and SPEF, at SS and FF. Worst setup, worst hold
@@ -74,12 +75,15 @@ writes the manifest only once all of them pass.
   pin limits are compared with the flat routed block at the same mode and
   corner, within 3 ps and 0.5 fF.
 * The LEF abstract's pins must match the routed DEF in name, side, layer and
-  place, it must obstruct M1 to M7 over the outline, and its supply pins must
-  be the M9 straps.
+  place, it must obstruct M1 to M8 over the outline, its supply pins must be
+  the M9 straps, and no obstruction may cover a supply pin.
+* The scan table below must give each chain's domain, length and parity as
+  the layout's chain list has them.
 
 Each check is also run on a deliberately edited copy (an SDC without the
 ``clk_core`` reference pin, a model with one setup arc moved by 10 ps, a LEF
-with one pin on another layer), which must fail.
+with one pin on another layer, the layout's own abstract that covers the
+supply pins, a chain list with one flop fewer), which must fail.
 
 The hand-off SDCs state every port delay against a named register clock pin
 (``-reference_pin``), the one whose latency lies nearest the register mean at
