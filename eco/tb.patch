@@ -129,7 +129,7 @@
  
      // Dropped-beat interrupt through INT_STATUS, INT_ENABLE and IRQ_ENABLE
      note("dropped-beat interrupt");
-@@ -2865,10 +2879,368 @@
+@@ -2865,10 +2879,500 @@
      misuse_early_reuse();
    endtask
  
@@ -250,6 +250,7 @@
 +    logic [31:0] new_status;
 +    int first_new;
 +    int old_count;
++    int early_count;
 +    int late_count;
 +    logic [31:0] count;
 +
@@ -257,14 +258,20 @@
 +    new_status = {30'h0, new_mask[index], 1'b0};
 +    note($sformatf("DROP_IRQ_MASK write from %02h to %02h against %s drops, %0d steps",
 +                   old_mask, new_mask, drop_name(index), RACE_STEPS));
++    if (old_status == new_status) begin
++      fail($sformatf("masks %02h and %02h treat %s drops alike", old_mask, new_mask,
++                     drop_name(index)));
++    end
 +    first_new = -1;
 +    old_count = 0;
++    early_count = 0;
 +    late_count = 0;
 +    clear_int_status();
 +    for (int step = 0; step < RACE_STEPS; step++) begin
 +      int resp;
 +      int address_count;
 +      longint data_cycle;
++      realtime present_time;
 +      realtime okay_time;
 +      realtime beat_time;
 +      longint beat_cycle;
@@ -281,7 +288,8 @@
 +        begin
 +          bus_cycles(RACE_LEAD_CYCLES);
 +          u_bus.write(REG_DROP_IRQ_MASK, 32'(new_mask), resp);
-+          okay_time = $realtime;
++          present_time = u_bus.result_present_time[0];
++          okay_time = u_bus.result_response_time[0];
 +        end
 +        begin
 +          wait (u_bus.address_count != address_count);
@@ -312,11 +320,18 @@
 +      end
 +      is_new = (status == new_status);
 +
-+      // Every drop taken after the OKAY meets the new mask
-+      if (beat_time > okay_time) begin
++      // A drop accepted before the write's address phase meets the old mask,
++      // and one accepted after its OKAY the new mask
++      if (beat_time < present_time) begin
++        early_count++;
++        if (is_new) begin
++          fail($sformatf("step %0d: a drop accepted %0.3f ns before the write's address phase met the new mask",
++                         step, present_time - beat_time));
++        end
++      end else if (beat_time > okay_time) begin
 +        late_count++;
 +        if (!is_new) begin
-+          fail($sformatf("step %0d: a drop taken %0.3f ns after the write's OKAY met the old mask",
++          fail($sformatf("step %0d: a drop accepted %0.3f ns after the write's OKAY met the old mask",
 +                         step, beat_time - okay_time));
 +        end
 +      end
@@ -334,19 +349,132 @@
 +                       step, beat_cycle - data_cycle));
 +      end
 +    end
-+    note($sformatf("%0d drops met the old mask and %0d the new one, %0d of them taken after the OKAY",
-+                   old_count, RACE_STEPS - old_count, late_count));
++    note($sformatf("%0d drops met the old mask and %0d the new one", old_count,
++                   RACE_STEPS - old_count));
++    note($sformatf("%0d drops accepted before the write's address phase, %0d between it and the OKAY, %0d after the OKAY",
++                   early_count, RACE_STEPS - early_count - late_count, late_count));
 +
 +    // The counter counted every drop
 +    bus_read(REG_DROP_BASE + 12'(4 * index), count);
 +    check_value($sformatf("DROP_%s after the sweep", drop_name(index)), count,
 +                32'(u_model.drops[index]));
-+    if (old_count == 0 || first_new < 0 || late_count == 0) begin
-+      fail($sformatf("the sweep had %0d drops under the old mask, %0d under the new and %0d after the OKAY; it must have each",
-+                     old_count, RACE_STEPS - old_count, late_count));
++    if (old_count == 0 || first_new < 0) begin
++      fail($sformatf("the sweep had %0d drops under the old mask and %0d under the new; it must have both",
++                     old_count, RACE_STEPS - old_count));
++    end
++    if (early_count == 0 || late_count == 0) begin
++      fail($sformatf("the sweep had %0d drops before the address phase and %0d after the OKAY; it must have both",
++                     early_count, late_count));
 +    end
 +    write_drop_mask(old_mask);
 +    clear_int_status();
++  endtask
++
++  // Writes while STATUS.core_busy reads 1 after rst_core_n. Each write
++  // stands between two STATUS reads that show the sweep, so every one of
++  // them must end ERROR.
++  task automatic mask_write_in_sweep();
++    logic [31:0] values [4] = '{32'h0000_0000, 32'h0000_0055, 32'hFFFF_FFFF, 32'h0000_002A};
++    logic [31:0] status;
++    logic [31:0] data;
++    int resp;
++    int errors_seen;
++
++    note("DROP_IRQ_MASK writes during the sweep after rst_core_n");
++    write_drop_mask(7'h15);
++    core_reset_pulse(CORE_RESET_NS);
++    errors_seen = 0;
++    bus_read(REG_STATUS, status);
++    foreach (values[index]) begin
++      if (!status[0]) begin
++        fail($sformatf("STATUS.core_busy read 0 before sweep write %0d; the bench meant it to fall in the sweep",
++                       index));
++        break;
++      end
++      u_bus.write(REG_DROP_IRQ_MASK, values[index], resp);
++      bus_read(REG_STATUS, status);
++      if (!status[0]) begin
++        fail($sformatf("STATUS.core_busy read 0 after sweep write %0d; the bench meant it to fall in the sweep",
++                       index));
++        break;
++      end
++      if (resp != RESP_ERROR) begin
++        fail($sformatf("DROP_IRQ_MASK write of %08h while STATUS.core_busy read 1 did not end ERROR",
++                       values[index]));
++      end else begin
++        errors_seen++;
++      end
++    end
++    wait_engine_ready();
++    bus_write(REG_STATUS, 32'h2);
++    bus_read(REG_DROP_IRQ_MASK, data);
++    check_value("DROP_IRQ_MASK after writes during the sweep", data, 32'(DROP_IRQ_MASK_RESET));
++    note($sformatf("%0d of %0d DROP_IRQ_MASK writes during the sweep ended ERROR", errors_seen,
++                   $size(values)));
++  endtask
++
++  // A mask write against a fall of rst_core_n, the fall moved later each
++  // step, from before the write's address phase to after its OKAY. The pin
++  // falls between two clk_core edges, as in the reset at the start of the run.
++  localparam int CROSSING_STEPS = 16;
++  localparam int CROSSING_STRIDE = 2;
++
++  task automatic mask_write_at_reset();
++    int waiting;
++    int waiting_errors;
++    int okays;
++    int errors_seen;
++
++    note($sformatf("DROP_IRQ_MASK write against a fall of rst_core_n, %0d steps", CROSSING_STEPS));
++    waiting = 0;
++    waiting_errors = 0;
++    okays = 0;
++    errors_seen = 0;
++    for (int step = 0; step < CROSSING_STEPS; step++) begin
++      int resp;
++      realtime fall_time;
++      logic [31:0] data;
++
++      write_drop_mask(7'h2A);
++      @(posedge hclk);
++      fork
++        u_bus.write(REG_DROP_IRQ_MASK, 32'h0000_0055, resp);
++        begin
++          core_cycles(1 + step * CROSSING_STRIDE);
++          #(core_period / 2.0);
++          fall_time = $realtime;
++          core_reset_pulse(CORE_RESET_NS);
++        end
++      join
++
++      // Count the writes that were in the crossing when the pin fell
++      if (resp == RESP_OKAY) begin
++        okays++;
++      end else if (resp == RESP_ERROR) begin
++        errors_seen++;
++      end else begin
++        fail($sformatf("step %0d: the DROP_IRQ_MASK write at rst_core_n ended neither OKAY nor ERROR",
++                       step));
++      end
++      if (u_bus.result_address_time[0] < fall_time && u_bus.result_response_time[0] > fall_time) begin
++        waiting++;
++        if (resp == RESP_ERROR) begin
++          waiting_errors++;
++        end
++      end
++
++      // Either way the sweep leaves the reset value
++      wait_engine_ready();
++      bus_write(REG_STATUS, 32'h2);
++      bus_read(REG_DROP_IRQ_MASK, data);
++      check_value($sformatf("DROP_IRQ_MASK after the sweep, step %0d", step), data,
++                  32'(DROP_IRQ_MASK_RESET));
++    end
++    note($sformatf("%0d writes ended OKAY and %0d ERROR; %0d were in the crossing at the fall, %0d of them ended ERROR",
++                   okays, errors_seen, waiting, waiting_errors));
++    if (waiting_errors == 0) begin
++      fail("no DROP_IRQ_MASK write was in the crossing when rst_core_n fell and ended ERROR");
++    end
 +  endtask
 +
 +  task automatic run_drop_mask();
@@ -475,6 +603,10 @@
 +    wait_engine_ready();
 +    bus_write(REG_STATUS, 32'h2);
 +
++    // Writes in the sweep and in the crossing at the fall end ERROR
++    mask_write_in_sweep();
++    mask_write_at_reset();
++
 +    // Every class sets the status again after the engine reset
 +    setup_drop_slots();
 +    bus_write(REG_INT_ENABLE, 32'h2);
@@ -498,7 +630,7 @@
      $timeformat(-9, 3, " ns", 0);
      trace_ingress = $test$plusargs("trace_ingress");
      void'($value$plusargs("test=%s", test));
-@@ -2890,21 +3262,33 @@
+@@ -2890,21 +3394,33 @@
      $asserton;
      note("out of reset");
  
@@ -549,7 +681,16 @@
      total = errors + u_egress.errors + u_bus_check.errors + u_pass.errors;
 --- a/tb/ire_tb_ahb.sv
 +++ b/tb/ire_tb_ahb.sv
-@@ -84,15 +84,16 @@
+@@ -24,6 +24,8 @@
+   logic [31:0] result_data [$];
+   int          result_resp [$];
+   realtime     result_address_time [$];
++  realtime     result_present_time [$];
++  realtime     result_response_time [$];
+ 
+   // A second slave on the same bus, so that hready can fall while this one is not selected
+   logic data_phase_other = 1'b0;
+@@ -84,15 +86,16 @@
    int runs_posted = 0;
    int runs_done = 0;
  
@@ -569,6 +710,45 @@
      in_use = 1'b0;
    endtask
  
+@@ -114,10 +117,14 @@
+     result_data.delete();
+     result_resp.delete();
+     result_address_time.delete();
++    result_present_time.delete();
++    result_response_time.delete();
+     for (int index = 0; index < count; index++) begin
+       result_data.push_back(32'h0);
+       result_resp.push_back(RESP_LOST);
+       result_address_time.push_back(0.0);
++      result_present_time.push_back(0.0);
++      result_response_time.push_back(0.0);
+     end
+ 
+     address_index = 0;
+@@ -126,6 +133,7 @@
+     #(DRIVE_DELAY);
+     if (count > 0) begin
+       present(items[0]);
++      result_present_time[0] = $realtime;
+     end
+     while (data_index < count && !lost) begin
+       @(posedge hclk);
+@@ -136,6 +144,7 @@
+         if (data_index >= 0) begin
+           result_data[data_index] = hrdata;
+           result_resp[data_index] = hresp ? RESP_ERROR : RESP_OKAY;
++          result_response_time[data_index] = $realtime;
+         end
+ 
+         // Move the address phase into the data phase
+@@ -157,6 +166,7 @@
+         end
+         if (address_index < count) begin
+           present(items[address_index]);
++          result_present_time[address_index] = $realtime;
+         end else begin
+           present_idle();
+         end
 --- a/tb/ire_tb_model.sv
 +++ b/tb/ire_tb_model.sv
 @@ -22,6 +22,10 @@
