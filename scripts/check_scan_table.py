@@ -37,9 +37,14 @@ def read_table(path, release):
 
     # Find the table that follows the release's caption in the Scan section
     caption = re.compile(rf"^Release {re.escape(release)}\b")
-    start = next((index for index, line in enumerate(lines) if caption.match(line)), None)
-    while start is not None and not lines[start].endswith(":"):
-        start = start + 1 if lines[start + 1].strip() else None
+    start = None
+    for first in (index for index, line in enumerate(lines) if caption.match(line)):
+        end = first
+        while end + 1 < len(lines) and lines[end].strip() and not lines[end].endswith(":"):
+            end += 1
+        if lines[end].endswith(":"):
+            start = end
+            break
     if start is None:
         fail(f"no paragraph 'Release {release} ...:' ahead of a scan table in {path}")
     borders = [index for index in range(start + 1, len(lines)) if re.match(r"^=+( +=+)+$", lines[index])]
