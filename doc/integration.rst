@@ -19,6 +19,48 @@ build, unless the text names another source. Every timing,
 power and drop figure rests on the macros' typical-only timing views and is
 therefore an estimate.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the register ``DROP_IRQ_MASK`` (offset 0x13C, reset 0x7F),
+which chooses the drop classes that raise the dropped-beat interrupt. The
+interface document gives the register and its outcome where a mask write
+meets a drop. With the reset value the block behaves exactly as release 1.0.
+
+The change was made as an engineering change on the routed layout of release
+1.0, so the outline, pins, pin order, power grid, macros, clock trees and
+every cell outside the change are those of release 1.0, and every view of
+this guide keeps the figures of run signoff-8 unless a figure of run
+signoff-eco1-1 is given beside it. The layout gains 208 cells (the new logic
+of the engine registers, its seven flip-flops and 11 buffers) and loses 76,
+all inside the engine registers' logic, and 531 nets were routed again.
+
+====================================== ================ ================
+Figure                                 Release 1.0      Release 1.1
+                                       (signoff-8)      (signoff-eco1-1)
+====================================== ================ ================
+Placed standard cells                  41,716           41,848
+Standard-cell area (um2)               6,136.4          6,148.2
+Setup slack, func SS (ps)              +66.0            +66.0
+Hold slack, func and shift FF (ps)     +9.1             +9.1
+Power on the workload (mW)             186.2            186.2
+Static drop, worst rail                1.43%            1.43%
+Wire length (um)                       346,055          347,683
+====================================== ================ ================
+
+Two changes reach integration besides the register. Scan chain 14 grows by
+the seven new flip-flops to 391 and from release 1.1 on returns its input
+inverted (see Scan). The router also moved the wires of some ``pt_out``
+outputs beside the change. Timed against release 1.0's models, the release
+1.1 block differs by more than 3 ps at eleven ports at SS (``pt_out[93]`` and
+ten of ``pt_out[175]`` to ``pt_out[199]``) and three at FF, by at most
+13.3 ps, in the output slew of ``pt_out[93]`` at SS. Use the models of release
+1.1, which the hand-off checks hold to its own block within 3 ps. The
+Liberty models, SDCs and abstract of release 1.1 are written and checked as
+those of release 1.0, into ``build/handoff-1.1``. Its SDCs take the same
+reference pins for ``clk_core`` and ``clk_pkt``, and
+``u_ahb.hrdata[2]$_SDFFE_PP0P_/CLK`` for ``hclk``.
+
 Views
 -----
 

@@ -169,3 +169,22 @@ The record of each run is in the file named in the first column.
      - 0
      - --
      - group error 7.1 ps, was 7.4
+   * - `eco1-layout-1 <eco1-layout-1.rst>`_
+     - ad4ed0c
+     - ECO 1 on the routed database of release 1.0, views, partial sign-off
+     - +50.7 (repair's extraction)
+     - 0
+     - +8.7 (repair's extraction)
+     - 0
+     - 0
+     - 208 cells added, 76 removed, none moved
+   * - `signoff-eco1-1 <signoff-eco1-1.rst>`_
+     - 551a2d1
+     - whole sign-off of ECO 1, failed only on its missing record, then
+       ``--record``
+     - +66.0 (sign-off, func SS)
+     - 0
+     - +9.1 (sign-off, func FF)
+     - 0
+     - 0
+     - 6,148 um2 of cells, 41,848 cells

@@ -151,7 +151,7 @@ def main():
             compared += 1
             if differ(first, second, args.tolerance):
                 beyond.append(f"{name} {field} {first:.2f} in the block, {second:.2f} with the model")
-            elif abs(first - second) > largest[0]:
+            if abs(first - second) > largest[0]:
                 largest = (abs(first - second), f"{name} {field}")
     report("port arcs", compared > 0 and not beyond,
            f"{compared} figures compared, largest difference {largest[0]:.2f} ps ({largest[1]})"
