@@ -20,3 +20,18 @@ $(1)/ire.v: $(1)/inputs.sha256
 	@grep -h 'FLOW-040' $(1)/synth.log
 	@touch $$@
 endef
+
+.PHONY: eco1-equiv
+
+# Prove the changed layout's netlist, with its scan chains, equal to the
+# patched RTL, then show that the proof fails against the released RTL
+eco1-equiv: eco1
+	EQUIV_RTL=$(ECO_SRC)/rtl bash tools/eqcheck/run.sh $(ECO1_DIR)/pnr/final.v $(ECO1_DIR)/synth \
+		$(ECO1_DIR)/equiv $(EQUIV_THREADS)
+	@echo "eco1-equiv: proving the same netlist against the released RTL, which must fail"
+	@if EQUIV_RTL=rtl bash tools/eqcheck/run.sh $(ECO1_DIR)/pnr/final.v $(ECO1_DIR)/synth \
+		$(ECO1_DIR)/equiv-released $(EQUIV_THREADS) > $(ECO1_DIR)/equiv-released.log 2>&1; then \
+		echo "eco1-equiv: the released RTL passed"; exit 1; fi
+	@grep -m 1 'equiv: FAIL' $(ECO1_DIR)/equiv-released.log || \
+		{ echo "eco1-equiv: no verdict, see $(ECO1_DIR)/equiv-released.log"; exit 1; }
+	@echo "eco1-equiv: the released RTL failed as it must"
