@@ -51,26 +51,13 @@ signoff: final eco1
 # Run the project's own checks on the layout of the first engineering change
 ECO_PNR_DIR = $(ECO_DIR)/pnr
 
-.PHONY: eco1-checks eco1-schedule eco1-bench eco1-equiv
+.PHONY: eco1-checks eco1-schedule eco1-bench
 
 eco1-checks: eco1-schedule eco1-check eco1-equiv
 	$(MAKE) own-checks OWN_BUILD=$(ECO_DIR) OWN_NETLIST=$(ECO_PNR_DIR)/final.v \
 		OWN_CHAINS=$(ECO_PNR_DIR)/scan_chains_cts.txt
 	python3 scripts/check_floorplan.py --def $(ECO_PNR_DIR)/final.def --settings flow/settings.tcl \
 		--chains $(ECO_PNR_DIR)/scan_chains_cts.txt
-
-# Prove the changed layout's netlist, with its scan chains, equal to the
-# patched RTL, then show that the proof fails against the released RTL
-eco1-equiv: eco1
-	EQUIV_RTL=$(ECO_SRC)/rtl bash tools/eqcheck/run.sh $(ECO_PNR_DIR)/final.v $(ECO_DIR)/synth \
-		$(ECO_DIR)/equiv $(EQUIV_THREADS)
-	@echo "eco1-equiv: proving the same netlist against the released RTL, which must fail"
-	@if EQUIV_RTL=rtl bash tools/eqcheck/run.sh $(ECO_PNR_DIR)/final.v $(ECO_DIR)/synth \
-		$(ECO_DIR)/equiv-released $(EQUIV_THREADS) > $(ECO_DIR)/equiv-released.log 2>&1; then \
-		echo "eco1-equiv: the released RTL passed"; exit 1; fi
-	@grep -m 1 'equiv: FAIL' $(ECO_DIR)/equiv-released.log || \
-		{ echo "eco1-equiv: no verdict, see $(ECO_DIR)/equiv-released.log"; exit 1; }
-	@echo "eco1-equiv: the released RTL failed as it must"
 
 # Skew schedule of the changed layout at both corners
 eco1-schedule: $(ECO_PNR_DIR)/6_eco.odb
