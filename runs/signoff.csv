@@ -14,3 +14,18 @@ ire,setup_slack_ns,0.065993
 ire,synth_cells,32579
 ire,timed_endpoints,34944
 ire,wire_length_um,346055
+ire_eco1,bench_ingress_gbps,230.45
+ire_eco1,bench_partial_latency_cycles,9
+ire_eco1,cell_area_um2,6148.15
+ire_eco1,core_area_um2,20403.6
+ire_eco1,die_area_um2,21667
+ire_eco1,excepted_endpoints,544
+ire_eco1,exceptions,22
+ire_eco1,hold_slack_ns,0.009138
+ire_eco1,max_delays_ns,16.063
+ire_eco1,period_ns,1.111
+ire_eco1,power_mw,186.177
+ire_eco1,setup_slack_ns,0.065993
+ire_eco1,synth_cells,32384
+ire_eco1,timed_endpoints,34972
+ire_eco1,wire_length_um,347683
