@@ -69,6 +69,12 @@ eco1-schedule: $(ECO_PNR_DIR)/6_eco.odb
 		[ $$status = 0 ] || exit 1; \
 	done
 
+# Draw the changed layout with the added cells in red, for the documents
+.PHONY: eco1-picture
+eco1-picture: $(PNR_DIR)/final.def $(ECO_PNR_DIR)/final.def scripts/eco_picture.py
+	$(PYTHON_EXE) scripts/eco_picture.py --before $(PNR_DIR)/final.def --def $(ECO_PNR_DIR)/final.def \
+		--lefs $(ECO_PNR_DIR)/final_lefs.txt --width 800 -o doc/layout_eco1.png
+
 # Hand off release 1.1 beside release 1.0
 .PHONY: handoff-1.1
 

@@ -56,3 +56,42 @@ Plan
    configuration ``signoff/ire_eco1.toml`` holds the same limits as release
    1.0, freezes these against the release 1.0 database, and sets the
    difference of step 3 as its goals.
+
+As built
+~~~~~~~~
+
+The syntheses of step 2 use the released synthesis script with two options,
+one that reads another RTL folder and one that keeps a module with its own
+ports (``tools/README.rst``). The comparison of step 3
+(``scripts/eco_diff.py``) finds 458 registers of ``ire_regs`` whose
+next-state cones differ in structure between the two mappings, and proves
+450 of them equal with an SMT solver, which leaves the 7 new and 8 changed
+registers of the list above. The stage fails if the list differs. The new
+logic is the patched mapping's cones of these 15 registers, 197 cells,
+whose inputs are taken from the registers, macro pins and inverters that
+drive them in the routed layout, through 11 buffers placed beside any
+released driver whose new load lies over 20 um away. 76 released cells are
+left driving nothing and are removed.
+
+The stage (``flow/eco1.tcl``) starts from ``build/pnr/final.odb``. The seven
+new flip-flops take the nearest ungated ``clk_core`` leaf
+(``clknet_leaf_62_clk_core``), the nearest ``scan_en`` leaf and the link of
+chain 14 between ``u_regs.sent_down_count[9]`` and
+``u_regs.accepted_count[10]``. Fill is taken off only where new cells go, and
+legalization moves only new cells. The 426 nets that the change touches are
+routed again incrementally, and the router moved 29 neighbours as well. The
+repair step then gives every end that the change reaches 10 ps of hold
+margin at FF, the release's margin, and stops if any of them misses setup
+at SS. On this layout the least hold slack of those ends was 12.8 ps, so no
+buffer was needed. The release's finishing step then writes the views.
+
+.. image:: layout_eco1.png
+   :width: 500
+   :alt: placed cells with the cells of ECO 1 in red
+
+``make eco1-check`` holds the result to the released layout (no released
+cell moved or resized, outline, pins, grid, rows and blockages unchanged)
+and runs three bad inputs that must fail: the released RTL compared with
+itself, a DEF with one released cell moved, and the repair with
+``clk_core`` at 300 ps. The figures of the change are in run eco1-layout-1
+and its sign-off in run signoff-eco1-1.
