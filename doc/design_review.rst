@@ -327,3 +327,53 @@ released paths at SS. Bit 7 of ``drop_select`` is constant, but the slot table
 never records class 7, so a mutant of it changes no output and the mutant
 check replaces it by proof. A Verilator lint with every warning on gives the
 same result on the released and the patched RTL.
+
+Each finding was then dealt with as follows before release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 60 35
+
+   * - ID
+     - Outcome
+     - Covered by
+   * - E1
+     - The testbench patch moves 0x13C to the read-write registers of the
+       register run, with reset 0x7F, and restores it after the random
+       sequences.
+     - The bench check of ECO 1 (run signoff-eco1-1).
+   * - E2
+     - The ``drop_mask`` run, chained after ``drops``, drops each class with
+       its bit set and clear and checks the counter, ``INT_STATUS`` and
+       ``irq``. It also writes byte lanes, writes during the sweep and across
+       the engine reset, and accesses the register in the first cycle after
+       each reset.
+     - ``drop_mask``. Mutants 30 of 30 and 20 of 20, and seven mutants of the
+       new logic made by hand, all caught.
+   * - E3
+     - The interface document gives both bounds in port terms, and the sweep
+       checks them. The exact engine edge stays unseen at the ports and is
+       listed among the open items.
+     - ``drop_mask``, which fails on a drop judged 8 cycles late.
+   * - E4
+     - The reset table and the register text are reworded.
+     - --
+   * - E5
+     - The integration notes give the chains of release 1.1, and ``make
+       handoff`` holds each release's table to its layout's chain list.
+     - ``check-scan-table`` in ``make handoff``.
+   * - E6
+     - The configuration of ECO 1 freezes ports, pins, pin order, outline,
+       placement, clock tree and the M8 and M9 wires against the final
+       database of release 1.0, lists the 7 new sinks and the 76 removed
+       cells, and bounds the difference by goals.
+     - The frozen and goals checks (run signoff-eco1-1).
+   * - E7
+     - The change's repair gives every end that it reaches 10 ps of hold
+       margin at FF and reports the least of them (12.8 ps, so no buffer was
+       needed).
+     - The repair step's report (run eco1-layout-1).
+   * - E8
+     - Not done. All seven flip-flops stand on one leaf, which grows from 29
+       to 36 sinks. Listed among the open items.
+     - The sign-off clocks and slack checks, and ``make eco1-schedule``.

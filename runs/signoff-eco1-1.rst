@@ -5,7 +5,7 @@ The first whole run of the sign-off command on ``signoff/ire_eco1.toml``
 judged the layout that ``make eco1`` wrote in the main build folder from
 the routed database of release 1.0, rebuilt by ``make final`` at commit
 7f48026 and byte for byte equal to that of run signoff-8. The sources of the
-change were those of commit 551a2d1. The run took 15 min 26 s:
+change were those of commit 551a2d1. The run took 15 min 26 s::
 
     SIGNOFF FAIL ire_eco1 (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, levels
 
