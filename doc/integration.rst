@@ -31,13 +31,13 @@ The change was made as an engineering change on the routed layout of release
 1.0, so the outline, pins, pin order, power grid, macros, clock trees and
 every cell outside the change are those of release 1.0, and every view of
 this guide keeps the figures of run signoff-8 unless a figure of run
-signoff-eco1-1 is given beside it. The layout gains 208 cells (the new logic
+signoff-9 is given beside it. The layout gains 208 cells (the new logic
 of the engine registers, its seven flip-flops and 11 buffers) and loses 76,
 all inside the engine registers' logic, and 531 nets were routed again.
 
 ====================================== ================ ================
 Figure                                 Release 1.0      Release 1.1
-                                       (signoff-8)      (signoff-eco1-1)
+                                       (signoff-8)      (signoff-9)
 ====================================== ================ ================
 Placed standard cells                  41,716           41,848
 Standard-cell area (um2)               6,136.4          6,148.2

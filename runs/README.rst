@@ -188,3 +188,13 @@ The record of each run is in the file named in the first column.
      - 0
      - 0
      - 6,148 um2 of cells, 41,848 cells
+   * - `signoff-9 <signoff-9.rst>`_
+     - 522655d
+     - ``make signoff`` from a clean checkout, release 1.0 and ECO 1, SIGNOFF
+       PASS for both
+     - +66.0 (sign-off, func SS, both)
+     - 0
+     - +9.1 (sign-off, func FF, both)
+     - 0
+     - 0
+     - 41,716 and 41,848 cells, 20,404 core
