@@ -198,3 +198,13 @@ The record of each run is in the file named in the first column.
      - 0
      - 0
      - 41,716 and 41,848 cells, 20,404 core
+   * - `release-1.1 <release-1.1.rst>`_
+     - d4cb83e
+     - release bars of ECO 1 on the build of signoff-9, SIGNOFF PASS, and
+       ``make handoff`` of both releases
+     - +66.0 (sign-off, func SS)
+     - 0
+     - +9.1 (sign-off, func FF)
+     - 0
+     - 0
+     - 41,848 cells, 20,404 core
