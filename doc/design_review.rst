@@ -372,7 +372,7 @@ Each finding was then dealt with as follows before release 1.1.
      - The change's repair gives every end that it reaches 10 ps of hold
        margin at FF and reports the least of them (12.8 ps, so no buffer was
        needed).
-     - The repair step's report (run eco1-layout-1).
+     - The repair step's report (run signoff-9).
    * - E8
      - Not done. All seven flip-flops stand on one leaf, which grows from 29
        to 36 sinks. Listed among the open items.

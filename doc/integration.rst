@@ -51,8 +51,9 @@ Wire length (um)                       346,055          347,683
 Two changes reach integration besides the register. Scan chain 14 grows by
 the seven new flip-flops to 391 and from release 1.1 on returns its input
 inverted (see Scan). The router also moved the wires of some ``pt_out``
-outputs beside the change. Timed against release 1.0's models, the release
-1.1 block differs by more than 3 ps at eleven ports at SS (``pt_out[93]`` and
+outputs beside the change. Timed with the model check of ``make handoff``
+against release 1.0's models, the layout of signoff-9 for release 1.1
+differs by more than 3 ps at eleven ports at SS (``pt_out[93]`` and
 ten of ``pt_out[175]`` to ``pt_out[199]``) and three at FF, by at most
 13.3 ps, in the output slew of ``pt_out[93]`` at SS. Use the models of release
 1.1, which the hand-off checks hold to its own block within 3 ps. The

@@ -44,6 +44,14 @@ layouts::
     own-checks: every check passed on build/eco1/pnr/final.v
     check_floorplan: every check passed
 
+The change's repair step now gives every end that the change reaches 10 ps
+of hold margin at FF, where run eco1-layout-1 used 2 ps, and reports the
+least of them. Its layout came out unchanged, since no end was under the
+margin::
+
+    eco1: the change reaches 228 register pins
+    eco1: least hold slack at FF over the reached ends 12.8 ps, at u_regs.xrdata[23]$_DFFE_PP_/SI
+
 Figures
 -------
 
