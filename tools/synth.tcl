@@ -1,14 +1,17 @@
 # Lyndon-IRE synthesis with gatesyn
 
 # Take the options, the output folder, the thread count and parameters of
-# the top. -rtl names another RTL folder, -keep a module to keep as it is.
+# the top. -rtl names another RTL folder, -sdc other functional
+# constraints, -keep a module to keep as it is.
 set root [file normalize [file join [file dirname [info script]] ..]]
 set rtl_dir $root/rtl
+set sdc_file $root/constraints/ire_func.sdc
 set kept {}
 while {[string match -* [lindex $argv 0]]} {
     set argv [lassign $argv option value]
     switch -- $option {
         -rtl { set rtl_dir [file normalize $value] }
+        -sdc { set sdc_file [file normalize $value] }
         -keep { lappend kept $value }
         default { error "synth: unknown option $option" }
     }
@@ -69,7 +72,7 @@ read_rtl -top ire -ignore_assertions {*}$options $sources
 link_design ire
 
 # Read the functional constraints, which source signoff's port helper
-read_sdc -read_dir /opt/signoff $root/constraints/ire_func.sdc
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # Raise the late derates by 5% for synthesis alone. gatesyn spends all spare
 # time on area, and this keeps some of it for what placement and routing lose.
