@@ -47,7 +47,7 @@ $(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_route.sha256 | $(PNR_DIR)/4_cts.odb
 	@touch $@
 
 # Routed repair
-$(PNR_DIR)/6_eco.sha256: $(PNR_DIR)/5_route.sha256 flow/eco.tcl FORCE
+$(PNR_DIR)/6_eco.sha256: $(PNR_DIR)/5_route.sha256 flow/eco.tcl flow/common.tcl FORCE
 	$(pnr_stamp)
 
 $(PNR_DIR)/6_eco.odb: $(PNR_DIR)/6_eco.sha256 | $(PNR_DIR)/5_route.odb

@@ -1,6 +1,7 @@
 # Routed timing repair
 
 source $::env(PNR_SETTINGS)
+source [file join [file dirname [info script]] common.tcl]
 set pnr_dir $::env(PNR_DIR)
 read_db $pnr_dir/5_route.odb
 set ::clock_tree_built 1
@@ -58,21 +59,15 @@ proc close_round {cells label} {
     foreach inst $locked { $inst setPlacementStatus PLACED }
 
     # Take the wires off every net that reaches a new, resized or moved cell
-    set touched [dict create]
+    set changed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $cells $name] && [dict get $cells $name] eq \
                 [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            dict set touched [$net getName] $net
-        }
+        lappend changed $inst
     }
-    foreach net [dict values $touched] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
+    set touched [add_signal_nets [dict create] $changed]
+    remove_wires [dict values $touched]
     puts "eco: routing [dict size $touched] nets again"
     global_route -end_incremental
     detailed_route -output_drc $::pnr_dir/reports/6_eco_drc_$label.rpt \
@@ -126,11 +121,7 @@ global_connect
 check_placement
 
 # Report
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_tns -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_repair
 report_clock_skew
 report_design_area
 

@@ -50,7 +50,7 @@ endef
 
 # Edit, place and route the change on the released layout
 $(ECO1_PNR)/6c_routed.sha256: $(ECO1_PNR)/patch.txt $(PNR_DIR)/final.sha256 \
-		$(PNR_DIR)/scan_chains_cts.txt flow/eco1.tcl $(PNR_SETTINGS) constraints/ire_func.sdc FORCE
+		$(PNR_DIR)/scan_chains_cts.txt flow/eco1.tcl flow/common.tcl $(PNR_SETTINGS) constraints/ire_func.sdc FORCE
 	$(pnr_stamp)
 
 $(ECO1_PNR)/6c_routed.odb $(ECO1_PNR)/scan_chains_cts.txt &: $(ECO1_PNR)/6c_routed.sha256 \
@@ -59,7 +59,7 @@ $(ECO1_PNR)/6c_routed.odb $(ECO1_PNR)/scan_chains_cts.txt &: $(ECO1_PNR)/6c_rout
 	@touch $(ECO1_PNR)/6c_routed.odb $(ECO1_PNR)/scan_chains_cts.txt
 
 # Repair hold where the change reaches, and fill
-$(ECO1_PNR)/6_eco.sha256: $(ECO1_PNR)/6c_routed.sha256 flow/eco1.tcl FORCE
+$(ECO1_PNR)/6_eco.sha256: $(ECO1_PNR)/6c_routed.sha256 flow/eco1.tcl flow/common.tcl FORCE
 	$(pnr_stamp)
 
 $(ECO1_PNR)/6_eco.odb: $(ECO1_PNR)/6_eco.sha256 | $(ECO1_PNR)/6c_routed.odb

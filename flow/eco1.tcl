@@ -1,6 +1,7 @@
 # First engineering change on the routed layout
 
 source $::env(PNR_SETTINGS)
+source [file join [file dirname [info script]] common.tcl]
 set pnr_dir $::env(PNR_DIR)
 set base_dir $::env(ECO1_BASE)
 set step $::env(ECO1_STEP)
@@ -52,15 +53,6 @@ proc center {inst} {
 
 proc distance {a b} {
     expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
-}
-
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
 }
 
 proc net_loads {net} {
@@ -611,16 +603,8 @@ if {$step eq "layout"} {
     write_db $pnr_dir/6b_placed.odb
 
     # Route the touched nets again
-    foreach inst $new_insts {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-        }
-    }
-    foreach net [dict values $touched] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
+    set touched [add_signal_nets $touched $new_insts]
+    remove_wires [dict values $touched]
     set chan [open $pnr_dir/touched_nets.txt w]
     puts $chan [join [lsort [dict keys $touched]] \n]
     close $chan
@@ -703,17 +687,8 @@ if {$step eq "layout"} {
             if {![dict exists $cells [$inst getName]]} { lappend buffers $inst }
         }
         legalize $buffers $cells
-        set nets [dict create]
-        foreach inst $buffers {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
-            }
-        }
-        foreach net [dict values $nets] {
-            set wire [$net getWire]
-            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        }
+        set nets [add_signal_nets [dict create] $buffers]
+        remove_wires [dict values $nets]
         puts "eco1: hold round $round adds [llength $buffers] buffers, routing [dict size $nets] nets again"
         global_route -end_incremental
         detailed_route -output_drc $pnr_dir/reports/6_eco1_drc_hold_$round.rpt \
@@ -753,11 +728,7 @@ if {$step eq "layout"} {
     check_placement
 
     # Report
-    report_worst_slack -max
-    report_worst_slack -min
-    report_tns
-    report_tns -min
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    report_repair
     report_design_area
     write_db $pnr_dir/6_eco.odb
 }

@@ -1,17 +1,8 @@
 # Scan chain stitching
 
+source [file join [file dirname [info script]] common.tcl]
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-
-# Find the driver of a net
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
 
 # Trace a clock net back to its port through clock gates and buffers
 proc clock_root {net} {
