@@ -3,7 +3,7 @@
 BUILD ?= build
 export BUILD
 
-.PHONY: all test bench bench-lanes4 model unit signoff signoff-bench signoff-eco1-bench equiv-place early clean
+.PHONY: all test bench bench-lanes4 model unit signoff signoff-bench signoff-eco1-bench signoff-1g-bench equiv-place early clean
 
 all: place
 
@@ -14,9 +14,13 @@ include flow/handoff.mk
 include signoff/own.mk
 include eco/eco.mk
 include flow/eco1.mk
+include flow/grade_1g.mk
+include flow/clock_slew.mk
+include flow/pictures.mk
 
 # Run the checks that CI runs
-test: unit signoff-bench signoff-eco1-bench bench-lanes4 check-place equiv-place early check-floorplan
+test: unit signoff-bench signoff-eco1-bench signoff-1g-bench bench-lanes4 check-place equiv-place early \
+		check-floorplan g1-equiv-place g1-early
 	@echo "test: every check passed"
 
 # Judge the lock, the design description and the testbench
@@ -29,6 +33,11 @@ signoff-bench:
 signoff-eco1-bench: eco-sources
 	signoff run signoff/ire_eco1.toml --only lock,design,bench --out $(BUILD)/signoff-eco1-bench
 
+# Judge the lock, the design description and the testbench of the 1 GHz
+# grade, which is release 1.1's RTL under the grade's limits
+signoff-1g-bench: eco-sources
+	signoff run signoff/ire_1g.toml --only lock,design,bench --out $(BUILD)/signoff-1g-bench
+
 # Prove the placed netlist, with its scan chains, equal to the RTL
 equiv-place: $(BUILD)/pnr/3_place.v
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/pnr/3_place.v EQUIV_DIR=$(BUILD)/pnr/equiv
@@ -38,7 +47,7 @@ equiv-place: $(BUILD)/pnr/3_place.v
 # that layout the same way under its own configuration. Every check runs
 # even where an earlier one fails, and the target fails at the end if any
 # did.
-signoff: final eco1
+signoff: final eco1 g1-final
 	@status=0; \
 	signoff run signoff/ire.toml || status=1; \
 	$(MAKE) own-checks schedule || status=1; \
@@ -46,6 +55,8 @@ signoff: final eco1
 		--chains $(BUILD)/pnr/scan_chains_cts.txt || status=1; \
 	signoff run signoff/ire_eco1.toml || status=1; \
 	$(MAKE) eco1-checks || status=1; \
+	signoff run signoff/ire_1g.toml || status=1; \
+	$(MAKE) g1-checks || status=1; \
 	exit $$status
 
 # Run the project's own checks on the layout of the first engineering change
@@ -58,6 +69,35 @@ eco1-checks: eco1-schedule eco1-check eco1-equiv
 		OWN_CHAINS=$(ECO_PNR_DIR)/scan_chains_cts.txt
 	python3 scripts/check_floorplan.py --def $(ECO_PNR_DIR)/final.def --settings flow/settings.tcl \
 		--chains $(ECO_PNR_DIR)/scan_chains_cts.txt
+
+# Run the project's own checks on the layout of the 1 GHz grade. Its
+# floorplan settings are those of flow/settings.tcl, which the grade's
+# settings read.
+.PHONY: g1-checks g1-schedule
+
+g1-checks: g1-schedule
+	$(MAKE) check-clock-slew CLOCK_SLEW_PARASITICS=$(BUILD)/signoff/ire_1g/parasitics
+	$(MAKE) own-checks OWN_BUILD=$(G1_DIR) OWN_NETLIST=$(G1_PNR)/final.v \
+		OWN_CHAINS=$(G1_PNR)/scan_chains_cts.txt
+	python3 scripts/check_floorplan.py --def $(G1_PNR)/final.def --settings flow/settings.tcl \
+		--chains $(G1_PNR)/scan_chains_cts.txt
+
+# Skew schedule of the grade at both corners, each macro held to the plan,
+# then on its placed layout, which has no tree and must fail
+g1-schedule: g1-final
+	@for corner in ss ff; do \
+		PNR_SETTINGS=flow/settings_1g.tcl PNR_DIR=$(G1_PNR) SCHEDULE_DB=$(G1_PNR)/6_eco.odb SCHEDULE_CORNER=$$corner \
+			$(PNR) -threads $(BACK_THREADS) -no_splash -exit flow/skew_schedule.tcl \
+			> $(G1_PNR)/schedule_$$corner.log 2>&1; \
+		status=$$?; grep 'schedule:' $(G1_PNR)/schedule_$$corner.log; \
+		[ $$status = 0 ] || exit 1; \
+	done
+	@echo "schedule: checking the grade's placed layout, which must fail"
+	@if PNR_SETTINGS=flow/settings_1g.tcl PNR_DIR=$(G1_PNR) SCHEDULE_DB=$(G1_PNR)/3_place.odb SCHEDULE_CORNER=ss \
+		$(PNR) -threads $(BACK_THREADS) -no_splash -exit flow/skew_schedule.tcl > $(G1_PNR)/schedule_placed.log 2>&1; then \
+		echo "schedule: the grade's placed layout passed"; exit 1; fi
+	@grep -m 3 FAIL $(G1_PNR)/schedule_placed.log
+	@echo "schedule: the grade's placed layout failed as it must"
 
 # Skew schedule of the changed layout at both corners
 eco1-schedule: $(ECO_PNR_DIR)/6_eco.odb
@@ -75,7 +115,7 @@ eco1-picture: $(PNR_DIR)/final.def $(ECO_PNR_DIR)/final.def scripts/eco_picture.
 	$(PYTHON_EXE) scripts/eco_picture.py --before $(PNR_DIR)/final.def --def $(ECO_PNR_DIR)/final.def \
 		--lefs $(ECO_PNR_DIR)/final_lefs.txt --width 800 -o doc/layout_eco1.png
 
-# Hand off release 1.1 beside release 1.0
+# Hand off releases 1.1 and 1.2, the 1 GHz grade, beside release 1.0
 .PHONY: handoff-1.1
 
 ifeq ($(HANDOFF_LAYOUT),)
@@ -84,6 +124,7 @@ endif
 
 handoff-1.1: eco1
 	$(MAKE) handoff HANDOFF_LAYOUT=eco1
+
 
 # Run the patched testbench on the patched RTL
 eco1-bench: eco-sources

@@ -343,3 +343,118 @@ scripts do: the SLVT share (at most 32% of cells), insertion delay,
 ``clk_core`` skew outside the groups, each group's latency against the
 schedule, hold-buffer area, utilization and aspect ratio, and scan-chain
 continuity by a shift simulation.
+
+Speed grades
+------------
+
+The block is built in two speed grades from one RTL. They differ only in the
+``clk_core`` period and in what the layout does to meet it, so that either
+grade drops into the same place in the quadrant.
+
+========== ============= ============ ========================== ===========================
+Grade      ``clk_core``  Setup        Constraints and settings   Releases
+                         uncertainty
+========== ============= ============ ========================== ===========================
+900 MHz    1111 ps       33.3 ps      ``ire_func.sdc``,          1.0, and 1.1 (ECO 1)
+                                      ``settings.tcl``
+1 GHz      1000 ps       30 ps        ``ire_1g_func.sdc``,       1.2
+                                      ``settings_1g.tcl``
+========== ============= ============ ========================== ===========================
+
+What stays
+~~~~~~~~~~
+
+* The RTL is release 1.1's, that is the released RTL with ECO 1's patch, and
+  the 1 GHz grade changes none of it.
+* The outline, the ports, their pins and pin order, the macro places and
+  orientations, and the power grid with its M8 and M9 straps, where the
+  quadrant's grid lands.
+* ``clk_pkt``, ``hclk`` and scan shift keep their periods and budgets, and
+  so do the register crossing and the pass-through.
+* The port budgets of ``clk_core`` stay as absolute times, 450 ps at the
+  ingress and 500 ps at the egress, since the packet pipeline keeps its
+  share of the cycle and the block takes the whole cut. The block's own part
+  of an ingress path falls from 661 to 550 ps, and of an egress path from
+  611 to 500 ps.
+* Every target of this specification stands at 1 GHz as it does at 900 MHz.
+  One beat a cycle is 256 Gb/s at 1 GHz. The macros' power for the static
+  drop scales with the clock, to 3.34 mW for each two-port macro and
+  1.12 mW for the group macro.
+
+What changes
+~~~~~~~~~~~~
+
+* The constraints. ``clk_core`` runs at 1000 ps with 30 ps of setup
+  uncertainty. The half-period budgets of ``tick_us`` and the ``clk_core``
+  scan ports become 500 ps, and the bound on each direction of the register
+  crossing and on ``rst_core_n`` becomes one ``clk_core`` period, 1000 ps.
+  Clock paths are limited to a slew of 100 ps, a tenth of the period, and
+  the project's own check measures it on the routed layout.
+* Synthesis runs against the 1000 ps clock, so it keeps the faster
+  structure of the lanes' adders and the engine counters that it traded for
+  area at 900 MHz. Placement, the clock trees and repair run the same stages
+  with the grade's settings.
+* Cell thresholds and sizes. Synthesis and repair may use SLVT wherever a
+  path needs it, within the 32% share. The 900 MHz grade used 4.2%.
+* The clock tree. Each clock's root net is driven by a BUFx24 instead of a
+  BUFx12f, since the macros' trunks tap it over long wires. Each scheduled
+  macro, not only each group's mean, is tuned to its offset, and a change of
+  a buffer's size is put on the trial route at once, so that the tuning
+  never reads a route that the change left out of date (run cts-grt-1). The
+  tuning rules out any trunk or macro buffer setting whose slew passes
+  90 ps, and sizes the macro buffers a last time on a new global route. The
+  900 MHz trees are built as before.
+* The skew schedule, below.
+
+Slack to find
+~~~~~~~~~~~~~
+
+Run signoff-9 gives the 900 MHz layout's worst ``func`` path at SS as
++66.0 ps. At 1000 ps with 30 ps of uncertainty a path has 107.7 ps less,
+so that path lacks about 42 ps, and every end within 108 ps of failing at
+900 MHz fails at 1 GHz unless it changes. Of the ends of signoff-9, 233 do:
+
+========================================== ===== ==================
+Ends                                       Count Worst at 900 MHz
+========================================== ===== ==================
+Lane adders, results and words (8 lanes)   223   +66.0 ps
+Timeout scan pointer, from a slot read     4     +90.4 ps
+Engine event counters                      6     +72.2 ps
+========================================== ===== ==================
+
+The lanes and counters start at registers, so synthesis against the shorter
+clock is their fix. The slot read starts at a 218 ps macro access and ends
+in the timeout scanner, so synthesis can only shorten the logic after the
+access, and the schedule is the other means.
+
+Skew schedule at 1 GHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+A trial layout of the grade with the 900 MHz schedule (run g1-layout-1) met
+setup at SS by 53.2 ps. Its worst path was the slot read into the scan
+pointer, while the slot macros' inputs had 270 ps of setup to spare at SS
+and no end that a slot read reaches came near a hold miss at FF. Clocking
+the slot group earlier would have served that path, but the tree cannot
+reach it. With the root net driven by a BUFx24, the register mean arrives
+earlier, and a macro whose trunk and own buffer both hang on the root net,
+the earliest place there is, lands about 59 ps ahead of the register mean at
+SS (run g1-layout-3). A plan of 75 ps for the slot group missed by 16 ps.
+
+The schedule therefore keeps one offset for every group, as at 900 MHz, at
+what the tree reaches with room on both sides. At 1 GHz the macros' branch
+holds a larger share of wire delay, so its offset falls by about 1.6 times
+from SS to FF rather than 1.8, and each group is planned at 58 ps at SS and
+36 ps at FF. The slot read then keeps about the slack that the trial layout
+gave it, and the accumulator's read data is registered before the lanes add.
+
+=========== =========== ===========
+Group       Early at SS Early at FF
+=========== =========== ===========
+accumulator 58 ps       36 ps
+slot        58 ps       36 ps
+group       58 ps       36 ps
+=========== =========== ===========
+
+Each macro of a group, and not only the group's mean, must stay within
+15 ps of its offset at SS and FF in this grade, and no offset may pass
+100 ps.

@@ -31,7 +31,7 @@ endef
 # holds the hash of its inputs' content, so that a stage is redone only when
 # that changes.
 $(PNR_DIR)/4_cts.sha256: $(PNR_DIR)/3_place.sha256 flow/cts.tcl flow/scan_order.tcl flow/skew_schedule.tcl \
-		flow/skew_schedule.txt $(PNR_SETTINGS) $(PNR_ESTIMATE_HOOK) constraints/ire_func.sdc FORCE
+		$(PNR_SCHEDULE) $(PNR_SETTINGS) $(PNR_SETTINGS_BASE) $(PNR_ESTIMATE_HOOK) $(PNR_SDC) FORCE
 	$(pnr_stamp)
 
 $(PNR_DIR)/4_cts.odb $(PNR_DIR)/scan_chains_cts.txt &: $(PNR_DIR)/4_cts.sha256 | $(PNR_DIR)/3_place.odb
@@ -71,7 +71,11 @@ $(PNR_DIR)/final_%.spef: $(PNR_DIR)/final.sha256 | $(PNR_DIR)/final.odb
 
 # Timing views, one session a mode and corner, from the constraints without
 # their driving cells, which would count into every arc
-$(PNR_DIR)/ire_%_model.sdc: constraints/ire_%.sdc
+$(PNR_DIR)/ire_func_model.sdc: $(PNR_SDC)
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(PNR_DIR)/ire_shift_model.sdc: constraints/ire_shift.sdc
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 

@@ -3,11 +3,13 @@
 CLOCK_SLEW_DIR ?= $(BUILD)/g1/pnr
 CLOCK_SLEW_SETTINGS ?= flow/settings_1g.tcl
 CLOCK_SLEW_LOGS ?= $(CLOCK_SLEW_DIR)/clock_slew
+# Folder of the sign-off's extraction (SS.spef, FF.spef), if not the layout's own
+CLOCK_SLEW_PARASITICS ?=
 CLOCK_SLEW_CORNERS := ss ff
 CLOCK_SLEW_MODES := func shift
 CLOCK_SLEW_LOW := 20
 
-CLOCK_SLEW_RUN = PNR_SETTINGS=$(CLOCK_SLEW_SETTINGS) CLOCK_SLEW_DIR=$(CLOCK_SLEW_DIR) \
+CLOCK_SLEW_RUN = PNR_SETTINGS=$(CLOCK_SLEW_SETTINGS) CLOCK_SLEW_DIR=$(CLOCK_SLEW_DIR) CLOCK_SLEW_PARASITICS=$(CLOCK_SLEW_PARASITICS) \
 	$(PNR) -threads 4 -no_splash -exit scripts/check_clock_slew.tcl
 
 .PHONY: check-clock-slew

@@ -29,8 +29,10 @@ foreach inst [$block getInsts] {
 puts "cts: took [llength $macro_pins] macro clock pins off the tree"
 
 # Build one tree a clock
+set root_buffer BUFx12f_ASAP7_75t_L
+if {[info exists cts_root_buffer]} { set root_buffer $cts_root_buffer }
 clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -root_buf BUFx12f_ASAP7_75t_L -max_skew 40
+    -root_buf $root_buffer -max_skew 40
 report_cts
 
 # Let the estimates follow the extraction rules from here on, where the
@@ -126,6 +128,23 @@ proc candidate_taps {trunk pins target} {
 proc apply_setting {buffer setting {estimate -placement}} {
     lassign $setting net size
     set input [$buffer findITerm A]
+
+    # Reroute a change of size as well, where the settings ask, since the
+    # sizes differ in width and a new size moves the buffer's pins off its
+    # trial routes
+    if {[tune_members] && $estimate eq "-global_routing"} {
+        set master [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+        set retap [expr {$net ne "" && $net ne [$input getNet]}]
+        if {!$retap && $master eq [$buffer getMaster]} return
+        global_route -start_incremental
+        if {$retap} {
+            $input disconnect
+            $input connect $net
+        }
+        $buffer swapMaster $master
+        global_route -end_incremental
+        return
+    }
     if {$net ne "" && $net ne [$input getNet]} {
         if {$estimate eq "-global_routing"} { global_route -start_incremental }
         $input disconnect
@@ -135,6 +154,30 @@ proc apply_setting {buffer setting {estimate -placement}} {
     $buffer swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
 }
 
+# Whether the settings ask to tune each macro of a group, beside its mean
+proc tune_members {} {
+    expr {[info exists ::cts_tune_members] && $::cts_tune_members}
+}
+
+# Pin count and latencies at SS and FF of each macro among some clock pins
+proc macro_latencies {pins} {
+    set pins_of {}
+    foreach pin $pins { dict lappend pins_of [get_full_name [get_cells -of_objects $pin]] $pin }
+    set latencies {}
+    dict for {macro macro_pins} $pins_of {
+        lappend latencies [list [llength $macro_pins] [cluster_latency $macro_pins ss] [cluster_latency $macro_pins ff]]
+    }
+    return $latencies
+}
+
+# Worst slew at a clock buffer's input and at the pins that it drives
+proc member_slew {buffer} {
+    set input [sta::db_to_sta_pin [$buffer findITerm A]]
+    set output [sta::db_to_sta_pin [$buffer findITerm Y]]
+    set pins [concat [list $input] [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]]
+    tcl::mathfunc::max {*}[lmap pin $pins { expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])} }]
+}
+
 # Latencies of a member's pins at SS and FF for each of its settings
 proc member_options {buffer pins settings estimate} {
     set present [list [[$buffer findITerm A] getNet] [string map {_ASAP7_75t_L ""} [[$buffer getMaster] getName]]]
@@ -142,7 +185,11 @@ proc member_options {buffer pins settings estimate} {
     foreach setting $settings {
         apply_setting $buffer $setting $estimate
         estimate_parasitics $estimate
-        lappend options [list $setting [cluster_latency $pins ss] [cluster_latency $pins ff]]
+        if {[tune_members]} {
+            lappend options [list $setting [macro_latencies $pins] [member_slew $buffer]]
+        } else {
+            lappend options [list $setting [cluster_latency $pins ss] [cluster_latency $pins ff]]
+        }
     }
     if {[lindex $present 0] ne "NULL"} { apply_setting $buffer $present $estimate }
     return $options
@@ -151,6 +198,7 @@ proc member_options {buffer pins settings estimate} {
 # Worst distance of a group's mean latency from its targets at SS and FF,
 # from each member's pin count and latencies
 proc group_error {latencies targets} {
+    if {[tune_members]} { return [member_error $latencies $targets] }
     set count 0
     set sum_ss 0.0
     set sum_ff 0.0
@@ -163,10 +211,32 @@ proc group_error {latencies targets} {
     expr {max(abs($sum_ss / $count - [dict get $targets ss]), abs($sum_ff / $count - [dict get $targets ff]))}
 }
 
+# Worst distance of any macro of a group from its targets, and a tenth of
+# the mean's, from each member's list of macros
+proc member_error {latencies targets} {
+    set count 0
+    set sum_ss 0.0
+    set sum_ff 0.0
+    set worst 0.0
+    foreach item [concat {*}$latencies] {
+        lassign $item weight ss ff
+        incr count $weight
+        set sum_ss [expr {$sum_ss + $weight * $ss}]
+        set sum_ff [expr {$sum_ff + $weight * $ff}]
+        set worst [expr {max($worst, abs($ss - [dict get $targets ss]), abs($ff - [dict get $targets ff]))}]
+    }
+    set mean [expr {max(abs($sum_ss / $count - [dict get $targets ss]), abs($sum_ff / $count - [dict get $targets ff]))}]
+    expr {$worst + 0.1 * $mean}
+}
+
 proc present_latencies {members} {
     lmap member $members {
         lassign $member buffer pins
-        list [llength $pins] [cluster_latency $pins ss] [cluster_latency $pins ff]
+        if {[tune_members]} {
+            macro_latencies $pins
+        } else {
+            list [llength $pins] [cluster_latency $pins ss] [cluster_latency $pins ff]
+        }
     }
 }
 
@@ -184,8 +254,15 @@ proc settle_group {members targets estimate} {
             set best {}
             foreach option [member_options $buffer $pins $settings $estimate] {
                 lassign $option setting ss ff
-                set trial [lreplace $latencies $index $index [list [llength $pins] $ss $ff]]
+                if {[tune_members]} {
+                    set trial [lreplace $latencies $index $index $ss]
+                } else {
+                    set trial [lreplace $latencies $index $index [list [llength $pins] $ss $ff]]
+                }
                 set error [group_error $trial $targets]
+
+                # Rule out a setting that breaks the clock slew bound
+                if {[tune_members] && $ff > $::cts_clock_slew} { set error [expr {$error + 1000 + $ff}] }
                 if {$best eq "" || $error < [lindex $best 1]} { set best [list $setting $error] }
             }
             apply_setting $buffer [lindex $best 0] $estimate
@@ -316,6 +393,18 @@ foreach entry $schedule {
         [tune_trunks $group -global_routing]]
     puts [format "cts: %s macro buffers on the trial route, %.1f ps off at worst" $group \
         [size_macro_buffers $group -global_routing]]
+}
+
+# Size the macro buffers once more on a new global route, where each macro
+# is tuned. A route built up by incremental sessions reads some picoseconds
+# away from a new one, which is nearer the routed layout (run cts-grt-1).
+if {[tune_members]} {
+    global_route
+    foreach entry $schedule {
+        set group [lindex $entry 0]
+        puts [format "cts: %s macro buffers on a new trial route, %.1f ps off at worst" $group \
+            [size_macro_buffers $group -global_routing]]
+    }
 }
 foreach entry $schedule {
     lassign $entry group pattern offset_ss offset_ff

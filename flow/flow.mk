@@ -3,6 +3,10 @@
 PNR_DIR := $(BUILD)/pnr
 PNR_NETLIST ?= $(BUILD)/synth/ire.v
 PNR_SETTINGS := flow/settings.tcl
+PNR_SDC ?= constraints/ire_func.sdc
+PNR_SCHEDULE ?= flow/skew_schedule.txt
+# Files that a grade's settings read besides their own
+PNR_SETTINGS_BASE ?=
 PNR_ENV = PNR_SETTINGS=$(PNR_SETTINGS) PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST)
 
 .PHONY: floorplan pdn place picture check-floorplan FORCE
@@ -32,20 +36,20 @@ define pnr_run
 	@touch $(PNR_DIR)/$(2).odb $(PNR_DIR)/$(2).def
 endef
 
-$(PNR_DIR)/1_floorplan.sha256: $(PNR_NETLIST) flow/floorplan.tcl $(PNR_SETTINGS) FORCE
+$(PNR_DIR)/1_floorplan.sha256: $(PNR_NETLIST) flow/floorplan.tcl $(PNR_SETTINGS) $(PNR_SETTINGS_BASE) FORCE
 	$(pnr_stamp)
 
 $(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/1_floorplan.def &: $(PNR_DIR)/1_floorplan.sha256
 	$(call pnr_run,floorplan,1_floorplan)
 
-$(PNR_DIR)/2_pdn.sha256: $(PNR_DIR)/1_floorplan.sha256 flow/pdn.tcl $(PNR_SETTINGS) FORCE
+$(PNR_DIR)/2_pdn.sha256: $(PNR_DIR)/1_floorplan.sha256 flow/pdn.tcl $(PNR_SETTINGS) $(PNR_SETTINGS_BASE) FORCE
 	$(pnr_stamp)
 
 $(PNR_DIR)/2_pdn.odb $(PNR_DIR)/2_pdn.def &: $(PNR_DIR)/2_pdn.sha256 | $(PNR_DIR)/1_floorplan.odb
 	$(call pnr_run,pdn,2_pdn)
 
 $(PNR_DIR)/3_place.sha256: $(PNR_DIR)/2_pdn.sha256 flow/place.tcl flow/scan_stitch.tcl flow/common.tcl \
-		$(PNR_SETTINGS) constraints/ire_func.sdc FORCE
+		$(PNR_SETTINGS) $(PNR_SETTINGS_BASE) $(PNR_SDC) FORCE
 	$(pnr_stamp)
 
 $(PNR_DIR)/3_place.odb $(PNR_DIR)/3_place.def $(PNR_DIR)/scan_chains.txt &: \

@@ -2,8 +2,10 @@
 
 # Read the plan, one group a line: name, macro pattern, offsets at ss and ff
 proc read_schedule {} {
+    set path flow/skew_schedule.txt
+    if {[info exists ::schedule_file]} { set path $::schedule_file }
     set schedule {}
-    set chan [open flow/skew_schedule.txt]
+    set chan [open $path]
     foreach line [split [read $chan] \n] {
         if {[string match #* $line] || [string trim $line] eq ""} continue
         lappend schedule $line
@@ -123,6 +125,24 @@ foreach entry [read_schedule] {
     }
     puts [format "schedule: %-12s %5d %8.1f %8.1f %8.1f %8.1f %8.1f %s" $group [llength $latencies] \
         [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] $early $planned $error $verdict]
+
+    # Hold each macro of the group to the plan too, where the settings ask
+    if {![info exists schedule_members] || !$schedule_members} continue
+    set pins_of {}
+    foreach pin [macro_clock_pins $pattern] {
+        dict lappend pins_of [get_full_name [get_cells -of_objects $pin]] $pin
+    }
+    set worst {}
+    dict for {macro pins} $pins_of {
+        set member_error [expr {$means(clk_core) - [mean [lmap pin $pins { pin_latency $pin clk_core $corner }]] - $planned}]
+        if {$worst eq "" || abs($member_error) > abs([lindex $worst 1])} { set worst [list $macro $member_error] }
+    }
+    set verdict ok
+    if {abs([lindex $worst 1]) > 15} {
+        set verdict FAIL
+        set failed 1
+    }
+    puts [format "schedule: %-12s worst macro %s %.1f ps from the plan %s" $group {*}$worst $verdict]
 }
 
 # Hold the hold buffers, which the early macros are meant to save, to a

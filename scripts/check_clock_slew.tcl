@@ -29,13 +29,21 @@ set tag "clock_slew: $corner $mode"
 # readings are printed in
 if {[sta::unit_scale time] != 1e-12} { error "clock_slew: the time unit is not 1 ps" }
 
+# Read the sign-off's extraction where CLOCK_SLEW_PARASITICS names its
+# folder, since it reads clock slews some picoseconds above the layout's own
+set spef $layout/final_$corner.spef
+if {[info exists ::env(CLOCK_SLEW_PARASITICS)] && $::env(CLOCK_SLEW_PARASITICS) ne ""} {
+    set spef $::env(CLOCK_SLEW_PARASITICS)/[string toupper $corner].spef
+}
+if {![file exists $spef]} { error "clock_slew: no parasitics at $spef" }
+puts "$tag: reading $layout/final.odb with $mode_sdc and $spef"
+
 # Read the routed layout with its parasitics and propagated clocks
-puts "$tag: reading $layout/final.odb with $mode_sdc and final_$corner.spef"
 read_db $layout/final.odb
 set ::clock_tree_built 1
 read_sdc $mode_sdc
 set_propagated_clock [all_clocks]
-read_spef -corner $corner $layout/final_$corner.spef
+read_spef -corner $corner $spef
 
 # Limits that an SDC sets by set_max_transition -clock_path, one entry
 # {value edges clock_names} a command. A value that is not a plain number
