@@ -116,15 +116,17 @@ eco1-picture: $(PNR_DIR)/final.def $(ECO_PNR_DIR)/final.def scripts/eco_picture.
 		--lefs $(ECO_PNR_DIR)/final_lefs.txt --width 800 -o doc/layout_eco1.png
 
 # Hand off releases 1.1 and 1.2, the 1 GHz grade, beside release 1.0
-.PHONY: handoff-1.1
+.PHONY: handoff-1.1 handoff-1.2
 
 ifeq ($(HANDOFF_LAYOUT),)
-handoff: handoff-1.1
+handoff: handoff-1.1 handoff-1.2
 endif
 
 handoff-1.1: eco1
 	$(MAKE) handoff HANDOFF_LAYOUT=eco1
 
+handoff-1.2: g1-final
+	$(MAKE) handoff HANDOFF_LAYOUT=g1 HANDOFF_RELEASE=1.2
 
 # Run the patched testbench on the patched RTL
 eco1-bench: eco-sources

@@ -2,11 +2,12 @@
 
 # Layout to hand off. By default the views of $(BUILD)/pnr go to
 # $(BUILD)/handoff. HANDOFF_LAYOUT=eco1 takes those of $(BUILD)/eco1/pnr
-# instead and writes $(BUILD)/handoff-1.1, and another layout needs its
-# HANDOFF_RELEASE as well. The layout's folder must hold the names that the
-# finishing stage writes.
+# instead and writes $(BUILD)/handoff-1.1, HANDOFF_LAYOUT=g1 those of the
+# 1 GHz grade in $(BUILD)/g1/pnr for $(BUILD)/handoff-1.2, and another layout
+# needs its HANDOFF_RELEASE as well. The layout's folder must hold the names
+# that the finishing stage writes.
 HANDOFF_LAYOUT ?=
-HANDOFF_RELEASE ?= $(if $(filter eco1,$(HANDOFF_LAYOUT)),1.1)
+HANDOFF_RELEASE ?= $(if $(filter eco1,$(HANDOFF_LAYOUT)),1.1,$(if $(filter g1,$(HANDOFF_LAYOUT)),1.2))
 ifneq ($(HANDOFF_LAYOUT),)
 ifeq ($(HANDOFF_RELEASE),)
 $(error HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) needs HANDOFF_RELEASE, the release that its views make up)
@@ -17,6 +18,19 @@ else
 HANDOFF_VIEWS ?= $(PNR_DIR)
 HANDOFF_NAME := handoff
 endif
+
+# Settings and constraints that the layout was made with. The grade has its
+# own settings and functional constraints, and shares the shift constraints.
+ifeq ($(HANDOFF_LAYOUT),g1)
+HANDOFF_SETTINGS ?= flow/settings_1g.tcl
+HANDOFF_SDC_func ?= constraints/ire_1g_func.sdc
+endif
+HANDOFF_SETTINGS ?= $(PNR_SETTINGS)
+HANDOFF_SDC_func ?= constraints/ire_func.sdc
+HANDOFF_SDC_shift ?= constraints/ire_shift.sdc
+
+# Integration notes, whose scan table of the release is checked
+HANDOFF_NOTES ?= doc/integration.rst
 
 HANDOFF_DIR := $(BUILD)/$(HANDOFF_NAME)
 HANDOFF_WORK := $(BUILD)/$(HANDOFF_NAME)-checks
@@ -30,19 +44,23 @@ HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_COR
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,ire.gds ire.lef ire.v ire_ss.spef ire_ff.spef \
 	$(addsuffix .lib,$(HANDOFF_MODELS)) ire_func.sdc ire_shift.sdc skew_schedule.rst)
 
-.PHONY: handoff handoff-lef handoff-sdc check-handoff-sdc check-liberty check-lef check-scan-table
+.PHONY: handoff handoff-views handoff-lef handoff-sdc check-handoff-sdc check-liberty check-lef check-scan-table
+
+# Finish this layout's views before any other release that the Makefile
+# adds to handoff, so that a later release's failure leaves them complete
+handoff: handoff-views
 
 # Collect the views, check them, and list them with their checksums. Each
 # check first removes the manifest, so that it stands only beside views that
 # passed.
-handoff: $(HANDOFF_FILES) check-handoff-sdc check-liberty check-lef check-scan-table scripts/handoff_manifest.py
+handoff-views: $(HANDOFF_FILES) check-handoff-sdc check-liberty check-lef check-scan-table scripts/handoff_manifest.py
 	@echo "handoff: views of $(HANDOFF_VIEWS) into $(HANDOFF_DIR)"
 	python3 scripts/handoff_manifest.py --out $(HANDOFF_DIR)/manifest.txt --layout $(HANDOFF_VIEWS) \
 		ire.gds:final:$(HANDOFF_VIEWS)/final.gds:copy ire.lef:handoff-lef:$(HANDOFF_VIEWS)/ire.lef:made \
 		ire.v:final:$(HANDOFF_VIEWS)/final.v:copy \
 		$(foreach corner,$(HANDOFF_CORNERS),ire_$(corner).spef:final:$(HANDOFF_VIEWS)/final_$(corner).spef:copy) \
 		$(foreach view,$(HANDOFF_MODELS),$(view).lib:final:$(HANDOFF_VIEWS)/$(view).lib:copy) \
-		$(foreach mode,$(HANDOFF_MODES),ire_$(mode).sdc:handoff-sdc:constraints/ire_$(mode).sdc:made) \
+		$(foreach mode,$(HANDOFF_MODES),ire_$(mode).sdc:handoff-sdc:$(HANDOFF_SDC_$(mode)):made) \
 		skew_schedule.rst:committed:doc/skew_schedule.rst:copy
 	@echo "handoff: $(HANDOFF_DIR) holds every view, and every check passed"
 
@@ -82,13 +100,13 @@ handoff_set = $(lastword $(subst _, ,$*))
 handoff_corners = $(if $(filter both,$(handoff_set)),$(HANDOFF_CORNERS),$(handoff_set))
 
 $(HANDOFF_WORK)/references_%.txt: $(HANDOFF_VIEWS)/final.v $(HANDOFF_VIEWS)/final_ss.spef $(HANDOFF_VIEWS)/final_ff.spef \
-		constraints/ire_func.sdc constraints/ire_shift.sdc scripts/handoff_timing.tcl
+		$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_$(mode))) scripts/handoff_timing.tcl
 	@mkdir -p $(@D)
 	@echo "handoff: resolving the $(handoff_mode) references at $(handoff_corners)"
-	@PNR_SETTINGS=$(PNR_SETTINGS) HANDOFF_JOB=references HANDOFF_CORNERS="$(handoff_corners)" \
+	@PNR_SETTINGS=$(HANDOFF_SETTINGS) HANDOFF_JOB=references HANDOFF_CORNERS="$(handoff_corners)" \
 		HANDOFF_NETLIST=$(HANDOFF_VIEWS)/final.v HANDOFF_TOP=ire \
 		HANDOFF_SPEF="$(foreach corner,$(handoff_corners),$(HANDOFF_VIEWS)/final_$(corner).spef)" \
-		HANDOFF_SDC=constraints/ire_$(handoff_mode).sdc HANDOFF_OUT=$@ \
+		HANDOFF_SDC=$(HANDOFF_SDC_$(handoff_mode)) HANDOFF_OUT=$@ \
 		$(HANDOFF_PNR) scripts/handoff_timing.tcl > $@.log 2>&1 || { tail -20 $@.log; rm -f $@; exit 1; }
 	@grep 'resolves to' $@.log
 
@@ -100,15 +118,18 @@ handoff-sdc: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/ire_$(mode).sdc)
 HANDOFF_REFERENCES = $(HANDOFF_WORK)/references_%_ss.txt $(HANDOFF_WORK)/references_%_ff.txt \
 	$(HANDOFF_WORK)/references_%_both.txt
 
-$(HANDOFF_DIR)/ire_%.sdc: constraints/ire_%.sdc scripts/handoff_sdc.tcl $(HANDOFF_REFERENCES)
+$(foreach mode,$(HANDOFF_MODES),$(eval $(HANDOFF_DIR)/ire_$(mode).sdc $(HANDOFF_WORK)/ire_$(mode)_zero.sdc \
+	$(HANDOFF_WORK)/ire_$(mode)_undriven.sdc: $(HANDOFF_SDC_$(mode))))
+
+$(HANDOFF_DIR)/ire_%.sdc: scripts/handoff_sdc.tcl $(HANDOFF_REFERENCES)
 	@mkdir -p $(@D)
-	tclsh scripts/handoff_sdc.tcl handoff $< $(HANDOFF_SIGNOFF_SDC) $@ $(filter %.txt,$^)
+	tclsh scripts/handoff_sdc.tcl handoff $(HANDOFF_SDC_$*) $(HANDOFF_SIGNOFF_SDC) $@ $(filter %.txt,$^)
 
-$(HANDOFF_WORK)/ire_%_zero.sdc: constraints/ire_%.sdc scripts/handoff_sdc.tcl $(HANDOFF_REFERENCES)
-	tclsh scripts/handoff_sdc.tcl zero $< $(HANDOFF_SIGNOFF_SDC) $@ $(filter %.txt,$^)
+$(HANDOFF_WORK)/ire_%_zero.sdc: scripts/handoff_sdc.tcl $(HANDOFF_REFERENCES)
+	tclsh scripts/handoff_sdc.tcl zero $(HANDOFF_SDC_$*) $(HANDOFF_SIGNOFF_SDC) $@ $(filter %.txt,$^)
 
-$(HANDOFF_WORK)/ire_%_undriven.sdc: constraints/ire_%.sdc scripts/handoff_sdc.tcl $(HANDOFF_REFERENCES)
-	tclsh scripts/handoff_sdc.tcl undriven $< $(HANDOFF_SIGNOFF_SDC) $@ $(filter %.txt,$^)
+$(HANDOFF_WORK)/ire_%_undriven.sdc: scripts/handoff_sdc.tcl $(HANDOFF_REFERENCES)
+	tclsh scripts/handoff_sdc.tcl undriven $(HANDOFF_SDC_$*) $(HANDOFF_SIGNOFF_SDC) $@ $(filter %.txt,$^)
 
 .PRECIOUS: $(HANDOFF_WORK)/references_%.txt $(HANDOFF_WORK)/ire_%_zero.sdc $(HANDOFF_WORK)/ire_%_undriven.sdc
 
@@ -118,19 +139,21 @@ check-handoff-sdc: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/ire_$(mode).sd
 		$(HANDOFF_VIEWS)/final.v $(HANDOFF_VIEWS)/final_ss.spef $(HANDOFF_VIEWS)/final_ff.spef scripts/check_handoff_sdc.py
 	@rm -f $(HANDOFF_DIR)/manifest.txt
 	@status=0; \
-	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-		python3 scripts/check_handoff_sdc.py --pnr "$(HANDOFF_PNR)" --settings $(PNR_SETTINGS) \
+	for pair in $(foreach mode,$(HANDOFF_MODES),$(mode):$(HANDOFF_SDC_$(mode))); do \
+		mode=$${pair%%:*}; project=$${pair#*:}; \
+		for corner in $(HANDOFF_CORNERS); do \
+		python3 scripts/check_handoff_sdc.py --pnr "$(HANDOFF_PNR)" --settings $(HANDOFF_SETTINGS) \
 			--netlist $(HANDOFF_VIEWS)/final.v --spef $(HANDOFF_VIEWS)/final_$$corner.spef --corner $$corner \
-			--project constraints/ire_$$mode.sdc --handoff $(HANDOFF_DIR)/ire_$$mode.sdc \
+			--project $$project --handoff $(HANDOFF_DIR)/ire_$$mode.sdc \
 			--work $(HANDOFF_WORK)/sdc --tolerance $(HANDOFF_TOLERANCE) || status=1; \
 	done; done; \
 	[ $$status = 0 ] || { echo "check-handoff-sdc: FAIL"; exit 1; }
 	@echo "check-handoff-sdc: checking a copy whose clk_core ports count from the clock pin, which must fail"
 	@sed '/-clock clk_core /s/ -reference_pin \[get_pins {[^}]*}\]//' $(HANDOFF_DIR)/ire_func.sdc \
 		> $(HANDOFF_WORK)/ire_func_unreferenced.sdc
-	@if python3 scripts/check_handoff_sdc.py --pnr "$(HANDOFF_PNR)" --settings $(PNR_SETTINGS) \
+	@if python3 scripts/check_handoff_sdc.py --pnr "$(HANDOFF_PNR)" --settings $(HANDOFF_SETTINGS) \
 		--netlist $(HANDOFF_VIEWS)/final.v --spef $(HANDOFF_VIEWS)/final_ss.spef --corner ss \
-		--project constraints/ire_func.sdc --handoff $(HANDOFF_WORK)/ire_func_unreferenced.sdc \
+		--project $(HANDOFF_SDC_func) --handoff $(HANDOFF_WORK)/ire_func_unreferenced.sdc \
 		--work $(HANDOFF_WORK)/sdc --tolerance $(HANDOFF_TOLERANCE) > $(HANDOFF_WORK)/unreferenced.log 2>&1; then \
 		echo "check-handoff-sdc: the copy passed"; exit 1; fi
 	@grep -m 3 'FAIL port slacks' $(HANDOFF_WORK)/unreferenced.log || \
@@ -150,7 +173,7 @@ check-liberty: $(addprefix $(HANDOFF_VIEWS)/,$(addsuffix .lib,$(HANDOFF_MODELS))
 	@rm -f $(HANDOFF_DIR)/manifest.txt
 	@status=0; \
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-		python3 scripts/check_liberty.py --pnr "$(HANDOFF_PNR)" --settings $(PNR_SETTINGS) \
+		python3 scripts/check_liberty.py --pnr "$(HANDOFF_PNR)" --settings $(HANDOFF_SETTINGS) \
 			--netlist $(HANDOFF_VIEWS)/final.v --spef $(HANDOFF_VIEWS)/final_$$corner.spef --corner $$corner \
 			--model $(HANDOFF_VIEWS)/ire_$${mode}_$$corner.lib --lef $(HANDOFF_DIR)/ire.lef \
 			--sdc $(HANDOFF_WORK)/ire_$${mode}_zero.sdc --undriven $(HANDOFF_WORK)/ire_$${mode}_undriven.sdc \
@@ -160,7 +183,7 @@ check-liberty: $(addprefix $(HANDOFF_VIEWS)/,$(addsuffix .lib,$(HANDOFF_MODELS))
 	@echo "check-liberty: checking a copy with eg_credit's setup and transition limit moved, which must fail"
 	@perl -pe $(handoff_move_credit) \
 		$(HANDOFF_VIEWS)/ire_func_ss.lib > $(HANDOFF_WORK)/ire_func_ss_moved.lib
-	@if python3 scripts/check_liberty.py --pnr "$(HANDOFF_PNR)" --settings $(PNR_SETTINGS) \
+	@if python3 scripts/check_liberty.py --pnr "$(HANDOFF_PNR)" --settings $(HANDOFF_SETTINGS) \
 		--netlist $(HANDOFF_VIEWS)/final.v --spef $(HANDOFF_VIEWS)/final_ss.spef --corner ss \
 		--model $(HANDOFF_WORK)/ire_func_ss_moved.lib --lef $(HANDOFF_DIR)/ire.lef \
 		--sdc $(HANDOFF_WORK)/ire_func_zero.sdc --undriven $(HANDOFF_WORK)/ire_func_undriven.sdc \
@@ -200,13 +223,13 @@ check-lef: $(HANDOFF_DIR)/ire.lef $(HANDOFF_VIEWS)/ire.lef $(HANDOFF_VIEWS)/fina
 # must fail
 HANDOFF_SCAN_RELEASE = $(or $(HANDOFF_RELEASE),1.0)
 
-check-scan-table: $(HANDOFF_VIEWS)/scan_chains_cts.txt doc/integration.rst scripts/check_scan_table.py
+check-scan-table: $(HANDOFF_VIEWS)/scan_chains_cts.txt $(HANDOFF_NOTES) scripts/check_scan_table.py
 	@rm -f $(HANDOFF_DIR)/manifest.txt
-	python3 scripts/check_scan_table.py --doc doc/integration.rst --release $(HANDOFF_SCAN_RELEASE) --chains $<
+	python3 scripts/check_scan_table.py --doc $(HANDOFF_NOTES) --release $(HANDOFF_SCAN_RELEASE) --chains $<
 	@mkdir -p $(HANDOFF_WORK)
 	@echo "check-scan-table: checking a list with chain 0 one flop shorter, which must fail"
 	@awk '$$1 == "chain" && $$2 == 0 { $$4 = $$4 - 1 } { print }' $< > $(HANDOFF_WORK)/scan_chains_short.txt
-	@if python3 scripts/check_scan_table.py --doc doc/integration.rst --release $(HANDOFF_SCAN_RELEASE) \
+	@if python3 scripts/check_scan_table.py --doc $(HANDOFF_NOTES) --release $(HANDOFF_SCAN_RELEASE) \
 		--chains $(HANDOFF_WORK)/scan_chains_short.txt > $(HANDOFF_WORK)/scan_short.log 2>&1; then \
 		echo "check-scan-table: the shorter list passed"; exit 1; fi
 	@grep -m 2 'chain 0 is\|FAIL' $(HANDOFF_WORK)/scan_short.log

@@ -36,6 +36,20 @@ def compare_ports(project, handoff, tolerance):
     return worst, beyond
 
 
+def compare_limits(project, handoff):
+    """Ports whose transition or load limit differs between the sessions"""
+    differing = []
+    for key in sorted(set(project) | set(handoff)):
+        port, kind = key
+        if key not in handoff:
+            differing.append(f"{port} {kind} limit missing")
+        elif key not in project:
+            differing.append(f"{port} {kind} limit not in the project's session")
+        elif abs(project[key][0] - handoff[key][0]) > 0.005:
+            differing.append(f"{port} {kind} limit {handoff[key][0]:.2f} against {project[key][0]:.2f}")
+    return differing
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     add_session_arguments(parser)
@@ -83,6 +97,14 @@ def main():
            + f", {len(project['unconstrained'])} with the project's")
     report("unread inputs", sorted(project["unread"]) == sorted(handoff["unread"]),
            f"{len(handoff['unread'])} inputs drive nothing, as with the project's constraints")
+
+    # Transition and load limits on each port's net. A clock-path limit of
+    # the constraints lowers them on the clock ports.
+    differing = compare_limits(project["limit"], handoff["limit"])
+    slews = [figures[0] for (port, kind), figures in project["limit"].items() if kind == "slew"]
+    report("port limits", bool(slews) and not differing,
+           f"{len(project['limit'])} limits, slew limits {min(slews, default=0):.2f} to {max(slews, default=0):.2f} ps"
+           + (f"; {len(differing)} differ: " + "; ".join(differing[:5]) if differing else ""))
 
     # Each port's slacks and arrivals without pessimism removal, which
     # depend only on the reference's arrival

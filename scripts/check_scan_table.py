@@ -29,7 +29,27 @@ def read_chains(path):
     return chains
 
 
-def read_table(path, release):
+def format_table(chains):
+    """Scan table of a chain list, in the integration notes' layout"""
+    groups = {}
+    for chain, (domain, length) in sorted(chains.items()):
+        groups.setdefault((domain, length), []).append(chain)
+    rows = [(", ".join(map(str, members)), domain, str(length), "inverted" if length % 2 else "true")
+            for (domain, length), members in sorted(groups.items(), key=lambda item: item[1][0])]
+    widths = [max(36, *(len(row[0]) for row in rows)), 8, 10, 22]
+    border = " ".join("=" * width for width in widths)
+
+    def line(cells):
+        return " ".join(f"{cell:{width}}" for cell, width in zip(cells, widths)).rstrip()
+
+    lines = [border, line(("Chains", "Domain", "Flip-flops", "``scan_out`` against")),
+             line(("", "", "", "``scan_in``")), border]
+    lines += [line(row) for row in rows]
+    lines.append(border)
+    return "\n".join(lines)
+
+
+def read_table(path, release, chains):
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -46,6 +66,12 @@ def read_table(path, release):
             start = end
             break
     if start is None:
+        print(f"check_scan_table: {path} has no scan table of release {release}. Add a paragraph that "
+              f"begins 'Release {release}' and ends with a colon, followed by the table. The chain list "
+              f"gives this one:")
+        print()
+        print(format_table(chains))
+        print()
         fail(f"no paragraph 'Release {release} ...:' ahead of a scan table in {path}")
     borders = [index for index in range(start + 1, len(lines)) if re.match(r"^=+( +=+)+$", lines[index])]
     if len(borders) < 3 or any(lines[index].strip() == "" for index in range(start + 2, borders[0])):
@@ -82,13 +108,19 @@ def read_table(path, release):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--doc", required=True)
-    parser.add_argument("--release", required=True)
+    parser.add_argument("--doc")
+    parser.add_argument("--release")
     parser.add_argument("--chains", required=True)
+    parser.add_argument("--table", action="store_true", help="print the chain list's table and stop")
     args = parser.parse_args()
 
     chains = read_chains(args.chains)
-    table = read_table(args.doc, args.release)
+    if args.table:
+        print(format_table(chains))
+        return
+    if not args.doc or not args.release:
+        parser.error("--doc and --release are needed unless --table is given")
+    table = read_table(args.doc, args.release, chains)
     print(f"check_scan_table: {len(chains)} chains in {args.chains}, {len(table)} in the table of "
           f"release {args.release}")
 
