@@ -75,7 +75,7 @@ eco1-checks: eco1-schedule eco1-check eco1-equiv
 # settings read.
 .PHONY: g1-checks g1-schedule
 
-g1-checks: g1-schedule
+g1-checks: g1-schedule g1-bench g1-equiv
 	$(MAKE) check-clock-slew CLOCK_SLEW_PARASITICS=$(BUILD)/signoff/ire_1g/parasitics
 	$(MAKE) own-checks OWN_BUILD=$(G1_DIR) OWN_NETLIST=$(G1_PNR)/final.v \
 		OWN_CHAINS=$(G1_PNR)/scan_chains_cts.txt

@@ -18,9 +18,6 @@ create_clock -name hclk -period 4000 [get_ports hclk]
 set_clock_uncertainty -setup 120 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 
-# Clock slew, a tenth of the clk_core period on every clock path
-set_max_transition 100 -clock_path [all_clocks]
-
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]

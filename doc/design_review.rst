@@ -377,3 +377,91 @@ Each finding was then dealt with as follows before release 1.1.
      - Not done. All seven flip-flops stand on one leaf, which grows from 29
        to 36 sinks. Listed among the open items.
      - The sign-off clocks and slack checks, and ``make eco1-schedule``.
+
+1 GHz speed grade
+-----------------
+
+The plan of the 1 GHz grade (the specification's section on speed grades)
+was reviewed before the grade's layout was settled, as it stood with the
+BUFx24 root, the 90 ps tuning bound and the schedule of 58 ps at SS and
+36 ps at FF. The cases were worked on the trial layouts g1-layout-1 to 3,
+timed on their own and on the sign-off's extraction. The review first found
+the group macro 19.4 ps late at SS on layout g1-layout-2, which runs
+g1-layout-2 and g1-layout-3 already record and fix, so it has no row here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The clock slew limit of 100 ps is judged on the layout's own
+       extraction, and no check of the sign-off command applies it: its slew
+       check reports no pin even with the limit cut to 50 ps. On layout
+       g1-layout-1, ``macro_trunk_4/A`` reads 99.9 ps at SS on the layout's
+       extraction, a pass, and 101.4 ps on the sign-off's, over the limit.
+     - serious
+     - The project's check reads the sign-off's extraction in ``make
+       signoff``, and the specification says that it alone applies the
+       limit. The limit left the constraints, whose timing models carried
+       the library's 306 ps on the clock pins instead and so failed the
+       hand-off's model check. The grade's tree keeps trunk and macro buffer
+       slews under 90 ps.
+     - ``make g1-checks`` (``check-clock-slew``), with a limit of 20 ps that
+       must fail.
+   * - G2
+     - The plan said that the tuning rules out settings over 90 ps. The
+       stage only charges them a large error, so that it still takes one
+       where every setting is over, and it does not bound the tree builder's
+       own buffers on the root net (97.2 ps on layout g1-layout-1).
+     - minor
+     - The specification now says how the bound works. The root net is
+       driven by a BUFx24, and the project's check reads every clock pin,
+       the tree builder's included.
+     - ``check-clock-slew``.
+   * - G3
+     - The plan said that the slot read keeps about the slack of the first
+       trial layout. On layout g1-layout-3, with the slot group 59 ps early,
+       it has +37.9 ps at SS against +53.2 ps.
+     - minor
+     - The specification quotes the figure of g1-layout-3.
+     - The sign-off slack check of the grade.
+   * - G4
+     - The plan gave 550 ps and 500 ps as the block's part of an ingress and
+       an egress path. Uncertainty, setup and the tree's spread also count:
+       on layout g1-layout-1 an ingress register path keeps 458.9 ps, a clock
+       gate's enable 342.2 ps and an egress path 469.0 ps. Every one meets
+       timing (+279.1, +163.3 and +247.0 ps).
+     - minor
+     - The specification gives 520 ps and 470 ps before setup and the
+       tree's spread.
+     - The sign-off slack and port checks of the grade.
+   * - G5
+     - The figures of the critical loops are those of 900 MHz. At 1 GHz a
+       loop has about 924 ps of path and the access takes about a quarter.
+     - minor
+     - The section on speed grades gives the 1 GHz figures.
+     - --
+   * - G6
+     - No testbench run uses the grade's clock, so one beat a cycle at 1 GHz
+       and the crossings at a 4 to 1 ratio of ``hclk`` to ``clk_core`` are
+       not seen. Only the power workload passes the grade's period.
+     - minor
+     - ``make g1-bench`` runs every run of release 1.1's testbench on its
+       RTL with ``clk_core`` at 1 ns, without changing the testbench.
+     - ``make g1-bench`` in ``make signoff``: 12 runs pass, 256.0 Gb/s.
+
+The review found the following sound. The 107.7 ps that every path loses
+and the 233 ends that fail at 1 GHz unless they change, as the
+specification counts them from run signoff-9. Setup into the macros, with
+270.6 ps to spare into the slot macros, 332.4 ps into the accumulator and
+364.0 ps into the group macro on layout g1-layout-1. The merge grant, with
++206.8 ps. Hold at FF, +8.9 to +9.4 ps on the three trial layouts, at least
++131.6 ps out of the slot macros, and hold buffers at 4.6% to 5.6% of the
+cell area. The register crossing and the pass-through, in which nothing but
+the crossing's own bound depends on the ``clk_core`` period. The static
+drop, estimated at about 1.65% with the power of 1 GHz.

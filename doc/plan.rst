@@ -373,9 +373,10 @@ What stays
   so do the register crossing and the pass-through.
 * The port budgets of ``clk_core`` stay as absolute times, 450 ps at the
   ingress and 500 ps at the egress, since the packet pipeline keeps its
-  share of the cycle and the block takes the whole cut. The block's own part
-  of an ingress path falls from 661 to 550 ps, and of an egress path from
-  611 to 500 ps.
+  share of the cycle and the block takes the whole cut. After the 30 ps of
+  uncertainty, the block's own part of an ingress path falls from 628 to
+  520 ps, and of an egress path from 578 to 470 ps, before setup and the
+  spread of the clock tree.
 * Every target of this specification stands at 1 GHz as it does at 900 MHz.
   One beat a cycle is 256 Gb/s at 1 GHz. The macros' power for the static
   drop scales with the clock, to 3.34 mW for each two-port macro and
@@ -388,8 +389,12 @@ What changes
   uncertainty. The half-period budgets of ``tick_us`` and the ``clk_core``
   scan ports become 500 ps, and the bound on each direction of the register
   crossing and on ``rst_core_n`` becomes one ``clk_core`` period, 1000 ps.
-  Clock paths are limited to a slew of 100 ps, a tenth of the period, and
-  the project's own check measures it on the routed layout.
+  Every clock pin is held to a slew of 100 ps at SS and FF, a tenth of the
+  period. The constraints don't carry this limit, since neither the timing
+  models' writer nor the sign-off command's slew check applies a clock-path
+  limit. The project's own check measures it on the sign-off's extraction
+  of the routed layout, which reads clock slews about 1.5% above the
+  layout's own.
 * Synthesis runs against the 1000 ps clock, so it keeps the faster
   structure of the lanes' adders and the engine counters that it traded for
   area at 900 MHz. Placement, the clock trees and repair run the same stages
@@ -401,8 +406,9 @@ What changes
   macro, not only each group's mean, is tuned to its offset, and a change of
   a buffer's size is put on the trial route at once, so that the tuning
   never reads a route that the change left out of date (run cts-grt-1). The
-  tuning rules out any trunk or macro buffer setting whose slew passes
-  90 ps, and sizes the macro buffers a last time on a new global route. The
+  tuning charges 1000 ps of error to any trunk or macro buffer setting
+  whose slew passes 90 ps, so that it takes one only where every setting
+  does, and sizes the macro buffers a last time on a new global route. The
   900 MHz trees are built as before.
 * The skew schedule, below.
 
@@ -421,6 +427,10 @@ Lane adders, results and words (8 lanes)   223   +66.0 ps
 Timeout scan pointer, from a slot read     4     +90.4 ps
 Engine event counters                      6     +72.2 ps
 ========================================== ===== ==================
+
+A macro loop at 1 GHz leaves about 924 ps of path at SS after the
+uncertainty and the 5% derate, of which the macro's access, 240 ps with its
+10% derate, takes about a quarter.
 
 The lanes and counters start at registers, so synthesis against the shorter
 clock is their fix. The slot read starts at a 218 ps macro access and ends
@@ -444,8 +454,9 @@ The schedule therefore keeps one offset for every group, as at 900 MHz, at
 what the tree reaches with room on both sides. At 1 GHz the macros' branch
 holds a larger share of wire delay, so its offset falls by about 1.6 times
 from SS to FF rather than 1.8, and each group is planned at 58 ps at SS and
-36 ps at FF. The slot read then keeps about the slack that the trial layout
-gave it, and the accumulator's read data is registered before the lanes add.
+36 ps at FF. The slot read then has less than in the trial layout, 37.9 ps
+at SS with the slot group 59 ps early in run g1-layout-3, and the
+accumulator's read data is registered before the lanes add.
 
 =========== =========== ===========
 Group       Early at SS Early at FF

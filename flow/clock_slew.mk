@@ -9,6 +9,11 @@ CLOCK_SLEW_CORNERS := ss ff
 CLOCK_SLEW_MODES := func shift
 CLOCK_SLEW_LOW := 20
 
+# Slew limit of every clock pin in the 1 GHz grade, a tenth of the period.
+# The constraints don't carry it, since neither the timing models' writer
+# nor the sign-off's slew check applies a clock-path limit.
+CLOCK_SLEW_TARGET ?= 100
+
 CLOCK_SLEW_RUN = PNR_SETTINGS=$(CLOCK_SLEW_SETTINGS) CLOCK_SLEW_DIR=$(CLOCK_SLEW_DIR) CLOCK_SLEW_PARASITICS=$(CLOCK_SLEW_PARASITICS) \
 	$(PNR) -threads 4 -no_splash -exit scripts/check_clock_slew.tcl
 
@@ -23,7 +28,8 @@ check-clock-slew: $(CLOCK_SLEW_DIR)/final.odb $(addprefix $(CLOCK_SLEW_DIR)/fina
 	for corner in $(CLOCK_SLEW_CORNERS); do for mode in $(CLOCK_SLEW_MODES); do \
 		log=$(CLOCK_SLEW_LOGS)/$${corner}_$$mode.log; \
 		echo "check-clock-slew: reading the clock pins at $$corner in $$mode mode"; \
-		CLOCK_SLEW_CORNER=$$corner CLOCK_SLEW_MODE=$$mode $(CLOCK_SLEW_RUN) > $$log 2>&1 || status=1; \
+		CLOCK_SLEW_CORNER=$$corner CLOCK_SLEW_MODE=$$mode CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_TARGET) $(CLOCK_SLEW_RUN) \
+			> $$log 2>&1 || status=1; \
 		grep 'clock_slew: ' $$log; \
 		grep -q "^clock_slew: $$corner $$mode: .* PASS$$" $$log || status=1; \
 		grep -q "^clock_slew: $$corner $$mode: .*\(PASS\|FAIL\)$$" $$log || tail -5 $$log; \
