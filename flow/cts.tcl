@@ -82,7 +82,7 @@ proc tree_nets {} {
         foreach pin [get_pins -of_objects $net -filter "direction == input"] {
             set inst [get_cells -of_objects $pin]
             if {![string match BUF* [get_property $inst ref_name]]} continue
-            if {[string match macro_* [get_full_name $inst]]} continue
+            if {[string match macro_* [get_full_name $inst]] && [get_full_name $inst] ne "macro_root"} continue
             set out [get_pins -of_objects $inst -filter "direction == output"]
             set tree_net [get_nets -of_objects $out]
             lappend queue $tree_net
@@ -116,6 +116,8 @@ proc candidate_taps {trunk pins target} {
         lappend ranked [list [expr {abs($latency + $stage - $target) + 0.1 * $distance}] [sta::sta_to_db_net $net]]
     }
     set taps [list [sta::sta_to_db_net [lindex $candidates 0 0]]]
+    set macro_root [[ord::get_db_block] findNet macro_root_net]
+    if {$macro_root ne "NULL"} { lappend taps $macro_root }
     foreach candidate [lsort -real -index 0 $ranked] {
         if {[llength $taps] == 7} break
         if {[lindex $candidate 1] ni $taps} { lappend taps [lindex $candidate 1] }
@@ -291,6 +293,23 @@ proc add_buffer {name loads} {
     [$buffer findITerm Y] connect $net
     foreach iterm $loads { $iterm connect $net }
     return $buffer
+}
+
+# Give the macros' trunks a root buffer of their own beside the tree's, on
+# the clock pin's net, where the settings ask. The tree's root net also
+# drives the first level of the register tree, and a trunk that taps it over
+# a long wire can read 100 ps of slew at SS.
+if {[info exists cts_macro_root]} {
+    set tree_root [$block findInst clkbuf_0_clk_core]
+    if {$tree_root eq "NULL"} { error "cts: no root buffer clkbuf_0_clk_core" }
+    set macro_root [odb::dbInst_create $block [[ord::get_db] findMaster $cts_macro_root] macro_root]
+    $macro_root setLocation {*}[$tree_root getLocation]
+    $macro_root setPlacementStatus PLACED
+    [$macro_root findITerm A] connect [[$tree_root findITerm A] getNet]
+    set net [odb::dbNet_create $block macro_root_net]
+    $net setSigType CLOCK
+    [$macro_root findITerm Y] connect $net
+    puts "cts: macro trunks may tap the $cts_macro_root root buffer macro_root"
 }
 
 # Give each scheduled macro its own buffer beside its clock pins. The two

@@ -11,9 +11,12 @@ set schedule_file flow/skew_schedule_1g.txt
 set cts_tune_members 1
 set schedule_members 1
 
-# Drive each clock's root net with a BUFx24. The macros' trunks tap it over
-# long wires, and behind a BUFx12f their inputs reach 100 ps of slew at SS.
+# Drive each clock's root net with a BUFx24, and give the macros' trunks a
+# BUFx24 root of their own beside it. They tap the root level over long
+# wires, and on the tree's own root net their inputs reach 100 ps of slew at
+# SS.
 set cts_root_buffer BUFx24_ASAP7_75t_L
+set cts_macro_root BUFx24_ASAP7_75t_L
 
 # Slew bound of the trunk and macro buffers in the tuning, at the worst
 # corner, with a margin under the constraints' 100 ps
