@@ -384,7 +384,8 @@ Each finding was then dealt with as follows before release 1.1.
 The plan of the 1 GHz grade (the specification's section on speed grades)
 was reviewed before the grade's layout was settled, as it stood with the
 BUFx24 root, the 90 ps tuning bound and the schedule of 58 ps at SS and
-36 ps at FF. The cases were worked on the trial layouts g1-layout-1 to 3,
+36 ps at FF. The trunks' own root buffer and the schedule of 52 ps and
+33 ps came later (run g1-layout-4) and were not reviewed. The cases were worked on the trial layouts g1-layout-1 to 3,
 timed on their own and on the sign-off's extraction. The review first found
 the group macro 19.4 ps late at SS on layout g1-layout-2, which runs
 g1-layout-2 and g1-layout-3 already record and fix, so it has no row here.
@@ -420,7 +421,8 @@ g1-layout-2 and g1-layout-3 already record and fix, so it has no row here.
        own buffers on the root net (97.2 ps on layout g1-layout-1).
      - minor
      - The specification now says how the bound works. The root net is
-       driven by a BUFx24, and the project's check reads every clock pin,
+       driven by a BUFx24, the macros' trunks have a root buffer of their
+       own (run g1-layout-4), and the project's check reads every clock pin,
        the tree builder's included.
      - ``check-clock-slew``.
    * - G3

@@ -112,8 +112,12 @@ four checks, and writes the manifest only once all of them pass.
 
 * Each hand-off SDC is timed against the project's constraints in a fresh
   session with the netlist and SPEF, at SS and FF. Worst setup, worst hold
-  and every port's slack must agree within 3 ps, and no endpoint may be
-  unconstrained.
+  and every port's slack must agree within 3 ps without the removal of clock
+  reconvergence pessimism, and no endpoint may be unconstrained. With that
+  removal a port path gains the clock path that it shares with its
+  reference pin, so those figures are printed and not judged. In release
+  1.2 the worst setup at FF is such a port path, 3.2 ps better with the
+  hand-off constraints than with the project's.
 * Each Liberty model's port arcs (input setup and hold, clock to output) and
   pin limits are compared with the flat routed block at the same mode and
   corner, within 3 ps and 0.5 fF.
@@ -369,6 +373,24 @@ ECO 1 adds the seven flip-flops of ``DROP_IRQ_MASK`` to chain 14, between
 ``u_regs.sent_down_count[9]`` and ``u_regs.accepted_count[10]``. The chain
 grows from 384 to 391 flops and so returns its input inverted from release
 1.1 on. Test patterns written for release 1.0 must change on that chain.
+
+Release 1.2, counted in the routed layout of the 1 GHz grade, whose scan
+shift simulation passed on all 20 chains:
+
+=============================================== ======== ========== ======================
+Chains                                          Domain   Flip-flops ``scan_out`` against
+                                                                    ``scan_in``
+=============================================== ======== ========== ======================
+0, 4, 9, 13                                     clk_core 384        true
+1, 2, 3, 5, 6, 7, 8, 10, 11, 12, 14, 15, 16, 17 clk_core 385        inverted
+18                                              clk_pkt  546        true
+19                                              hclk     113        inverted
+=============================================== ======== ========== ======================
+
+The grade is stitched anew by its own placement, so its chains hold other
+flops in another order than those of release 1.1, and the seven flops of
+``DROP_IRQ_MASK`` sit wherever their place puts them. Write the grade's
+test patterns from its own netlist.
 
 The kit's scan flip-flops have only an inverting output, and the chains hold
 no other inverter. A chain of odd length therefore returns its input

@@ -402,14 +402,16 @@ What changes
 * Cell thresholds and sizes. Synthesis and repair may use SLVT wherever a
   path needs it, within the 32% share. The 900 MHz grade used 4.2%.
 * The clock tree. Each clock's root net is driven by a BUFx24 instead of a
-  BUFx12f, since the macros' trunks tap it over long wires. Each scheduled
-  macro, not only each group's mean, is tuned to its offset, and a change of
-  a buffer's size is put on the trial route at once, so that the tuning
-  never reads a route that the change left out of date (run cts-grt-1). The
-  tuning charges 1000 ps of error to any trunk or macro buffer setting
-  whose slew passes 90 ps, so that it takes one only where every setting
-  does, and sizes the macro buffers a last time on a new global route. The
-  900 MHz trees are built as before.
+  BUFx12f, and the macros' trunks get a BUFx24 root buffer of their own
+  beside it, so that their long wires load neither the register tree's
+  root net nor its slew. Each scheduled macro, not only
+  each group's mean, is tuned to its offset, and a change of a buffer's size
+  is put on the trial route at once, so that the tuning never reads a route
+  that the change left out of date (run cts-grt-1). The tuning charges
+  1000 ps of error to any trunk or macro buffer setting whose slew passes
+  90 ps, so that it takes one only where every setting does, and sizes the
+  macro buffers a last time on a new global route. The 900 MHz trees are
+  built as before.
 * The skew schedule, below.
 
 Slack to find
@@ -445,25 +447,25 @@ setup at SS by 53.2 ps. Its worst path was the slot read into the scan
 pointer, while the slot macros' inputs had 270 ps of setup to spare at SS
 and no end that a slot read reaches came near a hold miss at FF. Clocking
 the slot group earlier would have served that path, but the tree cannot
-reach it. With the root net driven by a BUFx24, the register mean arrives
-earlier, and a macro whose trunk and own buffer both hang on the root net,
-the earliest place there is, lands about 59 ps ahead of the register mean at
-SS (run g1-layout-3). A plan of 75 ps for the slot group missed by 16 ps.
+reach it. A macro whose trunk and own buffer both hang on the root level,
+the earliest place there is, lands 52 to 59 ps ahead of the register mean
+at SS on the layouts built so far, and the next level of the tree lies
+40 to 47 ps later (runs g1-layout-3 and g1-layout-4). A plan of 75 ps for
+the slot group missed by 16 ps.
 
 The schedule therefore keeps one offset for every group, as at 900 MHz, at
-what the tree reaches with room on both sides. At 1 GHz the macros' branch
+the root level's reach with room on both sides. At 1 GHz the macros' branch
 holds a larger share of wire delay, so its offset falls by about 1.6 times
-from SS to FF rather than 1.8, and each group is planned at 58 ps at SS and
-36 ps at FF. The slot read then has less than in the trial layout, 37.9 ps
-at SS with the slot group 59 ps early in run g1-layout-3, and the
-accumulator's read data is registered before the lanes add.
+from SS to FF rather than 1.8, and each group is planned at 52 ps at SS and
+33 ps at FF. The slot read then has less than in the first trial layout, and
+the accumulator's read data is registered before the lanes add.
 
 =========== =========== ===========
 Group       Early at SS Early at FF
 =========== =========== ===========
-accumulator 58 ps       36 ps
-slot        58 ps       36 ps
-group       58 ps       36 ps
+accumulator 52 ps       33 ps
+slot        52 ps       33 ps
+group       52 ps       33 ps
 =========== =========== ===========
 
 Each macro of a group, and not only the group's mean, must stay within

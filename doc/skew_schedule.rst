@@ -218,3 +218,82 @@ The ``clk_core`` registers (6,928 with the new flops) keep their latency of
 is again within 7.4 ps of its plan. ``scripts/skew_members.tcl`` on the
 same layout gave every macro's offset within 0.1 ps of the table above, so
 slot banks 0 and 2 stay 15.1 and 15.2 ps late at SS.
+
+1 GHz grade
+-----------
+
+The 1 GHz grade (release 1.2) builds its own tree for release 1.1's RTL
+with the grade's settings, which the specification's section on speed
+grades describes. Its schedule stands in ``flow/skew_schedule_1g.txt`` and
+gives every group the same offset:
+
+=========== ======================================= =========== ===========
+Group       Macros                                  Early at SS Early at FF
+=========== ======================================= =========== ===========
+accumulator 16 fakeregfile_128x64 under ``u_accum`` 52 ps       33 ps
+slot        4 fakeregfile_128x64 under              52 ps       33 ps
+            ``u_slot_table``
+group       1 fakeram7_64x28 under                  52 ps       33 ps
+            ``u_group_table``
+=========== ======================================= =========== ===========
+
+The tree differs from the 900 MHz tree in three ways. The root nets are
+driven by a BUFx24. The macros' trunks tap a BUFx24 root buffer of their own
+(``macro_root``) or the tree's root net, whichever suits. Both roots hang
+on the ``clk_core`` pin. The stage tunes
+every macro, not only the group's mean, so that each lands within 15 ps of
+the plan at SS and FF, and ``make g1-schedule`` fails where a single macro
+does not. The check otherwise runs as ``make schedule`` does, with the
+grade's settings::
+
+    PNR_SETTINGS=flow/settings_1g.tcl SCHEDULE_DB=build/g1/pnr/6_eco.odb SCHEDULE_CORNER=ss \
+        $PNR -threads 4 -no_splash -exit flow/skew_schedule.tcl
+
+Achieved figures of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below were measured by ``scripts/skew_members.tcl`` and
+``make g1-schedule`` on the repaired routed layout of the grade at commit
+536a39d (run signoff-10 rebuilt it from the same sources), extracted, at SS
+and FF in separate sessions. The ``clk_core`` register mean was 210.2 ps at
+SS and 129.2 ps at FF.
+
+=========== ======= ========= ======= =========
+Group       SS plan SS routed FF plan FF routed
+=========== ======= ========= ======= =========
+accumulator 52.0    51.6      33.0    33.2
+slot        52.0    51.9      33.0    31.3
+group       52.0    56.4      33.0    31.2
+=========== ======= ========= ======= =========
+
+================================================= =========== ======== ======== ======== ========
+Macro                                             Group       SS early SS error FF early FF error
+================================================= =========== ======== ======== ======== ========
+``u_accum.g_column[0].g_bank[0].u_macro.u_macro`` accumulator 55.7     +3.7     37.6     +4.6
+``u_accum.g_column[0].g_bank[1].u_macro.u_macro`` accumulator 46.7     -5.3     33.1     +0.1
+``u_accum.g_column[0].g_bank[2].u_macro.u_macro`` accumulator 47.4     -4.6     33.8     +0.8
+``u_accum.g_column[0].g_bank[3].u_macro.u_macro`` accumulator 47.3     -4.7     33.8     +0.8
+``u_accum.g_column[1].g_bank[0].u_macro.u_macro`` accumulator 50.4     -1.6     33.5     +0.5
+``u_accum.g_column[1].g_bank[1].u_macro.u_macro`` accumulator 51.2     -0.8     34.1     +1.1
+``u_accum.g_column[1].g_bank[2].u_macro.u_macro`` accumulator 51.5     -0.5     34.5     +1.5
+``u_accum.g_column[1].g_bank[3].u_macro.u_macro`` accumulator 51.6     -0.4     34.5     +1.5
+``u_accum.g_column[2].g_bank[0].u_macro.u_macro`` accumulator 49.5     -2.5     30.8     -2.2
+``u_accum.g_column[2].g_bank[1].u_macro.u_macro`` accumulator 49.6     -2.4     30.8     -2.2
+``u_accum.g_column[2].g_bank[2].u_macro.u_macro`` accumulator 51.3     -0.7     32.5     -0.5
+``u_accum.g_column[2].g_bank[3].u_macro.u_macro`` accumulator 51.4     -0.6     32.6     -0.4
+``u_accum.g_column[3].g_bank[0].u_macro.u_macro`` accumulator 55.1     +3.1     32.0     -1.0
+``u_accum.g_column[3].g_bank[1].u_macro.u_macro`` accumulator 55.1     +3.1     32.1     -0.9
+``u_accum.g_column[3].g_bank[2].u_macro.u_macro`` accumulator 56.3     +4.3     33.2     +0.2
+``u_accum.g_column[3].g_bank[3].u_macro.u_macro`` accumulator 55.9     +3.9     32.8     -0.2
+``u_slot_table.g_bank[0].u_bank.u_macro``         slot        51.6     -0.4     30.8     -2.2
+``u_slot_table.g_bank[1].u_bank.u_macro``         slot        51.7     -0.3     32.7     -0.3
+``u_slot_table.g_bank[2].u_bank.u_macro``         slot        51.7     -0.3     30.9     -2.1
+``u_slot_table.g_bank[3].u_bank.u_macro``         slot        52.6     +0.6     30.7     -2.3
+``u_group_table.u_macro.u_macro``                 group       56.4     +4.4     31.2     -1.8
+================================================= =========== ======== ======== ======== ========
+
+Every macro lies within 5.3 ps of its plan at SS (accumulator tile 0,
+bank 1) and 4.6 ps at FF (tile 0, bank 0), against the limit of 15 ps. The
+largest offset is 56.4 ps. The ``clk_core`` registers spread from 200.7 to
+227.2 ps at SS (skew 26.5 ps) and from 120.2 to 143.3 ps at FF (23.2 ps),
+and hold buffers take 5.63% of the standard-cell area.

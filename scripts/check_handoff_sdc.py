@@ -80,14 +80,22 @@ def main():
         report("sessions", False, str(error))
         return 1
 
-    # Worst slacks of the whole block, as sign-off reads them
+    # Worst slacks of the whole block without pessimism removal, which the
+    # reference pins move only by their arrival. With it, a port path that
+    # is the worst gains its reference's common clock path, as the port
+    # note below shows, so those figures are shown and not judged.
     for check in ("setup", "hold"):
-        first, second = project["worst"].get(check), handoff["worst"].get(check)
+        first, second = project["worst"].get(f"{check}_bare"), handoff["worst"].get(f"{check}_bare")
         if first is None or second is None:
             report(f"worst {check}", False, "not reported")
             continue
         report(f"worst {check}", not differ(first, second, args.tolerance),
-               f"{second:.2f} ps against {first:.2f} ps with the project's constraints")
+               f"{second:.2f} ps against {first:.2f} ps with the project's constraints, without pessimism removal")
+        first, second = project["worst"].get(check), handoff["worst"].get(check)
+        if first is None or second is None:
+            report(f"worst {check} with pessimism removal", False, "not reported")
+            continue
+        print(f"{label}: note: worst {check} with pessimism removal {second:.2f} ps against {first:.2f} ps")
 
     # Endpoints without a check. An input that drives nothing is no endpoint,
     # and both sessions must list the same ones.

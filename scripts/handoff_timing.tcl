@@ -73,6 +73,13 @@ if {$job eq "references"} {
     puts $chan "worst\thold\t[sta::worst_slack -min]"
     puts "handoff: worst setup [format %.2f [sta::worst_slack -max]], hold [format %.2f [sta::worst_slack -min]]"
 
+    # The same without the removal of clock reconvergence pessimism, which
+    # a port path gains against its reference pin and not against the mean
+    sta::set_crpr_enabled 0
+    puts $chan "worst\tsetup_bare\t[sta::worst_slack -max]"
+    puts $chan "worst\thold_bare\t[sta::worst_slack -min]"
+    sta::set_crpr_enabled 1
+
     # Endpoints without a check. An input that drives nothing is listed too,
     # although no path ends there, so it is kept apart.
     with_output_to_variable text { check_setup -unconstrained_endpoints -verbose }
