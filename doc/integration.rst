@@ -62,6 +62,66 @@ those of release 1.0, into ``build/handoff-1.1``. Its SDCs take the same
 reference pins for ``clk_core`` and ``clk_pkt``, and
 ``u_ahb.hrdata[2]$_SDFFE_PP0P_/CLK`` for ``hclk``.
 
+Release 1.2, the 1 GHz grade
+----------------------------
+
+Release 1.2 is the block's 1 GHz speed grade. It has release 1.1's function
+and registers, and it is laid out anew for ``clk_core`` at 1000 ps, so that
+it drops into the same place in the quadrant. The sign-off of the grade
+holds its ports, pins, pin order, outline and the M8, V8 and M9 wires to
+release 1.1's final database, and these stay as this guide gives them:
+outline, pins, pin order, port budgets in absolute time, the supply straps
+and the keep-outs over the block.
+
+To use the grade, change the following.
+
+* Clocks. ``clk_core`` runs at 1000 ps with 30 ps of setup uncertainty.
+  ``clk_pkt``, ``hclk`` and the scan clocks are as before. The grade's
+  ``tick_us`` and ``clk_core`` scan budgets are half the period (500 ps),
+  and the register crossing and ``rst_core_n`` are bounded to 1000 ps.
+* Liberty, netlist, SPEF, GDS and LEF. Take every view from
+  ``build/handoff-1.2``, since every cell of the grade is placed and routed
+  anew. The models' port arcs differ from the block's own timing by up to
+  3.84 ps (see below).
+* SDC. Take the grade's hand-off SDCs, which carry the grade's clocks and
+  reference pins.
+* Insertion and schedule. ``clk_core`` reaches its registers in 200.7 to
+  227.2 ps at SS (mean 210.2) and 120.2 to 143.3 ps at FF (mean 129.2), and
+  ``clk_pkt`` in 133.5 to 141.3 ps and 78.8 to 87.4 ps. Balance the
+  quadrant's trees to these means. The macros are clocked 52 ps early at SS
+  and 33 ps at FF, inside the block (the clock skew schedule document).
+* Power. The grade takes 205.7 mW on the workload at 1 GHz, against
+  186.2 mW, and its static drop is 1.58% on the worst rail.
+* Scan. The chains are stitched anew (see Scan).
+
+========================================== ================ ================
+Figure                                     Release 1.1      Release 1.2
+                                           (signoff-9)      (signoff-10)
+========================================== ================ ================
+``clk_core`` period                        1111 ps          1000 ps
+Placed standard cells                      41,848           41,253
+Standard-cell area (um2)                   6,148.2          6,105.8
+Setup slack, func SS (ps)                  +66.0            +23.5
+Hold slack, func and shift FF (ps)         +9.1             +3.2
+Worst port, hold at FF (ps)                +10.7            +3.2
+Power on the workload (mW)                 186.2            205.7
+Static drop, worst rail                    1.43%            1.58%
+========================================== ================ ================
+
+The grade's worst hold path at FF is the functional path from
+``scan_in[6]``, with 3.2 ps. Keep the data at that pin stable for that long
+after the clock edge reaches the block's registers at their mean arrival,
+and allow for the chip level's flat timing, which can read it some
+picoseconds worse.
+
+The hand-off check of the grade's functional models finds their port arcs
+up to 3.84 ps from the block's own timing at SS, with its clock pins driven
+by ``BUFx4_ASAP7_75t_L``, against a tolerance of 3 ps. The grade's
+``clk_core`` pin loads 13.7 fF, against 8.5 fF in release 1.1, because both
+the register tree's root and the macro trunks' root hang on it. Time the
+clock-to-output and setup arcs of release 1.2 with 4 ps of margin, or time
+the block flat from its netlist and SPEF.
+
 Views
 -----
 
@@ -101,8 +161,10 @@ Views
        builds and ``make schedule`` checks, with the achieved figures in
        doc/skew_schedule.rst.
 
-``make handoff`` builds ``build/handoff/`` (release 1.0) and
-``build/handoff-1.1/`` (release 1.1) from committed files. Each holds
+``make handoff`` builds ``build/handoff/`` (release 1.0),
+``build/handoff-1.1/`` (release 1.1) and ``build/handoff-1.2/`` (release
+1.2, the 1 GHz grade, from its own constraints and settings) from committed
+files. Each holds
 ``ire.gds``, ``ire.lef``, ``ire.v``, ``ire_ss.spef``, ``ire_ff.spef``,
 ``ire_func_ss.lib``, ``ire_func_ff.lib``, ``ire_shift_ss.lib``,
 ``ire_shift_ff.lib``, ``ire_func.sdc``, ``ire_shift.sdc`` and
