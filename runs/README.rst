@@ -208,3 +208,62 @@ The record of each run is in the file named in the first column.
      - 0
      - 0
      - 41,848 cells, 20,404 core
+   * - `g1-layout-1 <g1-layout-1.rst>`_
+     - 929cdf3
+     - the 1 GHz grade to GDS with the 900 MHz tree and schedule, layout and
+       timing checks of the sign-off
+     - +53.2 (sign-off, func SS)
+     - 0
+     - +9.4 (sign-off, func FF)
+     - 0
+     - 0
+     - 6,142 um2 of cells, 41,566 cells
+   * - `g1-layout-2 <g1-layout-2.rst>`_
+     - 929cdf3
+     - the grade's tree tunes every macro within a slew bound of 85 ps;
+       group macro 19.4 ps late, schedule check fails
+     - +27.6 (routed repair)
+     - 0
+     - +8.9 (routed repair)
+     - 0
+     - 0
+     - --
+   * - `g1-layout-3 <g1-layout-3.rst>`_
+     - 929cdf3
+     - BUFx24 root and a bound of 90 ps; slot group 16.0 ps short of its
+       75 ps plan
+     - +27.2 (routed repair)
+     - 0
+     - +9.3 (routed repair)
+     - 0
+     - 0
+     - --
+   * - `g1-layout-4 <g1-layout-4.rst>`_
+     - ab1474e
+     - plan of 58 and 36 ps met on one placement, missed by 34.4 ps on the
+       next; the trunks get a root of their own
+     - +29.5 (sign-off, first layout)
+     - 0
+     - +8.3 (sign-off, first layout)
+     - 0
+     - 0
+     - 6,069 um2 of cells
+   * - `signoff-1g-1 <signoff-1g-1.rst>`_
+     - 536a39d
+     - whole sign-off of the grade with ``--record``, SIGNOFF PASS
+     - +23.5 (sign-off, func SS)
+     - 0
+     - +3.2 (sign-off, func FF)
+     - 0
+     - 0
+     - 6,106 um2 of cells, 41,253 cells
+   * - `g1-layout-5 <g1-layout-5.rst>`_
+     - 536a39d
+     - a buffer on the clock pin in front of both roots; group macro
+       18.2 ps late, withdrawn
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - --
