@@ -114,9 +114,9 @@ after the clock edge reaches the block's registers at their mean arrival,
 and allow for the chip level's flat timing, which can read it some
 picoseconds worse.
 
-The hand-off check of the grade's functional models finds their port arcs
-up to 3.84 ps from the block's own timing at SS, with its clock pins driven
-by ``BUFx4_ASAP7_75t_L``, against a tolerance of 3 ps. The grade's
+The hand-off check of the grade's timing models finds their port arcs up
+to 3.84 ps from the block's own timing at SS and 3.52 ps at FF, against a
+tolerance of 3 ps, in both modes. The cause is not found. The grade's
 ``clk_core`` pin loads 13.7 fF, against 8.5 fF in release 1.1, because both
 the register tree's root and the macro trunks' root hang on it. Time the
 clock-to-output and setup arcs of release 1.2 with 4 ps of margin, or time

@@ -12,7 +12,9 @@ The pin loads 13.7 fF in the grade's models against 8.5 fF in release 1.1's,
 and the clock-to-output arcs of the model land up to 3.8 ps later than the
 block's own timing, against the check's tolerance of 3 ps. A model written
 with the pin's slew under its driver given as an input transition came out
-the same, so the driver's slew is not the cause.
+the same, and so did the check with the clock pins given an ideal edge in
+both of its sessions, so neither the driver nor its slew explains it. The
+pin's load was the one difference left to try.
 
 This run put one BUFx12f on the pin in front of both roots, so that the pin
 loads one cell as at 900 MHz. The extra stage moved the tree builder's
@@ -22,4 +24,5 @@ register tree, and the group macro could no longer be clocked early enough::
 
 against a plan of 52 ps. The buffer was withdrawn, and the grade stays as
 signed off by run signoff-1g-1. The failing model check of release 1.2
-stands among the open items.
+stands among the open items, with its cause not found. The run's layout
+was not signed off.
