@@ -267,3 +267,13 @@ The record of each run is in the file named in the first column.
      - 0
      - --
      - --
+   * - `signoff-10 <signoff-10.rst>`_
+     - e775afa
+     - ``make signoff`` from a clean checkout, releases 1.0 and 1.1 and the
+       1 GHz grade, SIGNOFF PASS for all three
+     - +66.0, +66.0, +23.5 (sign-off, func SS)
+     - 0
+     - +9.1, +9.1, +3.2 (sign-off, func FF)
+     - 0
+     - 0
+     - 41,716, 41,848 and 41,253 cells
