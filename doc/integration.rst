@@ -62,16 +62,16 @@ those of release 1.0, into ``build/handoff-1.1``. Its SDCs take the same
 reference pins for ``clk_core`` and ``clk_pkt``, and
 ``u_ahb.hrdata[2]$_SDFFE_PP0P_/CLK`` for ``hclk``.
 
-Release 1.2, the 1 GHz grade
-----------------------------
+The 1 GHz grade (release 1.2)
+-----------------------------
 
-Release 1.2 is the block's 1 GHz speed grade. It has release 1.1's function
-and registers, and it is laid out anew for ``clk_core`` at 1000 ps, so that
-it drops into the same place in the quadrant. The sign-off of the grade
-holds its ports, pins, pin order, outline and the M8, V8 and M9 wires to
-release 1.1's final database, and these stay as this guide gives them:
-outline, pins, pin order, port budgets in absolute time, the supply straps
-and the keep-outs over the block.
+The 1 GHz speed grade of the block has release 1.1's function and
+registers, and it is laid out anew for ``clk_core`` at 1000 ps, so that it
+drops into the same place in the quadrant. The sign-off of the grade holds
+its ports, pins, pin order, outline and the M8, V8 and M9 wires to release
+1.1's final database. The outline, pins, pin order, port budgets in
+absolute time, supply straps and keep-outs over the block stay as this
+guide gives them.
 
 To use the grade, change the following.
 
