@@ -47,11 +47,11 @@ root net. Since the macros' reach then no longer depends on the register
 tree's first level, the plan is set where the root level lands with room on
 both sides on every layout so far, 52 ps at SS and 33 ps at FF.
 
-============================== =============== ===============
-Layout                         Group offset at  Accumulator at
-                               SS on the root   SS, worst macro
-============================== =============== ===============
-g1-layout-3                    57.5            -13.0 (plan 60)
-g1-layout-4, first             55.8            -11.4 (plan 58)
-g1-layout-4, second            52 to 65 (trial) -16.8 (plan 58)
-============================== =============== ===============
+=============================== =================== ==================
+Layout                          Group offset at SS  Accumulator's worst
+                                on the root level   macro at SS
+=============================== =================== ==================
+g1-layout-3                     57.5                -13.0 (plan 60)
+g1-layout-4, first              55.8                -11.4 (plan 58)
+g1-layout-4, second             52 to 65 (trial)    -16.8 (plan 58)
+=============================== =================== ==================
