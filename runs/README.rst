@@ -277,3 +277,14 @@ The record of each run is in the file named in the first column.
      - 0
      - 0
      - 41,716, 41,848 and 41,253 cells
+   * - `release-1.2 <release-1.2.rst>`_
+     - 2c0729f
+     - release bars of the 1 GHz grade on the build of signoff-10, SIGNOFF
+       PASS, and ``make handoff`` of three releases, the model check of
+       release 1.2 failing
+     - +23.5 (sign-off, func SS)
+     - 0
+     - +3.2 (sign-off, func FF)
+     - 0
+     - 0
+     - 41,253 cells, 20,404 core
