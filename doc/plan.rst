@@ -449,8 +449,9 @@ and no end that a slot read reaches came near a hold miss at FF. Clocking
 the slot group earlier would have served that path, but the tree cannot
 reach it. A macro whose trunk and own buffer both hang on the root level,
 the earliest place there is, lands 52 to 59 ps ahead of the register mean
-at SS on the layouts built so far, and the next level of the tree lies
-40 to 47 ps later (runs g1-layout-3 and g1-layout-4). A plan of 75 ps for
+at SS on the layouts built so far (runs g1-layout-3 and g1-layout-4), and
+the next level of the tree's nets lies 47 to 51 ps later (runs g1-layout-2
+and g1-layout-4). A plan of 75 ps for
 the slot group missed by 16 ps.
 
 The schedule therefore keeps one offset for every group, as at 900 MHz, at

@@ -209,7 +209,7 @@ The record of each run is in the file named in the first column.
      - 0
      - 41,848 cells, 20,404 core
    * - `g1-layout-1 <g1-layout-1.rst>`_
-     - 929cdf3
+     - 9b4b32c, with the grade's files not yet committed
      - the 1 GHz grade to GDS with the 900 MHz tree and schedule, layout and
        timing checks of the sign-off
      - +53.2 (sign-off, func SS)
@@ -219,7 +219,7 @@ The record of each run is in the file named in the first column.
      - 0
      - 6,142 um2 of cells, 41,566 cells
    * - `g1-layout-2 <g1-layout-2.rst>`_
-     - 929cdf3
+     - 9b4b32c, with the grade's files not yet committed
      - the grade's tree tunes every macro within a slew bound of 85 ps;
        group macro 19.4 ps late, schedule check fails
      - +27.6 (routed repair)
@@ -229,7 +229,7 @@ The record of each run is in the file named in the first column.
      - 0
      - --
    * - `g1-layout-3 <g1-layout-3.rst>`_
-     - 929cdf3
+     - 9b4b32c, with the grade's files not yet committed
      - BUFx24 root and a bound of 90 ps; slot group 16.0 ps short of its
        75 ps plan
      - +27.2 (routed repair)
@@ -239,7 +239,7 @@ The record of each run is in the file named in the first column.
      - 0
      - --
    * - `g1-layout-4 <g1-layout-4.rst>`_
-     - ab1474e
+     - 929cdf3 and ab1474e
      - plan of 58 and 36 ps met on one placement, missed by 34.4 ps on the
        next; the trunks get a root of their own
      - +29.5 (sign-off, first layout)
