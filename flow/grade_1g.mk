@@ -31,9 +31,8 @@ g1-early: g1-place
 .PHONY: g1-bench
 G1_BENCH_PERIOD := 1.0
 
-g1-bench: eco-sources
-	@runs=$$(python3 -c 'import json, sys; [print(",".join([w.lstrip("+").removeprefix("test=") for w in e.split()] + ["period_ns=$(G1_BENCH_PERIOD)"])) for e in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' \
-		$(ECO_SRC)/design.json) && \
+g1-bench: eco-sources scripts/bench_runs.py
+	@runs=$$(python3 scripts/bench_runs.py $(ECO_SRC)/design.json --period-ns $(G1_BENCH_PERIOD)) && \
 	BUILD=$(abspath $(G1_DIR)) bash $(ECO_SRC)/tb/run.sh $$runs
 
 g1-cts: g1-synth
