@@ -357,8 +357,8 @@ Grade      ``clk_core``  Setup        Constraints and settings   Releases
 ========== ============= ============ ========================== ===========================
 900 MHz    1111 ps       33.3 ps      ``ire_func.sdc``,          1.0, and 1.1 (ECO 1)
                                       ``settings.tcl``
-1 GHz      1000 ps       30 ps        ``ire_1g_func.sdc``,       1.2
-                                      ``settings_1g.tcl``
+1 GHz      1000 ps       30 ps        ``ire_1g_func.sdc``,       1.2, and 1.3 with spare
+                                      ``settings_1g.tcl``        cells
 ========== ============= ============ ========================== ===========================
 
 What stays
@@ -472,3 +472,143 @@ group       52 ps       33 ps
 Each macro of a group, and not only the group's mean, must stay within
 15 ps of its offset at SS and FF in this grade, and no offset may pass
 100 ps.
+
+Spare cells
+-----------
+
+From release 1.3 the 1 GHz grade holds spare cells, so that a later change
+of a few tens of gates and a few flip-flops can be made in the metal and via
+layers alone, with the base layers of the release kept. The 900 MHz grade
+holds none.
+
+Mix
+~~~
+
+The mix follows the cells of ECO 1's netlist difference (Engineering change
+1, As built): 197 cells, of which 64 inverters, 66 AND-OR and OR-AND gates
+(36 OA332, 11 AO32, 5 AO332 and smaller), 38 OR and 17 AND gates, 5 NAND and
+NOR gates and 7 scan flip-flops. Synthesis mapped those cones to large
+complex gates. A change in metal is mapped by hand onto fewer and simpler
+functions, so a spare group holds small gates of each kind, with two-input
+AND-OR gates as multiplexers, since the kit has no multiplexer cell.
+
+=================== =========== ============================================
+Function            Per group   Cell
+=================== =========== ============================================
+Inverter            4           INVx1 (3), INVx3 (1)
+Buffer              2           BUFx2
+NAND, NOR           2, 2        NAND2x1, NOR2x1
+AND, OR             1, 2        AND2x2, OR2x2
+AND-OR-invert       1           AOI22x1
+OR-AND-invert       1           OAI22x1
+Multiplexer         2           AO22x1, with an inverter for the select
+AND-OR, OR-AND      1, 1        AO32x1, OA22x2
+XOR                 1           XOR2x1
+Scan flip-flop      2           SDFHx1, the scan multiplexer built in
+Tie cells           1 + 1       TIEHIx1 spare, TIELOx1 that ties the group
+=================== =========== ============================================
+
+A group is 24 cells of 2.77 um2, all LVT. Every input of the group, the
+flip-flops' D, SI and SE included, is tied low by the group's own TIELOx1.
+The outputs are left open, so a change connects a spare by cutting its
+input from the tie net and wiring its output to its loads. The spare
+TIEHIx1 gives a change a constant one where it needs one, for example to
+use an AO32x1 as a second multiplexer.
+
+Where they stand
+~~~~~~~~~~~~~~~~
+
+Groups stand in clusters beside the logic that changes most, and the rest
+are spread over the core. The placement step finds each cluster's region by
+its registers in the first global placement and puts the cluster at the
+free point nearest to them on average. The groups of a cluster stand on a
+ring of 5 um radius around that point, and clusters stay 12.5 um apart.
+
+============= ===================================================== ======
+Cluster       Registers of the region                               Groups
+============= ===================================================== ======
+registers     Engine registers and counters (``u_regs``)            4
+crossing      Both sides of the register crossing (``u_ahb.x*``,    2
+              ``u_regs.x*`` and their synchronizers)
+merge         Grant, queue pointers, credits and egress registers   4
+              of the merge
+slot          Slot control: events, sweep, store and read-modify-   3
+              write registers
+timeout       Timeout scanner                                       3
+spread        None: each group as far from the others as the free   16
+              area allows
+============= ===================================================== ======
+
+No spare stands in the accumulator's tile channels, from the south mouth to
+the north mouth above the slot tile, where the accumulator buses, the lanes
+and the payload bits run, nor in the pass-through strips, nor within a
+macro's halo. The merge's grant and queue pointers sit in the tile channels,
+so its cluster stands in the south band below them, beside the egress
+registers. Each spare of a cluster must lie within 15 um of a register of
+its region.
+
+The 32 groups hold 768 cells of 88.6 um2, 64 of them flip-flops. A change
+near the register port can use the six groups of the registers and crossing
+clusters: 12 flip-flops, 12 multiplexers and 6 AO32 gates, 24 inverters, and
+about 70 other gates. Each other cluster gives a change of up to 6 or 8
+flip-flops and 40 to 60 gates, and each spread group 2 flip-flops and 20
+gates within its reach.
+
+Clock, scan and the flow
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare flip-flops hang on ``clk_core``. A flip-flop whose clock pin is
+tied is an unclocked register to the timing's setup check, which the
+sign-off requires clean, and its clock would then have to be wired to a
+leaf by the change anyway. The tree builder takes them as sinks of the
+register tree. Their 64 clock pins add about 31 fF to the tree (0.49 fF
+each in the kit's Liberty), against about 1,300 sinks, so skew and
+insertion should move within the tree's own spread. The scheduled groups
+are the macros, which the spares do not join, so the schedule keeps its
+plan. The clock power of the spares is measured with the rest on the
+workload. A change
+that needs a flip-flop on another clock moves its clock pin to a leaf of
+that clock, in metal.
+
+The spares are placed after scan stitching, so they are on no chain, and
+their D, SI and SE are tied low. A change that uses a spare flip-flop either
+leaves it off the chains, which the change's record must state, or links it
+into a chain in metal. The spare gates and the tie nets are marked don't
+touch, so repair neither sizes, buffers nor removes them. The flip-flops are
+left free, since the tree builder stops on a flip-flop that is marked don't
+touch, and repair has no path through them to work on, since their D is
+constant. Hold repair sees no path either. The spares are placed with fixed
+status before the timing-driven placement, so placement, the tree, repair
+and routing work around them, and fill goes into the gaps around them. The
+flow places no decap cells.
+
+At release 1.2 the placed utilization is 58.2% (run signoff-10). The spares
+add 88.6 um2, 0.43% of the core, in the same outline, so the standard cells
+of the function keep the density that they had, and the cell count and
+utilization are given with and without spares.
+
+ECO 1 in spare cells
+~~~~~~~~~~~~~~~~~~~~
+
+ECO 1 added a seven-bit mask register, its read-back and one changed status
+condition. Mapped by hand onto spare functions it takes:
+
+================================================ ===================================
+Part                                             Spare cells
+================================================ ===================================
+Seven mask bits with their write enable          7 flip-flops, 7 multiplexers,
+                                                 7 inverters (the flops have only QN)
+Read-back of the mask onto ``xrdata[6:0]``       7 multiplexers or AO32
+Address decode of the new register               about 3 NAND and NOR gates
+Masked drop condition of ``int_status[1]``       about 5 gates
+================================================ ===================================
+
+That is 7 flip-flops and about 30 gates, within the 12 flip-flops and
+about 130 gates of the registers and crossing clusters, which lie within
+15 um of the engine registers and the read data registers. A change of this
+kind is covered. Not covered are a change of more than about 12 flip-flops
+or 130 gates at the register port, any change to the accumulator's lanes or
+buses (64 bits a tile, and no spares in their channels), to a macro, a port
+or the clock trees' structure, and a change whose new stage would land on a
+path with less slack than a spare gate and its wire cost, about 20 to 30 ps
+at SS.
