@@ -48,7 +48,7 @@ $(PNR_DIR)/2_pdn.sha256: $(PNR_DIR)/1_floorplan.sha256 flow/pdn.tcl $(PNR_SETTIN
 $(PNR_DIR)/2_pdn.odb $(PNR_DIR)/2_pdn.def &: $(PNR_DIR)/2_pdn.sha256 | $(PNR_DIR)/1_floorplan.odb
 	$(call pnr_run,pdn,2_pdn)
 
-$(PNR_DIR)/3_place.sha256: $(PNR_DIR)/2_pdn.sha256 flow/place.tcl flow/scan_stitch.tcl flow/common.tcl \
+$(PNR_DIR)/3_place.sha256: $(PNR_DIR)/2_pdn.sha256 flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/common.tcl \
 		$(PNR_SETTINGS) $(PNR_SETTINGS_BASE) $(PNR_SDC) FORCE
 	$(pnr_stamp)
 

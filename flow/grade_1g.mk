@@ -44,4 +44,24 @@ g1-route: g1-synth
 g1-final: g1-synth
 	$(G1_LAYOUT) final
 
+# Hold the grade's spare cells to their plan, then a copy with one spare
+# moved into a tile channel and another's input untied, which must fail
+.PHONY: g1-check-spares g1-check-spares-place
+G1_SPARES_DEF ?= $(G1_PNR)/final.def
+G1_CHECK_SPARES = python3 scripts/check_spares.py --settings flow/settings_1g.tcl
+
+g1-check-spares: scripts/check_spares.py
+	$(G1_CHECK_SPARES) --def $(G1_SPARES_DEF)
+	@echo "check-spares: checking a copy with a spare moved and an input untied, which must fail"
+	@perl -pe 's/^(\s*- spare_registers_0_1 \S+ \+ FIXED \( )\d+ \d+/$${1}30024 40230/; s/ \( spare_registers_0_2 A \)//' \
+		$(G1_SPARES_DEF) > $(G1_PNR)/spares_bad.def
+	@if $(G1_CHECK_SPARES) --def $(G1_PNR)/spares_bad.def > $(G1_PNR)/spares_bad.log 2>&1; then \
+		echo "check-spares: the bad copy passed"; exit 1; fi
+	@grep -E 'FAIL (inputs tied|keep-outs)' $(G1_PNR)/spares_bad.log || \
+		{ echo "check-spares: no verdict, see $(G1_PNR)/spares_bad.log"; exit 1; }
+	@echo "check-spares: the bad copy failed as it must"
+
+g1-check-spares-place: g1-place
+	$(MAKE) g1-check-spares G1_SPARES_DEF=$(G1_PNR)/3_place.def
+
 include tools/grade_1g.mk

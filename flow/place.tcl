@@ -26,6 +26,12 @@ buffer_ports -inputs -outputs
 # Tie the new scan-enable and port buffers to the supplies
 global_connect
 
+# Place the spare cells, in the layouts whose settings plan them, and fix
+# them before the timing-driven placement so that it works around them
+if {[info exists spare_clusters]} {
+    source [file join [file dirname [info script]] spares.tcl]
+}
+
 # Place again for timing, from the first placement
 set start [clock seconds]
 global_placement -incremental -timing_driven -density $place_density \

@@ -21,3 +21,27 @@ set cts_macro_root BUFx24_ASAP7_75t_L
 # Slew bound of the trunk and macro buffers in the tuning, at the worst
 # corner, with a margin under the constraints' 100 ps
 set cts_clock_slew 90
+
+# Spare cells. A group holds the gates, two scan flip-flops and a spare tie
+# cell, with every input on a tie cell of its own. Groups stand in clusters
+# beside the registers of the logic that changes most, and the rest are
+# spread over the core.
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_group {
+    INVx1_ASAP7_75t_L 3 INVx3_ASAP7_75t_L 1 BUFx2_ASAP7_75t_L 2
+    NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 AND2x2_ASAP7_75t_L 1 OR2x2_ASAP7_75t_L 2
+    AOI22x1_ASAP7_75t_L 1 OAI22x1_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 2 AO32x1_ASAP7_75t_L 1
+    OA22x2_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 1 SDFHx1_ASAP7_75t_L 2 TIEHIx1_ASAP7_75t_L 1
+}
+set spare_clusters {
+    registers {u_regs.*} 4
+    crossing {u_ahb.x* u_ahb.u_*_sync.* u_regs.x* u_regs.u_request_sync.*} 2
+    merge {u_merge.head* u_merge.tail* u_merge.entry_valid* u_merge.credit* u_merge.eg_valid* u_merge.egress_*} 4
+    slot {u_slot_table.event_* u_slot_table.sweep* u_slot_table.store_* u_slot_table.stored_* u_slot_table.u_* u_slot_table.group_fields*} 3
+    timeout {u_timeout.*} 3
+}
+set spare_group_radius 5.0
+set spare_spread 16
+
+# Farthest that a cluster's spare may stand from a register of its region
+set spare_reach 15.0

@@ -1,0 +1,311 @@
+#!/usr/bin/env python3
+"""Spare cells against their plan"""
+
+import argparse
+import fnmatch
+import math
+import os
+import re
+import sys
+from collections import Counter, defaultdict
+
+failures = []
+
+FUNCTIONS = [
+    ("TIELO", "tie low"), ("TIEHI", "tie high"), ("INV", "inverter"), ("BUF", "buffer"),
+    ("NAND", "nand"), ("NOR", "nor"), ("AND", "and"), ("OR", "or"), ("AOI", "and-or-invert"),
+    ("OAI", "or-and-invert"), ("AO22", "multiplexer"), ("AO", "and-or"), ("OA", "or-and"),
+    ("XOR", "xor"), ("XNOR", "xnor"), ("SDF", "scan flip-flop"),
+]
+
+
+def report(name, ok, detail):
+    print(f"check_spares: {'PASS' if ok else 'FAIL'} {name}: {detail}")
+    if not ok:
+        failures.append(name)
+
+
+def function(master):
+    for prefix, label in FUNCTIONS:
+        if master.startswith(prefix):
+            return label
+    return master
+
+
+def tcl_sets(path, settings):
+    """The set commands of a settings file and of the files it sources,
+    with braced values over several lines"""
+    text = open(path).read()
+    settings["text"] = settings.get("text", "") + text
+    position = 0
+    for match in re.finditer(r"^source (\S+)\s*$", text, re.M):
+        tcl_sets(match.group(1), settings)
+    while True:
+        match = re.compile(r"^set (\w+) ", re.M).search(text, position)
+        if not match:
+            break
+        start = match.end()
+        if text[start] == "{":
+            depth = 0
+            for index in range(start, len(text)):
+                depth += {"{": 1, "}": -1}.get(text[index], 0)
+                if depth == 0:
+                    break
+            value = text[start + 1:index]
+            position = index + 1
+        else:
+            end = text.index("\n", start)
+            value = text[start:end].strip()
+            position = end
+        settings[match.group(1)] = value
+    return settings
+
+
+def tcl_list(text):
+    """A Tcl list of words and braced sublists"""
+    items = []
+    for match in re.finditer(r"\{([^{}]*)\}|(\S+)", text):
+        items.append(match.group(1) if match.group(1) is not None else match.group(2))
+    return items
+
+
+def read_lef_pins(paths):
+    pins = defaultdict(dict)
+    sizes = {}
+    macro = pin = None
+    for path in paths:
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+            elif words[0] == "SIZE" and macro and pin is None:
+                sizes[macro] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN" and macro:
+                pin = words[1]
+            elif words[0] == "DIRECTION" and macro and pin:
+                pins[macro][pin] = words[1]
+            elif words[0] == "USE" and macro and pin and words[1] in ("POWER", "GROUND"):
+                pins[macro].pop(pin, None)
+                pin = None
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+    return pins, sizes
+
+
+def read_def(path):
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(value) for value in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not section:
+        raise ValueError(f"{path} has no COMPONENTS section")
+    cells = {}
+    for statement in section.group(1).split(";"):
+        words = statement.split()
+        if not words:
+            continue
+        if words[0] != "-":
+            raise ValueError(f"unread component statement: {statement.strip()[:80]}")
+        name = words[1].replace("\\", "")
+        status = place = None
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "COVER", "UNPLACED"):
+                status = word
+                if word != "UNPLACED":
+                    place = (int(words[index + 2]) / units, int(words[index + 3]) / units, words[index + 5])
+        cells[name] = {"master": words[2], "status": status, "place": place}
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    if not section:
+        raise ValueError(f"{path} has no NETS section")
+    nets = {}
+    for statement in section.group(1).split(";"):
+        head = statement.split("+")[0].split("\n  NEW")[0]
+        words = head.split()
+        if not words:
+            continue
+        if words[0] != "-":
+            raise ValueError(f"unread net statement: {statement.strip()[:80]}")
+        nets[words[1].replace("\\", "")] = [(inst.replace("\\", ""), pin)
+                                           for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
+    return units, die, cells, nets
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--settings", required=True)
+    args = parser.parse_args()
+
+    settings = tcl_sets(args.settings, {})
+    for key in ("spare_tie", "spare_group", "spare_clusters", "spare_spread", "spare_reach", "accum_pattern",
+                "accum_left_banks", "west_strip", "east_strip", "core_margin", "mouth_depth"):
+        if key not in settings:
+            sys.exit(f"check_spares: FAIL settings: {args.settings} sets no {key}")
+    group = tcl_list(settings["spare_group"])
+    group_cells = Counter({group[index]: int(group[index + 1]) for index in range(0, len(group), 2)})
+    group_cells[settings["spare_tie"]] += 1
+    clusters = tcl_list(settings["spare_clusters"])
+    regions = {clusters[index]: (clusters[index + 1].split(), int(clusters[index + 2]))
+               for index in range(0, len(clusters), 3)}
+    spread = int(settings["spare_spread"])
+    reach = float(settings["spare_reach"])
+    platform = settings["platform"].replace("$::env(FLOW_HOME)", os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+    lefs = [path.replace("$platform", platform)
+            for path in re.findall(r"\$platform/lef/\S+\.lef", settings["text"])]
+    if not lefs:
+        sys.exit(f"check_spares: FAIL settings: no LEFs in {args.settings}")
+    pins, sizes_all = read_lef_pins(lefs)
+    sizes = {master: size for master, size in sizes_all.items() if master.startswith("fake")}
+    units, die, cells, nets = read_def(args.def_path)
+    print(f"check_spares: {args.def_path}, {len(cells)} components, {len(nets)} nets")
+
+    spares = {name: cell for name, cell in cells.items() if name.startswith("spare_")}
+    function_cells = sum(1 for cell in cells.values() if not cell["master"].startswith(("FILLER", "DECAP", "TAPCELL")))
+    print(f"check_spares: {len(spares)} spare cells, {function_cells - len(spares)} other placed cells "
+          f"(fill, decaps and taps aside)")
+
+    # Count by group and function
+    groups = defaultdict(Counter)
+    for name, cell in spares.items():
+        match = re.match(r"spare_(\w+?)_(\d+)_(\w+)$", name)
+        if not match:
+            report("names", False, f"{name} is not named spare_REGION_GROUP_INDEX")
+            continue
+        groups[(match.group(1), int(match.group(2)))][cell["master"]] += 1
+    expected_groups = {(region, index) for region, (_, count) in regions.items() for index in range(count)}
+    expected_groups |= {("spread", index) for index in range(spread)}
+    missing = sorted(expected_groups - set(groups))
+    extra = sorted(set(groups) - expected_groups)
+    report("groups", not missing and not extra,
+           f"{len(groups)} groups, {len(expected_groups)} planned"
+           + (f"; missing {missing[:5]}" if missing else "") + (f"; not planned {extra[:5]}" if extra else ""))
+    wrong = [f"spare_{region}_{index}" for (region, index), counts in sorted(groups.items()) if counts != group_cells]
+    report("group contents", not wrong,
+           f"each group holds {sum(group_cells.values())} cells as planned" if not wrong else
+           f"{len(wrong)} groups differ from the plan, first {wrong[0]}: {dict(groups[tuple(wrong[0].split('_')[1:3])])}")
+    by_function = Counter()
+    for cell in spares.values():
+        by_function[function(cell["master"])] += 1
+    planned = Counter()
+    for master, count in group_cells.items():
+        planned[function(master)] += count * len(expected_groups)
+    report("count by function", by_function == planned,
+           ", ".join(f"{label} {by_function[label]}/{planned[label]}" for label in sorted(planned)))
+
+    # Ties, loads and placement
+    pin_net = {}
+    for net, connections in nets.items():
+        for inst, pin in connections:
+            pin_net[(inst, pin)] = net
+    untied, loaded, unplaced, bad_clock = [], [], [], []
+    for name, cell in sorted(spares.items()):
+        master = cell["master"]
+        if master not in pins:
+            report("pins", False, f"{master} of {name} is in none of the LEFs")
+            continue
+        if cell["status"] != "FIXED":
+            unplaced.append(name)
+        is_group_tie = name.endswith("_tie")
+        for pin, direction in pins[master].items():
+            net = pin_net.get((name, pin))
+            if direction == "INPUT":
+                if master.startswith("SDF") and pin == "CLK":
+                    if not net or "clk_core" not in net:
+                        bad_clock.append(f"{name}/{pin} on {net}")
+                    continue
+                driver = None
+                for inst, other in nets.get(net, []):
+                    if inst.startswith("spare_") and inst.endswith("_tie"):
+                        driver = inst
+                if not net or driver is None or not cells[driver]["master"].startswith("TIE"):
+                    untied.append(f"{name}/{pin} on {net}")
+            else:
+                others = [connection for connection in nets.get(net, []) if connection != (name, pin)]
+                if is_group_tie:
+                    prefix = name[:-len("tie")]
+                    foreign = [inst for inst, _ in others if not inst.startswith(prefix)]
+                    if foreign:
+                        loaded.append(f"{name}/{pin} drives {foreign[0]}")
+                elif others:
+                    loaded.append(f"{name}/{pin} drives {others[0][0]}/{others[0][1]}")
+    report("inputs tied", not untied, "every input on its group's tie cell, flip-flop clocks aside"
+           if not untied else f"{len(untied)} inputs not on a spare tie cell, first {untied[0]}")
+    report("clocks", not bad_clock, "every spare flip-flop on a clk_core net"
+           if not bad_clock else f"{len(bad_clock)} flip-flop clocks off clk_core, first {bad_clock[0]}")
+    report("outputs open", not loaded, "no spare output drives a cell, and each tie cell only its group"
+           if not loaded else f"{len(loaded)} outputs loaded, first {loaded[0]}")
+    report("fixed", not unplaced, "every spare cell is FIXED"
+           if not unplaced else f"{len(unplaced)} not FIXED, first {unplaced[0]}")
+
+    # Distance from each cluster's registers
+    registers = {name: cell for name, cell in cells.items()
+                 if re.match(r"(SDF|DFF|ICG)", cell["master"]) and not name.startswith("spare_") and cell["place"]}
+    for region, (patterns, _) in regions.items():
+        points = [cell["place"][:2] for name, cell in registers.items()
+                  if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)]
+        members = [(name, cell["place"][:2]) for name, cell in spares.items()
+                   if name.startswith(f"spare_{region}_") and cell["place"]]
+        if not points or not members:
+            report(f"reach {region}", False, f"{len(points)} registers, {len(members)} spares")
+            continue
+        worst_name, worst = max(((name, min(math.dist(place, point) for point in points))
+                                 for name, place in members), key=lambda item: item[1])
+        report(f"reach {region}", worst <= reach,
+               f"{len(members)} spares within {worst:.1f} um of the region's {len(points)} registers "
+               f"(at most {reach:g}; farthest {worst_name})")
+
+    # Keep-outs: the accumulator's tile channels from mouth to mouth, and
+    # the pass-through strips
+    columns = defaultdict(list)
+    pattern = re.compile(settings["accum_pattern"])
+    left_banks = settings["accum_left_banks"].split()
+    macros = []
+    for name, cell in cells.items():
+        if cell["master"] not in sizes or not cell["place"]:
+            continue
+        x, y = cell["place"][:2]
+        width, height = sizes[cell["master"]]
+        macros.append((x, y, x + width, y + height))
+        match = pattern.search(name)
+        if match:
+            columns[match.group(1)].append((match.group(2), macros[-1]))
+    if len(columns) != 4:
+        report("keep-outs", False, f"found {len(columns)} accumulator columns, not 4")
+    else:
+        mouth = float(settings["mouth_depth"])
+        boxes = []
+        for column, banks in sorted(columns.items()):
+            left = max(box[2] for bank, box in banks if bank in left_banks)
+            right = min(box[0] for bank, box in banks if bank not in left_banks)
+            bottom = min(box[1] for _, box in banks)
+            top = max(box[3] for box in macros if abs(box[2] - left) < 1e-3 or abs(box[0] - right) < 1e-3)
+            boxes.append((left, bottom - mouth, right, top + mouth))
+        margin = float(settings["core_margin"])
+        west = margin + float(settings["west_strip"])
+        east = die[2] / units - margin - float(settings["east_strip"])
+        inside = []
+        for name, cell in sorted(spares.items()):
+            if not cell["place"]:
+                continue
+            width = sizes_all.get(cell["master"], (0, 0))[0]
+            x0, y = cell["place"][:2]
+            x1 = x0 + width
+            if x0 < west or x1 > east or any(bx0 < x1 and x0 < bx1 and by0 <= y < by1 for bx0, by0, bx1, by1 in boxes):
+                inside.append(name)
+        report("keep-outs", not inside, "no spare in a tile channel or a pass-through strip"
+               if not inside else f"{len(inside)} spares in a keep-out, first {inside[0]}")
+
+    if failures:
+        print(f"check_spares: FAIL {len(failures)} of the checks: {', '.join(failures)}")
+        sys.exit(1)
+    print("check_spares: PASS every check")
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except (OSError, ValueError, KeyError, AttributeError) as error:
+        print(f"check_spares: FAIL could not read the inputs: {error}")
+        sys.exit(1)
