@@ -5,6 +5,15 @@ source [file join [file dirname [info script]] common.tcl]
 set pnr_dir $::env(PNR_DIR)
 read_db $pnr_dir/5_route.odb
 set ::clock_tree_built 1
+
+# Extract ahead of the constraints where the settings ask for it. Their port
+# budgets count from the register nearest the mean clock arrival, and
+# without wires that choice can fall several picoseconds from the mean that
+# sign-off measures on the extracted layout.
+if {[info exists eco_extract_first] && $eco_extract_first} {
+    source $rc_file
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+}
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
@@ -81,7 +90,7 @@ proc close_round {cells label} {
 # the repair's margin. One buffer goes in front of each endpoint under the
 # margin, in up to three rounds. Their names begin with hold, as the
 # repair's do, so that the hold-buffer share counts them.
-set port_hold_margin 12
+if {![info exists port_hold_margin]} { set port_hold_margin 12 }
 set port_buffer BUFx2_ASAP7_75t_L
 for {set port_round 1} {$port_round <= 3} {incr port_round} {
     extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules

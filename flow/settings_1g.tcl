@@ -45,3 +45,15 @@ set spare_spread 16
 
 # Farthest that a cluster's spare may stand from a register of its region
 set spare_reach 15.0
+
+# Routed repair. Extract the layout before the constraints are read, since
+# their port budgets count from the register nearest the mean clock arrival.
+# Chosen without wires, that register arrives several picoseconds after the
+# extracted mean at the fast corner on this tree, which hides as much of the
+# port hold margin.
+set eco_extract_first 1
+
+# Ask the input ports for 13 ps of hold at FF rather than 12, since the
+# repair's extraction, without coupling, reads them about 1.5 ps above the
+# sign-off's
+set port_hold_margin 13
