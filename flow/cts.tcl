@@ -213,22 +213,34 @@ proc group_error {latencies targets} {
     expr {max(abs($sum_ss / $count - [dict get $targets ss]), abs($sum_ff / $count - [dict get $targets ff]))}
 }
 
-# Worst distance of any macro of a group from its targets, and a tenth of
-# the mean's, from each member's list of macros
+# Worst distance of any macro of a group from its targets, a tenth of the
+# mean's, and half the root mean square of every macro's, from each member's
+# list of macros. The last term lets a member whose macros are not the worst
+# still choose for its own macros. Without it such a member chose by the
+# mean alone and could be sized far off its own target (run g1-spares-1).
 proc member_error {latencies targets} {
     set count 0
     set sum_ss 0.0
     set sum_ff 0.0
     set worst 0.0
+    set squares 0.0
+    set macros 0
     foreach item [concat {*}$latencies] {
         lassign $item weight ss ff
         incr count $weight
         set sum_ss [expr {$sum_ss + $weight * $ss}]
         set sum_ff [expr {$sum_ff + $weight * $ff}]
-        set worst [expr {max($worst, abs($ss - [dict get $targets ss]), abs($ff - [dict get $targets ff]))}]
+        set error_ss [expr {$ss - [dict get $targets ss]}]
+        set error_ff [expr {$ff - [dict get $targets ff]}]
+        set worst [expr {max($worst, abs($error_ss), abs($error_ff))}]
+        set squares [expr {$squares + $error_ss * $error_ss + $error_ff * $error_ff}]
+        incr macros
     }
     set mean [expr {max(abs($sum_ss / $count - [dict get $targets ss]), abs($sum_ff / $count - [dict get $targets ff]))}]
-    expr {$worst + 0.1 * $mean}
+    if {![info exists ::cts_member_spread] || !$::cts_member_spread} {
+        return [expr {$worst + 0.1 * $mean}]
+    }
+    expr {$worst + 0.1 * $mean + 0.5 * sqrt($squares / (2 * $macros))}
 }
 
 proc present_latencies {members} {
@@ -421,8 +433,25 @@ if {[tune_members]} {
     global_route
     foreach entry $schedule {
         set group [lindex $entry 0]
-        puts [format "cts: %s macro buffers on a new trial route, %.1f ps off at worst" $group \
+        puts [format "cts: %s macro buffers on a new trial route, %.1f ps off by the tuning's measure" $group \
             [size_macro_buffers $group -global_routing]]
+    }
+
+    # Stop where a macro lies over 15 ps from its plan on the trial route,
+    # since the routed layout would then fail its schedule
+    estimate_parasitics -global_routing
+    foreach entry $schedule {
+        set group [lindex $entry 0]
+        set targets [group_targets $group]
+        set worst 0.0
+        foreach item $buffers($group) {
+            foreach macro [macro_latencies [lindex $item 1]] {
+                lassign $macro weight ss ff
+                set worst [expr {max($worst, abs($ss - [dict get $targets ss]), abs($ff - [dict get $targets ff]))}]
+            }
+        }
+        puts [format "cts: %s worst macro %.1f ps from its plan on the trial route" $group $worst]
+        if {$worst > 15} { error "cts: $group has a macro [format %.1f $worst] ps from its plan" }
     }
 }
 foreach entry $schedule {
@@ -442,6 +471,36 @@ foreach entry $schedule {
     foreach item $buffers($group) {
         set buffer [lindex $item 0]
         puts "cts: $group [$buffer getName] [[$buffer getMaster] getName]"
+    }
+}
+
+# Buffer each clock pin, where the settings ask. The roots stand at the
+# middle of their trees, and a timing model can give the long wire from the
+# pin only as a lumped pin load, on which the chip's driver times some
+# picoseconds later than on the wire itself. The buffer goes in after the
+# tuning, so that every sink of its clock moves alike.
+if {[info exists cts_pin_buffer]} {
+    set core [$block getCoreArea]
+    set master [[ord::get_db] findMaster $cts_pin_buffer]
+    foreach clock [all_clocks] {
+        set port [get_full_name [get_property $clock sources]]
+        set bterm [$block findBTerm $port]
+        set net [$bterm getNet]
+        lassign [$bterm getFirstPinLocation] ok x y
+        set buffer [odb::dbInst_create $block $master clkbuf_pin_$port]
+        $buffer setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}] \
+            [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $buffer setPlacementStatus PLACED
+        set pin_net [odb::dbNet_create $block ${port}_pin_net]
+        $pin_net setSigType CLOCK
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $pin_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $pin_net
+        set_dont_touch [sta::db_to_sta_inst $buffer]
+        puts "cts: $port drives [$buffer getName] ($cts_pin_buffer), which drives the roots"
     }
 }
 

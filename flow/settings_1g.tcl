@@ -11,12 +11,21 @@ set schedule_file flow/skew_schedule_1g.txt
 set cts_tune_members 1
 set schedule_members 1
 
+# Charge the tuning with every macro's distance from its plan, beside the
+# worst macro's, so that a trunk whose macros are not the worst still
+# serves its own
+set cts_member_spread 1
+
 # Drive each clock's root net with a BUFx24, and give the macros' trunks a
 # BUFx24 root of their own beside it. They tap the root level over long
 # wires, and on the tree's own root net their inputs reach 100 ps of slew at
 # SS.
 set cts_root_buffer BUFx24_ASAP7_75t_L
 set cts_macro_root BUFx24_ASAP7_75t_L
+
+# Put a BUFx12f beside each clock pin once the trunks are tuned, so that a
+# pin loads one cell over a short wire, as the timing models can show it
+set cts_pin_buffer BUFx12f_ASAP7_75t_L
 
 # Slew bound of the trunk and macro buffers in the tuning, at the worst
 # corner, with a margin under the constraints' 100 ps
@@ -34,7 +43,7 @@ set spare_group {
     OA22x2_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 1 SDFHx1_ASAP7_75t_L 2 TIEHIx1_ASAP7_75t_L 1
 }
 set spare_clusters {
-    registers {u_regs.*} 4
+    registers {u_regs.*} 6
     crossing {u_ahb.x* u_ahb.u_*_sync.* u_regs.x* u_regs.u_request_sync.*} 2
     merge {u_merge.head* u_merge.tail* u_merge.entry_valid* u_merge.credit* u_merge.eg_valid* u_merge.egress_*} 4
     slot {u_slot_table.event_* u_slot_table.sweep* u_slot_table.store_* u_slot_table.stored_* u_slot_table.u_* u_slot_table.group_fields*} 3
