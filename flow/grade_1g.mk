@@ -44,22 +44,34 @@ g1-route: g1-synth
 g1-final: g1-synth
 	$(G1_LAYOUT) final
 
-# Hold the grade's spare cells to their plan, then a copy with one spare
-# moved into a tile channel and another's input untied, which must fail
+# Hold the grade's spare cells to their plan, then a copy edited so that
+# each verdict must fail: a group renamed, a spare moved into a tile
+# channel, an input untied, a cell swapped, a spare left unfixed, an output
+# loaded and a flip-flop's clock taken off
 .PHONY: g1-check-spares g1-check-spares-place
 G1_SPARES_DEF ?= $(G1_PNR)/final.def
-G1_CHECK_SPARES = python3 scripts/check_spares.py --settings flow/settings_1g.tcl
+G1_SPARES_SETTINGS ?= flow/settings_1g.tcl
+G1_CHECK_SPARES = python3 scripts/check_spares.py --settings $(G1_SPARES_SETTINGS)
+G1_SPARES_EDIT = s/spare_spread_15_/spare_spread_99_/g; \
+	s/^(\s*- spare_registers_0_1 \S+ \+ FIXED \( )\d+ \d+/$${1}30024 40230/; \
+	s/ \( spare_registers_0_2 A \)//; \
+	s/^(\s*- spare_registers_0_3 )INVx3/$${1}BUFx3/; \
+	s/^(\s*- spare_registers_0_4 \S+ \+ )FIXED/$${1}PLACED/; \
+	s/ \( spare_registers_0_tie L \)/ ( spare_registers_0_tie L ) ( spare_registers_0_5 Y )/; \
+	s/ \( spare_registers_0_20 CLK \)//
+G1_SPARES_VERDICTS = groups,group contents,count by function,inputs tied,clocks,outputs open,fixed,reach registers,keep-outs
 
 g1-check-spares: scripts/check_spares.py
 	$(G1_CHECK_SPARES) --def $(G1_SPARES_DEF)
-	@echo "check-spares: checking a copy with a spare moved and an input untied, which must fail"
-	@perl -pe 's/^(\s*- spare_registers_0_1 \S+ \+ FIXED \( )\d+ \d+/$${1}30024 40230/; s/ \( spare_registers_0_2 A \)//' \
-		$(G1_SPARES_DEF) > $(G1_PNR)/spares_bad.def
+	@echo "check-spares: checking an edited copy, on which every verdict must fail"
+	@perl -pe '$(G1_SPARES_EDIT)' $(G1_SPARES_DEF) > $(G1_PNR)/spares_bad.def
 	@if $(G1_CHECK_SPARES) --def $(G1_PNR)/spares_bad.def > $(G1_PNR)/spares_bad.log 2>&1; then \
-		echo "check-spares: the bad copy passed"; exit 1; fi
-	@grep -E 'FAIL (inputs tied|keep-outs)' $(G1_PNR)/spares_bad.log || \
-		{ echo "check-spares: no verdict, see $(G1_PNR)/spares_bad.log"; exit 1; }
-	@echo "check-spares: the bad copy failed as it must"
+		echo "check-spares: the edited copy passed"; exit 1; fi
+	@verdicts="$(G1_SPARES_VERDICTS)"; IFS=,; for verdict in $$verdicts; do \
+		grep "check_spares: FAIL $$verdict:" $(G1_PNR)/spares_bad.log || \
+			{ echo "check-spares: no failure of $$verdict, see $(G1_PNR)/spares_bad.log"; exit 1; }; \
+	done
+	@echo "check-spares: the edited copy failed on every verdict as it must"
 
 g1-check-spares-place: g1-place
 	$(MAKE) g1-check-spares G1_SPARES_DEF=$(G1_PNR)/3_place.def

@@ -129,13 +129,21 @@ def read_def(path):
             raise ValueError(f"unread net statement: {statement.strip()[:80]}")
         nets[words[1].replace("\\", "")] = [(inst.replace("\\", ""), pin)
                                            for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
-    return units, die, cells, nets
+    blockages = []
+    section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
+    for match in re.finditer(r"PLACEMENT[^;]*?RECT \( (\d+) (\d+) \) \( (\d+) (\d+) \)", section.group(1) if section else ""):
+        blockages.append(tuple(int(value) / units for value in match.groups()))
+    halos = {}
+    for match in re.finditer(r"^\s*- (\S+) \S+ \+ FIXED \( \d+ \d+ \) \S+ \+ HALO (\d+) (\d+) (\d+) (\d+)", text, re.M):
+        halos[match.group(1).replace("\\", "")] = tuple(int(value) / units for value in match.groups()[1:])
+    return units, die, cells, nets, blockages, halos
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--table", help="write the table of the spare cells here once every check passes")
     args = parser.parse_args()
 
     settings = tcl_sets(args.settings, {})
@@ -158,7 +166,7 @@ def main():
         sys.exit(f"check_spares: FAIL settings: no LEFs in {args.settings}")
     pins, sizes_all = read_lef_pins(lefs)
     sizes = {master: size for master, size in sizes_all.items() if master.startswith("fake")}
-    units, die, cells, nets = read_def(args.def_path)
+    units, die, cells, nets, blockages, halos = read_def(args.def_path)
     print(f"check_spares: {args.def_path}, {len(cells)} components, {len(nets)} nets")
 
     spares = {name: cell for name, cell in cells.items() if name.startswith("spare_")}
@@ -181,10 +189,15 @@ def main():
     report("groups", not missing and not extra,
            f"{len(groups)} groups, {len(expected_groups)} planned"
            + (f"; missing {missing[:5]}" if missing else "") + (f"; not planned {extra[:5]}" if extra else ""))
-    wrong = [f"spare_{region}_{index}" for (region, index), counts in sorted(groups.items()) if counts != group_cells]
+    wrong = [key for key, counts in sorted(groups.items()) if counts != group_cells]
+    if wrong:
+        region, index = wrong[0]
+        found = groups[wrong[0]]
+        difference = {master: found[master] - group_cells[master] for master in sorted(set(found) | set(group_cells))
+                      if found[master] != group_cells[master]}
     report("group contents", not wrong,
            f"each group holds {sum(group_cells.values())} cells as planned" if not wrong else
-           f"{len(wrong)} groups differ from the plan, first {wrong[0]}: {dict(groups[tuple(wrong[0].split('_')[1:3])])}")
+           f"{len(wrong)} groups differ from the plan, first spare_{region}_{index}: {dict(difference)}")
     by_function = Counter()
     for cell in spares.values():
         by_function[function(cell["master"])] += 1
@@ -215,11 +228,9 @@ def main():
                     if not net or "clk_core" not in net:
                         bad_clock.append(f"{name}/{pin} on {net}")
                     continue
-                driver = None
-                for inst, other in nets.get(net, []):
-                    if inst.startswith("spare_") and inst.endswith("_tie"):
-                        driver = inst
-                if not net or driver is None or not cells[driver]["master"].startswith("TIE"):
+                own_tie = name.rsplit("_", 1)[0] + "_tie"
+                drivers = [inst for inst, _ in nets.get(net, []) if inst.endswith("_tie")]
+                if not net or drivers != [own_tie] or not cells[own_tie]["master"].startswith("TIELO"):
                     untied.append(f"{name}/{pin} on {net}")
             else:
                 others = [connection for connection in nets.get(net, []) if connection != (name, pin)]
@@ -230,7 +241,7 @@ def main():
                         loaded.append(f"{name}/{pin} drives {foreign[0]}")
                 elif others:
                     loaded.append(f"{name}/{pin} drives {others[0][0]}/{others[0][1]}")
-    report("inputs tied", not untied, "every input on its group's tie cell, flip-flop clocks aside"
+    report("inputs tied", not untied, "every input on its own group's TIELOx1, flip-flop clocks aside"
            if not untied else f"{len(untied)} inputs not on a spare tie cell, first {untied[0]}")
     report("clocks", not bad_clock, "every spare flip-flop on a clk_core net"
            if not bad_clock else f"{len(bad_clock)} flip-flop clocks off clk_core, first {bad_clock[0]}")
@@ -262,12 +273,15 @@ def main():
     pattern = re.compile(settings["accum_pattern"])
     left_banks = settings["accum_left_banks"].split()
     macros = []
+    halo_boxes = []
     for name, cell in cells.items():
         if cell["master"] not in sizes or not cell["place"]:
             continue
         x, y = cell["place"][:2]
         width, height = sizes[cell["master"]]
         macros.append((x, y, x + width, y + height))
+        left, bottom, right, top = halos.get(name, (0, 0, 0, 0))
+        halo_boxes.append((x - left, y - bottom, x + width + right, y + height + top))
         match = pattern.search(name)
         if match:
             columns[match.group(1)].append((match.group(2), macros[-1]))
@@ -282,6 +296,7 @@ def main():
             bottom = min(box[1] for _, box in banks)
             top = max(box[3] for box in macros if abs(box[2] - left) < 1e-3 or abs(box[0] - right) < 1e-3)
             boxes.append((left, bottom - mouth, right, top + mouth))
+        boxes += halo_boxes + blockages
         margin = float(settings["core_margin"])
         west = margin + float(settings["west_strip"])
         east = die[2] / units - margin - float(settings["east_strip"])
@@ -289,18 +304,50 @@ def main():
         for name, cell in sorted(spares.items()):
             if not cell["place"]:
                 continue
-            width = sizes_all.get(cell["master"], (0, 0))[0]
-            x0, y = cell["place"][:2]
-            x1 = x0 + width
-            if x0 < west or x1 > east or any(bx0 < x1 and x0 < bx1 and by0 <= y < by1 for bx0, by0, bx1, by1 in boxes):
+            width, height = sizes_all.get(cell["master"], (0, 0))
+            x0, y0 = cell["place"][:2]
+            x1, y1 = x0 + width, y0 + height
+            if x0 < west or x1 > east or any(bx0 < x1 and x0 < bx1 and by0 < y1 and y0 < by1
+                                              for bx0, by0, bx1, by1 in boxes):
                 inside.append(name)
-        report("keep-outs", not inside, "no spare in a tile channel or a pass-through strip"
+        report("keep-outs", not inside, "no spare in a tile channel, a pass-through strip, a macro's halo "
+               f"or one of the {len(blockages)} placement blockages"
                if not inside else f"{len(inside)} spares in a keep-out, first {inside[0]}")
 
     if failures:
         print(f"check_spares: FAIL {len(failures)} of the checks: {', '.join(failures)}")
         sys.exit(1)
     print("check_spares: PASS every check")
+    if args.table:
+        write_table(args.table, args.def_path, spares, regions)
+
+
+def write_table(path, def_path, spares, regions):
+    """Spare cells by instance, with function, place and region"""
+    rows = []
+    for name, cell in sorted(spares.items(), key=lambda item: spare_order(item[0])):
+        region = name.split("_")[1]
+        x, y, orient = cell["place"]
+        rows.append((name, function(cell["master"]), cell["master"], f"{x:.3f}", f"{y:.3f}", orient,
+                     region if region in regions else "spread"))
+    header = ("Instance", "Function", "Cell", "X (um)", "Y (um)", "Orient", "Region")
+    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
+    lines = ["Lyndon-IRE spare cells", "",
+             f"Written by check_spares.py from {os.path.basename(def_path)}. Places are the cells' lower left corners.",
+             "Every input is tied low by its group's TIELOx1 (instance *_tie), flip-flop clocks aside, which are on",
+             "clk_core. Outputs are open.", ""]
+    lines.append("  ".join(f"{word:{width}}" for word, width in zip(header, widths)).rstrip())
+    lines.append("  ".join("-" * width for width in widths))
+    for row in rows:
+        lines.append("  ".join(f"{word:{width}}" for word, width in zip(row, widths)).rstrip())
+    with open(path, "w") as chan:
+        chan.write("\n".join(lines) + "\n")
+    print(f"check_spares: wrote {path} with {len(rows)} spare cells")
+
+
+def spare_order(name):
+    parts = name.split("_")
+    return (parts[1], int(parts[2]), -1 if parts[3] == "tie" else int(parts[3]))
 
 
 if __name__ == "__main__":
