@@ -20,7 +20,7 @@ include flow/pictures.mk
 
 # Run the checks that CI runs
 test: unit signoff-bench signoff-eco1-bench signoff-1g-bench bench-lanes4 check-place equiv-place early \
-		check-floorplan g1-equiv-place g1-early
+		check-floorplan g1-equiv-place g1-early g1-check-spares-place
 	@echo "test: every check passed"
 
 # Judge the lock, the design description and the testbench
@@ -75,7 +75,7 @@ eco1-checks: eco1-schedule eco1-check eco1-equiv
 # settings read.
 .PHONY: g1-checks g1-schedule
 
-g1-checks: g1-schedule g1-bench g1-equiv
+g1-checks: g1-schedule g1-bench g1-equiv g1-check-spares
 	$(MAKE) check-clock-slew CLOCK_SLEW_PARASITICS=$(BUILD)/signoff/ire_1g/parasitics
 	$(MAKE) own-checks OWN_BUILD=$(G1_DIR) OWN_NETLIST=$(G1_PNR)/final.v \
 		OWN_CHAINS=$(G1_PNR)/scan_chains_cts.txt
@@ -115,18 +115,19 @@ eco1-picture: $(PNR_DIR)/final.def $(ECO_PNR_DIR)/final.def scripts/eco_picture.
 	$(PYTHON_EXE) scripts/eco_picture.py --before $(PNR_DIR)/final.def --def $(ECO_PNR_DIR)/final.def \
 		--lefs $(ECO_PNR_DIR)/final_lefs.txt --width 800 -o doc/layout_eco1.png
 
-# Hand off releases 1.1 and 1.2, the 1 GHz grade, beside release 1.0
-.PHONY: handoff-1.1 handoff-1.2
+# Hand off release 1.1 and release 1.3, the 1 GHz grade with spare cells,
+# beside release 1.0. Release 1.2 is built from its own commit.
+.PHONY: handoff-1.1 handoff-1.3
 
 ifeq ($(HANDOFF_LAYOUT),)
-handoff: handoff-1.1 handoff-1.2
+handoff: handoff-1.1 handoff-1.3
 endif
 
 handoff-1.1: eco1
 	$(MAKE) handoff HANDOFF_LAYOUT=eco1
 
-handoff-1.2: g1-final
-	$(MAKE) handoff HANDOFF_LAYOUT=g1 HANDOFF_RELEASE=1.2
+handoff-1.3: g1-final
+	$(MAKE) handoff HANDOFF_LAYOUT=g1 HANDOFF_RELEASE=1.3
 
 # Run the patched testbench on the patched RTL
 eco1-bench: eco-sources

@@ -3,11 +3,11 @@
 # Layout to hand off. By default the views of $(BUILD)/pnr go to
 # $(BUILD)/handoff. HANDOFF_LAYOUT=eco1 takes those of $(BUILD)/eco1/pnr
 # instead and writes $(BUILD)/handoff-1.1, HANDOFF_LAYOUT=g1 those of the
-# 1 GHz grade in $(BUILD)/g1/pnr for $(BUILD)/handoff-1.2, and another layout
+# 1 GHz grade in $(BUILD)/g1/pnr for $(BUILD)/handoff-1.3, and another layout
 # needs its HANDOFF_RELEASE as well. The layout's folder must hold the names
 # that the finishing stage writes.
 HANDOFF_LAYOUT ?=
-HANDOFF_RELEASE ?= $(if $(filter eco1,$(HANDOFF_LAYOUT)),1.1,$(if $(filter g1,$(HANDOFF_LAYOUT)),1.2))
+HANDOFF_RELEASE ?= $(if $(filter eco1,$(HANDOFF_LAYOUT)),1.1,$(if $(filter g1,$(HANDOFF_LAYOUT)),1.3))
 ifneq ($(HANDOFF_LAYOUT),)
 ifeq ($(HANDOFF_RELEASE),)
 $(error HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) needs HANDOFF_RELEASE, the release that its views make up)
@@ -24,6 +24,7 @@ endif
 ifeq ($(HANDOFF_LAYOUT),g1)
 HANDOFF_SETTINGS ?= flow/settings_1g.tcl
 HANDOFF_SDC_func ?= constraints/ire_1g_func.sdc
+HANDOFF_SPARES := spare_cells.txt
 endif
 HANDOFF_SETTINGS ?= $(PNR_SETTINGS)
 HANDOFF_SDC_func ?= constraints/ire_func.sdc
@@ -42,7 +43,7 @@ HANDOFF_CORNERS := ss ff
 
 HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),ire_$(mode)_$(corner)))
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,ire.gds ire.lef ire.v ire_ss.spef ire_ff.spef \
-	$(addsuffix .lib,$(HANDOFF_MODELS)) ire_func.sdc ire_shift.sdc skew_schedule.rst)
+	$(addsuffix .lib,$(HANDOFF_MODELS)) ire_func.sdc ire_shift.sdc skew_schedule.rst $(HANDOFF_SPARES))
 
 .PHONY: handoff handoff-views handoff-lef handoff-sdc check-handoff-sdc check-liberty check-lef check-scan-table
 
@@ -61,7 +62,8 @@ handoff-views: $(HANDOFF_FILES) check-handoff-sdc check-liberty check-lef check-
 		$(foreach corner,$(HANDOFF_CORNERS),ire_$(corner).spef:final:$(HANDOFF_VIEWS)/final_$(corner).spef:copy) \
 		$(foreach view,$(HANDOFF_MODELS),$(view).lib:final:$(HANDOFF_VIEWS)/$(view).lib:copy) \
 		$(foreach mode,$(HANDOFF_MODES),ire_$(mode).sdc:handoff-sdc:$(HANDOFF_SDC_$(mode)):made) \
-		skew_schedule.rst:committed:doc/skew_schedule.rst:copy
+		skew_schedule.rst:committed:doc/skew_schedule.rst:copy \
+		$(if $(HANDOFF_SPARES),spare_cells.txt:check-spares:$(HANDOFF_VIEWS)/final.def:made)
 	@echo "handoff: $(HANDOFF_DIR) holds every view, and every check passed"
 
 define handoff_copy
@@ -91,6 +93,11 @@ $(HANDOFF_DIR)/ire.lef: $(HANDOFF_VIEWS)/ire.lef $(HANDOFF_VIEWS)/final_lefs.txt
 
 $(HANDOFF_DIR)/skew_schedule.rst: doc/skew_schedule.rst
 	$(handoff_copy)
+
+# Table of the spare cells, written by their check of the final DEF
+$(HANDOFF_DIR)/spare_cells.txt: $(HANDOFF_VIEWS)/final.def scripts/check_spares.py $(HANDOFF_SETTINGS)
+	@mkdir -p $(@D)
+	python3 scripts/check_spares.py --def $< --settings $(HANDOFF_SETTINGS) --table $@ || { rm -f $@; exit 1; }
 
 # Resolve each mode's port references as the project's constraints do, in
 # the routed layout at each corner alone and at both together
