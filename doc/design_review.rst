@@ -467,3 +467,186 @@ specification counts them from run signoff-9. Setup into the macros, with
 cell area. The register crossing and the pass-through, in which nothing but
 the crossing's own bound depends on the ``clk_core`` period. The static
 drop, estimated at about 1.65% with the power of 1 GHz.
+
+Spare cells and the grade's clock tree
+--------------------------------------
+
+The specification's section on spare cells was reviewed with its
+implementation in the placement stage, the grade's settings and the spare
+cell check, together with the grade's clock tree as built after the review
+of the 1 GHz grade (the trunks' own root buffer and the schedule of 52 ps at
+SS and 33 ps at FF). The cases were worked on the trial layout g1-spares-1,
+the grade with its 32 spare groups, and on release 1.2 (run signoff-10). The
+sign-off of the trial layout was not available, so every figure of the trial
+layout is timed on the layout's own extraction, and a change made in a case
+is timed on placement estimates before and after it. The figures of release
+1.2 are on its own extraction unless the sign-off is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The trial layout g1-spares-1 fails the schedule check at SS. Five
+       accumulator macros miss the 15 ps rule, column 3 banks 0 and 2 by
+       +21.0 and +22.1 ps (73.0 and 74.1 ps early against 52 ps) and column 0
+       banks 0, 2 and 3 by -16.2, -15.1 and -15.4 ps. The check reads
+       ``schedule: accumulator worst macro
+       u_accum.g_column[3].g_bank[2].u_macro.u_macro 22.1 ps from the plan
+       FAIL`` on the routed layout, and the final layout's own extraction gives
+       the same 22.1 ps. At FF the worst macro is 13.1 ps from
+       the plan. The tree stage had already printed ``accumulator macro
+       buffers on a new trial route, 21.2 ps off at worst``, against 5.6 ps on
+       release 1.2, and went on. The spare flip-flops move the register mean
+       by 0.02 ps, so the miss comes from the tuning on the new placement.
+       Column 0's trunk now taps the root net and reads 82.8 ps at its input,
+       against 71.7 ps on ``macro_root_net`` in release 1.2. The
+       specification's claim that the schedule keeps its plan because the
+       spares join no scheduled group does not hold, since the tuning's
+       reach depends on the placement (run g1-layout-4).
+     - serious
+     - The tuning had judged a setting by the worst macro and a tenth of the
+       group mean's error, so a trunk whose macros were not the worst chose
+       by the mean alone (column 1's trunk at a BUFx4f). It now also charges
+       half the root mean square of every macro's error, and the stage stops
+       when a macro ends over 15 ps from its plan on the trial route. The
+       specification says that the schedule is judged again on every
+       layout.
+     - Run g1-spares-2 (4.2 ps on the trial route, 3.4 ps at SS and 4.0 ps
+       at FF routed) and ``make g1-checks`` (``g1-schedule``) on release
+       1.3.
+   * - S2
+     - The merge cluster is out of reach of the grant. Its four groups stand
+       16.6 to 24.7 um from the nearest of the head, tail, entry_valid and
+       credit registers and 47 to 54 um from them on average, and 22.3 to
+       30.0 um from ``eg_valid``. The placement step printed ``region merge,
+       72 registers, 42.8 um from them on average``. The reach check passes
+       with 12.4 um only because the ``egress_*`` registers run from 2.8 to
+       73.6 um up the core. The grant's slack makes up for it. One AND2 of
+       the cluster put in front of ``eg_valid`` (25 um away) moves its SS
+       slack from +443.5 to +385.3 ps, and one in front of the egress clock
+       gate's enable (23.7 um) from +336.1 to +288.2 ps.
+     - minor
+     - The specification gives the cluster's distance from the grant's
+       registers and says that a change of the grant pays for the wire out
+       of the grant's slack, about 290 ps after one spare gate. The reach
+       check still counts the egress registers, beside which the cluster
+       stands, and no free place lies nearer the grant outside the tile
+       channels.
+     - --
+   * - S3
+     - The specification prices a spare gate and its wire at about 20 to
+       30 ps at SS. That is the gate beside its load alone. On the trial
+       layout one AND2 costs 21.7 ps at 1.3 um (``u_regs.drop_count[45]``),
+       36.4 ps at 7.5 um (``u_timeout.pointer[1]``, +61.8 to +25.4 ps), 47.5
+       ps on the 21.2 um read-back net of case S4 and 56.0 ps at 24.6 um. The
+       last is the worst ``clk_core`` endpoint at SS,
+       ``u_accum.g_lane[3].u_lane.g_adder[2].l3_total[11]``, +41.7 ps routed,
+       whose nearest usable spare is the spread group 7. It goes from +26.4
+       to -29.6 ps on the estimate.
+     - minor
+     - The specification gives about 20 ps for the gate and 1.5 ps for each
+       um to it, so about 45 ps at the reach of 15 um, and says that every
+       path of release 1.2 under 30 ps ends in the accumulator's lanes,
+       where no spare stands.
+     - --
+   * - S4
+     - ECO 1 in spare cells is undercounted. ``drop_mask`` resets to
+       ``7'h7F``, so each bit needs a set term beside its multiplexer. The
+       masked drop selects one of eight bits by the 3-bit ``event_class``,
+       which takes seven two-way multiplexers and three inverters, not about
+       5 gates. Counted so, ECO 1 takes 7 flip-flops and about 45 gates, 21
+       of them multiplexers (write, read-back and select), against 12 AO22
+       and 6 AO32 in the six groups of the registers and crossing clusters.
+       The claim that these groups lie within 15 um of the engine and read
+       data registers holds only for the nearest groups. The registers
+       groups stand 11.6 to 20.6 um from ``int_enable`` and 7.9 to 23.9 um
+       from ``xrdata``.
+     - minor
+     - The specification's table now counts the set terms and the class
+       selection, about 45 gates, and the engine registers' cluster has six
+       groups, so that the register port's two clusters hold 16
+       flip-flops and 24 AO22 and AO32 gates. The groups' distances from the
+       read data and interrupt registers are given as measured.
+     - ``make g1-check-spares`` (groups by cluster) in ``make signoff``.
+   * - S5
+     - The spare cell check is weaker than its messages. ``inputs tied``
+       accepts a spare input on any group's tie cell, though it reports
+       "its group's tie cell". The keep-out test reads only the row of a
+       cell's lower edge and leaves out the macro halos and the soft
+       blockages that the placement step keeps clear. The region's registers
+       include clock gates (``ICG``). Don't-touch is not checked at all. On
+       the trial layout it is as planned (704 gates and 32 tie nets marked,
+       the 64 flip-flops free). The bad copy fails only ``inputs tied``,
+       ``keep-outs`` and ``reach``, so ``clocks``, ``outputs open``, ``fixed``
+       and ``group contents`` have never been seen to fail.
+     - minor
+     - The check now takes only the cell's own group's TIELOx1, tests the
+       cell's whole box against the tile channels, macro halos, placement
+       blockages and strips, and its edited copy must fail on each of its
+       nine verdicts (a group renamed, a spare moved, an input untied, a
+       cell swapped, a spare left unfixed, an output loaded, a flip-flop's
+       clock taken off). Don't-touch is not in the DEF and stays unchecked
+       by it. The specification says that a region's registers include its
+       clock gates.
+     - ``make g1-check-spares``, each verdict seen to fail on the edited
+       copy.
+   * - S6
+     - The grade's clock pin loads 12.56 to 13.74 fF on release 1.2, of which
+       9.21 fF is wire from the north edge port to the two BUFx24 roots at
+       (72.1, 71.6) um and 3.35 to 4.53 fF the two inputs. Release 1.1's pin
+       carries 6.27 fF of wire and one BUFx12f (2.26 fF) at (73.1, 93.2) um.
+       The 21.6 um longer wire gives 2.9 fF of the difference and the second
+       root 2.3 fF. Run g1-layout-5 took the second cell for the only cause
+       and put one buffer in front of both roots, which leaves the wire.
+     - minor
+     - Run g1-lib-1 found the wire to be the whole cause: the check's driver
+       times later on the model's lumped pin load than on the wire. Each
+       clock pin now drives a BUFx12f beside it, put in once the trunks are
+       tuned, so that the tree keeps its tuning.
+     - Run g1-lib-1 and the hand-off's timing model check of release 1.3.
+
+The review found the following sound. The spare flip-flops on the tree of
+the trial layout, whose latency at SS lies between 214.2 and 226.2 ps (mean
+219.9 ps) inside the registers' 209.0 to 228.7 ps (mean 217.6 ps), and at FF
+between 128.6 and 140.0 ps inside 126.0 to 141.2 ps. The tree's skew outside
+the scheduled groups is 19.7 ps at SS and 15.2 ps at FF with and without
+them, and no macro's offset moves by more than 0.1 ps when they leave the
+mean. A spare flip-flop given its D from the nearest register
+(``u_regs.sent_down_count[18]``, 2.2 um away) is clocked 0.9 ps after it at
+FF and keeps +16.3 ps of hold. A new register bit in the engine registers'
+cluster, written from the crossing and read back into ``xrdata[0]`` through
+the crossing cluster over 21.2 um of wire, keeps +777.2 ps of setup at SS
+and +41.6 ps of hold at FF at its flip-flop, and ``xrdata[0]`` keeps +341.6
+ps and +37.3 ps. The keep-outs, the ties and the fixed status, which the
+check passes on the trial layout. Each TIELOx1 drives the 53 inputs of its
+own group within 2.8 um, and neither Liberty nor the constraints limit
+fanout. The density near the groups, at most 62.4% of the free area in a 10
+um window (spread group 15) against 60.7% at the same place in release 1.2
+and a core mean of 42.2%. The spares add about 2.8 points in such a window.
+The static drop, since the worst window around a group reads 6.45 mV (the
+crossing cluster) against the worst node of 11.09 mV, 119 um away, on
+release 1.2's sign-off analysis (run signoff-10), and every group lies
+within 2.6 um of an M5 strap. The spread groups, 11 of 16 at the edge of the
+free core, still have 146 to 458 registers within 15 um. On release 1.2
+every scheduled macro lies within 5.3 ps of the plan at SS and 4.6 ps at FF,
+the trunks' root net holds its inputs to 84.2 ps of slew at worst
+(``macro_trunk_6``) and ``macro_root`` drives its three trunks with 27.9 ps.
+On the trial layout the root net's worst input reads 69.7 ps and the tree's
+root level changed shape without the spares joining it (the root drives 12
+pins against 13).
+
+The review did not run the sign-off of the trial layout, nor shift mode and
+the scan checks on it. A sign-off of the trial layout afterwards (run
+g1-spares-1) passed the equivalence and RTL checks with the 64 spare
+flip-flops that the synthesized netlist lacks, and the structure check with
+the spares' open outputs, with no entry for the spares in the grade's
+configuration. The power of the leaf buffers that the spare flip-flops add
+(a leaf such as ``clknet_leaf_38_clk_core`` drives nine spare flip-flops and
+one register) is in the sign-off's power figure and was not measured
+apart.

@@ -410,8 +410,14 @@ What changes
   that the change left out of date (run cts-grt-1). The tuning charges
   1000 ps of error to any trunk or macro buffer setting whose slew passes
   90 ps, so that it takes one only where every setting does, and sizes the
-  macro buffers a last time on a new global route. The 900 MHz trees are
-  built as before.
+  macro buffers a last time on a new global route. From release 1.3 the
+  tuning also charges every macro's distance from its plan, beside the
+  worst macro's, so that a trunk whose macros are not the worst still
+  serves its own (run g1-spares-2), and once the trunks are tuned each
+  clock pin gets a BUFx12f beside it, which drives the roots. A timing
+  model can give the wire from the pin to roots in the middle of the block
+  only as a lumped pin load, on which a driver outside times later than on
+  the wire itself (run g1-lib-1). The 900 MHz trees are built as before.
 * The skew schedule, below.
 
 Slack to find
@@ -521,13 +527,14 @@ Where they stand
 Groups stand in clusters beside the logic that changes most, and the rest
 are spread over the core. The placement step finds each cluster's region by
 its registers in the first global placement and puts the cluster at the
-free point nearest to them on average. The groups of a cluster stand on a
-ring of 5 um radius around that point, and clusters stay 12.5 um apart.
+free point nearest to them on average. A region's registers are its
+flip-flops and clock gates. The groups of a cluster stand on a ring of 5 um
+radius around that point, and clusters stay 12.5 um apart.
 
 ============= ===================================================== ======
 Cluster       Registers of the region                               Groups
 ============= ===================================================== ======
-registers     Engine registers and counters (``u_regs``)            4
+registers     Engine registers and counters (``u_regs``)            6
 crossing      Both sides of the register crossing (``u_ahb.x*``,    2
               ``u_regs.x*`` and their synchronizers)
 merge         Grant, queue pointers, credits and egress registers   4
@@ -544,15 +551,18 @@ the north mouth above the slot tile, where the accumulator buses, the lanes
 and the payload bits run, nor in the pass-through strips, nor within a
 macro's halo. The merge's grant and queue pointers sit in the tile channels,
 so its cluster stands in the south band below them, beside the egress
-registers. Each spare of a cluster must lie within 15 um of a register of
-its region.
+registers, and 17 to 25 um from the grant's own pointer, valid and credit
+registers (trial layout g1-spares-1). A change of the grant therefore pays
+for that wire out of the grant's slack, which was about 290 ps after one
+spare gate on that layout. Each spare of a cluster must lie within 15 um of
+a register of its region.
 
-The 32 groups hold 768 cells of 88.6 um2, 64 of them flip-flops. A change
-near the register port can use the six groups of the registers and crossing
-clusters: 12 flip-flops, 12 multiplexers and 6 AO32 gates, 24 inverters, and
-about 70 other gates. Each other cluster gives a change of up to 6 or 8
-flip-flops and 40 to 60 gates, and each spread group 2 flip-flops and 20
-gates within its reach.
+The 34 groups hold 816 cells of 94.2 um2, 68 of them flip-flops. A change
+near the register port can use the eight groups of the registers and
+crossing clusters: 16 flip-flops, 16 AO22 and 8 AO32 gates as multiplexers,
+8 AOI22 and 8 OAI22 gates, 32 inverters and about 90 other gates. Each other
+cluster gives a change of up to 6 or 8 flip-flops and 40 to 60 gates, and
+each spread group 2 flip-flops and 20 gates within its reach.
 
 Clock, scan and the flow
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -560,13 +570,16 @@ Clock, scan and the flow
 The spare flip-flops hang on ``clk_core``. A flip-flop whose clock pin is
 tied is an unclocked register to the timing's setup check, which the
 sign-off requires clean, and its clock would then have to be wired to a
-leaf by the change anyway. The tree builder takes them as sinks of the
+leaf by the change anyway. On the trial layout g1-spares-1 the spares'
+clock latency lies inside the registers' spread at SS and FF. The tree builder takes them as sinks of the
 register tree. Their 64 clock pins add about 31 fF to the tree (0.49 fF
 each in the kit's Liberty), against about 1,300 sinks, so skew and
 insertion should move within the tree's own spread. The scheduled groups
-are the macros, which the spares do not join, so the schedule keeps its
-plan. The clock power of the spares is measured with the rest on the
-workload. A change
+are the macros, which the spares do not join. The spares do change the
+placement, though, and with it the tree that the macros' trunks are tuned
+on, so the schedule is judged again on every layout and the clock-tree
+stage stops when a macro ends over 15 ps from its plan on the trial route.
+The clock power of the spares is measured with the rest on the workload. A change
 that needs a flip-flop on another clock moves its clock pin to a leaf of
 that clock, in metal.
 
@@ -583,32 +596,41 @@ and routing work around them, and fill goes into the gaps around them. The
 flow places no decap cells.
 
 At release 1.2 the placed utilization is 58.2% (run signoff-10). The spares
-add 88.6 um2, 0.43% of the core, in the same outline, so the standard cells
+add 94.2 um2, 0.46% of the core, in the same outline, so the standard cells
 of the function keep the density that they had, and the cell count and
 utilization are given with and without spares.
 
 ECO 1 in spare cells
 ~~~~~~~~~~~~~~~~~~~~
 
-ECO 1 added a seven-bit mask register, its read-back and one changed status
-condition. Mapped by hand onto spare functions it takes:
+ECO 1 added a seven-bit mask register that resets to ``7'h7F``, its
+read-back and a changed status condition, which takes the mask bit of the
+dropped beat's class. Mapped by hand onto spare functions it takes:
 
 ================================================ ===================================
 Part                                             Spare cells
 ================================================ ===================================
-Seven mask bits with their write enable          7 flip-flops, 7 multiplexers,
-                                                 7 inverters (the flops have only QN)
+Seven mask bits with write enable and set        7 flip-flops, 7 multiplexers,
+                                                 7 inverters (the flops have only
+                                                 QN), 7 set gates
 Read-back of the mask onto ``xrdata[6:0]``       7 multiplexers or AO32
 Address decode of the new register               about 3 NAND and NOR gates
-Masked drop condition of ``int_status[1]``       about 5 gates
+Selection of the class's mask bit (three bits)   7 multiplexers, 3 inverters
+Masked drop condition of ``int_status[1]``       about 4 gates
 ================================================ ===================================
 
-That is 7 flip-flops and about 30 gates, within the 12 flip-flops and
-about 130 gates of the registers and crossing clusters, which lie within
-15 um of the engine registers and the read data registers. A change of this
-kind is covered. Not covered are a change of more than about 12 flip-flops
-or 130 gates at the register port, any change to the accumulator's lanes or
-buses (64 bits a tile, and no spares in their channels), to a macro, a port
-or the clock trees' structure, and a change whose new stage would land on a
-path with less slack than a spare gate and its wire cost, about 20 to 30 ps
-at SS.
+That is 7 flip-flops and about 45 gates, 21 of them multiplexers, within the
+16 flip-flops and 24 multiplexers of the registers and crossing clusters.
+Their groups stand 8 to 24 um from the read data and interrupt registers
+that such a change touches (trial layout g1-spares-1, with four register
+groups), which a new register bit's paths meet with hundreds of picoseconds
+of setup to spare. A change of this kind is covered. Not covered are a
+change of more than about 16 flip-flops or 24 multiplexers at the register
+port, any change to the accumulator's lanes or buses (64 bits a tile, and
+no spares in their channels), to a macro, a port or the clock trees'
+structure, and a change whose new stage lands on a path with less slack
+than a spare gate and its wire cost. On the trial layout that cost was
+about 20 ps for the gate beside its load and about 1.5 ps more for each um
+of wire, 45 ps at the reach of 15 um. Every ``clk_core`` path of release 1.2
+with less than 30 ps at SS ends in the accumulator's lanes, and outside the
+accumulator the trial layout has no ``clk_core`` path under 74.8 ps.

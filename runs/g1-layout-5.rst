@@ -26,3 +26,9 @@ against a plan of 52 ps. The buffer was withdrawn, and the grade stays as
 signed off by run signoff-1g-1. The failing model check of release 1.2
 stands among the open items, with its cause not found. The run's layout
 was not signed off.
+
+Correction: run g1-lib-1 found the cause. The ideal clock edge of the
+second trial above was given by ``set_input_transition 0`` on top of the
+constraints' driving cell, which the timer ignores, so the driver was never
+taken out. The driver's delay on the long wire from the pin to the roots is
+the whole difference.
