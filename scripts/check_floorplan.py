@@ -142,20 +142,25 @@ def check_outline(settings, design, masters):
 
     cell_area = 0.0
     macro_area = 0.0
-    for item in design["components"].values():
+    spare_area = 0.0
+    for name, item in design["components"].items():
         master = masters[item["master"]]
         area = master["size"][0] * master["size"][1]
         if master["class"].startswith("BLOCK"):
             macro_area += area
         elif "WELLTAP" not in master["class"] and not item["master"].startswith(("FILLER", "DECAP")):
             cell_area += area
+            if name.startswith("spare_"):
+                spare_area += area
     utilization = (cell_area + macro_area) / (width * height)
     low = float(settings["core_utilization"]) - 0.02
     high = float(settings["utilization_max"])
     report("utilization", low <= utilization <= high,
            f"{100 * utilization:.1f}% of {width * height:.0f} um2 "
            f"({cell_area:.0f} um2 of cells, {macro_area:.0f} um2 of macros), "
-           f"allowed {100 * low:.0f}% to {100 * high:.0f}%")
+           + (f"{100 * (cell_area - spare_area + macro_area) / (width * height):.1f}% without the "
+              f"{spare_area:.1f} um2 of spare cells, " if spare_area else "")
+           + f"allowed {100 * low:.0f}% to {100 * high:.0f}%")
     return (x0, y0, x1, y1)
 
 
@@ -475,7 +480,9 @@ def check_chains(settings, design, masters, path):
             problems.append(f"chain {index} does not end at scan_out[{index}]")
         if flops and samples_other_domain(flops[-1]):
             problems.append(f"chain {index} ends on a synchronizer's first stage {flops[-1]}")
-    missing = [name for name in domain_of if seen[name] != 1]
+    # Spare flip-flops stand off the chains until a change links them in
+    spares = [name for name in domain_of if name.startswith("spare_") and seen[name] == 0]
+    missing = [name for name in domain_of if seen[name] != 1 and name not in spares]
     if missing:
         problems.append(f"{len(missing)} scan flops are on no chain or on several (first {missing[0]})")
     unswapped = [name for name, item in components.items()
@@ -485,7 +492,8 @@ def check_chains(settings, design, masters, path):
     lengths = [len(chain["flops"]) for chain in chains.values()]
     report("scan chains", not problems,
            "; ".join(problems[:5]) if problems else
-           f"{len(chains)} chains, one domain each, {min(lengths)} to {max(lengths)} flops (limit {limit})")
+           f"{len(chains)} chains, one domain each, {min(lengths)} to {max(lengths)} flops (limit {limit})"
+           + (f", {len(spares)} spare flip-flops off the chains" if spares else ""))
 
 
 def main():
