@@ -120,7 +120,88 @@ tolerance of 3 ps, in both modes. The cause is not found. The grade's
 ``clk_core`` pin loads 13.7 fF, against 8.5 fF in release 1.1, because both
 the register tree's root and the macro trunks' root hang on it. Time the
 clock-to-output and setup arcs of release 1.2 with 4 ps of margin, or time
-the block flat from its netlist and SPEF.
+the block flat from its netlist and SPEF. Run g1-lib-1 later found the
+cause, the check's driver on the long wire from the pin to the roots, which
+release 1.3 removes.
+
+Release 1.3 (1 GHz grade with spare cells)
+------------------------------------------
+
+Release 1.3 is the 1 GHz grade laid out again with spare cells, so that a
+later change of a few tens of gates and a few flip-flops can be made in
+the metal and via layers alone. Its function, registers, constraints,
+outline, pins and supply straps are those of release 1.2, and it replaces
+release 1.2 wherever that was used. Take every view from
+``build/handoff-1.3``.
+
+What changes against release 1.2:
+
+* Clock pins. Each clock pin now drives one BUFx12f beside it, which drives
+  the tree's roots. The pin loads one cell over a short wire, and the
+  timing models' port arcs now agree with the block's own timing within
+  1.5 ps, so release 1.2's advice of 4 ps of margin no longer applies.
+  ``clk_core`` reaches its registers in 210.4 to 229.1 ps at SS (mean
+  219.1) and 129.0 to 145.5 ps at FF (mean 137.9), and ``clk_pkt`` in
+  137.2 to 146.1 ps and 84.7 to 94.2 ps, on the layout's own extraction.
+  Balance the quadrant's trees to these means.
+* Port hold. The routed repair now gives every input port at least 12 ps
+  of hold at FF by the sign-off's own timing (+12.5 ps at worst, on
+  ``in_header[17]``), against +3.2 ps in release 1.2.
+* Spare cells, below, and their table ``spare_cells.txt`` in the hand-off
+  set.
+
+========================================== ================ ================
+Figure                                     Release 1.2      Release 1.3
+                                           (signoff-10)     (signoff-11)
+========================================== ================ ================
+Placed standard cells                      41,253           41,851, of them
+                                                            816 spares
+Standard-cell area (um2)                   6,105.8          6,170.4
+Setup slack, func SS (ps)                  +23.5            +61.1
+Hold slack, func and shift FF (ps)         +3.2             +9.0
+Worst port, hold at FF (ps)                +3.2             +12.5
+Power on the workload (mW)                 205.7            205.9
+Static drop, worst rail                    1.58%            1.59%
+========================================== ================ ================
+
+Spare cells
+~~~~~~~~~~~
+
+The block holds 34 spare groups of 24 cells, 816 cells in all. Each group
+has four inverters (INVx1, INVx3), two BUFx2, two NAND2x1, two NOR2x1, one
+AND2x2, two OR2x2, one AOI22x1, one OAI22x1, two AO22x1 for use as
+multiplexers (the kit has no multiplexer cell), one AO32x1, one OA22x2, one
+XOR2x1, two scan flip-flops (SDFHx1), a spare TIEHIx1 and the TIELOx1 that
+ties the group. Every input is tied low by the group's own TIELOx1
+(``spare_REGION_N_tie``), the flip-flops' D, SI and SE included, and every
+output is open. The spare flip-flops are clocked by ``clk_core`` leaves and
+sit on no scan chain. All spare cells are fixed in place.
+
+================ ====== ============================================= =================
+Region           Groups Where                                         Near
+================ ====== ============================================= =================
+``registers``    6      East, around (146, 101) um                    Engine registers
+``crossing``     2      East, around (152, 86) um                     Register crossing
+``merge``        4      South band, around (80, 5) um                 Egress registers,
+                                                                      merge grant
+``slot``         3      North band, around (89, 119) um               Slot control
+``timeout``      3      North band, around (74, 122) um               Timeout scanner
+``spread``       16     The free core, each as far from the others as Any logic near
+                        it can be
+================ ====== ============================================= =================
+
+``spare_cells.txt`` gives each spare's instance, function, cell, place and
+region. No spare stands in the accumulator's tile channels, the
+pass-through strips or a macro's halo. A change in metal alone can use any
+spare by cutting its inputs from the tie net and wiring its output to its
+loads. A spare flip-flop that joins another clock has its clock pin moved
+to a leaf of that clock, and one that must be tested is linked into a scan
+chain by the same change. Near the register port, the eight groups of the
+``registers`` and ``crossing`` regions hold 16 flip-flops and 24 gates that
+serve as multiplexers. On the routed layout a spare gate beside its load
+costs about 20 ps at SS, and about 1.5 ps more for each um of wire to it.
+The specification's section on spare cells gives what such a change can
+and can't cover.
 
 Views
 -----
@@ -162,13 +243,15 @@ Views
        doc/skew_schedule.rst.
 
 ``make handoff`` builds ``build/handoff/`` (release 1.0),
-``build/handoff-1.1/`` (release 1.1) and ``build/handoff-1.2/`` (release
-1.2, the 1 GHz grade, from its own constraints and settings) from committed
-files. Each holds
+``build/handoff-1.1/`` (release 1.1) and ``build/handoff-1.3/`` (release
+1.3, the 1 GHz grade with spare cells, from its own constraints and
+settings) from committed files. Release 1.2's set is built from its own
+commit, as the README says. Each holds
 ``ire.gds``, ``ire.lef``, ``ire.v``, ``ire_ss.spef``, ``ire_ff.spef``,
 ``ire_func_ss.lib``, ``ire_func_ff.lib``, ``ire_shift_ss.lib``,
 ``ire_shift_ff.lib``, ``ire_func.sdc``, ``ire_shift.sdc`` and
-``skew_schedule.rst``, and ``manifest.txt`` lists each file with the target
+``skew_schedule.rst`` (release 1.3 also ``spare_cells.txt``), and
+``manifest.txt`` lists each file with the target
 that made it and its SHA-256 checksum. For each release the target also runs
 four checks, and writes the manifest only once all of them pass.
 
@@ -438,6 +521,20 @@ grows from 384 to 391 flops and so returns its input inverted from release
 
 Release 1.2, counted in the routed layout of the 1 GHz grade, whose scan
 shift simulation passed on all 20 chains:
+
+=============================================== ======== ========== ======================
+Chains                                          Domain   Flip-flops ``scan_out`` against
+                                                                    ``scan_in``
+=============================================== ======== ========== ======================
+0, 4, 9, 13                                     clk_core 384        true
+1, 2, 3, 5, 6, 7, 8, 10, 11, 12, 14, 15, 16, 17 clk_core 385        inverted
+18                                              clk_pkt  546        true
+19                                              hclk     113        inverted
+=============================================== ======== ========== ======================
+
+Release 1.3, counted in the routed layout of the 1 GHz grade with spare
+cells, whose scan shift simulation passed on all 20 chains, with the spare
+flip-flops on no chain:
 
 =============================================== ======== ========== ======================
 Chains                                          Domain   Flip-flops ``scan_out`` against
