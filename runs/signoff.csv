@@ -16,19 +16,19 @@ ire,timed_endpoints,34944
 ire,wire_length_um,346055
 ire_1g,bench_ingress_gbps,230.45
 ire_1g,bench_partial_latency_cycles,9
-ire_1g,cell_area_um2,6105.75
+ire_1g,cell_area_um2,6170.36
 ire_1g,core_area_um2,20403.6
 ire_1g,die_area_um2,21667
 ire_1g,excepted_endpoints,544
 ire_1g,exceptions,22
-ire_1g,hold_slack_ns,0.003188
+ire_1g,hold_slack_ns,0.008982
 ire_1g,max_delays_ns,15.952
 ire_1g,period_ns,1
-ire_1g,power_mw,205.701
-ire_1g,setup_slack_ns,0.023548
+ire_1g,power_mw,205.907
+ire_1g,setup_slack_ns,0.061094
 ire_1g,synth_cells,32888
 ire_1g,timed_endpoints,34972
-ire_1g,wire_length_um,346486
+ire_1g,wire_length_um,350376
 ire_eco1,bench_ingress_gbps,230.45
 ire_eco1,bench_partial_latency_cycles,9
 ire_eco1,cell_area_um2,6148.15
