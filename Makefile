@@ -115,6 +115,12 @@ eco1-picture: $(PNR_DIR)/final.def $(ECO_PNR_DIR)/final.def scripts/eco_picture.
 	$(PYTHON_EXE) scripts/eco_picture.py --before $(PNR_DIR)/final.def --def $(ECO_PNR_DIR)/final.def \
 		--lefs $(ECO_PNR_DIR)/final_lefs.txt --width 800 -o doc/layout_eco1.png
 
+# Draw the grade's routed layout with its spare cells in red
+.PHONY: g1-spares-picture
+g1-spares-picture: scripts/eco_picture.py
+	$(PYTHON_EXE) scripts/eco_picture.py --prefix spare_ --def $(G1_PNR)/final.def \
+		--lefs $(G1_PNR)/final_lefs.txt --width 800 -o doc/layout_spares.png
+
 # Hand off release 1.1 and release 1.3, the 1 GHz grade with spare cells,
 # beside release 1.0. Release 1.2 is built from its own commit.
 .PHONY: handoff-1.1 handoff-1.3

@@ -45,7 +45,8 @@ def read_components(def_path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--before", required=True, help="DEF of the layout that the change starts from")
+    parser.add_argument("--before", help="DEF of the layout that the change starts from")
+    parser.add_argument("--prefix", help="highlight the cells whose names begin so, in place of --before")
     parser.add_argument("--def", dest="def_path", required=True, help="DEF of the changed layout")
     parser.add_argument("--lefs", required=True, help="file listing the LEFs of the layout")
     parser.add_argument("--width", type=int, default=900)
@@ -54,9 +55,14 @@ def main():
 
     sizes = read_sizes(args.lefs)
     die, cells = read_components(args.def_path)
-    _, released = read_components(args.before)
-    released = {cell[0] for cell in released}
-    added = {cell[0] for cell in cells if cell[0] not in released and not cell[1].startswith("FILLER")}
+    if bool(args.before) == bool(args.prefix):
+        raise SystemExit("eco_picture: FAIL give either --before or --prefix")
+    if args.prefix:
+        added = {cell[0] for cell in cells if cell[0].startswith(args.prefix)}
+    else:
+        _, released = read_components(args.before)
+        released = {cell[0] for cell in released}
+        added = {cell[0] for cell in cells if cell[0] not in released and not cell[1].startswith("FILLER")}
     if die is None or not cells or not added:
         raise SystemExit("eco_picture: FAIL no die, no cells or no added cells read")
 
