@@ -288,3 +288,62 @@ The record of each run is in the file named in the first column.
      - 0
      - 0
      - 41,253 cells, 20,404 core
+   * - `g1-hold-1 <g1-hold-1.rst>`_
+     - 2c0729f's layout, repair trials
+     - the port budgets' reference register chosen before extraction hid
+       7.8 ps of the port hold margin; repair extracts first
+     - +23.5 (sign-off, func SS)
+     - 0
+     - +6.3 (sign-off, func FF), ports +11.0
+     - 0
+     - 0
+     - --
+   * - `g1-lib-1 <g1-lib-1.rst>`_
+     - 2c0729f's layout, model trials
+     - the model check's driver on the long clock pin wire; a buffer at
+       each clock pin passes it within 1.45 ps
+     - +29.9 (routed repair)
+     - 0
+     - +6.0 (routed repair)
+     - 0
+     - 0
+     - --
+   * - `g1-spares-1 <g1-spares-1.rst>`_
+     - 6aa1316
+     - 32 spare groups; the schedule missed by 22.1 ps at SS, the sign-off
+       passed all but its record
+     - +51.5 (sign-off, func SS)
+     - 0
+     - +8.5 (sign-off, func FF)
+     - 0
+     - 0
+     - 42,118 cells, 768 spares
+   * - `g1-spares-2 <g1-spares-2.rst>`_
+     - acde8e8 and the tuning of 19bc1d8
+     - trunk tuning judged by every macro; schedule within 4.0 ps
+     - +37.2 (sign-off, func SS)
+     - 0
+     - +7.3 (sign-off, func FF)
+     - 0
+     - 0
+     - 42,225 cells, 768 spares
+   * - `signoff-1g-2 <signoff-1g-2.rst>`_
+     - 19bc1d8
+     - 34 spare groups, pin buffers, repair and tuning fixes; whole sign-off
+       with ``--record``, SIGNOFF PASS (layout g1-spares-3)
+     - +61.1 (sign-off, func SS)
+     - 0
+     - +9.0 (sign-off, func FF)
+     - 0
+     - 0
+     - 41,851 cells, 816 spares
+   * - `signoff-11 <signoff-11.rst>`_
+     - 5fb8008
+     - ``make signoff`` from a clean checkout, releases 1.0 and 1.1 and the
+       grade with spare cells, SIGNOFF PASS for all three
+     - +66.0, +66.0, +61.1 (sign-off, func SS)
+     - 0
+     - +9.1, +9.1, +9.0 (sign-off, func FF)
+     - 0
+     - 0
+     - 41,716, 41,848 and 41,851 cells
