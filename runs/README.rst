@@ -347,3 +347,14 @@ The record of each run is in the file named in the first column.
      - 0
      - 0
      - 41,716, 41,848 and 41,851 cells
+   * - `release-1.3 <release-1.3.rst>`_
+     - a235d8e
+     - release bars of the grade with spare cells on the build of
+       signoff-11, SIGNOFF PASS, and ``make handoff`` of releases 1.0, 1.1
+       and 1.3, every check passing
+     - +61.1 (sign-off, func SS)
+     - 0
+     - +9.0 (sign-off, func FF)
+     - 0
+     - 0
+     - 41,851 cells, 816 of them spares
