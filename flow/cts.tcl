@@ -222,7 +222,6 @@ proc member_error {latencies targets} {
     set count 0
     set sum_ss 0.0
     set sum_ff 0.0
-    set worst 0.0
     set squares 0.0
     set macros 0
     foreach item [concat {*}$latencies] {
@@ -232,15 +231,25 @@ proc member_error {latencies targets} {
         set sum_ff [expr {$sum_ff + $weight * $ff}]
         set error_ss [expr {$ss - [dict get $targets ss]}]
         set error_ff [expr {$ff - [dict get $targets ff]}]
-        set worst [expr {max($worst, abs($error_ss), abs($error_ff))}]
         set squares [expr {$squares + $error_ss * $error_ss + $error_ff * $error_ff}]
         incr macros
     }
+    set worst [worst_macro $latencies $targets]
     set mean [expr {max(abs($sum_ss / $count - [dict get $targets ss]), abs($sum_ff / $count - [dict get $targets ff]))}]
     if {![info exists ::cts_member_spread] || !$::cts_member_spread} {
         return [expr {$worst + 0.1 * $mean}]
     }
     expr {$worst + 0.1 * $mean + 0.5 * sqrt($squares / (2 * $macros))}
+}
+
+# Worst distance of any macro from its targets at SS and FF
+proc worst_macro {latencies targets} {
+    set worst 0.0
+    foreach item [concat {*}$latencies] {
+        lassign $item weight ss ff
+        set worst [expr {max($worst, abs($ss - [dict get $targets ss]), abs($ff - [dict get $targets ff]))}]
+    }
+    return $worst
 }
 
 proc present_latencies {members} {
@@ -442,14 +451,8 @@ if {[tune_members]} {
     estimate_parasitics -global_routing
     foreach entry $schedule {
         set group [lindex $entry 0]
-        set targets [group_targets $group]
-        set worst 0.0
-        foreach item $buffers($group) {
-            foreach macro [macro_latencies [lindex $item 1]] {
-                lassign $macro weight ss ff
-                set worst [expr {max($worst, abs($ss - [dict get $targets ss]), abs($ff - [dict get $targets ff]))}]
-            }
-        }
+        set latencies [lmap item $buffers($group) { macro_latencies [lindex $item 1] }]
+        set worst [worst_macro $latencies [group_targets $group]]
         puts [format "cts: %s worst macro %.1f ps from its plan on the trial route" $group $worst]
         if {$worst > 15} { error "cts: $group has a macro [format %.1f $worst] ps from its plan" }
     }

@@ -170,9 +170,10 @@ def main():
     print(f"check_spares: {args.def_path}, {len(cells)} components, {len(nets)} nets")
 
     spares = {name: cell for name, cell in cells.items() if name.startswith("spare_")}
-    function_cells = sum(1 for cell in cells.values() if not cell["master"].startswith(("FILLER", "DECAP", "TAPCELL")))
-    print(f"check_spares: {len(spares)} spare cells, {function_cells - len(spares)} other placed cells "
-          f"(fill, decaps and taps aside)")
+    standard_cells = sum(1 for cell in cells.values()
+                         if not cell["master"].startswith(("FILLER", "DECAP", "TAPCELL", "fake")))
+    print(f"check_spares: {len(spares)} spare cells, {standard_cells - len(spares)} other standard cells "
+          f"(fill and taps aside)")
 
     # Count by group and function
     groups = defaultdict(Counter)
@@ -267,8 +268,8 @@ def main():
                f"{len(members)} spares within {worst:.1f} um of the region's {len(points)} registers "
                f"(at most {reach:g}; farthest {worst_name})")
 
-    # Keep-outs: the accumulator's tile channels from mouth to mouth, and
-    # the pass-through strips
+    # Keep-outs: the accumulator's tile channels from mouth to mouth, the
+    # macros' halos, the placement blockages and the pass-through strips
     columns = defaultdict(list)
     pattern = re.compile(settings["accum_pattern"])
     left_banks = settings["accum_left_banks"].split()
