@@ -95,3 +95,175 @@ and runs three bad inputs that must fail: the released RTL compared with
 itself, a DEF with one released cell moved, and the repair with
 ``clk_core`` at 300 ps. The figures of the change are in run eco1-layout-1
 and its sign-off in run signoff-eco1-1.
+
+ECO 2: drop cause in metal (release 1.4)
+-----------------------------------------
+
+The change
+~~~~~~~~~~
+
+The new read-only engine register ``DROP_CAUSE`` (offset 0x154, reset 0)
+keeps the class of the drop that set ``INT_STATUS`` bit 1 in bits 2:0, and
+sets bit 3 when a further enabled drop arrives while that bit is set. The
+interface document gives the register and its same-cycle rules. The change
+is made on the 1 GHz grade alone, as release 1.4, in the metal and via
+layers of release 1.3's routed layout, on its spare cells. Releases 1.0 and
+1.1 have no spare cells and stay as they are.
+
+The RTL patch (``eco/eco2/``, applied by ``make eco2-sources`` on top of ECO
+1's patches into ``build/eco2/src``) changes only ``ire_regs``: four new
+registers ``drop_cause[3:0]`` with the engine reset, and the read data
+``xrdata[3:0]``, whose multiplexer gains word 0x055. With ``d`` the enabled
+drop (``event_drop`` and the mask bit of its class), ``c`` the clear of
+``INT_STATUS`` bit 1 and ``s`` that bit, the next state out of reset is:
+
+============ =============================================================
+Bits         Next state
+============ =============================================================
+2:0          the drop's class where ``d`` and (``c`` or not ``s``), 0 where
+             ``c`` alone, else held
+3            1 where ``d`` and ``s`` and not ``c``, 0 where ``c``, else held
+============ =============================================================
+
+Plan
+~~~~
+
+The logic is mapped by hand onto 29 spare cells of the registers and
+crossing clusters (25 gates and 4 flip-flops), taken near the released
+cells that they connect to. The connections are listed, pin by pin, in
+``flow/eco2_connections.txt``, which the ECO stage applies and the spare
+check holds the layout to. The cause bits are kept in true polarity, so the
+scan flip-flops' ``QN`` outputs go through an inverter each. Each next-state
+function equals the RTL's for every state, reachable or not, so that the
+equivalence proofs compare register by register.
+
+===================== ======== ==================================== ======================
+Instance              Cell     Inputs                               Output net
+===================== ======== ==================================== ======================
+spare_registers_2_14  OAI22x1  ``_10232_``, ``_10237_``,            ``eco2_drop_enabled``
+                               ``_10246_`` twice                    (``d``)
+spare_registers_2_12  OR2x2    ``_10238_`` (``c``), ``_00077_``     ``eco2_clear_or_idle``
+                               (``QN`` of ``int_status[1]``)
+spare_registers_2_7   NAND2x1  ``d``, ``eco2_clear_or_idle``        ``eco2_load_n``
+spare_registers_1_9   NOR2x1   ``net2916`` (engine reset),          ``eco2_load``
+                               ``eco2_load_n``
+spare_registers_2_8   NOR2x1   ``net2916``, ``_10238_``             ``eco2_no_clear``
+spare_registers_2_6   NAND2x1  ``d``, ``_00077_``                   ``eco2_first_n``
+spare_registers_2_10  AND2x2   ``eco2_no_clear``, ``eco2_first_n``  ``eco2_keep``
+spare_registers_2_2   INVx1    ``_07263_`` (``QN`` of class bit 2)  ``eco2_class_2``
+spare_registers_2_3   INVx3    ``_00077_``                          ``eco2_status`` (``s``)
+spare_registers_2_15  AO22x1   load and ``_10233_`` (class bit 0),  ``eco2_next_0``
+                               keep and cause bit 0
+spare_registers_2_16  AO22x1   load and ``_10235_`` (class bit 1),  ``eco2_next_1``
+                               keep and cause bit 1
+spare_registers_1_15  AO22x1   load and ``eco2_class_2``, keep and  ``eco2_next_2``
+                               cause bit 2
+spare_registers_2_17  AO32x1   ``eco2_no_clear``, ``d``, ``s``;     ``eco2_next_3``
+                               keep and cause bit 3
+spare_registers_1_21  SDFHx1   D ``eco2_next_0``                    ``eco2_cause_n_0``
+spare_registers_2_21  SDFHx1   D ``eco2_next_1``                    ``eco2_cause_n_1``
+spare_registers_1_20  SDFHx1   D ``eco2_next_2``                    ``eco2_cause_n_2``
+spare_registers_2_20  SDFHx1   D ``eco2_next_3``                    ``eco2_cause_n_3``
+spare_registers_1_2,  INVx1    ``eco2_cause_n_0`` to ``_3``         ``eco2_cause_0`` to
+2_0, 1_0, 2_1                                                       ``_3``
+spare_registers_4_6   NAND2x1  ``net2463`` (word bits 9:4 are       ``eco2_select_n_1``
+                               0x05), ``_09883_`` (bits 9:8 are 0
+                               and 1:0 are 01)
+spare_registers_5_11  OR2x2    ``_07339_`` (``QN`` of               ``eco2_select_n_2``
+                               ``xaddr[4]``), ``_09887_``
+                               (``xaddr[5]``)
+spare_registers_5_8   NOR2x1   ``eco2_select_n_1``,                 ``eco2_select`` (word
+                               ``eco2_select_n_2``                  0x055)
+spare_crossing_0_10   AND2x2   ``eco2_select``, ``_09865_`` (the    ``eco2_read_select``
+                               read strobe of ``xrdata``)
+spare_crossing_0_15,  AO22x1,  read select and cause bit *i*, the   ``eco2_read_data_0``
+crossing_0_17,        AO32x1,  released data input of ``xrdata[i]`` to ``_3``
+registers_5_15,       AO22x1,  on both inputs of the other term
+crossing_0_16         AO22x1
+===================== ======== ==================================== ======================
+
+The read path ORs the new bit into the data input of each ``xrdata[3:0]``
+flip-flop while the read strobe is high, since the released multiplexer
+reads 0 at word 0x055 and the flip-flop holds its value through the same
+input otherwise. Every input of a used spare is named in the list, so no
+used spare keeps a tie.
+
+The released nets that the change taps gain loads and keep their drivers.
+The four released data nets of ``xrdata[3:0]`` (``_09928_``, ``_09938_``,
+``_09950_``, ``_09961_``) are cut from the flip-flops, which take the new
+read data nets. ``_00346_``, the scan link from ``u_regs.drop_count[45]`` to
+``u_regs.drop_count[44]``, is cut at ``drop_count[44]`` (below). The five
+tie nets of the groups used lose the pins that the change takes. Every
+tapped net was routed on M1 to M4 in release 1.3, and the taps were chosen
+so. The engine reset is taken from ``net2916`` rather than from the buffer
+that drives the registers (``net2914``, routed up to M5), and bit 3 of the
+word from ``_09887_`` rather than from the flip-flop's ``QN`` (up to M6).
+
+The flip-flops are the spares' own, clocked since release 1.3 from the
+leaves ``clknet_leaf_65_clk_core`` and ``clknet_leaf_66_clk_core``, which
+also clock the neighbouring ``drop_count`` registers. They have no reset
+pin. The engine reset reaches them synchronously through ``eco2_load`` and
+``eco2_no_clear``, as it reaches ``int_status``, and ``hresetn`` does not
+reach them.
+
+Scan
+~~~~
+
+The four flip-flops are linked into chain 16 in metal, between
+``u_regs.drop_count[45]`` and ``u_regs.drop_count[44]``, both on leaf 66 and
+0.3 um from the straight line through the spares: ``drop_count[45]``,
+``spare_registers_2_20``, ``_2_21``, ``_1_21``, ``_1_20``,
+``drop_count[44]``. Their scan enables join ``scan_enable_leaf_net_215``,
+which drives two loads in release 1.3 and is routed on M1 to M4. The chain
+grows from 385 to 389 flops, an even number more, so its inversion parity
+stays. The link costs no cell and two released nets of the count below, and
+the scan shift simulation covers the new flip-flops through the chain list
+that the stage writes.
+
+Timing
+~~~~~~
+
+``make eco2-plan-timing`` times the joined netlist before routing, with
+release 1.3's extraction on every net that the change leaves alone and a
+placement estimate on the 54 nets that it touches (run eco2-plan-1). The
+least slacks of the new paths, in ps:
+
+========================== ========== ========== ========== =========== ===========
+End                        Setup SS   Setup FF   Hold SS    Hold FF     Hold FF
+                           (func)     (func)     (both)     (func)      (shift)
+========================== ========== ========== ========== =========== ===========
+Cause flip-flops, D        525.3      752.8      92.6       37.7        37.7
+Cause flip-flops, SI       851.4      907.3      39.0       13.5        13.5
+``drop_count[44]``, SI     875.7      921.1      44.0       16.4        16.4
+``xrdata[3:0]``, D         303.2      624.6      93.5       41.6        41.6
+========================== ========== ========== ========== =========== ===========
+
+Setup at SS in the func mode comes from the register crossing's 1 ns bound
+on the ``xaddr`` paths, and shift-mode setup has over 9 ns. The tapped nets
+reach released ends with at least 88.7 ps of setup at SS (through
+``_07263_``) and 21.2 ps of hold at FF (through ``_00346_``). The least hold
+is the chain links' at FF, 13.5 ps, above the release's internal margin of
+10 ps, so no hold buffer is planned. If the routed slack of a link fell
+below the margin, a free ``BUFx2`` of the same group would delay it.
+
+Routing and masks
+~~~~~~~~~~~~~~~~~
+
+The ECO stage (``flow/eco2.tcl``) reads release 1.3's final database, joins
+the pins by the list, takes the wires off the touched nets and writes the
+joined layout. It then routes the touched nets in a scratch copy of that
+layout in which every other routed net is held as fixed special wiring,
+since the router otherwise moves neighbouring wires and clock trunks, and
+keeps the new wires on M2 to M4. The new wiring is spliced into the joined
+layout (``scripts/def_splice.py``), which the release's finishing step then
+writes out. No cell is added, removed, moved or resized, fill included.
+
+The change touches 54 nets: 29 new nets, 20 released nets that are tapped or
+cut, and 5 tie nets. This is the bound on ``nets_rerouted`` in
+``signoff/ire_1g_eco2.toml``, whose ``[frozen]`` table keeps ports, pins,
+pin order, outline, base layers and the clock tree against release 1.3's
+final layout, with M8, V8 and M9, and no exception. The planned masks are
+M1, V1, M2, V2, M3, V3 and M4: the new wires on M2 to M4, the vias down to
+the cells' pins, and the M1 landing of those vias. ``scripts/mask_diff.py``
+compares the two GDS files layer by layer and fails where the differing
+layers are not these.
