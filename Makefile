@@ -15,6 +15,7 @@ include signoff/own.mk
 include eco/eco.mk
 include flow/eco1.mk
 include flow/grade_1g.mk
+include flow/eco2.mk
 include flow/clock_slew.mk
 include flow/pictures.mk
 

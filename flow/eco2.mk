@@ -1,0 +1,129 @@
+# Second engineering change, in metal on release 1.3's layout
+
+ECO2_DIR := $(BUILD)/eco2
+ECO2_PNR := $(ECO2_DIR)/pnr
+ECO2_SETTINGS := flow/settings_1g.tcl
+ECO2_CONNECTIONS := flow/eco2_connections.txt
+ECO2_SRC ?= $(ECO2_DIR)/src
+
+.PHONY: eco2 eco2-layout eco2-synth eco2-plan-timing
+
+# Synthesize the patched RTL against the grade's constraints, which the
+# sign-off compares the changed layout with
+$(eval $(call eco1_synthesis,$(ECO2_DIR)/synth,$(ECO2_SRC)/rtl,,$(G1_SDC)))
+$(ECO2_DIR)/synth/inputs.sha256: | $(ECO2_SRC)/design.json
+
+eco2-synth: $(ECO2_DIR)/synth/ire.v
+
+# Run a step of the change on the layout, keep its log, and drop its
+# outputs if it fails
+ECO2_ENV = PNR_SETTINGS=$(ECO2_SETTINGS) PNR_DIR=$(ECO2_PNR) ECO2_BASE=$(G1_PNR) \
+	ECO2_CONNECTIONS=$(ECO2_CONNECTIONS)
+
+define eco2_run
+	@mkdir -p $(ECO2_PNR)/reports
+	@echo "pnr: running $(1) for the change"
+	@{ $(ECO2_ENV) $(3) /usr/bin/time -f "pnr: $(2) took %e s, peak %M kB" \
+		$(PNR) -threads $(BACK_THREADS) -no_splash -exit flow/$(1).tcl 2>&1; \
+		echo $$? > $(ECO2_PNR)/$(2).status; } | tee $(ECO2_PNR)/$(2).log
+	@if [ "$$(cat $(ECO2_PNR)/$(2).status)" != 0 ]; then rm -f $(4); exit 1; fi
+endef
+
+# Join the spares by the plan on release 1.3's routed database
+$(ECO2_PNR)/6a_netlist.sha256: $(G1_PNR)/final.sha256 $(G1_PNR)/scan_chains_cts.txt $(ECO2_CONNECTIONS) \
+		flow/eco2.tcl flow/common.tcl $(ECO2_SETTINGS) FORCE
+	$(pnr_stamp)
+
+$(ECO2_PNR)/6a_netlist.def $(ECO2_PNR)/touched_nets.txt $(ECO2_PNR)/scan_chains_cts.txt &: \
+		$(ECO2_PNR)/6a_netlist.sha256 | $(G1_PNR)/final.odb
+	$(call eco2_run,eco2,6a_netlist,ECO2_STEP=connect,$(ECO2_PNR)/6a_netlist.def)
+	@touch $(ECO2_PNR)/6a_netlist.def $(ECO2_PNR)/touched_nets.txt $(ECO2_PNR)/scan_chains_cts.txt
+
+# Time the change's paths in each mode on the joined netlist, with release
+# 1.3's extraction on the nets that it leaves alone, as the plan gives them
+$(ECO2_PNR)/plan_%.spef: $(ECO2_PNR)/touched_nets.txt scripts/spef_without.py | $(G1_PNR)/final_%.spef
+	python3 scripts/spef_without.py --spef $(G1_PNR)/final_$*.spef --nets $< --output $@
+
+$(ECO2_PNR)/plan_paths_%.txt: $(ECO2_PNR)/plan_ss.spef $(ECO2_PNR)/plan_ff.spef $(ECO2_PNR)/6a_netlist.def
+	$(call eco2_run,eco2,plan_paths_$*,ECO2_STEP=paths ECO2_MODE=$* ECO2_LAYOUT=$(ECO2_PNR)/6a_netlist.odb \
+		ECO2_SPEF_SS=$(ECO2_PNR)/plan_ss.spef ECO2_SPEF_FF=$(ECO2_PNR)/plan_ff.spef ECO2_PATHS=$@,$@)
+
+eco2-plan-timing: $(ECO2_PNR)/plan_paths_func.txt $(ECO2_PNR)/plan_paths_shift.txt
+
+# Route the touched nets with every other wire held
+$(ECO2_PNR)/6b_scratch.sha256: $(ECO2_PNR)/6a_netlist.sha256 FORCE
+	$(pnr_stamp)
+
+$(ECO2_PNR)/6b_scratch.def: $(ECO2_PNR)/6b_scratch.sha256 | $(ECO2_PNR)/6a_netlist.def
+	$(call eco2_run,eco2,6b_scratch,ECO2_STEP=route,$@)
+	@touch $@
+
+# Put the new wiring of the touched nets into the joined layout
+$(ECO2_PNR)/6c_routed.sha256: $(ECO2_PNR)/6b_scratch.sha256 scripts/def_splice.py FORCE
+	$(pnr_stamp)
+
+$(ECO2_PNR)/6c_routed.def: $(ECO2_PNR)/6c_routed.sha256 | $(ECO2_PNR)/6b_scratch.def
+	python3 scripts/def_splice.py --into $(ECO2_PNR)/6a_netlist.def --from $(ECO2_PNR)/6b_scratch.def \
+		--nets $(ECO2_PNR)/touched_nets.txt --output $@
+
+# Time the spliced layout and keep it as the change's database
+$(ECO2_PNR)/6_eco.sha256: $(ECO2_PNR)/6c_routed.sha256 FORCE
+	$(pnr_stamp)
+
+$(ECO2_PNR)/6_eco.odb: $(ECO2_PNR)/6_eco.sha256 | $(ECO2_PNR)/6c_routed.def
+	$(call eco2_run,eco2,6_eco,ECO2_STEP=check,$@)
+	@touch $@
+
+# Views of the changed layout, written by the release's own stages
+ECO2_VIEWS = $(addprefix $(ECO2_PNR)/,final.odb final.def final.v ire.lef final_lefs.txt final_cells.txt)
+
+$(ECO2_PNR)/final.sha256: $(ECO2_PNR)/6_eco.sha256 flow/finish.tcl FORCE
+	$(pnr_stamp)
+
+$(ECO2_VIEWS) &: $(ECO2_PNR)/final.sha256 | $(ECO2_PNR)/6_eco.odb
+	$(call eco2_run,finish,final,,$(ECO2_PNR)/final.odb)
+	@touch $(ECO2_VIEWS)
+
+$(ECO2_PNR)/final_%.spef: $(ECO2_PNR)/final.sha256 | $(ECO2_PNR)/final.odb
+	$(call eco2_run,finish,extract_$*,PNR_CORNER=$*,$@)
+	@touch $@
+
+$(ECO2_PNR)/ire_func_model.sdc: $(G1_SDC)
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(ECO2_PNR)/ire_shift_model.sdc: constraints/ire_shift.sdc
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(ECO2_PNR)/model_func_%.sha256: $(ECO2_PNR)/final.sha256 $(ECO2_PNR)/ire_func_model.sdc FORCE
+	$(pnr_stamp)
+
+$(ECO2_PNR)/model_shift_%.sha256: $(ECO2_PNR)/final.sha256 $(ECO2_PNR)/ire_shift_model.sdc FORCE
+	$(pnr_stamp)
+
+.PRECIOUS: $(ECO2_PNR)/model_func_%.sha256 $(ECO2_PNR)/model_shift_%.sha256
+
+$(ECO2_PNR)/ire_func_%.lib: $(ECO2_PNR)/model_func_%.sha256 $(ECO2_PNR)/final_%.spef | $(ECO2_PNR)/final.odb
+	$(call eco2_run,finish,model_func_$*,PNR_CORNER=$* PNR_MODE=func PNR_MODEL_SDC=$(ECO2_PNR)/ire_func_model.sdc,$@)
+	@touch $@
+
+$(ECO2_PNR)/ire_shift_%.lib: $(ECO2_PNR)/model_shift_%.sha256 $(ECO2_PNR)/final_%.spef | $(ECO2_PNR)/final.odb
+	$(call eco2_run,finish,model_shift_$*,PNR_CORNER=$* PNR_MODE=shift PNR_MODEL_SDC=$(ECO2_PNR)/ire_shift_model.sdc,$@)
+	@touch $@
+
+$(ECO2_PNR)/gds.sha256: $(ECO2_PNR)/final.sha256 scripts/stream_gds.py FORCE
+	$(pnr_stamp)
+
+$(ECO2_PNR)/final.gds: $(ECO2_PNR)/gds.sha256 | $(ECO2_VIEWS)
+	$(PYTHON_EXE) scripts/stream_gds.py --def $(ECO2_PNR)/final.def --tech $(BACK_LYT) \
+		--lefs $(ECO2_PNR)/final_lefs.txt --cells $(ECO2_PNR)/final_cells.txt \
+		--allow-empty 'fake.*' --top ire -o $@ 2>&1 | tee $(ECO2_PNR)/gds.log
+	@test -s $@
+
+eco2-layout: eco2-synth $(ECO2_PNR)/final.gds $(addprefix $(ECO2_PNR)/,final_ss.spef final_ff.spef \
+	ire_func_ss.lib ire_func_ff.lib ire_shift_ss.lib ire_shift_ff.lib)
+
+# Release 1.3's layout first, whose stages the grade's own make call runs
+eco2: g1-final
+	$(MAKE) eco2-layout
