@@ -45,10 +45,11 @@ equiv-place: $(BUILD)/pnr/3_place.v
 
 # Rebuild release 1.0 to GDS and judge it with the project's own checks,
 # then apply the first engineering change to its routed database and judge
-# that layout the same way under its own configuration. Every check runs
+# that layout the same way under its own configuration, then the grade and
+# the second engineering change on its routed database. Every check runs
 # even where an earlier one fails, and the target fails at the end if any
 # did.
-signoff: final eco1 g1-final
+signoff: final eco1 g1-final eco2
 	@status=0; \
 	signoff run signoff/ire.toml || status=1; \
 	$(MAKE) own-checks schedule || status=1; \
@@ -58,6 +59,8 @@ signoff: final eco1 g1-final
 	$(MAKE) eco1-checks || status=1; \
 	signoff run signoff/ire_1g.toml || status=1; \
 	$(MAKE) g1-checks || status=1; \
+	signoff run signoff/ire_1g_eco2.toml || status=1; \
+	$(MAKE) eco2-checks || status=1; \
 	exit $$status
 
 # Run the project's own checks on the layout of the first engineering change
@@ -122,12 +125,13 @@ g1-spares-picture: scripts/eco_picture.py
 	$(PYTHON_EXE) scripts/eco_picture.py --prefix spare_ --def $(G1_PNR)/final.def \
 		--lefs $(G1_PNR)/final_lefs.txt --width 800 -o doc/layout_spares.png
 
-# Hand off release 1.1 and release 1.3, the 1 GHz grade with spare cells,
-# beside release 1.0. Release 1.2 is built from its own commit.
-.PHONY: handoff-1.1 handoff-1.3
+# Hand off release 1.1, release 1.3, the 1 GHz grade with spare cells, and
+# release 1.4, its second engineering change, beside release 1.0. Release
+# 1.2 is built from its own commit.
+.PHONY: handoff-1.1 handoff-1.3 handoff-1.4
 
 ifeq ($(HANDOFF_LAYOUT),)
-handoff: handoff-1.1 handoff-1.3
+handoff: handoff-1.1 handoff-1.3 handoff-1.4
 endif
 
 handoff-1.1: eco1
@@ -135,6 +139,9 @@ handoff-1.1: eco1
 
 handoff-1.3: g1-final
 	$(MAKE) handoff HANDOFF_LAYOUT=g1 HANDOFF_RELEASE=1.3
+
+handoff-1.4: eco2
+	$(MAKE) handoff HANDOFF_LAYOUT=eco2 HANDOFF_RELEASE=1.4
 
 # Run the patched testbench on the patched RTL
 eco1-bench: eco-sources
