@@ -74,6 +74,12 @@ $(ECO2_PNR)/6_eco.odb: $(ECO2_PNR)/6_eco.sha256 | $(ECO2_PNR)/6c_routed.def
 	$(call eco2_run,eco2,6_eco,ECO2_STEP=check,$@)
 	@touch $@
 
+# Time the change's paths in each mode on the routed layout's extraction,
+# each with the release's hold margin of 10 ps at FF
+$(ECO2_PNR)/paths_%.txt: $(ECO2_PNR)/6_eco.sha256 | $(ECO2_PNR)/6_eco.odb
+	$(call eco2_run,eco2,paths_$*,ECO2_STEP=paths ECO2_MODE=$* ECO2_LAYOUT=$(ECO2_PNR)/6_eco.odb \
+		ECO2_HOLD_MARGIN=10 ECO2_PATHS=$@,$@)
+
 # Views of the changed layout, written by the release's own stages
 ECO2_VIEWS = $(addprefix $(ECO2_PNR)/,final.odb final.def final.v ire.lef final_lefs.txt final_cells.txt)
 
@@ -121,9 +127,74 @@ $(ECO2_PNR)/final.gds: $(ECO2_PNR)/gds.sha256 | $(ECO2_VIEWS)
 		--allow-empty 'fake.*' --top ire -o $@ 2>&1 | tee $(ECO2_PNR)/gds.log
 	@test -s $@
 
-eco2-layout: eco2-synth $(ECO2_PNR)/final.gds $(addprefix $(ECO2_PNR)/,final_ss.spef final_ff.spef \
+eco2-layout: eco2-synth $(ECO2_PNR)/paths_func.txt $(ECO2_PNR)/paths_shift.txt $(ECO2_PNR)/final.gds $(addprefix $(ECO2_PNR)/,final_ss.spef final_ff.spef \
 	ire_func_ss.lib ire_func_ff.lib ire_shift_ss.lib ire_shift_ff.lib)
 
 # Release 1.3's layout first, whose stages the grade's own make call runs
 eco2: g1-final
 	$(MAKE) eco2-layout
+
+# Run the project's own checks on the changed layout, as on the grade
+.PHONY: eco2-checks eco2-schedule eco2-bench eco2-check-spares eco2-masks
+
+eco2-checks: eco2-schedule eco2-bench eco2-equiv eco2-check-spares eco2-masks
+	$(MAKE) check-clock-slew CLOCK_SLEW_DIR=$(ECO2_PNR) CLOCK_SLEW_PARASITICS=$(BUILD)/signoff/ire_1g_eco2/parasitics
+	$(MAKE) own-checks OWN_BUILD=$(ECO2_DIR) OWN_NETLIST=$(ECO2_PNR)/final.v \
+		OWN_CHAINS=$(ECO2_PNR)/scan_chains_cts.txt
+	python3 scripts/check_floorplan.py --def $(ECO2_PNR)/final.def --settings flow/settings.tcl \
+		--chains $(ECO2_PNR)/scan_chains_cts.txt
+
+# Skew schedule of the changed layout at both corners, each macro held to
+# the plan
+eco2-schedule: $(ECO2_PNR)/6_eco.odb
+	@for corner in ss ff; do \
+		PNR_SETTINGS=$(ECO2_SETTINGS) PNR_DIR=$(ECO2_PNR) SCHEDULE_DB=$< SCHEDULE_CORNER=$$corner \
+			$(PNR) -threads $(BACK_THREADS) -no_splash -exit flow/skew_schedule.tcl \
+			> $(ECO2_PNR)/schedule_$$corner.log 2>&1; \
+		status=$$?; grep 'schedule:' $(ECO2_PNR)/schedule_$$corner.log; \
+		[ $$status = 0 ] || exit 1; \
+	done
+
+# Run the patched testbench on the patched RTL with clk_core at the
+# grade's period, every run of the design description
+eco2-bench: eco2-sources scripts/bench_runs.py
+	@runs=$$(python3 scripts/bench_runs.py $(ECO2_SRC)/design.json --period-ns $(G1_BENCH_PERIOD)) && \
+	BUILD=$(abspath $(ECO2_DIR)) bash $(ECO2_SRC)/tb/run.sh $$runs
+
+# Hold the used spares to the change's connections and the free ones to
+# their ties and to release 1.3's places, then an edited copy on which
+# every verdict must fail: the grade's edits, a planned pin taken off its
+# net and a used spare moved
+ECO2_CHECK_SPARES = $(G1_CHECK_SPARES) --connections $(ECO2_CONNECTIONS) --start $(G1_PNR)/final.def
+ECO2_SPARES_EDIT = $(G1_SPARES_EDIT); s/ \( spare_registers_2_14 A1 \)//; \
+	s/^(\s*- spare_crossing_0_10 \S+ \+ FIXED \( )(\d+)/$${1}.($$2 + 216)/e
+ECO2_SPARES_VERDICTS = $(G1_SPARES_VERDICTS),used as planned,places
+
+eco2-check-spares: $(ECO2_PNR)/final.def scripts/check_spares.py
+	$(ECO2_CHECK_SPARES) --def $(ECO2_PNR)/final.def --table $(ECO2_PNR)/spare_cells.txt
+	@echo "check-spares: checking an edited copy of the change, on which every verdict must fail"
+	@perl -pe '$(ECO2_SPARES_EDIT)' $(ECO2_PNR)/final.def > $(ECO2_PNR)/spares_bad.def
+	@if $(ECO2_CHECK_SPARES) --def $(ECO2_PNR)/spares_bad.def > $(ECO2_PNR)/spares_bad.log 2>&1; then \
+		echo "check-spares: the edited copy passed"; exit 1; fi
+	@verdicts="$(ECO2_SPARES_VERDICTS)"; IFS=,; for verdict in $$verdicts; do \
+		grep "check_spares: FAIL $$verdict:" $(ECO2_PNR)/spares_bad.log || \
+			{ echo "check-spares: no failure of $$verdict, see $(ECO2_PNR)/spares_bad.log"; exit 1; }; \
+	done
+	@echo "check-spares: the edited copy failed on every verdict as it must"
+
+# Compare the changed GDS with release 1.3's layer by layer: only the
+# planned masks may differ, and each of them must. Then the same with M4
+# left out of the plan, which must fail.
+comma := ,
+ECO2_MASKS := M1,V1,M2,V2,M3,V3,M4
+ECO2_MASK_DIFF = $(PYTHON_EXE) scripts/mask_diff.py --before $(G1_PNR)/final.gds --after $(ECO2_PNR)/final.gds \
+	--tech $(BACK_LYT) --top ire
+
+eco2-masks: $(ECO2_PNR)/final.gds scripts/mask_diff.py
+	$(ECO2_MASK_DIFF) --expect $(ECO2_MASKS) --output $(ECO2_PNR)/masks.txt
+	@echo "mask_diff: checking against a plan without M4, which must fail"
+	@if $(ECO2_MASK_DIFF) --expect $(subst $(comma)M4,,$(ECO2_MASKS)) > $(ECO2_PNR)/masks_without_m4.log 2>&1; then \
+		echo "mask_diff: the plan without M4 passed"; exit 1; fi
+	@grep 'mask_diff: FAIL' $(ECO2_PNR)/masks_without_m4.log
+	@echo "mask_diff: the plan without M4 failed as it must"
+include tools/eco2.mk

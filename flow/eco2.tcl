@@ -25,16 +25,6 @@ proc read_views {def} {
     read_def $def
 }
 
-# Time the layout as the release's routed repair does
-proc load_timing {} {
-    set ::clock_tree_built 1
-    read_sdc $::sdc_file
-    set_propagated_clock [all_clocks]
-    unset_case_analysis [get_ports scan_en]
-    source $::rc_file
-    set_routing_layers -signal $::signal_layers -clock $::clock_layers
-}
-
 if {$step eq "connect"} {
     read_db $base_dir/final.odb
     set block [ord::get_db_block]
@@ -216,7 +206,7 @@ if {$step eq "connect"} {
         read_spef -corner ff $::env(ECO2_SPEF_FF)
         report_parasitic_annotation -report_unannotated
     } else {
-        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
     }
 
     # Ends of the new paths: the cause flops, the read data bits and the
@@ -233,6 +223,8 @@ if {$step eq "connect"} {
         }
         if {![string match eco2_* $net_name]} { dict set taps $net_name 1 }
     }
+    set margin [expr {[info exists ::env(ECO2_HOLD_MARGIN)] ? $::env(ECO2_HOLD_MARGIN) : ""}]
+    set short {}
     set chan [open $::env(ECO2_PATHS) w]
     foreach corner {ss ff} {
         foreach kind {max min} {
@@ -242,27 +234,61 @@ if {$step eq "connect"} {
                     puts $chan [format "%-42s %-5s %s %s untimed" $end $mode $corner $kind]
                     continue
                 }
+                set slack [get_property $path slack]
                 puts $chan [format "%-42s %-5s %s %s %8.1f from %s" $end $mode $corner $kind \
-                    [get_property $path slack] [get_full_name [get_property $path startpoint]]]
+                    $slack [get_full_name [get_property $path startpoint]]]
+                if {$margin ne "" && ($slack < 0 || ($kind eq "min" && $corner eq "ff" && $slack < $margin))} {
+                    lappend short [format "%s %s %s %.1f ps" $end $corner $kind $slack]
+                }
             }
             foreach net [lsort [dict keys $taps]] {
                 set path [lindex [find_timing_paths -path_delay $kind -corner $corner -through [get_nets [string map {[ \\[ ] \\]} $net]]] 0]
                 if {$path eq ""} continue
+                set slack [get_property $path slack]
                 puts $chan [format "%-42s %-5s %s %s %8.1f at %s" "through $net" $mode $corner $kind \
-                    [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+                    $slack [get_full_name [get_property $path endpoint]]]
+                if {$margin ne "" && $slack < 0} {
+                    lappend short [format "through %s %s %s %.1f ps" $net $corner $kind $slack]
+                }
             }
         }
     }
     close $chan
     puts "eco2: wrote $::env(ECO2_PATHS)"
+    if {[llength $short]} {
+        error "eco2: FAIL [llength $short] paths of the change under 0 ps, or under $margin ps of hold at FF: [lrange $short 0 4]"
+    }
+    if {$margin ne ""} {
+        puts "eco2: PASS every path of the change in $mode mode meets setup and hold, with $margin ps of hold at FF"
+    }
 
 } elseif {$step eq "check"} {
 
-    # Read the spliced layout, time it and keep it as the change's database
+    # Read the spliced layout, time it in the functional mode on its
+    # extraction, and keep it as the change's database
     read_views $pnr_dir/6c_routed.def
-    load_timing
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set block [ord::get_db_block]
+    set ::clock_tree_built 1
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
+    source $rc_file
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+    # Every touched net must carry the extraction
+    with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+    set unannotated {}
+    foreach name [read_lines $pnr_dir/touched_nets.txt] {
+        set driver [net_driver [$block findNet $name]]
+        set pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+        if {[string first " $pin\n" "$text\n"] >= 0} { lappend unannotated $name }
+    }
+    if {[llength $unannotated]} { error "eco2: FAIL touched nets without parasitics: $unannotated" }
     report_repair
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts [format "eco2: func mode, worst setup %.1f ps and hold %.1f ps over both corners" $setup $hold]
+    if {$setup < 0 || $hold < 0} { error "eco2: FAIL the changed layout misses timing in func mode" }
     write_db $pnr_dir/6_eco.odb
 } else {
     error "eco2: unknown step $step"

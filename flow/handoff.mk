@@ -3,11 +3,13 @@
 # Layout to hand off. By default the views of $(BUILD)/pnr go to
 # $(BUILD)/handoff. HANDOFF_LAYOUT=eco1 takes those of $(BUILD)/eco1/pnr
 # instead and writes $(BUILD)/handoff-1.1, HANDOFF_LAYOUT=g1 those of the
-# 1 GHz grade in $(BUILD)/g1/pnr for $(BUILD)/handoff-1.3, and another layout
+# 1 GHz grade in $(BUILD)/g1/pnr for $(BUILD)/handoff-1.3, HANDOFF_LAYOUT=eco2
+# those of its second engineering change for $(BUILD)/handoff-1.4, and another layout
 # needs its HANDOFF_RELEASE as well. The layout's folder must hold the names
 # that the finishing stage writes.
 HANDOFF_LAYOUT ?=
-HANDOFF_RELEASE ?= $(if $(filter eco1,$(HANDOFF_LAYOUT)),1.1,$(if $(filter g1,$(HANDOFF_LAYOUT)),1.3))
+HANDOFF_RELEASE ?= $(if $(filter eco1,$(HANDOFF_LAYOUT)),1.1,$(if $(filter g1,$(HANDOFF_LAYOUT)),1.3,$(if \
+	$(filter eco2,$(HANDOFF_LAYOUT)),1.4)))
 ifneq ($(HANDOFF_LAYOUT),)
 ifeq ($(HANDOFF_RELEASE),)
 $(error HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) needs HANDOFF_RELEASE, the release that its views make up)
@@ -21,10 +23,16 @@ endif
 
 # Settings and constraints that the layout was made with. The grade has its
 # own settings and functional constraints, and shares the shift constraints.
-ifeq ($(HANDOFF_LAYOUT),g1)
+ifneq ($(filter g1 eco2,$(HANDOFF_LAYOUT)),)
 HANDOFF_SETTINGS ?= flow/settings_1g.tcl
 HANDOFF_SDC_func ?= constraints/ire_1g_func.sdc
 HANDOFF_SPARES := spare_cells.txt
+endif
+
+# The spares that the second engineering change uses, held to its
+# connections and marked in the table
+ifeq ($(HANDOFF_LAYOUT),eco2)
+HANDOFF_SPARE_OPTIONS := --connections flow/eco2_connections.txt --start $(BUILD)/g1/pnr/final.def
 endif
 HANDOFF_SETTINGS ?= $(PNR_SETTINGS)
 HANDOFF_SDC_func ?= constraints/ire_func.sdc
@@ -97,7 +105,8 @@ $(HANDOFF_DIR)/skew_schedule.rst: doc/skew_schedule.rst
 # Table of the spare cells, written by their check of the final DEF
 $(HANDOFF_DIR)/spare_cells.txt: $(HANDOFF_VIEWS)/final.def scripts/check_spares.py $(HANDOFF_SETTINGS)
 	@mkdir -p $(@D)
-	python3 scripts/check_spares.py --def $< --settings $(HANDOFF_SETTINGS) --table $@ || { rm -f $@; exit 1; }
+	python3 scripts/check_spares.py --def $< --settings $(HANDOFF_SETTINGS) $(HANDOFF_SPARE_OPTIONS) \
+		--table $@ || { rm -f $@; exit 1; }
 
 # Resolve each mode's port references as the project's constraints do, in
 # the routed layout at each corner alone and at both together

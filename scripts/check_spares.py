@@ -144,7 +144,11 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--table", help="write the table of the spare cells here once every check passes")
+    parser.add_argument("--connections", help="pins and nets of an engineering change made on the spares")
+    parser.add_argument("--start", help="DEF of the layout that the change started from")
     args = parser.parse_args()
+    plan_pins = read_connections(args.connections) if args.connections else {}
+    used = {inst for inst, _ in plan_pins if inst.startswith("spare_")}
 
     settings = tcl_sets(args.settings, {})
     for key in ("spare_tie", "spare_group", "spare_clusters", "spare_spread", "spare_reach", "accum_pattern",
@@ -214,6 +218,12 @@ def main():
         for inst, pin in connections:
             pin_net[(inst, pin)] = net
     untied, loaded, unplaced, bad_clock = [], [], [], []
+    if args.connections:
+        astray = [f"{inst}/{pin} on {pin_net.get((inst, pin))}, planned {net}"
+                  for (inst, pin), net in sorted(plan_pins.items()) if pin_net.get((inst, pin)) != net]
+        report("used as planned", not astray,
+               f"{len(plan_pins)} pins of {len(used)} spares and the released cells on their planned nets"
+               if not astray else f"{len(astray)} pins off their planned nets, first {astray[0]}")
     for name, cell in sorted(spares.items()):
         master = cell["master"]
         if master not in pins:
@@ -224,6 +234,8 @@ def main():
         is_group_tie = name.endswith("_tie")
         for pin, direction in pins[master].items():
             net = pin_net.get((name, pin))
+            if (name, pin) in plan_pins:
+                continue
             if direction == "INPUT":
                 if master.startswith("SDF") and pin == "CLK":
                     if not net or "clk_core" not in net:
@@ -243,6 +255,7 @@ def main():
                 elif others:
                     loaded.append(f"{name}/{pin} drives {others[0][0]}/{others[0][1]}")
     report("inputs tied", not untied, "every input on its own group's TIELOx1, flip-flop clocks aside"
+           + (" and planned pins aside" if plan_pins else "")
            if not untied else f"{len(untied)} inputs not on a spare tie cell, first {untied[0]}")
     report("clocks", not bad_clock, "every spare flip-flop on a clk_core net"
            if not bad_clock else f"{len(bad_clock)} flip-flop clocks off clk_core, first {bad_clock[0]}")
@@ -250,6 +263,17 @@ def main():
            if not loaded else f"{len(loaded)} outputs loaded, first {loaded[0]}")
     report("fixed", not unplaced, "every spare cell is FIXED"
            if not unplaced else f"{len(unplaced)} not FIXED, first {unplaced[0]}")
+
+    # Every spare where the start layout has it, with the same cell
+    if args.start:
+        start_cells = read_def(args.start)[2]
+        start_spares = {name for name in start_cells if name.startswith("spare_")}
+        moved = [name for name in sorted(start_spares | set(spares))
+                 if name not in spares or name not in start_cells
+                 or (spares[name]["master"], spares[name]["place"]) !=
+                 (start_cells[name]["master"], start_cells[name]["place"])]
+        report("places", not moved, f"{len(spares)} spares with the cells and places of {os.path.basename(args.start)}"
+               if not moved else f"{len(moved)} spares differ from the start layout, first {moved[0]}")
 
     # Distance from each cluster's registers
     registers = {name: cell for name, cell in cells.items()
@@ -320,23 +344,41 @@ def main():
         sys.exit(1)
     print("check_spares: PASS every check")
     if args.table:
-        write_table(args.table, args.def_path, spares, regions)
+        write_table(args.table, args.def_path, spares, regions, used)
 
 
-def write_table(path, def_path, spares, regions):
-    """Spare cells by instance, with function, place and region"""
+def read_connections(path):
+    """Pins and their nets, one 'instance pin net' a line"""
+    planned = {}
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 3:
+            raise ValueError(f"{path}:{number}: not 'instance pin net': {line.strip()}")
+        if (words[0], words[1]) in planned:
+            raise ValueError(f"{path}:{number}: {words[0]}/{words[1]} is listed twice")
+        planned[(words[0], words[1])] = words[2]
+    if not planned:
+        raise ValueError(f"{path} lists no pin")
+    return planned
+
+
+def write_table(path, def_path, spares, regions, used):
+    """Spare cells by instance, with function, place, region and use"""
     rows = []
     for name, cell in sorted(spares.items(), key=lambda item: spare_order(item[0])):
         region = name.split("_")[1]
         x, y, orient = cell["place"]
         rows.append((name, function(cell["master"]), cell["master"], f"{x:.3f}", f"{y:.3f}", orient,
-                     region if region in regions else "spread"))
-    header = ("Instance", "Function", "Cell", "X (um)", "Y (um)", "Orient", "Region")
+                     region if region in regions else "spread", "used" if name in used else "free"))
+    header = ("Instance", "Function", "Cell", "X (um)", "Y (um)", "Orient", "Region", "Use")
     widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
     lines = ["Lyndon-IRE spare cells", "",
              f"Written by check_spares.py from {os.path.basename(def_path)}. Places are the cells' lower left corners.",
-             "Every input is tied low by its group's TIELOx1 (instance *_tie), flip-flop clocks aside, which are on",
-             "clk_core. Outputs are open.", ""]
+             "Every input of a free spare is tied low by its group's TIELOx1 (instance *_tie), flip-flop clocks aside,",
+             "which are on clk_core, and its outputs are open.",
+             f"{len(used)} spares are used by an engineering change, {len(spares) - len(used)} are free.", ""]
     lines.append("  ".join(f"{word:{width}}" for word, width in zip(header, widths)).rstrip())
     lines.append("  ".join("-" * width for width in widths))
     for row in rows:
