@@ -137,12 +137,31 @@ eco2: g1-final
 # Run the project's own checks on the changed layout, as on the grade
 .PHONY: eco2-checks eco2-schedule eco2-bench eco2-check-spares eco2-masks
 
-eco2-checks: eco2-schedule eco2-bench eco2-equiv eco2-check-spares eco2-masks
+eco2-checks: eco2-schedule eco2-bench eco2-equiv eco2-check-spares eco2-masks eco2-stage-checks
 	$(MAKE) check-clock-slew CLOCK_SLEW_DIR=$(ECO2_PNR) CLOCK_SLEW_PARASITICS=$(BUILD)/signoff/ire_1g_eco2/parasitics
 	$(MAKE) own-checks OWN_BUILD=$(ECO2_DIR) OWN_NETLIST=$(ECO2_PNR)/final.v \
 		OWN_CHAINS=$(ECO2_PNR)/scan_chains_cts.txt
 	python3 scripts/check_floorplan.py --def $(ECO2_PNR)/final.def --settings flow/settings.tcl \
 		--chains $(ECO2_PNR)/scan_chains_cts.txt
+
+# The stage's own verdicts on bad inputs: the joined layout, whose touched
+# nets have no wires, and the change's paths against a hold margin of 20 ps
+.PHONY: eco2-stage-checks
+eco2-stage-checks: $(ECO2_PNR)/6_eco.odb
+	@mkdir -p $(ECO2_PNR)/unrouted
+	@cp $(ECO2_PNR)/touched_nets.txt $(ECO2_PNR)/unrouted/
+	@echo "eco2: checking the joined layout without the new wiring, which must fail"
+	@if $(ECO2_ENV) PNR_DIR=$(ECO2_PNR)/unrouted ECO2_STEP=check ECO2_ROUTED=$(ECO2_PNR)/6a_netlist.def \
+		$(PNR) -threads $(BACK_THREADS) -no_splash -exit flow/eco2.tcl > $(ECO2_PNR)/unrouted/check.log 2>&1; then \
+		echo "eco2: the joined layout passed"; exit 1; fi
+	@grep -m 1 'eco2: FAIL' $(ECO2_PNR)/unrouted/check.log
+	@echo "eco2: checking the change's paths against a hold margin of 20 ps, which must fail"
+	@if $(ECO2_ENV) ECO2_STEP=paths ECO2_MODE=func ECO2_LAYOUT=$(ECO2_PNR)/6_eco.odb ECO2_HOLD_MARGIN=20 \
+		ECO2_PATHS=$(ECO2_PNR)/unrouted/paths_margin.txt \
+		$(PNR) -threads $(BACK_THREADS) -no_splash -exit flow/eco2.tcl > $(ECO2_PNR)/unrouted/margin.log 2>&1; then \
+		echo "eco2: the margin of 20 ps passed"; exit 1; fi
+	@grep -m 1 'eco2: FAIL' $(ECO2_PNR)/unrouted/margin.log
+	@echo "eco2: both bad inputs failed as they must"
 
 # Skew schedule of the changed layout at both corners, each macro held to
 # the plan

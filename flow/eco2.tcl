@@ -266,7 +266,7 @@ if {$step eq "connect"} {
 
     # Read the spliced layout, time it in the functional mode on its
     # extraction, and keep it as the change's database
-    read_views $pnr_dir/6c_routed.def
+    read_views [expr {[info exists ::env(ECO2_ROUTED)] ? $::env(ECO2_ROUTED) : "$pnr_dir/6c_routed.def"}]
     set block [ord::get_db_block]
     set ::clock_tree_built 1
     read_sdc $sdc_file
@@ -275,15 +275,18 @@ if {$step eq "connect"} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
     extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
-    # Every touched net must carry the extraction
+    # Every touched net must be routed and carry the extraction
     with_output_to_variable text {report_parasitic_annotation -report_unannotated}
-    set unannotated {}
+    set missing {}
     foreach name [read_lines $pnr_dir/touched_nets.txt] {
-        set driver [net_driver [$block findNet $name]]
+        set net [$block findNet $name]
+        set driver [net_driver $net]
         set pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
-        if {[string first " $pin\n" "$text\n"] >= 0} { lappend unannotated $name }
+        if {[$net getWire] eq "NULL" || [string first " $pin\n" "$text\n"] >= 0} { lappend missing $name }
     }
-    if {[llength $unannotated]} { error "eco2: FAIL touched nets without parasitics: $unannotated" }
+    if {[llength $missing]} {
+        error "eco2: FAIL [llength $missing] touched nets without wires or parasitics: [lrange $missing 0 4]"
+    }
     report_repair
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
