@@ -13,6 +13,7 @@ include flow/back.mk
 include flow/handoff.mk
 include signoff/own.mk
 include eco/eco.mk
+include eco/eco2.mk
 include flow/eco1.mk
 include flow/grade_1g.mk
 include flow/eco2.mk
@@ -20,7 +21,7 @@ include flow/clock_slew.mk
 include flow/pictures.mk
 
 # Run the checks that CI runs
-test: unit signoff-bench signoff-eco1-bench signoff-1g-bench bench-lanes4 check-place equiv-place early \
+test: unit signoff-bench signoff-eco1-bench signoff-1g-bench signoff-eco2-bench eco2-mutants bench-lanes4 check-place equiv-place early \
 		check-floorplan g1-equiv-place g1-early g1-check-spares-place
 	@echo "test: every check passed"
 

@@ -348,6 +348,9 @@ Offset  Name          Type Reset Bits
 0x148   SENT_DOWN     RO   0     31:0 results and releases sent down
 0x14C   EXPIRED       RO   0     31:0 slots expired
 0x150   FREED         RO   0     31:0 expired slots freed
+0x154   DROP_CAUSE    RO   0     2:0 class of the drop that set INT_STATUS bit 1,
+                                 3 a later enabled drop found that bit set
+                                 (release 1.4, 1 GHz grade only)
 ======= ============= ==== ===== =================================================
 
 ``DROP_IRQ_MASK`` was added in release 1.1. A drop of a class whose bit is 0
@@ -357,6 +360,22 @@ every class sets the status, as in release 1.0, where offset 0x13C is unmapped
 write changes only the byte lanes that it strobes. Clearing a mask bit leaves
 a status bit that is already set as it is. ``rst_core_n`` returns the register
 to 0x7F, and ``hresetn`` alone leaves it unchanged.
+
+``DROP_CAUSE`` was added in release 1.4, which is made on the 1 GHz grade
+alone. Bits 2:0 hold the class of the dropped beat that set ``INT_STATUS`` bit
+1, numbered as the ``DROP_*`` counters are from 0 (GROUP) to 6 (MISMATCH), and
+keep it while that bit stays set. Bit 3 is set when a further drop of a class
+enabled in ``DROP_IRQ_MASK`` arrives while ``INT_STATUS`` bit 1 is already set,
+which tells you that a later cause was not recorded. A drop of a masked class
+changes neither field. Writing 1 to ``INT_STATUS`` bit 1 clears the register,
+except that an enabled drop in the same ``clk_core`` cycle as the clear wins,
+as it does for ``INT_STATUS`` itself. Bit 1 then stays set and the register
+holds the new drop's class with bit 3 clear. Read bits 2:0 only while
+``INT_STATUS`` bit 1 is set, since a recorded GROUP drop (class 0) reads 0,
+as the register does with no drop recorded. Bits 31:4 read 0, and writes to
+the register are ignored. ``rst_core_n`` clears it, and ``hresetn`` alone leaves
+it unchanged. In releases 1.0 to 1.3, and in every 900 MHz release, offset
+0x154 is unmapped and reads 0.
 
 ``irq`` is high while ``STATUS.core_reset`` and ``IRQ_ENABLE[0]`` are both set, or
 while ``STATUS.core_irq`` and ``IRQ_ENABLE[1]`` are both set. The engine's
@@ -483,4 +502,14 @@ DROP_IRQ_MASK write and a drop       The drop counts in its counter in every cas
                                      Between those, which of the two it meets is free,
                                      but once a drop has met the new mask every later
                                      one does.
+INT_STATUS clear and a drop          A drop that the engine records at the same
+                                     ``clk_core`` edge as the clear keeps INT_STATUS bit
+                                     1 set, and DROP_CAUSE holds its class with bit 3
+                                     clear, as for a drop just after the clear.
+                                     At the ports, a dropped beat that the ingress
+                                     accepted before the write's address phase is
+                                     cleared with the status, and one accepted after the
+                                     write's OKAY response sets the status again and is
+                                     recorded as the first cause. Between those, which
+                                     of the two happens is free.
 ==================================== ==================================================

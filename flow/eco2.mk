@@ -1,10 +1,8 @@
 # Second engineering change, in metal on release 1.3's layout
 
-ECO2_DIR := $(BUILD)/eco2
 ECO2_PNR := $(ECO2_DIR)/pnr
 ECO2_SETTINGS := flow/settings_1g.tcl
 ECO2_CONNECTIONS := flow/eco2_connections.txt
-ECO2_SRC ?= $(ECO2_DIR)/src
 
 .PHONY: eco2 eco2-layout eco2-synth eco2-plan-timing
 

@@ -34,9 +34,13 @@ REG_SENT_UP = 0x144
 REG_SENT_DOWN = 0x148
 REG_EXPIRED = 0x14C
 REG_FREED = 0x150
+REG_DROP_CAUSE = 0x154
 
 INT_EXPIRED = 0x1
 INT_DROPPED = 0x2
+
+# A drop that finds the dropped-beat status already set marks DROP_CAUSE bit 3
+CAUSE_LATER = 0x8
 
 # Every drop class sets the dropped-beat status after a core reset
 DROP_IRQ_MASK_RESET = 0x7F
@@ -322,6 +326,7 @@ class Engine:
         self.freed = 0
         self.int_status = 0
         self.drop_irq_mask = DROP_IRQ_MASK_RESET
+        self.drop_cause = 0
         self.beats = 0
         self.egress = []
 
@@ -341,7 +346,12 @@ class Engine:
 
         if drop is not None:
             self.drops[drop] = (self.drops[drop] + 1) & WORD_MASK
-            if self.drop_irq_mask >> DROP_CLASSES.index(drop) & 1:
+            index = DROP_CLASSES.index(drop)
+            if self.drop_irq_mask >> index & 1:
+                if self.int_status & INT_DROPPED:
+                    self.drop_cause |= CAUSE_LATER
+                else:
+                    self.drop_cause = index
                 self.int_status |= INT_DROPPED
             return Outcome(drop, None)
 
@@ -435,6 +445,8 @@ class Engine:
         self.freed = (self.freed + 1) & WORD_MASK
 
     def clear_int_status(self, value):
+        if value & INT_DROPPED:
+            self.drop_cause = 0
         self.int_status &= ~value & 0x3
 
     def write_register(self, offset, value, strobes=0xF):
@@ -453,6 +465,8 @@ class Engine:
         """Register read; an offset that the model does not hold reads 0."""
         if offset == REG_DROP_IRQ_MASK:
             return self.drop_irq_mask
+        if offset == REG_DROP_CAUSE:
+            return self.drop_cause
         return self.registers().get(offset, 0)
 
     def registers(self):

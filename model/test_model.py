@@ -278,7 +278,81 @@ def test_drop_irq_mask_writes():
     engine.expire(3)
     drop_of(engine, contribution(INT32_SUM, INVALID, 4, 1))
     assert engine.read_register(model.REG_INT_STATUS) == model.INT_EXPIRED
-    assert engine.read_register(0x154) == 0
+    assert engine.read_register(model.REG_DROP_CAUSE) == 0
+
+
+def drop_beats(engine):
+    """A beat of each class, from a collecting, a waiting and an expired slot."""
+    engine.accept(contribution(INT32_SUM, NON_ROOT, 0, 1), segment(10))
+    engine.accept(contribution(INT32_SUM, NON_ROOT, 1, 1), segment(10))
+    engine.accept(contribution(INT32_SUM, NON_ROOT, 1, 2), segment(10))
+    engine.accept(contribution(INT32_SUM, NON_ROOT, 2, 1), segment(10))
+    engine.expire(2)
+    engine.write_register(model.REG_INT_STATUS, 0x3)
+    return {
+        "GROUP": contribution(INT32_SUM, INVALID, 5, 1),
+        "CHILD": contribution(INT32_SUM, NON_ROOT, 0, 3),
+        "REPEAT": contribution(INT32_SUM, NON_ROOT, 0, 1),
+        "OP": contribution(INT32_MAX, NON_ROOT, 0, 2),
+        "RELEASE": release(INT32_SUM, NON_ROOT, 5),
+        "EXPIRED": contribution(INT32_SUM, NON_ROOT, 2, 2),
+        "MISMATCH": release(INT32_SUM, OTHER, 1),
+    }
+
+
+def test_drop_cause_keeps_the_first_class():
+    engine = model.Engine(SUM_TABLE)
+    beats = drop_beats(engine)
+    assert engine.read_register(model.REG_DROP_CAUSE) == 0
+    assert model.REG_DROP_CAUSE not in engine.registers()
+    names = model.DROP_CLASSES
+    for index, name in enumerate(names):
+        engine.write_register(model.REG_INT_STATUS, model.INT_DROPPED)
+        assert engine.read_register(model.REG_DROP_CAUSE) == 0
+        assert drop_of(engine, beats[name]) == name
+        assert engine.read_register(model.REG_DROP_CAUSE) == index, name
+
+        # Later drops set bit 3 and keep the class
+        for later in (names[(index + 3) % 7], names[(index + 5) % 7], name):
+            assert drop_of(engine, beats[later]) == later
+            assert engine.read_register(model.REG_DROP_CAUSE) == model.CAUSE_LATER | index, (name, later)
+
+        # Writes are ignored, and so is a clear of the expiry bit alone
+        engine.write_register(model.REG_DROP_CAUSE, 0xFFFFFFFF)
+        engine.write_register(model.REG_DROP_CAUSE, 0)
+        engine.write_register(model.REG_INT_STATUS, model.INT_EXPIRED)
+        engine.write_register(model.REG_INT_STATUS, 0x0202, strobes=0x2)
+        assert engine.read_register(model.REG_DROP_CAUSE) == model.CAUSE_LATER | index
+    engine.write_register(model.REG_INT_STATUS, model.INT_DROPPED)
+    assert engine.read_register(model.REG_DROP_CAUSE) == 0
+    assert engine.int_status == 0
+
+
+def test_drop_cause_of_masked_drops_and_same_cycle_clears():
+    engine = model.Engine(SUM_TABLE)
+    beats = drop_beats(engine)
+
+    # A masked drop changes nothing, whether the status is clear or set
+    engine.write_register(model.REG_DROP_IRQ_MASK, 0x7F & ~(1 << 6))
+    drop_of(engine, beats["MISMATCH"])
+    assert (engine.int_status, engine.read_register(model.REG_DROP_CAUSE)) == (0, 0)
+    drop_of(engine, beats["RELEASE"])
+    drop_of(engine, beats["MISMATCH"])
+    assert (engine.int_status, engine.read_register(model.REG_DROP_CAUSE)) == (model.INT_DROPPED, 4)
+    engine.write_register(model.REG_DROP_IRQ_MASK, 0x00)
+    drop_of(engine, beats["GROUP"])
+    assert engine.read_register(model.REG_DROP_CAUSE) == 4
+
+    # A drop in the cycle of the clear comes after it, so it is a first drop again
+    engine.write_register(model.REG_DROP_IRQ_MASK, model.DROP_IRQ_MASK_RESET)
+    drop_of(engine, beats["CHILD"])
+    assert engine.read_register(model.REG_DROP_CAUSE) == model.CAUSE_LATER | 4
+    engine.write_register(model.REG_INT_STATUS, model.INT_DROPPED)
+    drop_of(engine, beats["EXPIRED"])
+    assert (engine.int_status, engine.read_register(model.REG_DROP_CAUSE)) == (model.INT_DROPPED, 5)
+
+    # A core reset, which starts a new engine, clears it
+    assert model.Engine(SUM_TABLE).read_register(model.REG_DROP_CAUSE) == 0
 
 
 def test_expire_needs_an_open_slot():
