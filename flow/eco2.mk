@@ -215,3 +215,11 @@ eco2-masks: $(ECO2_PNR)/final.gds scripts/mask_diff.py
 	@grep 'mask_diff: FAIL' $(ECO2_PNR)/masks_without_m4.log
 	@echo "mask_diff: the plan without M4 failed as it must"
 include tools/eco2.mk
+
+# Draw the change's region of the routed layout, the used spares in red and
+# the touched nets' wires in green, for the documents
+.PHONY: eco2-picture
+eco2-picture: scripts/eco_picture.py
+	$(PYTHON_EXE) scripts/eco_picture.py --cells $(ECO2_CONNECTIONS) --nets $(ECO2_PNR)/touched_nets.txt \
+		--def $(ECO2_PNR)/final.def --lefs $(ECO2_PNR)/final_lefs.txt --width 800 \
+		--window 118,82,166,112 -o doc/layout_eco2.png

@@ -43,10 +43,37 @@ def read_components(def_path):
     return die, cells
 
 
+def read_wires(def_path, names):
+    """Wire segments of the named nets, by layer"""
+    segments = []
+    text = open(def_path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    if not section:
+        raise SystemExit(f"eco_picture: FAIL no NETS in {def_path}")
+    for statement in section.group(1).split(";"):
+        match = re.match(r"\s*- (\S+)", statement)
+        if not match or match.group(1).replace("\\", "") not in names:
+            continue
+        for path in re.findall(r"(?:ROUTED|NEW) (M\d+)((?: \( [-\d*]+ [-\d*]+(?: [-\d]+)? \)| \w+)*)", statement):
+            layer, body = path
+            last = None
+            for x, y in re.findall(r"\( ([-\d*]+) ([-\d*]+)", body):
+                point = (last[0] if x == "*" else int(x) / units, last[1] if y == "*" else int(y) / units)
+                if last is not None and point != last:
+                    segments.append((layer, last, point))
+                last = point
+    return segments
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--before", help="DEF of the layout that the change starts from")
     parser.add_argument("--prefix", help="highlight the cells whose names begin so, in place of --before")
+    parser.add_argument("--cells", help="highlight the spares that a file of 'instance pin net' lines names, "
+                        "in place of --before")
+    parser.add_argument("--window", help="draw only x0,y0,x1,y1 in um")
+    parser.add_argument("--nets", help="draw the wires of the nets that this file lists, one a line")
     parser.add_argument("--def", dest="def_path", required=True, help="DEF of the changed layout")
     parser.add_argument("--lefs", required=True, help="file listing the LEFs of the layout")
     parser.add_argument("--width", type=int, default=900)
@@ -55,9 +82,12 @@ def main():
 
     sizes = read_sizes(args.lefs)
     die, cells = read_components(args.def_path)
-    if bool(args.before) == bool(args.prefix):
-        raise SystemExit("eco_picture: FAIL give either --before or --prefix")
-    if args.prefix:
+    if sum(bool(option) for option in (args.before, args.prefix, args.cells)) != 1:
+        raise SystemExit("eco_picture: FAIL give one of --before, --prefix and --cells")
+    if args.cells:
+        named = {line.split()[0] for line in open(args.cells) if line.strip() and not line.startswith("#")}
+        added = {cell[0] for cell in cells if cell[0] in named and cell[0].startswith("spare_")}
+    elif args.prefix:
         added = {cell[0] for cell in cells if cell[0].startswith(args.prefix)}
     else:
         _, released = read_components(args.before)
@@ -70,7 +100,7 @@ def main():
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("ire")
-    layers = {kind: layout.layer(number, 0) for number, kind in enumerate(["die", "macro", "cell", "added"], 1)}
+    layers = {kind: layout.layer(number, 0) for number, kind in enumerate(["die", "macro", "cell", "added", "wire"], 1)}
     outline = db.Region(db.Box(*[round(value / layout.dbu) for value in die]))
     top.shapes(layers["die"]).insert(outline - outline.sized(-500))
     found = 0
@@ -88,6 +118,16 @@ def main():
             found += 1
         top.shapes(layers[kind]).insert(db.DBox(x, y, x + width, y + height))
     print(f"eco_picture: {len(cells)} components, {found} added cells highlighted")
+    if args.nets:
+        names = {line.strip() for line in open(args.nets) if line.strip()}
+        segments = read_wires(args.def_path, names)
+        if not segments:
+            raise SystemExit("eco_picture: FAIL the listed nets have no wires")
+        for layer, (x0, y0), (x1, y1) in segments:
+            half = 0.06
+            top.shapes(layers["wire"]).insert(db.DBox(min(x0, x1) - half, min(y0, y1) - half,
+                                                      max(x0, x1) + half, max(y0, y1) + half))
+        print(f"eco_picture: {len(segments)} wire segments of {len(names)} nets drawn")
 
     # Render with the added cells in red over grey cells and blue macros
     view = lay.LayoutView()
@@ -95,7 +135,7 @@ def main():
     view.set_config("grid-visible", "false")
     index = view.show_layout(layout, False)
     for kind, color, pattern in (("die", 0x000000, 0), ("macro", 0x4060c0, 0),
-                                 ("cell", 0xc8c8c8, 0), ("added", 0xe00000, 0)):
+                                 ("cell", 0xc8c8c8, 0), ("added", 0xe00000, 0), ("wire", 0x008000, 0)):
         properties = lay.LayerPropertiesNode()
         properties.source = f"{layers[kind] + 1}/0@{index + 1}"
         properties.source_layer_index = layers[kind]
@@ -106,8 +146,13 @@ def main():
         properties.width = 3 if kind == "added" else 1
         view.insert_layer(view.end_layers(), properties)
     view.max_hier()
-    view.zoom_fit()
-    height = int(args.width * (die[3] - die[1]) / (die[2] - die[0]))
+    if args.window:
+        x0, y0, x1, y1 = (float(value) for value in args.window.split(","))
+        view.zoom_box(db.DBox(x0, y0, x1, y1))
+    else:
+        x0, y0, x1, y1 = die
+        view.zoom_fit()
+    height = int(args.width * (y1 - y0) / (x1 - x0))
     view.save_image(args.output, args.width, height)
     print(f"eco_picture: wrote {args.output}")
 
