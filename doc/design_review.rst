@@ -650,3 +650,185 @@ configuration. The power of the leaf buffers that the spare flip-flops add
 (a leaf such as ``clknet_leaf_38_clk_core`` drives nine spare flip-flops and
 one register) is in the sign-off's power figure and was not measured
 apart.
+
+Engineering change 2 in metal
+-----------------------------
+
+The plan of engineering change 2 (the section "ECO 2: drop cause in metal
+(release 1.4)" of the ECO document), its pin-by-pin connections, the RTL
+patch and the ``DROP_CAUSE`` paragraph of the interface document were
+reviewed against the trial layout of the change on release 1.3. The trial
+layout is the one whose DEF the scratch sign-off of the change read (run
+eco2-scratch-1), and its own extraction equals a new extraction of it on
+all 54 touched nets. The logic was worked on the routed netlist by
+evaluating every mapped gate from its Liberty function, with the state of
+the released registers that the cones read as inputs (run eco2-review-1).
+Timing is on the trial layout's own extraction in one session a mode (run
+eco2-review-2), and release 1.3's figures are on its own extraction (run
+eco2-review-3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The ECO stage times the routed layout without its wires. Its check
+       step, which keeps the change's database, and its paths step on a
+       routed layout extract the layout but never give the extraction to
+       the timer. The log reads ``Timing and power see no wires until
+       write_spef and read_spef bring them this extraction``. The check step
+       then prints ``The design is placed, but its wires have no
+       parasitics`` and ``worst slack min -11.30``, ``tns min -92.02``, and
+       the stage goes on. Run on the trial layout, the paths step gives
+       12.1 ps of hold at FF on ``spare_registers_1_21/SI`` and 71.7 ps at
+       SS on its D, against 13.8 and 111.2 ps with the extraction (run
+       eco2-review-4 against run eco2-review-2). The scratch sign-off's
+       hold of 8.98 ps at FF on a released path does not bear out the
+       negative figure.
+     - minor
+     - Extract with ``-for_timing`` in both steps, as the stage of ECO 1
+       does, and let the check step fail on a touched net without
+       parasitics and on a negative slack.
+     - Done: both steps extract for timing, the check step fails on a
+       touched net without wires or parasitics and on negative slack in
+       func mode, and the routed paths step fails under 10 ps of hold at FF.
+       ``make eco2-stage-checks`` shows both verdicts failing on bad inputs
+       (run eco2-layout-1).
+   * - D2
+     - The change's sign-off holds only M8, V8 and M9 to release 1.3, so a
+       wire of the change on V4 to V7 or M5 to M7 would pass it. Only the
+       project's mask comparison looks at those layers. On the trial
+       layout they are unchanged, and the comparison finds differing shapes on
+       M1 (232), V1 (232), M2 (1,100), V2 (376), M3 (884), V3 (150) and M4
+       (229) and none from V4 upwards (run eco2-review-7).
+     - minor
+     - List V4, M5, V5, M6, V6, M7 and V7 beside M8, V8 and M9 among the
+       frozen layers of the change's sign-off configuration.
+     - Done in ``signoff/ire_1g_eco2.toml``, judged by the frozen check of
+       the change's sign-off (run eco2-layout-1).
+   * - D3
+     - The plan's hold columns for the two modes repeat one analysis. The
+       case value of ``scan_en`` disables neither the D nor the SI checks
+       of the scan flip-flops, so every end of the change has the same
+       hold in func and in shift mode, and its shift-mode setup is the
+       func figure plus the longer period. For example
+       ``spare_registers_1_21/SI`` reads 13.8 ps at FF in both modes and
+       ``spare_registers_1_21/D`` 523.8 and 9,523.8 ps at SS.
+     - note
+     - Say in the plan that the hold of both modes comes from one analysis,
+       or give the SI ends in shift mode and the D ends in func mode.
+     - The plan says so. Run eco2-review-2
+   * - D4
+     - Every tapped net is routed again from end to end, not only on its
+       new branch, and gains wire well beyond its new pins.
+       ``_07263_`` (``QN`` of ``u_slot_table.event_class[2]``) grows from
+       0.92 to 21.28 um, 2.60 to 6.87 fF and 40.4 to 88.0 ps of slew at SS,
+       and ``_00077_`` (``QN`` of ``int_status[1]``) from 9.43 to 21.50 um,
+       4.38 to 10.38 fF and 60.8 to 124.0 ps, against a limit of 320 ps (run
+       eco2-review-5). Released ends lose setup at SS,
+       ``u_regs.drop_count[31]`` 29.5 ps (117.3 to 87.8 ps) and
+       ``u_regs.xrdata[2]`` 81.0 ps (385.1 to 304.1 ps). All of it stays
+       positive.
+     - note
+     - None is needed for this change. The plan gives each tapped net's
+       new length, load and slew beside its slack.
+     - The plan gives the two longest. Runs eco2-review-3 and eco2-review-5
+   * - D5
+     - A recorded drop of class 0 (GROUP) reads as ``DROP_CAUSE`` = 0, the
+       same value as no recorded drop. Only ``INT_STATUS`` bit 1 tells them
+       apart, and the interface document does not say so. On the routed
+       netlist, a clear of bit 1 with a drop of class 0 in the same cycle
+       leaves ``DROP_CAUSE`` at 0 with ``INT_STATUS`` bit 1 set, where the
+       cause read 0xA before (run eco2-review-1).
+     - note
+     - The interface document says that bits 2:0 are only valid while
+       ``INT_STATUS`` bit 1 is set.
+     - Done in the interface document. The drop_cause run records class 0
+       and reads it with bit 1 set.
+   * - D6
+     - The scan enable of the four new flip-flops is taken from
+       ``scan_enable_leaf_net_215``. In release 1.3 that net drives only the
+       inputs of the leaf buffers ``scan_enable_leaf_179`` and
+       ``scan_enable_leaf_197``, and the chain neighbours
+       ``drop_count[45]`` and ``drop_count[44]`` take theirs from
+       ``scan_enable_leaf_net_179``, one buffer later. The net's load grows
+       from 7.46 to 15.24 fF and its wire from 12.06 to 29.93 um. Both
+       modes hold ``scan_en`` constant, so the enable's arrival is untimed.
+       The polarity is correct (the net follows ``scan_en`` through two
+       BUFx12f).
+     - note
+     - None is needed. The plan calls the net a level of the tree above
+       the leaves, not a leaf.
+     - The plan says so. Run eco2-review-6
+
+The review found the following sound. On the routed netlist, the next
+state of the four cause flip-flops and of ``xrdata[3:0]``, and that of the
+released ``int_status[1]``, equal the RTL patch for every one of the
+2\ :sup:`25` combinations of the engine reset, the drop, its class, the
+seven mask bits, ``INT_STATUS`` bit 1, the four cause bits and the write
+controls, each at the words 0x044, 0x055, 0x045 and 0x144. They also equal
+it for every one of the 2\ :sup:`20` combinations of the word, the strobe's
+controls and the cause bits, with the other registers random (four seeds).
+A copy with one input of ``spare_registers_2_12`` moved to
+``int_status[0]`` fails in 25 comparisons. The named cases give, cycle by
+cycle:
+
+================================================= ===================== ======================
+Case                                              ``DROP_CAUSE``        ``INT_STATUS`` bit 1
+================================================= ===================== ======================
+Clear of bit 1 and a drop of class 5 together     0xA to 0x5            stays 1
+Clear of bits 1:0 and a masked drop together      0xA to 0x0            1 to 0
+Drops of classes 2 and 6 in consecutive cycles    0x0 to 0x2 to 0xA     0 to 1
+Drops of classes 6, 1 and 3 in consecutive cycles 0x6, 0xE, 0xE         0 to 1
+Masked class 3 with bit 1 clear, then set         0x0 and 0x4 kept      0 and 1 kept
+Clear of bit 0 alone and a drop of class 4        0x1 to 0x9            stays 1
+Engine reset with a drop, and with a clear too    0xF to 0x0            1 to 0
+Request low for three cycles (bus reset alone)    0xD kept              1 kept
+================================================= ===================== ======================
+
+The cones of the new flip-flops read no register of the bus reset's domain.
+The request reaches them through ``u_regs.u_request_sync``, which only the
+engine reset clears, and ``net2916`` equals ``u_core_reset.align2``. With
+the reset high, the next state is 0 whatever the flip-flops hold, so they
+leave the unknown state at the first edge of the engine reset. The RTL
+patch follows every rule of the interface document's paragraph. A read of
+word 0x055 loads the cause into ``xrdata`` with every other register at 1,
+the released multiplexer gives 0 there, and ``xrdata`` holds its value
+while the strobe is low (a write or ``xack`` high). The new paths keep at
+least 13.8 ps of hold at FF (the link from ``spare_registers_2_21`` on
+leaf 65 to ``spare_registers_1_21`` on leaf 66), the other links 16.3 to
+21.4 ps, the cause D inputs 38.2 ps and ``xrdata[3:0]`` 41.6 ps, with 39.5
+ps or more at SS. Their least setup at SS is 304.1 ps (``xrdata[2]``) and
+523.8 ps at the cause flip-flops. Every figure of the plan is within 3.8 ps
+of these. Paths through the tapped nets keep 21.4 ps of hold at FF or more,
+and 87.8 ps of setup at SS (through ``_07263_``, the plan's 88.7 ps). Only
+``_09865_`` loses hold, 75.0 to 69.7 ps at FF. The new nets lie on M2 to
+M4 alone. ``eco2_read_select`` has 18.15 um (3.30 um on M2, 11.03 um on M3,
+3.82 um on M4) and 36.2 ps of slew at SS, the cause nets 12.80 to 31.11 um
+and at most 71.2 ps (``eco2_cause_0``), and the read data nets 5.31 to 11.88
+um and at most 37.8 ps. Chain 16 holds 389 flip-flops in the planned order,
+``drop_count[45]``, ``spare_registers_2_20``, ``_2_21``, ``_1_21``,
+``_1_20``, ``drop_count[44]``, with parity 1 as in release 1.3, and no
+other chain changes. The scan shift simulation of the trial layout passes
+all 20 chains (run eco2-review-6). No used spare keeps a tie input, and the
+five tie nets keep 16 to 51 loads. The change touches 29 new, 20 released
+and 5 tie nets, 54 in all, and the scratch sign-off counts 54 rerouted nets
+and no cell added, removed, moved or resized, with the ports, pins,
+outline, base layers, clock tree, M8, V8 and M9 unchanged.
+
+The review did not run the change's own sign-off configuration. The
+scratch sign-off read release 1.1's design description and release 1.3's
+synthesized netlist, so the equivalence, RTL, bench and function checks of
+the change are still open. The equivalence of the routed netlist with the
+patched RTL, the testbench and its mutants on the patched RTL, and a
+simulation of the routed netlist from the ports were not run. The
+gate-level evaluation covers only the cones of the new flip-flops, of
+``xrdata[3:0]`` and of ``int_status[1]``. Timing was not run at TT, slew
+and load were read at SS only, and the drop, power, DRC and LVS of the
+trial layout were not analysed. The scan shift simulation was not run on
+the copy with two links swapped.
