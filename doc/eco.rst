@@ -214,7 +214,10 @@ The four flip-flops are linked into chain 16 in metal, between
 0.3 um from the straight line through the spares: ``drop_count[45]``,
 ``spare_registers_2_20``, ``_2_21``, ``_1_21``, ``_1_20``,
 ``drop_count[44]``. Their scan enables join ``scan_enable_leaf_net_215``,
-which drives two loads in release 1.3 and is routed on M1 to M4. The chain
+a level of the enable's tree above the leaves, which drives the inputs of
+two leaf buffers in release 1.3 and is routed on M1 to M4. The flip-flops
+so take the enable one buffer ahead of their neighbours, which neither mode
+times, since both hold ``scan_en`` constant. The chain
 grows from 385 to 389 flops, an even number more, so its inversion parity
 stays. The link costs no cell and two released nets of the count below, and
 the scan shift simulation covers the new flip-flops through the chain list
@@ -239,9 +242,15 @@ Cause flip-flops, SI       851.4      907.3      39.0       13.5        13.5
 ========================== ========== ========== ========== =========== ===========
 
 Setup at SS in the func mode comes from the register crossing's 1 ns bound
-on the ``xaddr`` paths, and shift-mode setup has over 9 ns. The tapped nets
+on the ``xaddr`` paths, and shift-mode setup has over 9 ns. The hold
+columns of the two modes come from one analysis, since the case value of
+``scan_en`` disables neither the D nor the SI checks of a scan flip-flop. The tapped nets
 reach released ends with at least 88.7 ps of setup at SS (through
-``_07263_``) and 21.2 ps of hold at FF (through ``_00346_``). The least hold
+``_07263_``) and 21.2 ps of hold at FF (through ``_00346_``). Each tapped
+net is routed again from end to end, so it gains the wire to its new pins.
+On the trial layout ``_07263_`` grows from 0.92 to 21.28 um and from 40.4
+to 88.0 ps of slew at SS, and ``_00077_`` from 9.43 to 21.50 um and from
+60.8 to 124.0 ps, against the limit of 320 ps (review finding D4). The least hold
 is the chain links' at FF, 13.5 ps, above the release's internal margin of
 10 ps, so no hold buffer is planned. If the routed slack of a link fell
 below the margin, a free ``BUFx2`` of the same group would delay it.
@@ -267,3 +276,32 @@ M1, V1, M2, V2, M3, V3 and M4: the new wires on M2 to M4, the vias down to
 the cells' pins, and the M1 landing of those vias. ``scripts/mask_diff.py``
 compares the two GDS files layer by layer and fails where the differing
 layers are not these.
+
+As built
+~~~~~~~~
+
+``make eco2`` runs the stage after release 1.3's layout. The connect step
+joins the 110 listed pins and touches 54 nets, and writes chain 16 with the
+four new flip-flops (389 long). The scratch routing holds 43,539 nets as
+850,520 fixed shapes and routes the 54 nets in a few seconds with no
+violation left, on 112 um of M2, 213 um of M3 and 203 um of M4. Splicing and
+the release's finishing step leave every other net, every component, the
+special nets, pins, blockages and rows of the DEF exactly as in release 1.3.
+The routed paths of the change keep at least 13.8 ps of hold at FF (the
+chain link from ``spare_registers_2_21`` to ``spare_registers_1_21``, leaf 65
+to leaf 66), so no hold buffer was needed, and at least 303 ps of setup at
+SS. The stage fails if a touched net is left without wires or parasitics,
+if the layout misses timing in func mode, or if a path of the change falls
+under 10 ps of hold at FF, and ``make eco2-stage-checks`` shows the first
+and last failing on bad inputs.
+
+.. image:: layout_eco2.png
+   :width: 500
+   :alt: the change's region with the used spares in red and the wires of the touched nets in green
+
+``make eco2-checks`` runs the project's own checks on the changed layout:
+the skew schedule, the patched bench at 1 ns, the equivalence proof
+against the patched RTL (which must fail against release 1.3's), the spare
+check held to the connections and to release 1.3's places, the layer
+comparison, the clock slew, the scan shift, the SLVT share, the X check and
+the floorplan check. The figures are in run eco2-layout-1.
