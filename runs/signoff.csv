@@ -29,6 +29,21 @@ ire_1g,setup_slack_ns,0.061094
 ire_1g,synth_cells,32888
 ire_1g,timed_endpoints,34972
 ire_1g,wire_length_um,350376
+ire_1g_eco2,bench_ingress_gbps,230.45
+ire_1g_eco2,bench_partial_latency_cycles,9
+ire_1g_eco2,cell_area_um2,6170.36
+ire_1g_eco2,core_area_um2,20403.6
+ire_1g_eco2,die_area_um2,21667
+ire_1g_eco2,excepted_endpoints,560
+ire_1g_eco2,exceptions,22
+ire_1g_eco2,hold_slack_ns,0.008982
+ire_1g_eco2,max_delays_ns,15.952
+ire_1g_eco2,period_ns,1
+ire_1g_eco2,power_mw,205.908
+ire_1g_eco2,setup_slack_ns,0.061081
+ire_1g_eco2,synth_cells,33228
+ire_1g_eco2,timed_endpoints,34988
+ire_1g_eco2,wire_length_um,350778
 ire_eco1,bench_ingress_gbps,230.45
 ire_eco1,bench_partial_latency_cycles,9
 ire_eco1,cell_area_um2,6148.15
