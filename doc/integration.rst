@@ -203,6 +203,66 @@ costs about 20 ps at SS, and about 1.5 ps more for each um of wire to it.
 The specification's section on spare cells gives what such a change can
 and can't cover.
 
+Release 1.4 (drop cause, 1 GHz grade)
+-------------------------------------
+
+Release 1.4 is release 1.3 with engineering change 2, the read-only
+register ``DROP_CAUSE`` (offset 0x154, reset 0), which tells software what
+raised the dropped-beat interrupt without reading the seven ``DROP_*``
+counters. The interface document gives the register. It exists in release
+1.4 alone: every 900 MHz release (1.0, 1.1) and releases 1.2 and 1.3 of the
+1 GHz grade read 0 at 0x154. Software that uses it must know which block it
+runs on, for example from the release of the chip.
+
+The change was made in the metal and via layers of release 1.3's routed
+layout, on 29 of its spare cells. Every cell, its place and the fill are
+release 1.3's, and so are the ports, pins, pin order, outline, clock tree
+and every layer from V4 up, M8 and M9 with the supply straps included. The
+masks that differ are M1, V1, M2, V2, M3, V3 and M4 (``make eco2-masks``).
+Take every view from ``build/handoff-1.4``. What changes for the chip:
+
+* Nothing at the block's edge. Pins, abstract, supply straps and the
+  quadrant's keep-outs are release 1.3's. Every port's slack moves by at
+  most 0.9 ps at SS and 0.4 ps at FF against run signoff-11, by equal and
+  opposite amounts at inputs and outputs, as when the port budgets'
+  reference register changes. The worst port hold at FF is +12.1 ps
+  (``in_header[17]``).
+* Scan. Chain 16 grows from 385 to 389 flip-flops, which keeps it inverting
+  (see Scan). Write the test patterns from release 1.4's netlist.
+* Spares. 29 spares are used, all of them in the ``registers`` and
+  ``crossing`` regions, and ``spare_cells.txt`` marks them.
+
+========================================== ================ ================
+Figure                                     Release 1.3      Release 1.4
+                                           (signoff-11)     (eco2-layout-1)
+========================================== ================ ================
+Placed standard cells                      41,851           41,851, 29 spares
+                                                            used
+Setup slack, func SS (ps)                  +61.1            +61.1
+Hold slack, func and shift FF (ps)         +9.0             +9.0
+Worst port, hold at FF (ps)                +12.5            +12.1
+Power on the workload (mW)                 205.9            205.9
+Static drop, worst rail                    1.59%            1.59%
+========================================== ================ ================
+
+The spares that remain, by region:
+
+================ =========================== =============================
+Region           Used                        Free
+================ =========================== =============================
+``registers``    25 in groups 1, 2, 4 and 5  119 (groups 0 and 3 whole)
+``crossing``     4 in group 0                44
+``merge``        none                        96
+``slot``         none                        72
+``timeout``      none                        72
+``spread``       none                        384
+================ =========================== =============================
+
+The ``registers`` region keeps 8 free flip-flops (groups 0, 3, 4 and 5) and
+the ``crossing`` region 4. Beside the engine registers' interrupt logic,
+group 2 has no free flip-flop, AO22 or NAND2 left, and group 1 no free
+flip-flop.
+
 Views
 -----
 
@@ -243,14 +303,14 @@ Views
        doc/skew_schedule.rst.
 
 ``make handoff`` builds ``build/handoff/`` (release 1.0),
-``build/handoff-1.1/`` (release 1.1) and ``build/handoff-1.3/`` (release
+``build/handoff-1.1/`` (release 1.1), ``build/handoff-1.3/`` (release
 1.3, the 1 GHz grade with spare cells, from its own constraints and
-settings) from committed files. Release 1.2's set is built from its own
+settings) and ``build/handoff-1.4/`` (release 1.4) from committed files. Release 1.2's set is built from its own
 commit, as the README says. Each holds
 ``ire.gds``, ``ire.lef``, ``ire.v``, ``ire_ss.spef``, ``ire_ff.spef``,
 ``ire_func_ss.lib``, ``ire_func_ff.lib``, ``ire_shift_ss.lib``,
 ``ire_shift_ff.lib``, ``ire_func.sdc``, ``ire_shift.sdc`` and
-``skew_schedule.rst`` (release 1.3 also ``spare_cells.txt``), and
+``skew_schedule.rst`` (releases 1.3 and 1.4 also ``spare_cells.txt``), and
 ``manifest.txt`` lists each file with the target
 that made it and its SHA-256 checksum. For each release the target also runs
 four checks, and writes the manifest only once all of them pass.
@@ -545,6 +605,21 @@ Chains                                          Domain   Flip-flops ``scan_out``
 18                                              clk_pkt  546        true
 19                                              hclk     113        inverted
 =============================================== ======== ========== ======================
+
+Release 1.4, counted in the routed layout of engineering change 2, whose
+scan shift simulation passed on all 20 chains, with the four new
+flip-flops linked into chain 16:
+
+=========================================== ======== ========== ======================
+Chains                                      Domain   Flip-flops ``scan_out`` against
+                                                                ``scan_in``
+=========================================== ======== ========== ======================
+0, 4, 9, 13                                 clk_core 384        true
+1, 2, 3, 5, 6, 7, 8, 10, 11, 12, 14, 15, 17 clk_core 385        inverted
+16                                          clk_core 389        inverted
+18                                          clk_pkt  546        true
+19                                          hclk     113        inverted
+=========================================== ======== ========== ======================
 
 The grade is stitched anew by its own placement, so its chains hold other
 flops in another order than those of release 1.1, and the seven flops of
