@@ -12,6 +12,8 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--top", required=True)
     parser.add_argument("--port", action="append", required=True)
+    parser.add_argument("--rename", help="file of 'instance register' lines: instances that implement a register "
+                        "of the reference, given that register's name in the copy")
     arguments = parser.parse_args()
 
     with open(arguments.netlist) as source:
@@ -35,6 +37,22 @@ def main():
         body, count = declaration.subn(lambda match: f"{match.group(1)}wire{match.group(2)}{port};", body)
         if count != 1:
             sys.exit(f"drop_ports: {port} is not declared as a lone output of {arguments.top}")
+
+    # Name the instances after the registers they implement, so that the
+    # proof pairs them by name. A name changes no function.
+    if arguments.rename:
+        for number, line in enumerate(open(arguments.rename), 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 2:
+                sys.exit(f"drop_ports: {arguments.rename}:{number}: not 'instance register'")
+            instance, register = words
+            pattern = re.compile(r"^(\s*\w+\s+)" + re.escape(instance) + r"(\s*\()", re.M)
+            body, count = pattern.subn(lambda match: f"{match.group(1)}\\{register} {match.group(2).lstrip()}", body)
+            if count != 1:
+                sys.exit(f"drop_ports: {instance} is not one instance of {arguments.top}")
+            print(f"drop_ports: {instance} is named {register} in the copy")
 
     # Take the ports off the header
     kept = ", ".join(name for name in names if name not in arguments.port)

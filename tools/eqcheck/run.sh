@@ -39,8 +39,14 @@ echo "equiv: writing the reference"
   --remove-port scan_out --findings "$work/in/ref.findings" \
   -o "$work/in/ref.v" "${EQUIV_RTL:-rtl}"/*.sv 2> "$work/ref.log" || { cat "$work/ref.log"; exit 1; }
 
-# Take the scan outputs off a copy of the netlist, since the chains drive them
-python3 "$here/drop_ports.py" "$netlist" "$work/in/net.v" --top ire --port scan_out
+# Take the scan outputs off a copy of the netlist, since the chains drive them.
+# EQUIV_NAMES lists instances that implement registers of the reference under
+# other names, such as spare flip-flops, which the copy takes the names of.
+names=()
+if [ -n "${EQUIV_NAMES:-}" ]; then
+  names=(--rename "$(realpath "$EQUIV_NAMES")")
+fi
+python3 "$here/drop_ports.py" "$netlist" "$work/in/net.v" --top ire --port scan_out "${names[@]}"
 
 # Copy the synthesis stages as hints
 cp -r "$synthesis/stages" "$work/in/stages"
