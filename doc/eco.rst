@@ -304,4 +304,7 @@ the skew schedule, the patched bench at 1 ns, the equivalence proof
 against the patched RTL (which must fail against release 1.3's), the spare
 check held to the connections and to release 1.3's places, the layer
 comparison, the clock slew, the scan shift, the SLVT share, the X check and
-the floorplan check. The figures are in run eco2-layout-1.
+the floorplan check. The spare flip-flops keep their names, so the
+equivalence proof gives each, in its copy of the netlist, the name of the
+register that it holds (``flow/eco2_registers.txt``). The figures are in run
+eco2-layout-1.
