@@ -358,3 +358,33 @@ The record of each run is in the file named in the first column.
      - 0
      - 0
      - 41,851 cells, 816 of them spares
+   * - `eco2-plan-1 <eco2-plan-1.rst>`_
+     - 6569891
+     - ECO 2 joined on release 1.3's layout, timed on its extraction with
+       estimates on the 54 touched nets; least hold 13.5 ps at FF
+     - +303.2 (the change's paths, func SS)
+     - 0
+     - +13.5 (the change's paths, FF)
+     - --
+     - --
+     - 41,851 cells, 29 spares used
+   * - `eco2-review-1 to -7 <eco2-review.rst>`_
+     - 6569891's trial layout
+     - review of ECO 2 (findings D1 to D6), with the partial sign-off
+       eco2-scratch-1
+     - +304.1 (the change's paths, func SS)
+     - 0
+     - +13.8 (the change's paths, FF)
+     - 0
+     - 0
+     - 41,851 cells, 29 spares used
+   * - `eco2-layout-1 <eco2-layout-1.rst>`_
+     - 43560dc
+     - ECO 2 in metal on release 1.3's layout, 54 nets rerouted on M2 to
+       M4; whole sign-off, SIGNOFF PASS with ``--record``
+     - +61.1 (sign-off, func SS)
+     - 0
+     - +9.0 (sign-off, func FF)
+     - 0
+     - 0
+     - 41,851 cells, 29 spares used
