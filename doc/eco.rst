@@ -289,8 +289,8 @@ the release's finishing step leave every other net, every component, the
 special nets, pins, blockages and rows of the DEF exactly as in release 1.3.
 The routed paths of the change keep at least 13.8 ps of hold at FF (the
 chain link from ``spare_registers_2_21`` to ``spare_registers_1_21``, leaf 65
-to leaf 66), so no hold buffer was needed, and at least 303 ps of setup at
-SS. The stage fails if a touched net is left without wires or parasitics,
+to leaf 66), so no hold buffer was needed, and at least 304.1 ps of setup
+at SS. The stage fails if a touched net is left without wires or parasitics,
 if the layout misses timing in func mode, or if a path of the change falls
 under 10 ps of hold at FF, and ``make eco2-stage-checks`` shows the first
 and last failing on bad inputs.
