@@ -388,3 +388,14 @@ The record of each run is in the file named in the first column.
      - 0
      - 0
      - 41,851 cells, 29 spares used
+   * - `signoff-12 <signoff-12.rst>`_
+     - 57f14cd
+     - ``make signoff`` from a clean checkout, releases 1.0 and 1.1, the
+       grade with spare cells and ECO 2 in metal on it, SIGNOFF PASS for
+       all four
+     - +66.0, +66.0, +61.1, +61.1 (sign-off, func SS)
+     - 0
+     - +9.1, +9.1, +9.0, +9.0 (sign-off, func FF)
+     - 0
+     - 0
+     - 41,716, 41,848, 41,851 and 41,851 cells
