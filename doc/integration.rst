@@ -234,7 +234,7 @@ Take every view from ``build/handoff-1.4``. What changes for the chip:
 
 ========================================== ================ ================
 Figure                                     Release 1.3      Release 1.4
-                                           (signoff-11)     (eco2-layout-1)
+                                           (signoff-11)     (signoff-12)
 ========================================== ================ ================
 Placed standard cells                      41,851           41,851, 29 spares
                                                             used

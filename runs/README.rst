@@ -399,3 +399,14 @@ The record of each run is in the file named in the first column.
      - 0
      - 0
      - 41,716, 41,848, 41,851 and 41,851 cells
+   * - `release-1.4 <release-1.4.rst>`_
+     - fbc7c50
+     - release bars of ECO 2 on the build of signoff-12, SIGNOFF PASS, and
+       ``make handoff`` of releases 1.0, 1.1, 1.3 and 1.4, every check
+       passing
+     - +61.1 (sign-off, func SS)
+     - 0
+     - +9.0 (sign-off, func FF)
+     - 0
+     - 0
+     - 41,851 cells, 29 spares used
