@@ -35,10 +35,11 @@ signoff-bench:
 signoff-eco1-bench: eco-sources
 	signoff run signoff/ire_eco1.toml --only lock,design,bench --out $(BUILD)/signoff-eco1-bench
 
-# Judge the lock, the design description and the testbench of the 1 GHz
-# grade, which is release 1.1's RTL under the grade's limits
+# Judge the lock and the design description of the 1 GHz grade, which is
+# release 1.1's RTL under the grade's limits. Its bench runs are those of
+# ECO 1's copy, which signoff-eco1-bench judges, so CI leaves them to it.
 signoff-1g-bench: eco-sources
-	signoff run signoff/ire_1g.toml --only lock,design,bench --out $(BUILD)/signoff-1g-bench
+	signoff run signoff/ire_1g.toml --only lock,design --out $(BUILD)/signoff-1g-bench
 
 # Prove the placed netlist, with its scan chains, equal to the RTL
 equiv-place: $(BUILD)/pnr/3_place.v
