@@ -3,7 +3,7 @@
 BUILD ?= build
 export BUILD
 
-.PHONY: all test bench bench-lanes4 model unit signoff signoff-bench signoff-eco1-bench signoff-1g-bench equiv-place early clean
+.PHONY: all test bench bench-lanes4 model unit signoff signoff-bench signoff-eco1-bench signoff-1g-bench bench-checks equiv-place early clean
 
 all: place
 
@@ -21,25 +21,48 @@ include flow/clock_slew.mk
 include flow/pictures.mk
 
 # Run the checks that CI runs
-test: unit signoff-bench signoff-eco1-bench signoff-1g-bench signoff-eco2-bench eco2-mutants bench-lanes4 check-place equiv-place early \
+test: unit bench-checks bench-lanes4 check-place equiv-place early \
 		check-floorplan g1-equiv-place g1-early g1-check-spares-place
 	@echo "test: every check passed"
 
 # Judge the lock, the design description and the testbench
 SIGNOFF_BENCH_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_BENCH = signoff run signoff/ire.toml --only $(SIGNOFF_BENCH_CHECKS) --out $(BUILD)/signoff-bench
 signoff-bench:
-	signoff run signoff/ire.toml --only $(SIGNOFF_BENCH_CHECKS) --out $(BUILD)/signoff-bench
+	$(SIGNOFF_BENCH)
 
 # Judge the lock, the design description and the testbench of the patched
 # copy that the first engineering change builds on
+SIGNOFF_ECO1_BENCH = signoff run signoff/ire_eco1.toml --only lock,design,bench --out $(BUILD)/signoff-eco1-bench
 signoff-eco1-bench: eco-sources
-	signoff run signoff/ire_eco1.toml --only lock,design,bench --out $(BUILD)/signoff-eco1-bench
+	$(SIGNOFF_ECO1_BENCH)
 
 # Judge the lock and the design description of the 1 GHz grade, which is
 # release 1.1's RTL under the grade's limits. Its bench runs are those of
 # ECO 1's copy, which signoff-eco1-bench judges, so CI leaves them to it.
+SIGNOFF_1G_BENCH = signoff run signoff/ire_1g.toml --only lock,design --out $(BUILD)/signoff-1g-bench
 signoff-1g-bench: eco-sources
-	signoff run signoff/ire_1g.toml --only lock,design --out $(BUILD)/signoff-1g-bench
+	$(SIGNOFF_1G_BENCH)
+
+# Run the bench checks above, ECO 2's and its mutants side by side, each
+# into a log of its own, since each is bound by building its bench on one
+# core. The patched sources are made first, so that no two runs make them.
+BENCH_JOBS := signoff-bench signoff-eco1-bench signoff-1g-bench signoff-eco2-bench eco2-mutants
+bench-checks: eco-sources eco2-sources scripts/eco2_mutants.py
+	@mkdir -p $(BUILD)/bench-checks
+	@echo "bench-checks: running $(BENCH_JOBS) side by side"
+	@{ $(SIGNOFF_BENCH) > $(BUILD)/bench-checks/signoff-bench.log 2>&1; echo $$? > $(BUILD)/bench-checks/signoff-bench.status; } & \
+	{ $(SIGNOFF_ECO1_BENCH) > $(BUILD)/bench-checks/signoff-eco1-bench.log 2>&1; echo $$? > $(BUILD)/bench-checks/signoff-eco1-bench.status; } & \
+	{ $(SIGNOFF_1G_BENCH) > $(BUILD)/bench-checks/signoff-1g-bench.log 2>&1; echo $$? > $(BUILD)/bench-checks/signoff-1g-bench.status; } & \
+	{ $(SIGNOFF_ECO2_BENCH) > $(BUILD)/bench-checks/signoff-eco2-bench.log 2>&1; echo $$? > $(BUILD)/bench-checks/signoff-eco2-bench.status; } & \
+	{ $(ECO2_MUTANTS) > $(BUILD)/bench-checks/eco2-mutants.log 2>&1; echo $$? > $(BUILD)/bench-checks/eco2-mutants.status; } & \
+	wait; status=0; \
+	for job in $(BENCH_JOBS); do \
+		cat $(BUILD)/bench-checks/$$job.log; \
+		if [ "$$(cat $(BUILD)/bench-checks/$$job.status 2>/dev/null)" != 0 ]; then \
+			echo "bench-checks: $$job FAILED"; status=1; fi; \
+	done; \
+	[ $$status = 0 ] && echo "bench-checks: every job passed"; exit $$status
 
 # Prove the placed netlist, with its scan chains, equal to the RTL
 equiv-place: $(BUILD)/pnr/3_place.v

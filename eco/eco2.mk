@@ -20,10 +20,12 @@ $(ECO2_SRC)/design.json: $(ECO2_SRC).sha256 $(ECO_SRC)/design.json
 
 # Judge the lock, the design description and the testbench of the patched
 # copy on the 1 GHz grade
+SIGNOFF_ECO2_BENCH = signoff run signoff/ire_1g_eco2.toml --only lock,design,bench --out $(BUILD)/signoff-eco2-bench
 signoff-eco2-bench: eco2-sources
-	signoff run signoff/ire_1g_eco2.toml --only lock,design,bench --out $(BUILD)/signoff-eco2-bench
+	$(SIGNOFF_ECO2_BENCH)
 
 # Run the bench on every mutant of the change's own lines
+ECO2_MUTANTS = python3 scripts/eco2_mutants.py --src $(ECO2_SRC) --patch eco/eco2/rtl.patch \
+	--out $(ECO2_DIR)/mutants --threads 4
 eco2-mutants: eco2-sources scripts/eco2_mutants.py
-	python3 scripts/eco2_mutants.py --src $(ECO2_SRC) --patch eco/eco2/rtl.patch \
-		--out $(ECO2_DIR)/mutants --threads 4
+	$(ECO2_MUTANTS)
