@@ -14,8 +14,8 @@ Whole run
 
 A fresh clone of commit 57f14cd, beside the project's other folders, ran
 one ``make signoff`` with an empty build folder. It ended with exit status
-0 after 2 h 3 min 51 s, of which the hand-off build, two CI runs and the
-release run of the change shared the machine for about an hour::
+0 after 2 h 3 min 51 s. The hand-off build, one CI run and the change's
+release run shared the machine during part of it::
 
     SIGNOFF PASS ire: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     SIGNOFF PASS ire_eco1: 31 passed; not applicable: antenna, rebuilt, levels
