@@ -1,0 +1,148 @@
+Power
+=====
+
+Where release 1.4's power goes on the workload, what each recovery measure
+is expected to save, and what it saved in release 1.5. Release 1.4 is the
+1 GHz grade as signed off in run signoff-12; release 1.5 is the same grade's
+function laid out anew for lower power.
+
+Where the power goes
+--------------------
+
+Source: run signoff-12's power report for ``ire_1g_eco2`` (``report.json``
+and ``power/instances.tsv``), and the per-instance power of
+``flow/power_breakdown.tcl`` on release 1.4's final DEF with the sign-off's
+extraction and the sign-off's workload activity (``test=workload
++period_ns=1.0``), at TT, the sign-off's power corner, and at SS (0.63 V,
+100 C) for leakage. ``scripts/power_breakdown.py`` turns both into the
+tables of ``doc/power_1.4.rst`` (generated; ``make power-breakdown-1.4``,
+run pb-1.4). The instance tables sum to 137.85 mW against the sign-off's
+137.99 mW (its 205.91 mW less the 67.92 mW that the limits fix for the
+macros and the sign-off adds to its macro figure); the 0.14 mW between them
+is mostly the macros' output switching, which the sign-off's own table
+gives and this one does not.
+
+============================== ========== ==========================================
+Part                           mW at TT   Note
+============================== ========== ==========================================
+Macros, fixed figure           67.92      set by the limits for static drop; no
+                                          layout or RTL change moves it
+Macros, clock pins             110.46     20 register files at 5.39 mW and the group
+                                          table at 2.69 mW: 1.345 pJ at each edge of
+                                          each clock pin, every cycle, though the
+                                          workload reads or writes a bank in 18 to 24%
+                                          of cycles (the group table in 77%)
+Macros, leakage                2.71       128.9 uW each in their Liberty, the same
+                                          at every corner and in every state
+Registers                      9.22       4.43 of it the clock pins of 7,591
+                                          flip-flops
+Logic                          6.71
+Clock trees and gates          4.52       clk_core 3.60 and its 45 gates 0.39,
+                                          clk_pkt 0.51, hclk 0.02
+Repair buffers                 2.38
+Port buffers                   0.94
+Hold buffers                   0.85       3,542 cells
+Spares                         0.09       816 cells, all free
+============================== ========== ==========================================
+
+Leakage is 2.802 mW at TT, and 96.6% of it (2.707 mW) is the macros' fixed
+figure. The standard cells leak 0.095 mW at TT (LVT 0.045, SLVT 0.050,
+although SLVT is 12.6% of the logic cells) and 0.74 mW at SS from the same
+activity (LVT 0.44, SLVT 0.30), 7.8 times as much.
+
+By unit, the accumulator holds 91.5 mW and the slot table 22.6 mW, nearly
+all of it their macros' clock pins; the eight accumulator lanes take 1.06 to
+1.18 mW each, two thirds of it in their adders' logic. ``doc/power_1.4.rst``
+gives every unit, each clock's tree, the registers of each unit with their
+clock pins apart, the lanes, the macros by table and leakage by threshold
+voltage at both corners.
+
+What the bounds ask
+-------------------
+
+Release 1.5's goals are ``power_mw`` at most 195.6 (5% below release 1.4's
+205.9) and ``leakage_power_mw`` at most 1.681 (60% of release 1.4's 2.802 mW
+in run signoff-12). The second bound can't be met by any layout of this
+design: the macros' own leakage, 2.707 mW, is fixed by their Liberty and is
+already above it, so even standard cells that leaked nothing would leave
+2.707 mW. The bound stays in the configuration as written and its row stays
+open in ``signoff/pending``; the measures below still take the standard
+cells' leakage down, and each release reports both figures.
+
+Measures, each with its expected saving
+---------------------------------------
+
+Each figure below was written from the breakdown before the measure was
+tried. What each measure saved is in "What each measure saved" below.
+
+1. **Gate each macro port's clock by its own enable** (RTL patch set
+   ``eco/lp/rtl.patch`` on top of ECO 2's). The cause is the macros' clock
+   pins, 110.5 mW, clocked in every cycle. Each register file's read clock
+   is gated by its read enable and its write clock by its write enable, the
+   group table's clock by its chip enable, with the kit's integrated clock
+   gate (``ire_clock_gate``, an ICGx2 whose test enable is ``scan_en``, so
+   that shift mode clocks every macro as before). The macro models hold
+   their read data and their words between edges of their own port, so an
+   edge without its enable changes nothing: the gate changes no function.
+   Expected: the clock pins' power falls to the workload's share of enabled
+   cycles, saving 70.1 mW in the accumulator banks, 16.7 mW in the slot
+   table and 0.6 mW in the group table, less about 0.4 mW for 41 gates
+   clocked every cycle: **about 87 mW**, to about 119 mW in all. The gates
+   go beside each macro's clock pins, below the macro's own tuned clock
+   buffer, so that the skew schedule is still met at the macro's pins: the
+   clock-tree stage hangs each gate's clock pin on the macro's buffer and
+   tunes the branch for the latency at the macro itself.
+
+2. **Power recovery in the clock-tree stage, whatever its setup repair
+   finds.** The stage's repair gives spare setup slack to power and area
+   only where setup missed; release 1.2 happened to miss and got 5.35%
+   SLVT, release 1.3 did not and kept 12.56%. The stage now runs the
+   recovery after setup repair in every case, with the stage's 10 ps setup
+   margin kept, and may choose RVT, which the layout now reads beside LVT
+   and SLVT. Expected: SLVT share to near release 1.2's 5%; leakage of the
+   standard cells down by 30 to 50% (about 0.03 to 0.05 mW at TT, 0.2 to
+   0.35 mW at SS); a few tenths of a mW of dynamic power from smaller
+   cells.
+
+3. **Threshold voltage by slack on the routed layout** (the routed repair
+   stage, as a scripted step). With the extraction, cells with setup slack
+   to spare take a flavor of lower leakage in place, footprint and wires
+   unchanged, keeping a 15 ps setup margin at SS. Hold only gains where a
+   data path slows; the clock tree, the macros' branch and the spares are
+   left as they are, and the stage's repair rounds that follow mend any
+   miss. Expected: SLVT share well under 6%, and most of the logic RVT
+   where slack allows; standard-cell leakage down by half or more from 1.4
+   (to about 0.04 mW at TT, 0.3 mW at SS).
+
+4. **Clock gates on registers that load under an enable** (by synthesis).
+   The registers' clock pins take 4.43 mW, and their leaf buffers part of
+   the clock tree's 3.60 mW. The gains are bounded by the share of
+   registers that hold a multi-bit enable and by how often it is off;
+   from the register table, at most about 2 mW. Not tried for this
+   release: measure 1 meets the power bound by a wide margin, and gating
+   registers by synthesis adds gated leaves to every tree that the skew
+   schedule, the scan shift and the equivalence proof must each follow
+   again. Listed as the next step.
+
+5. **The clock trees' own power** (levels, buffer sizes, leaf fanout) and
+   **hold with fewer buffers** (hold buffers 0.85 mW): expected under
+   1 mW together; not tried for this release, and listed.
+
+Equivalence across the gates
+----------------------------
+
+The sign-off's ``equiv`` and ``rtl`` checks compare each macro's inputs,
+its clock pins too. Gates added below the RTL, by synthesis or by the
+layout, fail there: a trial that added the 41 gates to release 1.4's routed
+netlist and left the RTL as it was failed ``equiv`` on exactly those 41 clock
+pins (run lp-equiv-1). So the gates are in the RTL (release 1.5's RTL is
+release 1.4's with ``eco/lp/rtl.patch``), and the sign-off proves the final
+netlist equal to that RTL. That release 1.5's RTL has release 1.4's
+function rests on the macro's behaviour behind a gated clock, and is shown
+by the project's own proof of the gated wrappers against the released ones
+with the macro models, and by the bench, which runs unchanged on both.
+
+What each measure saved
+-----------------------
+
+Filled in from the release 1.5 runs.
