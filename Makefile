@@ -14,9 +14,11 @@ include flow/handoff.mk
 include signoff/own.mk
 include eco/eco.mk
 include eco/eco2.mk
+include eco/lp.mk
 include flow/eco1.mk
 include flow/grade_1g.mk
 include flow/eco2.mk
+include flow/lp.mk
 include flow/clock_slew.mk
 include flow/pictures.mk
 

@@ -13,20 +13,38 @@ set_dont_use $dont_use_cells
 set_wire_rc -clock -layer M5
 
 # Take the macros' clock pins off the tree. The builder would otherwise put
-# them on a macro tree of their own, far from the registers' latency.
+# them on a macro tree of their own, far from the registers' latency. A pin
+# behind a clock gate of its own, which drives that pin alone, comes off
+# with its gate: the gate's clock pin is then the load that the macro's
+# buffer drives, and the macro's pin is still where its latency is taken.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set macro_pins {}
+set macro_loads {}
+set macro_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || ![$iterm isClocked]} continue
         lappend macro_pins $iterm
-        $iterm disconnect
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [llength [$net getITerms]] == 2 && \
+                [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            set gate [$driver getInst]
+            set load [$gate findITerm CLK]
+            lappend macro_gates $gate
+        } else {
+            set load $iterm
+        }
+        lappend macro_loads $load
+        $load disconnect
     }
 }
 puts "cts: took [llength $macro_pins] macro clock pins off the tree"
+if {[llength $macro_gates]} {
+    puts "cts: [llength $macro_gates] of them behind a clock gate of their own, which came off with them"
+}
 
 # Build one tree a clock
 set root_buffer BUFx12f_ASAP7_75t_L
@@ -345,10 +363,14 @@ foreach entry $schedule {
         if {![[$inst getMaster] isBlock]} continue
         if {![string match $pattern [get_full_name [sta::db_to_sta_inst $inst]]]} continue
         set iterms {}
-        foreach iterm $macro_pins {
-            if {[$iterm getInst] eq $inst} { lappend iterms $iterm }
+        set loads {}
+        foreach iterm $macro_pins load $macro_loads {
+            if {[$iterm getInst] eq $inst} {
+                lappend iterms $iterm
+                lappend loads $load
+            }
         }
-        set buffer [add_buffer macro_clock_[$inst getId] $iterms]
+        set buffer [add_buffer macro_clock_[$inst getId] $loads]
         lappend buffers($group) [list $buffer [lmap iterm $iterms { sta::db_to_sta_pin $iterm }]]
     }
 }
@@ -507,10 +529,12 @@ if {[info exists cts_pin_buffer]} {
     }
 }
 
-# Keep the macros' branch as tuned through every later repair
+# Keep the macros' branch as tuned through every later repair, their own
+# clock gates too
 foreach inst [$block getInsts] {
     if {[string match macro_* [$inst getName]]} { set_dont_touch [sta::db_to_sta_inst $inst] }
 }
+foreach gate $macro_gates { set_dont_touch [sta::db_to_sta_inst $gate] }
 
 # Report the tree before repair
 estimate_parasitics -placement
@@ -522,6 +546,9 @@ report_clock_skew
 # can read a block's inner hold some picoseconds worse than the block alone.
 repair_design
 repair_timing -setup -setup_margin 10
+if {[info exists cts_recover_power]} {
+    repair_timing -recover_power $cts_recover_power -setup_margin 10
+}
 repair_timing -hold -hold_margin 10
 set cell_area 0.0
 set hold_area 0.0

@@ -109,6 +109,44 @@ for {set port_round 1} {$port_round <= 3} {incr port_round} {
     close_round $cells port_$port_round
 }
 
+# Recover power on the extracted layout where the settings ask: cells with
+# setup slack to spare take a flavor of lower leakage. Only the threshold
+# voltage changes, so every cell keeps its place and footprint and no wire
+# changes; if the recovery changed anything else, that is legalized and
+# routed again like a round's edits. Hold only gains where a data path
+# slows, and the clock tree is left as it is; the rounds below repair any
+# miss.
+if {[info exists eco_recover_power]} {
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+            [[$inst getMaster] getWidth]]
+    }
+    repair_timing -recover_power $eco_recover_power -setup_margin $eco_recover_margin \
+        -match_cell_footprint -skip_cell_moves -skip_buffering -skip_buffer_removal -skip_gate_cloning
+    set swapped 0
+    set other {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} { lappend other $name; continue }
+        lassign [dict get $before $name] master location width
+        if {[[$inst getMaster] getName] eq $master} continue
+        if {[$inst getLocation] ne $location || [[$inst getMaster] getWidth] != $width} {
+            lappend other $name
+        } else {
+            incr swapped
+        }
+    }
+    if {[llength [$block getInsts]] != [dict size $before] + [llength $other]} {
+        error "eco: power recovery removed cells"
+    }
+    puts "eco: power recovery gave $swapped cells another flavor in place, changed [llength $other] otherwise"
+    if {[llength $other]} {
+        error "eco: power recovery changed cells other than by flavor: [lrange $other 0 9]"
+    }
+}
+
 # Repair in rounds until the extracted layout misses nothing, three at most,
 # with only the repairs that a miss calls for
 set round 0

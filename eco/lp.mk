@@ -1,0 +1,20 @@
+# Sources of the low-power layout: release 1.4's, with the macros' clocks
+# gated
+
+LP_DIR := $(BUILD)/lp
+LP_SRC := $(LP_DIR)/src
+LP_PATCHES := $(sort $(wildcard eco/lp/*.patch))
+
+.PHONY: lp-sources
+
+lp-sources: $(LP_SRC)/design.json
+
+# Copy and patch again only when a released file or a patch of any change
+# differs, the changes' patches in their order
+$(LP_SRC).sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_BASE) $(ECO_PATCHES) $(ECO2_PATCHES) $(LP_PATCHES) | sha256sum | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(LP_SRC)/design.json: $(LP_SRC).sha256 $(ECO2_SRC)/design.json
+	bash scripts/eco_sources.sh $(LP_SRC) $(ECO_PATCHES) $(ECO2_PATCHES) $(LP_PATCHES)

@@ -1,0 +1,61 @@
+# Low-power layout of the 1 GHz grade, release 1.5: release 1.4's function
+# with its macros' clocks gated, synthesized and laid out anew in the
+# grade's floorplan, with the grade's spares, and power recovered in the
+# clock-tree stage and on the routed layout
+
+LP_SDC := $(G1_SDC)
+LP_PNR := $(LP_DIR)/pnr
+LP_SETTINGS := flow/settings_lp.tcl
+LP_LAYOUT = $(MAKE) PNR_DIR=$(LP_PNR) PNR_NETLIST=$(LP_DIR)/synth/ire.v PNR_SETTINGS=$(LP_SETTINGS) \
+	PNR_SETTINGS_BASE="flow/settings.tcl flow/settings_1g.tcl" PNR_SDC=$(LP_SDC) PNR_SCHEDULE=flow/skew_schedule_1g.txt
+
+.PHONY: lp-synth lp-place lp-check-place lp-early lp-cts lp-route lp-final
+
+# Synthesize the sources against the grade's constraints
+$(eval $(call eco1_synthesis,$(LP_DIR)/synth,$(LP_SRC)/rtl,,$(LP_SDC)))
+$(LP_DIR)/synth/inputs.sha256: | $(LP_SRC)/design.json
+
+lp-synth: $(LP_DIR)/synth/ire.v
+
+lp-place: lp-synth
+	$(LP_LAYOUT) place
+
+lp-check-place: lp-synth
+	$(LP_LAYOUT) check-place
+
+lp-early: lp-place
+	signoff run signoff/ire_1g_lp.toml --early $(LP_PNR)/3_place.def
+
+lp-cts: lp-synth
+	$(LP_LAYOUT) cts
+
+lp-route: lp-synth
+	$(LP_LAYOUT) route
+
+lp-final: lp-synth
+	$(LP_LAYOUT) final
+
+# Break a layout's power on the workload down from its sign-off report, at
+# TT and SS. OpenROAD's own timer runs the per-instance power, since the
+# router's has no call for it.
+POWER_MACRO_MW := 67.92
+
+define power_breakdown
+.PHONY: power-breakdown-$(1)
+power-breakdown-$(1): flow/power_breakdown.tcl scripts/power_breakdown.py | $(2) $(3)/report.json
+	@mkdir -p $(BUILD)/power/$(1)
+	@for corner in TT SS; do \
+		PB_DEF=$(2) PB_SPEF=$(3)/parasitics/$$$$corner.spef PB_ACTIVITY=$(3)/activity/activity.tcl \
+		PB_PORTS=$(3)/power/ports.sdc PB_CORNER=$$$$corner PB_OUT=$(BUILD)/power/$(1)/$$$$corner.tsv \
+		PB_CLOCK_PINS=$$$$([ $$$$corner = TT ] && echo 1 || echo 0) \
+		openroad -threads 4 -no_splash -exit flow/power_breakdown.tcl > $(BUILD)/power/$(1)/$$$$corner.log 2>&1 & \
+	done; wait
+	@for corner in TT SS; do grep -h 'power_breakdown: .* written' $(BUILD)/power/$(1)/$$$$corner.log || \
+		{ tail -5 $(BUILD)/power/$(1)/$$$$corner.log; exit 1; }; done
+	python3 scripts/power_breakdown.py --report $(3)/report.json --typical $(BUILD)/power/$(1)/TT.tsv \
+		--slow $(BUILD)/power/$(1)/SS.tsv --netlist $(4) --macro-mw $(POWER_MACRO_MW) \
+		--title "Power of release $(1)" --run $(5) > doc/power_$(1).rst
+endef
+
+$(eval $(call power_breakdown,1.4,$(ECO2_PNR)/final.def,$(BUILD)/signoff/ire_1g_eco2,$(ECO2_PNR)/final.v,signoff-12))
+$(eval $(call power_breakdown,1.5,$(LP_PNR)/final.def,$(BUILD)/signoff/ire_1g_lp,$(LP_PNR)/final.v,signoff-13))

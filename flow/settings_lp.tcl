@@ -1,0 +1,27 @@
+# Layout settings, low-power layout of the 1 GHz grade
+#
+# The grade's settings, with the recovery of power that the breakdown in
+# the power document calls for.
+
+source flow/settings_1g.tcl
+
+# RVT views at both corners, so that the repairs can give a cell with slack
+# the kit's lowest-leakage flavor. The sign-off's power and timing read all
+# three.
+foreach {corner tag} $corner_files {
+    read_liberty -corner $corner $liberty_dir/asap7sc7p5t_AO_RVT_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $liberty_dir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz
+    read_liberty -corner $corner $liberty_dir/asap7sc7p5t_OA_RVT_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $liberty_dir/asap7sc7p5t_SEQ_RVT_${tag}_nldm_220123.lib
+    read_liberty -corner $corner $liberty_dir/asap7sc7p5t_SIMPLE_RVT_${tag}_nldm_211120.lib.gz
+}
+
+# Recover power in the clock-tree stage after its setup repair, whatever
+# that repair finds, with the stage's setup margin kept
+set cts_recover_power 100
+
+# Recover power on the routed, extracted layout too, by threshold voltage
+# alone, which keeps every cell's footprint and wires, with this setup
+# margin in ps kept at the slow corner
+set eco_recover_power 100
+set eco_recover_margin 15
