@@ -3,7 +3,7 @@
 BUILD ?= build
 export BUILD
 
-.PHONY: all test bench bench-lanes4 model unit signoff signoff-bench signoff-eco1-bench signoff-1g-bench bench-checks equiv-place early clean
+.PHONY: all test bench bench-lanes4 model unit signoff signoff-bench signoff-eco1-bench signoff-1g-bench signoff-lp-bench bench-checks equiv-place early clean
 
 all: place
 
@@ -24,7 +24,7 @@ include flow/pictures.mk
 
 # Run the checks that CI runs
 test: unit bench-checks bench-lanes4 check-place equiv-place early \
-		check-floorplan g1-equiv-place g1-early g1-check-spares-place
+		check-floorplan g1-equiv-place g1-early g1-check-spares-place lp-early
 	@echo "test: every check passed"
 
 # Judge the lock, the design description and the testbench
@@ -46,17 +46,24 @@ SIGNOFF_1G_BENCH = signoff run signoff/ire_1g.toml --only lock,design --out $(BU
 signoff-1g-bench: eco-sources
 	$(SIGNOFF_1G_BENCH)
 
+# Judge the lock, the design description and the testbench of release 1.5's
+# sources, with the macros' clocks gated
+SIGNOFF_LP_BENCH = signoff run signoff/ire_1g_lp.toml --only lock,design,bench --out $(BUILD)/signoff-lp-bench
+signoff-lp-bench: lp-sources
+	$(SIGNOFF_LP_BENCH)
+
 # Run the bench checks above, ECO 2's and its mutants side by side, each
 # into a log of its own, since each is bound by building its bench on one
 # core. The patched sources are made first, so that no two runs make them.
-BENCH_JOBS := signoff-bench signoff-eco1-bench signoff-1g-bench signoff-eco2-bench eco2-mutants
-bench-checks: eco-sources eco2-sources scripts/eco2_mutants.py
+BENCH_JOBS := signoff-bench signoff-eco1-bench signoff-1g-bench signoff-eco2-bench signoff-lp-bench eco2-mutants
+bench-checks: eco-sources eco2-sources lp-sources scripts/eco2_mutants.py
 	@mkdir -p $(BUILD)/bench-checks
 	@echo "bench-checks: running $(BENCH_JOBS) side by side"
 	@{ $(SIGNOFF_BENCH) > $(BUILD)/bench-checks/signoff-bench.log 2>&1; echo $$? > $(BUILD)/bench-checks/signoff-bench.status; } & \
 	{ $(SIGNOFF_ECO1_BENCH) > $(BUILD)/bench-checks/signoff-eco1-bench.log 2>&1; echo $$? > $(BUILD)/bench-checks/signoff-eco1-bench.status; } & \
 	{ $(SIGNOFF_1G_BENCH) > $(BUILD)/bench-checks/signoff-1g-bench.log 2>&1; echo $$? > $(BUILD)/bench-checks/signoff-1g-bench.status; } & \
 	{ $(SIGNOFF_ECO2_BENCH) > $(BUILD)/bench-checks/signoff-eco2-bench.log 2>&1; echo $$? > $(BUILD)/bench-checks/signoff-eco2-bench.status; } & \
+	{ $(SIGNOFF_LP_BENCH) > $(BUILD)/bench-checks/signoff-lp-bench.log 2>&1; echo $$? > $(BUILD)/bench-checks/signoff-lp-bench.status; } & \
 	{ $(ECO2_MUTANTS) > $(BUILD)/bench-checks/eco2-mutants.log 2>&1; echo $$? > $(BUILD)/bench-checks/eco2-mutants.status; } & \
 	wait; status=0; \
 	for job in $(BENCH_JOBS); do \
@@ -73,11 +80,13 @@ equiv-place: $(BUILD)/pnr/3_place.v
 # Rebuild release 1.0 to GDS and judge it with the project's own checks,
 # then apply the first engineering change to its routed database and judge
 # that layout the same way under its own configuration, then the grade and
-# the second engineering change on its routed database. Every check runs
-# even where an earlier one fails, and the target fails at the end if any
-# did.
-signoff: final eco1 g1-final eco2
-	@status=0; \
+# the second engineering change on its routed database, and beside them
+# the low-power layout. Every check runs even where an earlier one fails,
+# and the target fails at the end if any did.
+signoff: final eco1 g1-final eco2 lp-final
+	@status=0; mkdir -p $(BUILD)/signoff-lp; \
+	{ signoff run signoff/ire_1g_lp.toml > $(BUILD)/signoff-lp/signoff.log 2>&1; echo $$? > $(BUILD)/signoff-lp/signoff.status; \
+	  $(MAKE) lp-checks > $(BUILD)/signoff-lp/checks.log 2>&1; echo $$? > $(BUILD)/signoff-lp/checks.status; } & \
 	signoff run signoff/ire.toml || status=1; \
 	$(MAKE) own-checks schedule || status=1; \
 	python3 scripts/check_floorplan.py --def $(BUILD)/pnr/final.def --settings flow/settings.tcl \
@@ -88,6 +97,10 @@ signoff: final eco1 g1-final eco2
 	$(MAKE) g1-checks || status=1; \
 	signoff run signoff/ire_1g_eco2.toml || status=1; \
 	$(MAKE) eco2-checks || status=1; \
+	wait; \
+	cat $(BUILD)/signoff-lp/signoff.log $(BUILD)/signoff-lp/checks.log; \
+	[ "$$(cat $(BUILD)/signoff-lp/signoff.status)" = 0 ] || status=1; \
+	[ "$$(cat $(BUILD)/signoff-lp/checks.status)" = 0 ] || status=1; \
 	exit $$status
 
 # Run the project's own checks on the layout of the first engineering change
@@ -152,13 +165,14 @@ g1-spares-picture: scripts/eco_picture.py
 	$(PYTHON_EXE) scripts/eco_picture.py --prefix spare_ --def $(G1_PNR)/final.def \
 		--lefs $(G1_PNR)/final_lefs.txt --width 800 -o doc/layout_spares.png
 
-# Hand off release 1.1, release 1.3, the 1 GHz grade with spare cells, and
-# release 1.4, its second engineering change, beside release 1.0. Release
+# Hand off release 1.1, release 1.3, the 1 GHz grade with spare cells,
+# release 1.4, its second engineering change, and release 1.5, its
+# low-power layout, beside release 1.0. Release
 # 1.2 is built from its own commit.
-.PHONY: handoff-1.1 handoff-1.3 handoff-1.4
+.PHONY: handoff-1.1 handoff-1.3 handoff-1.4 handoff-1.5
 
 ifeq ($(HANDOFF_LAYOUT),)
-handoff: handoff-1.1 handoff-1.3 handoff-1.4
+handoff: handoff-1.1 handoff-1.3 handoff-1.4 handoff-1.5
 endif
 
 handoff-1.1: eco1
@@ -169,6 +183,9 @@ handoff-1.3: g1-final
 
 handoff-1.4: eco2
 	$(MAKE) handoff HANDOFF_LAYOUT=eco2 HANDOFF_RELEASE=1.4
+
+handoff-1.5: lp-final
+	$(MAKE) handoff HANDOFF_LAYOUT=lp HANDOFF_RELEASE=1.5
 
 # Run the patched testbench on the patched RTL
 eco1-bench: eco-sources

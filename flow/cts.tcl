@@ -34,6 +34,12 @@ foreach inst [$block getInsts] {
             set gate [$driver getInst]
             set load [$gate findITerm CLK]
             lappend macro_gates $gate
+            if {[info exists cts_macro_gate]} {
+                $gate swapMaster [[ord::get_db] findMaster $cts_macro_gate]
+                lassign [$iterm getAvgXY] ok x y
+                $gate setLocation $x $y
+                $gate setPlacementStatus PLACED
+            }
         } else {
             set load $iterm
         }

@@ -4,12 +4,13 @@
 # $(BUILD)/handoff. HANDOFF_LAYOUT=eco1 takes those of $(BUILD)/eco1/pnr
 # instead and writes $(BUILD)/handoff-1.1, HANDOFF_LAYOUT=g1 those of the
 # 1 GHz grade in $(BUILD)/g1/pnr for $(BUILD)/handoff-1.3, HANDOFF_LAYOUT=eco2
-# those of its second engineering change for $(BUILD)/handoff-1.4, and another layout
+# those of its second engineering change for $(BUILD)/handoff-1.4, HANDOFF_LAYOUT=lp
+# those of the low-power layout for $(BUILD)/handoff-1.5, and another layout
 # needs its HANDOFF_RELEASE as well. The layout's folder must hold the names
 # that the finishing stage writes.
 HANDOFF_LAYOUT ?=
 HANDOFF_RELEASE ?= $(if $(filter eco1,$(HANDOFF_LAYOUT)),1.1,$(if $(filter g1,$(HANDOFF_LAYOUT)),1.3,$(if \
-	$(filter eco2,$(HANDOFF_LAYOUT)),1.4)))
+	$(filter eco2,$(HANDOFF_LAYOUT)),1.4,$(if $(filter lp,$(HANDOFF_LAYOUT)),1.5))))
 ifneq ($(HANDOFF_LAYOUT),)
 ifeq ($(HANDOFF_RELEASE),)
 $(error HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) needs HANDOFF_RELEASE, the release that its views make up)
@@ -23,7 +24,10 @@ endif
 
 # Settings and constraints that the layout was made with. The grade has its
 # own settings and functional constraints, and shares the shift constraints.
-ifneq ($(filter g1 eco2,$(HANDOFF_LAYOUT)),)
+ifeq ($(HANDOFF_LAYOUT),lp)
+HANDOFF_SETTINGS ?= flow/settings_lp.tcl
+endif
+ifneq ($(filter g1 eco2 lp,$(HANDOFF_LAYOUT)),)
 HANDOFF_SETTINGS ?= flow/settings_1g.tcl
 HANDOFF_SDC_func ?= constraints/ire_1g_func.sdc
 HANDOFF_SPARES := spare_cells.txt

@@ -59,3 +59,48 @@ endef
 
 $(eval $(call power_breakdown,1.4,$(ECO2_PNR)/final.def,$(BUILD)/signoff/ire_1g_eco2,$(ECO2_PNR)/final.v,signoff-12))
 $(eval $(call power_breakdown,1.5,$(LP_PNR)/final.def,$(BUILD)/signoff/ire_1g_lp,$(LP_PNR)/final.v,signoff-13))
+
+# The project's own checks of the low-power layout: the skew schedule by
+# macro, the bench at 1 ns, the equivalence proof, all 816 spares free and
+# in their places, clock slew on the sign-off's extraction, scan shift,
+# four-state and an SLVT share of at most 6%, and the floorplan
+.PHONY: lp-checks lp-schedule lp-bench lp-check-spares
+
+LP_SLVT_LIMIT := 6
+
+lp-checks: lp-schedule lp-bench lp-equiv lp-check-spares
+	$(MAKE) check-clock-slew CLOCK_SLEW_DIR=$(LP_PNR) CLOCK_SLEW_SETTINGS=$(LP_SETTINGS) \
+		CLOCK_SLEW_PARASITICS=$(BUILD)/signoff/ire_1g_lp/parasitics
+	$(MAKE) own-checks OWN_BUILD=$(LP_DIR) OWN_NETLIST=$(LP_PNR)/final.v \
+		OWN_CHAINS=$(LP_PNR)/scan_chains_cts.txt OWN_SLVT_LIMIT=$(LP_SLVT_LIMIT)
+	python3 scripts/check_floorplan.py --def $(LP_PNR)/final.def --settings flow/settings.tcl \
+		--chains $(LP_PNR)/scan_chains_cts.txt
+
+# Skew schedule at both corners at each macro's own pins, behind its gates,
+# then on the placed layout, which has no tree and must fail
+lp-schedule: lp-final
+	@for corner in ss ff; do \
+		PNR_SETTINGS=$(LP_SETTINGS) PNR_DIR=$(LP_PNR) SCHEDULE_DB=$(LP_PNR)/6_eco.odb SCHEDULE_CORNER=$$corner \
+			$(PNR) -threads $(BACK_THREADS) -no_splash -exit flow/skew_schedule.tcl \
+			> $(LP_PNR)/schedule_$$corner.log 2>&1; \
+		status=$$?; grep 'schedule:' $(LP_PNR)/schedule_$$corner.log; \
+		[ $$status = 0 ] || exit 1; \
+	done
+	@echo "schedule: checking the placed layout, which must fail"
+	@if PNR_SETTINGS=$(LP_SETTINGS) PNR_DIR=$(LP_PNR) SCHEDULE_DB=$(LP_PNR)/3_place.odb SCHEDULE_CORNER=ss \
+		$(PNR) -threads $(BACK_THREADS) -no_splash -exit flow/skew_schedule.tcl > $(LP_PNR)/schedule_placed.log 2>&1; then \
+		echo "schedule: the placed layout passed"; exit 1; fi
+	@grep -m 3 FAIL $(LP_PNR)/schedule_placed.log
+	@echo "schedule: the placed layout failed as it must"
+
+# Every run of the bench on release 1.5's RTL at 1 ns
+lp-bench: lp-sources scripts/bench_runs.py
+	@runs=$$(python3 scripts/bench_runs.py $(LP_SRC)/design.json --period-ns $(G1_BENCH_PERIOD)) && \
+	BUILD=$(abspath $(LP_DIR)) bash $(LP_SRC)/tb/run.sh $$runs
+
+# Every spare free, in the grade's groups and clusters, then the grade's
+# edited copy, on which every verdict must fail
+lp-check-spares: lp-final
+	$(MAKE) g1-check-spares G1_PNR=$(LP_PNR) G1_SPARES_DEF=$(LP_PNR)/final.def
+
+include tools/lp.mk

@@ -16,6 +16,12 @@ foreach {corner tag} $corner_files {
     read_liberty -corner $corner $liberty_dir/asap7sc7p5t_SIMPLE_RVT_${tag}_nldm_211120.lib.gz
 }
 
+# Each macro clock pin's own gate goes beside the pin, in the strongest
+# size, so that its wire and delay stay short: the gate drives the pin's
+# 25 fF where the macro's buffer drove both pins' 50 fF, and an ICGx2 placed
+# by its enable's logic came 80 ps late against the skew schedule.
+set cts_macro_gate ICGx8DC_ASAP7_75t_L
+
 # Recover power in the clock-tree stage after its setup repair, whatever
 # that repair finds, with the stage's setup margin kept
 set cts_recover_power 100
