@@ -59,6 +59,29 @@ clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -root_buf $root_buffer -max_skew 40
 report_cts
 
+# Give the register tree one more stage at its root where the settings ask.
+# A macro behind a clock gate of its own has one more stage than its
+# buffer alone, so that the registers' mean moves out by as much and the
+# schedule's offsets stay within the trunks' reach.
+if {[info exists cts_register_delay]} {
+    set root [$block findInst clkbuf_0_clk_core]
+    if {$root eq "NULL"} { error "cts: no root buffer clkbuf_0_clk_core" }
+    set root_net [[$root findITerm Y] getNet]
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cts_register_delay] clkbuf_delay_clk_core]
+    $delay setLocation {*}[$root getLocation]
+    $delay setPlacementStatus PLACED
+    set delay_net [odb::dbNet_create $block clknet_delay_clk_core]
+    $delay_net setSigType CLOCK
+    foreach iterm [$root_net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        $iterm disconnect
+        $iterm connect $delay_net
+    }
+    [$delay findITerm A] connect $root_net
+    [$delay findITerm Y] connect $delay_net
+    puts "cts: the register tree of clk_core has one more stage, $cts_register_delay"
+}
+
 # Let the estimates follow the extraction rules from here on, where the
 # make include names a hook for it. Without it the trunks are tuned on M5
 # wires, and the routed macro offsets then land up to 8 ps away from the

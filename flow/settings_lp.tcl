@@ -22,6 +22,12 @@ foreach {corner tag} $corner_files {
 # by its enable's logic came 80 ps late against the skew schedule.
 set cts_macro_gate ICGx8DC_ASAP7_75t_L
 
+# The gate is a stage more on each macro's branch, 14 to 19 ps at SS on
+# the placement estimate, beyond the trunks' reach with the root net as
+# their earliest tap. One more stage at the root of the register tree moves
+# the registers' mean out by as much.
+set cts_register_delay BUFx16f_ASAP7_75t_L
+
 # Recover power in the clock-tree stage after its setup repair, whatever
 # that repair finds, with the stage's setup margin kept
 set cts_recover_power 100
