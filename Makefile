@@ -86,7 +86,7 @@ equiv-place: $(BUILD)/pnr/3_place.v
 signoff: final eco1 g1-final eco2 lp-final
 	@status=0; mkdir -p $(BUILD)/signoff-lp; \
 	{ signoff run signoff/ire_1g_lp.toml > $(BUILD)/signoff-lp/signoff.log 2>&1; echo $$? > $(BUILD)/signoff-lp/signoff.status; \
-	  $(MAKE) lp-checks > $(BUILD)/signoff-lp/checks.log 2>&1; echo $$? > $(BUILD)/signoff-lp/checks.status; } & \
+	  $(MAKE) -k lp-checks > $(BUILD)/signoff-lp/checks.log 2>&1; echo $$? > $(BUILD)/signoff-lp/checks.status; } & \
 	signoff run signoff/ire.toml || status=1; \
 	$(MAKE) own-checks schedule || status=1; \
 	python3 scripts/check_floorplan.py --def $(BUILD)/pnr/final.def --settings flow/settings.tcl \

@@ -110,41 +110,42 @@ for {set port_round 1} {$port_round <= 3} {incr port_round} {
 }
 
 # Recover power on the extracted layout where the settings ask: cells with
-# setup slack to spare take a flavor of lower leakage. Only the threshold
-# voltage changes, so every cell keeps its place and footprint and no wire
-# changes; if the recovery changed anything else, that is legalized and
-# routed again like a round's edits. Hold only gains where a data path
-# slows, and the clock tree is left as it is; the rounds below repair any
-# miss.
+# setup slack to spare take a flavor of lower leakage or a smaller size,
+# keeping the setup margin at the slow corner. No buffer goes in or out, so
+# the hold buffers stay; hold only gains where a data path slows, the clock
+# tree stays as built, and the rounds below repair any miss. The changed
+# cells are legalized and routed again as a round's edits.
 if {[info exists eco_recover_power]} {
     extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-    set before [dict create]
+    set cells [open_round]
+
+    # Give the SLVT cells the slack first, with every other cell held, since
+    # an SLVT cell leaks most and the pass over all cells spends the slack
+    # on whatever it meets first
+    set held {}
     foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
-            [[$inst getMaster] getWidth]]
+        if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+        lappend held $inst
+        $inst setDoNotTouch 1
     }
     repair_timing -recover_power $eco_recover_power -setup_margin $eco_recover_margin \
-        -match_cell_footprint -skip_cell_moves -skip_buffering -skip_buffer_removal -skip_gate_cloning
-    set swapped 0
-    set other {}
+        -skip_cell_moves -skip_buffering -skip_buffer_removal -skip_gate_cloning
+    foreach inst $held { $inst setDoNotTouch 0 }
+
+    repair_timing -recover_power $eco_recover_power -setup_margin $eco_recover_margin \
+        -skip_cell_moves -skip_buffering -skip_buffer_removal -skip_gate_cloning
+    set flavors 0
+    set sizes 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![dict exists $before $name]} { lappend other $name; continue }
-        lassign [dict get $before $name] master location width
-        if {[[$inst getMaster] getName] eq $master} continue
-        if {[$inst getLocation] ne $location || [[$inst getMaster] getWidth] != $width} {
-            lappend other $name
-        } else {
-            incr swapped
-        }
+        if {![dict exists $cells $name]} continue
+        set before [lindex [dict get $cells $name] 0]
+        set after [[$inst getMaster] getName]
+        if {$after eq $before} continue
+        if {[regsub {_ASAP7_75t_.*} $after {}] eq [regsub {_ASAP7_75t_.*} $before {}]} { incr flavors } else { incr sizes }
     }
-    if {[llength [$block getInsts]] != [dict size $before] + [llength $other]} {
-        error "eco: power recovery removed cells"
-    }
-    puts "eco: power recovery gave $swapped cells another flavor in place, changed [llength $other] otherwise"
-    if {[llength $other]} {
-        error "eco: power recovery changed cells other than by flavor: [lrange $other 0 9]"
-    }
+    puts "eco: power recovery gave $flavors cells another flavor and $sizes another size"
+    close_round $cells power
 }
 
 # Repair in rounds until the extracted layout misses nothing, three at most,

@@ -69,12 +69,14 @@ $(eval $(call power_breakdown,1.5,$(LP_PNR)/final.def,$(BUILD)/signoff/ire_1g_lp
 LP_SLVT_LIMIT := 6
 
 lp-checks: lp-schedule lp-bench lp-equiv lp-check-spares
-	$(MAKE) check-clock-slew CLOCK_SLEW_DIR=$(LP_PNR) CLOCK_SLEW_SETTINGS=$(LP_SETTINGS) \
-		CLOCK_SLEW_PARASITICS=$(BUILD)/signoff/ire_1g_lp/parasitics
-	$(MAKE) own-checks OWN_BUILD=$(LP_DIR) OWN_NETLIST=$(LP_PNR)/final.v \
-		OWN_CHAINS=$(LP_PNR)/scan_chains_cts.txt OWN_SLVT_LIMIT=$(LP_SLVT_LIMIT)
+	@status=0; \
 	python3 scripts/check_floorplan.py --def $(LP_PNR)/final.def --settings flow/settings.tcl \
-		--chains $(LP_PNR)/scan_chains_cts.txt
+		--chains $(LP_PNR)/scan_chains_cts.txt || status=1; \
+	$(MAKE) check-clock-slew CLOCK_SLEW_DIR=$(LP_PNR) CLOCK_SLEW_SETTINGS=$(LP_SETTINGS) \
+		CLOCK_SLEW_PARASITICS=$(BUILD)/signoff/ire_1g_lp/parasitics || status=1; \
+	$(MAKE) -k own-checks OWN_BUILD=$(LP_DIR) OWN_NETLIST=$(LP_PNR)/final.v \
+		OWN_CHAINS=$(LP_PNR)/scan_chains_cts.txt OWN_SLVT_LIMIT=$(LP_SLVT_LIMIT) || status=1; \
+	exit $$status
 
 # Skew schedule at both corners at each macro's own pins, behind its gates,
 # then on the placed layout, which has no tree and must fail
