@@ -115,15 +115,19 @@ tried. What each measure saved is in "What each measure saved" below.
    (to about 0.04 mW at TT, 0.3 mW at SS).
 
 4. **Clock gates on registers that load under an enable** (by synthesis).
-   The registers' clock pins take 4.43 mW, and their leaf buffers part of
-   the clock tree's 3.60 mW. The gains are bounded by the share of
-   registers that hold a multi-bit enable and by how often it is off;
-   from the register table, at most about 2 mW. Not tried for this
-   release: measure 1 meets the power bound by a wide margin, and gating
-   registers by synthesis adds gated leaves to every tree that the skew
-   schedule, the scan shift and the equivalence proof must each follow
-   again. Listed as the next step.
-
+   The registers' clock pins take 4.43 mW, 0.58 uW each, and most of the
+   registers that load under an enable are behind the RTL's own gates
+   already. 614 registers still load through a multiplexer (0.55 mW of
+   clock pins), most of them configuration and counter registers of the
+   engine registers, the timeout scanner and the bus slave. A synthesis of
+   release 1.5's sources with clock gating on (run lp-cg-1, ICGx2 cells,
+   four bits at least) put in 69 gates over 710 bits. Their bits' clock
+   pins take about 0.41 mW; the 69 gates, clocked every cycle, take about
+   0.2 mW of their own, and their enables would be timed by clock-gating
+   checks at SS and FF and their leaves balanced against the schedule.
+   Expected: **at most about 0.2 mW**. Not taken for this release, since it
+   saves a tenth of a percent and adds 69 gated leaves to the tree; listed
+   as open.
 5. **The clock trees' own power** (levels, buffer sizes, leaf fanout) and
    **hold with fewer buffers** (hold buffers 0.85 mW): expected under
    1 mW together; not tried for this release, and listed.

@@ -148,6 +148,71 @@ if {[info exists eco_recover_power]} {
     close_round $cells power
 }
 
+# Choose each logic cell's threshold voltage by its slack where the
+# settings ask: SLVT cells take LVT, then LVT cells take RVT, wherever the
+# setup margin at the slow corner holds. Only the implant layers differ
+# between flavors, so places and wires stay. Registers, clock gates and the
+# clock tree keep theirs, so hold can only gain. A step swaps the cells
+# above a slack threshold, then swaps back those of its own that the margin
+# no longer covers, until the worst slack is above the margin again.
+proc flavor_slack {inst} {
+    set worst 1e30
+    foreach pin [get_pins -of_objects [sta::db_to_sta_inst $inst] -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "INF" && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+proc swap_flavors {from to margin} {
+    set candidates {}
+    foreach inst [$::block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match *_ASAP7_75t_$from $master] || [$inst isDoNotTouch]} continue
+        if {[regexp {^(SDF|DFF|ICG|ASYNC|DHL|DLL|TIE|FILLER|TAPCELL|DECAP)} $master]} continue
+        set clock 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock 1 }
+        }
+        if {$clock} continue
+        lappend candidates [list $inst [regsub "_$from\$" $master "_$to"]]
+    }
+    set swapped 0
+    foreach threshold {80 50 35 25 18 12 8} {
+        set step {}
+        foreach item $candidates {
+            lassign $item inst target
+            if {[string match *_$to [[$inst getMaster] getName]]} continue
+            if {[flavor_slack $inst] < $margin + $threshold} continue
+            lappend step [list $inst [[$inst getMaster] getName]]
+            $inst swapMaster [[ord::get_db] findMaster $target]
+        }
+        set undone 0
+        while {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $margin} {
+            set back 0
+            foreach item $step {
+                lassign $item inst master
+                if {[string match *_$from [[$inst getMaster] getName]]} continue
+                if {[flavor_slack $inst] < $margin} {
+                    $inst swapMaster [[ord::get_db] findMaster $master]
+                    incr back
+                }
+            }
+            incr undone $back
+            if {$back == 0} break
+        }
+        incr swapped [expr {[llength $step] - $undone}]
+    }
+    puts [format "eco: %d %s cells took %s, setup %.1f ps" $swapped $from $to \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+}
+
+if {[info exists eco_flavor_margin]} {
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    swap_flavors SL L $eco_flavor_margin
+    swap_flavors L R $eco_flavor_margin
+}
+
 # Repair in rounds until the extracted layout misses nothing, three at most,
 # with only the repairs that a miss calls for
 set round 0

@@ -37,3 +37,8 @@ set cts_recover_power 100
 # margin in ps kept at the slow corner
 set eco_recover_power 100
 set eco_recover_margin 15
+
+# Then choose each logic cell's flavor by its slack, with the same margin,
+# since the recovery weighs dynamic power too and leaves SLVT cells that
+# have slack to spare
+set eco_flavor_margin 15
