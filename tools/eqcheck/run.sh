@@ -21,8 +21,13 @@ rm -rf "$work/in" "$work/job.yaml" "$work/report.json" "$work/eqcheck.log"
 mkdir -p "$work/in"
 echo "equiv: proving $netlist in $work"
 
-# Read the Liberty that synthesis read
+# Read the Liberty that synthesis read, and any that EQUIV_LIBERTY adds
+# (space-separated), such as the flavors that the layout swaps cells to
 mapfile -t liberty < "$synthesis/liberty.txt"
+if [ -n "${EQUIV_LIBERTY:-}" ]; then
+  read -ra extra <<< "$EQUIV_LIBERTY"
+  liberty+=("${extra[@]}")
+fi
 libraries=()
 for file in "${liberty[@]}"; do
   libraries+=(--lib "$file")
