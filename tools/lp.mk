@@ -9,7 +9,8 @@ LP_EQUIV_LIBERTY := $(foreach kind,AO_RVT_SS_nldm_211120.lib.gz INVBUF_RVT_SS_nl
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(kind))
 
 # Prove the routed netlist, with its scan chains, equal to release 1.5's
-# RTL, then show that the proof fails against release 1.3's RTL
+# RTL, then show that the proof fails against release 1.3's RTL with a
+# difference (exit 1), not a rejected job or no answer
 lp-equiv: lp-final
 	EQUIV_RTL=$(LP_SRC)/rtl EQUIV_LIBERTY="$(LP_EQUIV_LIBERTY)" bash tools/eqcheck/run.sh $(LP_PNR)/final.v $(LP_DIR)/synth \
 		$(LP_DIR)/equiv $(EQUIV_THREADS)
@@ -17,6 +18,6 @@ lp-equiv: lp-final
 	@if EQUIV_RTL=$(ECO_SRC)/rtl EQUIV_LIBERTY="$(LP_EQUIV_LIBERTY)" bash tools/eqcheck/run.sh $(LP_PNR)/final.v $(LP_DIR)/synth \
 		$(LP_DIR)/equiv-1.3 $(EQUIV_THREADS) > $(LP_DIR)/equiv-1.3.log 2>&1; then \
 		echo "lp-equiv: release 1.3's RTL passed"; exit 1; fi
-	@grep -m 1 'equiv: FAIL' $(LP_DIR)/equiv-1.3.log || \
+	@grep -m 1 'equiv: FAIL (eqcheck exit 1)' $(LP_DIR)/equiv-1.3.log || \
 		{ echo "lp-equiv: no verdict, see $(LP_DIR)/equiv-1.3.log"; exit 1; }
 	@echo "lp-equiv: release 1.3's RTL failed as it must"
