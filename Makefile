@@ -15,6 +15,7 @@ include signoff/own.mk
 include eco/eco.mk
 include eco/eco2.mk
 include eco/lp.mk
+include eco/lp_proof.mk
 include flow/eco1.mk
 include flow/grade_1g.mk
 include flow/eco2.mk

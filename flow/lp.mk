@@ -62,13 +62,14 @@ $(eval $(call power_breakdown,1.5,$(LP_PNR)/final.def,$(BUILD)/signoff/ire_1g_lp
 
 # The project's own checks of the low-power layout: the skew schedule by
 # macro, the bench at 1 ns, the equivalence proof, all 816 spares free and
-# in their places, clock slew on the sign-off's extraction, scan shift,
-# four-state and an SLVT share of at most 6%, and the floorplan
-.PHONY: lp-checks lp-schedule lp-bench lp-check-spares
+# in their places, the macro gates' connections and the proof of the gated
+# wrappers, clock slew on the sign-off's extraction, scan shift, four-state
+# and an SLVT share of at most 6%, and the floorplan
+.PHONY: lp-checks lp-schedule lp-bench lp-check-spares lp-check-gates
 
 LP_SLVT_LIMIT := 6
 
-lp-checks: lp-schedule lp-bench lp-equiv lp-check-spares
+lp-checks: lp-schedule lp-bench lp-equiv lp-check-spares lp-check-gates lp-gate-proof
 	@status=0; \
 	python3 scripts/check_floorplan.py --def $(LP_PNR)/final.def --settings flow/settings.tcl \
 		--chains $(LP_PNR)/scan_chains_cts.txt || status=1; \
@@ -104,5 +105,20 @@ lp-bench: lp-sources scripts/bench_runs.py
 # edited copy, on which every verdict must fail
 lp-check-spares: lp-final
 	$(MAKE) g1-check-spares G1_PNR=$(LP_PNR) G1_SPARES_DEF=$(LP_PNR)/final.def
+
+# Each macro clock pin behind a gate of its own, enabled by the macro's own
+# enable, opened by scan_en and clocked by clk_core, then two copies with
+# one gate broken, which must fail
+lp-check-gates: lp-final scripts/check_macro_gates.py scripts/macro_gate_copy.py
+	python3 scripts/check_macro_gates.py $(LP_PNR)/final.v
+	@for edit in test-enable enable; do \
+		echo "check-macro-gates: checking a copy with one gate's $$edit changed, which must fail"; \
+		python3 scripts/macro_gate_copy.py $(LP_PNR)/final.v $(LP_PNR)/gates_$$edit.v --edit $$edit || exit 1; \
+		if python3 scripts/check_macro_gates.py $(LP_PNR)/gates_$$edit.v > $(LP_PNR)/gates_$$edit.log 2>&1; then \
+			echo "check-macro-gates: the copy passed"; exit 1; fi; \
+		grep "check_macro_gates: FAIL $$(echo $$edit | tr - ' '):" $(LP_PNR)/gates_$$edit.log || \
+			{ echo "check-macro-gates: no failure of $$edit, see $(LP_PNR)/gates_$$edit.log"; exit 1; }; \
+	done
+	@echo "check-macro-gates: both copies failed as they must"
 
 include tools/lp.mk
