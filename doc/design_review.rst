@@ -832,3 +832,297 @@ gate-level evaluation covers only the cones of the new flip-flops, of
 and load were read at SS only, and the drop, power, DRC and LVS of the
 trial layout were not analysed. The scan shift simulation was not run on
 the copy with two links swapped.
+
+Power recovery, release 1.5
+---------------------------
+
+The power plan of release 1.5 (the power document, sections "Measures, each
+with its expected saving" and "Equivalence across the gates") was reviewed
+with the RTL patch that gates each macro port's clock, the low-power layout
+settings, the clock-tree stage's handling of a gated macro pin and the
+routed repair's power recovery. The cases were worked on the trial layout
+lp-trial-1, built with the flow of commit dd7409c and the routed recovery by
+flavor and size that commit 9d5a0dd records (see P10), and on release 1.4's
+final layout (run signoff-12). Every figure of a layout is timed by the
+layout's own timer in one session of both corners, on the layout's own
+extraction once routed and on placement estimates before that. Release
+1.4's figures are from run lp-review-1, the clock-tree database of
+lp-trial-1 from run lp-review-4 and its routed layout from run lp-review-5.
+A second trial
+layout, lp-trial-2, adds the routed step that chooses each cell's flavor by
+its slack (commit 9e143b1), and its figures are from run lp-review-8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A gate's enable arriving late at SS. The worst of the 41 gate
+       enables on lp-trial-1's routed layout is
+       ``u_slot_table.g_bank[1].u_bank.u_read_gate.u_icg/ENA``, from
+       ``u_regs.timeout[6]`` through the scanner's read enable, with
+       +95.0 ps at SS. The ICGx8DC asks 90.3 ps of setup at that pin's
+       89.6 ps slew, and its clock pin is 35 to 37 ps ahead of the macro's,
+       so the same path keeps +155.1 ps at the macro's own ``ren_in`` (50 ps
+       of setup). Release 1.4's worst ``ren_in`` had +262.4 ps
+       (``u_slot_table.g_bank[0]``, from ``u_regs.timeout[13]``). On the
+       clock-tree database the enables kept +131.8 ps, so the routed stage
+       and its recovery took 37 ps. On lp-trial-2 the same enable keeps
+       only +18.9 ps and its ``ren_in`` +73.9 ps, since the flavor step
+       slows the enable's cone down to the 15 ps margin, and the gate's
+       setup time grows with the enable's slew. Hold of the enables at FF is
+       +135.5 ps or more on both layouts (``u_slot_table.g_bank[2]`` write
+       gate).
+     - minor
+     - Proposed: keep the cones of the 41 gate enables out of the flavor
+       step, or give them a larger margin, since they save little power and
+       each RVT cell there also lengthens the gate's setup. The power
+       document should name the gates' enable checks, not the macros'
+       ``ren_in`` and ``wen_in``, as the ones that bound the gated ports.
+     - To be run: the sign-off timing of release 1.5, whose checks include
+       the gates' enables.
+   * - P2
+     - A gated register in shift mode. Each of the 41 gates drives its
+       macro's clock pin alone, so no scan flip-flop stands behind a macro
+       gate, and on the final netlist every gate's test enable traces back
+       to ``scan_en`` through buffers alone. In shift mode all 41 macro
+       clock pins are reached by ``clk_core`` on both databases of
+       lp-trial-1.
+       The scan shift simulation holds ``scan_en`` high and compares the
+       chains alone, so it never looks at a macro. Nothing would notice a
+       gate whose test enable were tied low. The macros are on no chain,
+       and opening a gate changes no function, so the wrapper simulation of
+       P7 finds no difference in 200,000 cycles with every test enable tied
+       low (run lp-review-2), and the wrapper proof cannot see it either.
+     - minor
+     - Proposed: a structure check in the release's own checks that every
+       macro gate's test enable lies on the ``scan_en`` tree and every
+       macro clock pin is clocked in shift mode, seen to fail on a copy
+       with one test enable tied low.
+     - To be run: the new check on lp-trial-1 and on its broken copy.
+   * - P3
+     - Hold at FF on a gated leaf and on paths swapped to RVT. The worst
+       macro input at FF is
+       ``u_accum.g_column[1].g_bank[1].u_macro.u_macro/wdata_in[57]`` with
+       +15.7 ps (release 1.4 +12.1 ps). From lp-trial-1's clock-tree
+       database to its final one, 3,418 cells changed flavor and 2,022 size.
+       The worst register-to-register hold at FF is +9.2 ps
+       (``u_timeout.check_address[23]/SI``, an RVT flip-flop), and 415
+       register ends keep under 15 ps against 616 in release 1.4. A session
+       of both corners drops the default arc from A to Y of the RVT
+       ``XOR2`` and ``XNOR2`` cells at FF (warning STA-1122), since the SS
+       cell, read first, lacks it, and that arc is the faster one. A session
+       of FF alone gives the same worst end through the 612 such cells
+       (``u_regs.drop_count[159]/D``, +44.6 ps), but
+       ``u_regs.drop_count[215]/D`` reads 48.10 ps there against 48.56 ps
+       in both corners, so the layout's figure is slightly optimistic.
+     - minor
+     - Proposed: note in the low-power settings that the layout's timer
+       drops this arc at FF, and let the routed stage or the release's
+       checks report hold at FF in a session of FF alone, as the sign-off
+       does.
+     - To be run: the sign-off timing of release 1.5 at FF, compared with
+       the routed stage's figure.
+   * - P4
+     - The macro schedule with gated leaves. On the routed repair's
+       database the schedule check, which measures at the macro pins behind
+       the gates, passes at both corners (run lp-review-6). At SS the
+       accumulator is 50.3 ps early, the slot table 51.2 ps and the group
+       table 47.8 ps against 52 ps, the worst macro 4.2 ps from the plan
+       (the group table). At FF they are 37.2, 36.1 and 30.7 ps against
+       33 ps, the worst macro 5.6 ps from the plan
+       (``u_accum.g_column[2].g_bank[3]``). The register mean is 246.4 ps
+       at SS and 150.9 ps at FF with a skew of 19.0 and 16.1 ps, and hold
+       buffers take 3.77% of the standard-cell area. A gate's clock pin is
+       35.4 to 37.0 ps ahead of its macro pin at SS and 18.4 to 19.4 ps at
+       FF.
+     - none
+     - Proposed: none needed.
+     - To be run: ``make lp-schedule`` on the release's layout.
+   * - P5
+     - Static drop under the new activity. Release 1.4's worst node is on
+       ``u_accum.g_column[0].g_bank[2]`` with 11.10 mV, 1.59% (VSS 10.11 mV on
+       ``u_accum.g_column[1].g_bank[0]``) in run signoff-12, against a limit
+       of 3%, and its worst standard-cell node reads 9.68 mV beside the
+       accumulator macros. The sign-off adds the limits' fixed 3.34 mW to
+       every register file and 1.12 mW to the group table, which stays, but
+       the 5.39 mW of each register file's clock pins falls to the share of
+       enabled cycles, so the current of every macro, and the drop that
+       they set, falls. The drop can still rise locally where the new
+       placement puts denser logic than release 1.4's, which nothing in the
+       plan bounds. No sign-off drop of release 1.5 exists yet.
+     - none
+     - Proposed: none needed.
+     - To be run: the drop check of release 1.5's sign-off, with its worst
+       node compared with release 1.4's.
+   * - P6
+     - A gate's enable during and just after reset. Every macro enable is
+       a combination of ``clk_core`` registers, and ``rst_core`` itself is
+       the plain register ``u_core_reset.align2``, so no enable changes
+       between clock edges and only the gates' setup and hold windows
+       matter, which P1 times. While reset is asserted, ``sweeping`` holds
+       the slot banks' write enables and the group table's enable high, so
+       those gates pass every edge and write zero into entry 0, as in
+       release 1.4. The accumulator's enables and every read enable are low,
+       since ``allowed`` in the ingress excludes the sweep. A glitch on an
+       enable while the clock is low moves the latch but not ``GCLK``, which
+       is the clock ANDed with the latch. The ``core_reset``, ``resets``,
+       ``workload`` (256.03 Gb/s), ``race`` and ``random`` runs pass on
+       release 1.5's RTL at 1 ns (run lp-review-3).
+     - none
+     - Proposed: none needed.
+     - To be run: ``make lp-bench`` and the sign-off's four-state checks
+       of release 1.5.
+   * - P7
+     - The equivalence argument rests on three things that the power
+       document does not state. The gates' enable checks must be met (P1),
+       since the wrapper's function equals release 1.4's only when the gate
+       samples the enable that the macro samples. A read and a write of
+       one address at one edge must still return the old word, which the
+       accumulator's and the slot table's forwarding rely on. The two
+       clocks of a register file now come from two gates, 0.5 ps apart at
+       worst at SS on the routed layout, and the Liberty bounds neither
+       order, as with one buffer in release 1.4. The gate in the netlist is
+       an ICGx8DC (the clock-tree stage swaps it) where the RTL's is an
+       ICGx2, so the sign-off's equivalence check must match them by
+       function. The wrapper proof is sound in its structure. It proves the
+       miter of both wrappers by k-induction with the read data and every
+       memory word as the invariant, every input and the clock free at each
+       step, the latch starting in any state, and the clocks and the latch
+       turned into logic of one global clock before the memory is mapped.
+       A simulation of both wrappers over 200,000 random cycles from an
+       unknown start, with the bench's
+       gate model and with the kit's ICGx8DC model, finds no difference, and
+       a copy whose read gate takes the write enable differs in 139,883
+       cycles (run lp-review-2). The proof, with its base case by ABC's
+       bounded check and its step by induction, proves the register file
+       wrapper in 270 s and the group table's in 23 s, and refutes the three
+       broken copies in 21, 4 and 26 s (run lp-review-7). A first version
+       that gave both to one solver had not finished its base case after 25
+       minutes.
+     - minor
+     - Proposed: the power document's section on equivalence names the
+       enable checks and the same-edge read and write as premises, and the
+       proof also runs with the kit's model of the netlist's gate.
+     - To be run: the wrapper proof in the release's checks, and the
+       sign-off's equivalence and RTL checks of release 1.5.
+   * - P8
+     - The SLVT share of lp-trial-1 is 9.58% (4,033 of 42,080 standard
+       cells) and the release's own limit of 6% fails (``check_slvt.py``).
+       The clock-tree stage leaves 8.99%. The route stage's repair, which
+       sizes every cell together, raises it to 17.85% (3,282 cells LVT to
+       SLVT and 670 RVT to SLVT), and the routed recovery brings it back to
+       9.58%. The plan expected well under 6%. Release 1.4 had 12.56%.
+     - serious
+     - Proposed: keep SLVT out of the route stage's repair for this layout
+       (a dont-use list of the route stage) or make its repair fix failing
+       paths alone, and run the routed recovery until the share is under
+       the limit.
+     - To be run: ``own-slvt`` in ``make lp-checks`` on the new layout.
+   * - P9
+     - The recovery spends the setup headroom that the spare-cell changes
+       count on. The specification prices a spare gate at about 45 ps at
+       15 um. On lp-trial-1, 538 register ends keep under 45 ps of setup at
+       SS and 152 under 15 ps, against 15 and 4 in release 1.4. On
+       lp-trial-2, after the flavor step, 1,083 keep under 45 ps. A change
+       through a spare near the lanes, the registers or the merge can find
+       no slack left.
+     - minor
+     - Proposed: say in the specification's section on spare cells that
+       release 1.5 keeps only the recovery margin, or raise the routed
+       recovery's margin near the spare clusters to 45 ps.
+     - To be run: the headroom count of the release's layout, beside
+       release 1.4's.
+   * - P10
+     - The power document says the routed recovery changes the threshold
+       voltage alone, with footprints and wires unchanged. On lp-trial-1 it
+       gave 3,564 cells another flavor and 2,072 another size and routed
+       12,702 nets again, and the repair printed that
+       ``-skip_cell_moves`` has no effect.
+     - minor
+     - Proposed: the power document describes the recovery as run, or
+       the stage goes back to flavors in place.
+     - To be run: the routed stage's log of the release's layout.
+   * - P11
+     - The leakage bound. The 21 macros leak 128.9 uW each in their
+       Liberty, 2.707 mW, above the bound of 1.681 mW whatever the standard
+       cells do.
+     - none
+     - Proposed: none needed. The bound stays open as the plan says.
+     - To be run: the sign-off's power of release 1.5.
+   * - P12
+     - The plan prices the 41 gates at about 0.4 mW as ICGx2 cells. The
+       layout uses ICGx8DC cells, whose clock pin loads 6.17 fF against
+       2.27 fF and takes about 2.5 times the internal energy at each
+       falling clock edge in the kit's TT Liberty, and each is clocked
+       every cycle.
+     - minor
+     - Proposed: the power document gives the gates' cost from the
+       breakdown of release 1.5.
+     - To be run: the power breakdown of release 1.5.
+
+The review found the following sound. No scan flip-flop stands behind a
+macro gate, and each gate's output drives its macro pin alone. The gates
+stand beside their pins, whose clock arrives 1.5 to 3.2 ps after the gate's
+output on the paths above at SS and FF. The two clocks of each register
+file stay within 0.5 ps of each other. Hold at the macro inputs is no worse
+than in release 1.4. The macros keep their
+schedule at both corners behind the gates. Reset, the sweep and the first
+cycles after it clock the macros as release 1.4 did.
+
+The review did not run the sign-off of lp-trial-1, so its power, drop,
+equivalence, RTL, bench and scan checks are still open, and timing was not
+run at TT. The power saved by each measure was not measured. The gates'
+clock-gating checks in shift mode were not timed, since ``scan_en`` is held
+constant there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 75
+
+   * - Finding
+     - Severity
+     - Status
+   * - P1
+     - minor
+     - Open. Met on both layouts, with +18.9 ps on lp-trial-2.
+   * - P2
+     - minor
+     - Open. A structure check proposed.
+   * - P3
+     - minor
+     - Open. A check at FF alone proposed.
+   * - P4
+     - none
+     - Sound.
+   * - P5
+     - none
+     - Sound by argument. The sign-off drop is still to be run.
+   * - P6
+     - none
+     - Sound.
+   * - P7
+     - minor
+     - Open. The wrapper proof passes. The premises and a proof with the
+       kit's gate proposed.
+   * - P8
+     - serious
+     - Open. The check fails on lp-trial-1. On lp-trial-2 it passes with
+       4.26% (1,793 of 42,073 cells), which sharpens P1 and P9.
+   * - P9
+     - minor
+     - Open. Wording or a larger margin proposed.
+   * - P10
+     - minor
+     - Open. The document or the stage to be brought together.
+   * - P11
+     - none
+     - Sound. The bound stays open.
+   * - P12
+     - minor
+     - Open. The figure to come from the breakdown.

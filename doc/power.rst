@@ -93,6 +93,16 @@ tried. What each measure saved is in "What each measure saved" below.
    clock-tree stage hangs each gate's clock pin on the macro's buffer and
    tunes the branch for the latency at the macro itself.
 
+   As built: an ICGx2 placed by its enable's logic left the macros 80 ps
+   late against the schedule, so the clock-tree stage puts each gate beside
+   its pin as an ICGx8DC, and gives the register tree one more stage at its
+   root (a BUFx16f), since the gate is a stage more on each macro's branch
+   (run lp-layout-1). Each gate then costs more than an ICGx2: its clock pin
+   loads 6.2 fF against 2.3 fF and takes about 2.5 times the energy at each
+   edge. The gates' enables are timed by their clock-gating checks, which
+   ask about 90 ps of setup at SS, against 50 ps at the macro's own enable
+   pin, and the gate's clock runs 35 to 37 ps ahead of the macro's.
+
 2. **Power recovery in the clock-tree stage, whatever its setup repair
    finds.** The stage's repair gives spare setup slack to power and area
    only where setup missed; release 1.2 happened to miss and got 5.35%
@@ -113,6 +123,16 @@ tried. What each measure saved is in "What each measure saved" below.
    miss. Expected: SLVT share well under 6%, and most of the logic RVT
    where slack allows; standard-cell leakage down by half or more from 1.4
    (to about 0.04 mW at TT, 0.3 mW at SS).
+
+   As built: the router's own recovery on the extracted layout changes size
+   as well as flavor, so the stage routes the changed cells again as a
+   round's edits (3,199 cells took another flavor and 1,105 another size,
+   10,326 nets routed again). It weighs dynamic power too, and left 9.55% of
+   the cells SLVT. A scripted step then chooses each logic cell's flavor by
+   its slack, SLVT to LVT and then LVT to RVT, wherever the 15 ps margin
+   holds, in place, with registers, clock gates and the clock tree left as
+   they are (2,227 cells SLVT to LVT, 2,753 LVT to RVT; runs lp-layout-2 and
+   lp-layout-3).
 
 4. **Clock gates on registers that load under an enable** (by synthesis).
    The registers' clock pins take 4.43 mW, 0.58 uW each, and most of the
@@ -142,9 +162,21 @@ netlist and left the RTL as it was failed ``equiv`` on exactly those 41 clock
 pins (run lp-equiv-1). So the gates are in the RTL (release 1.5's RTL is
 release 1.4's with ``eco/lp/rtl.patch``), and the sign-off proves the final
 netlist equal to that RTL. That release 1.5's RTL has release 1.4's
-function rests on the macro's behaviour behind a gated clock, and is shown
-by the project's own proof of the gated wrappers against the released ones
-with the macro models, and by the bench, which runs unchanged on both.
+function rests on three things. The macro models change nothing at an edge
+of a port whose enable is low, so a gated edge is a lost edge of no effect.
+The gate must sample the enable that the macro samples, which the gates'
+clock-gating checks at SS and FF hold. A read and a write of one address at
+one edge still return the old word, since both clocks of a register file
+come from gates beside each other and the Liberty orders neither, as with
+one buffer in release 1.4. ``make lp-gate-proof`` proves each gated wrapper
+equal to the released one through the macro models by k-induction, with
+the memory words and read data as the invariant, the test enable free and
+the gate's latch in any start state, and refutes three broken copies.
+``make lp-check-gates`` holds the routed netlist to the wrapper: each macro
+clock pin behind a gate of its own, enabled by the macro's own enable,
+opened by ``scan_en`` and clocked by ``clk_core``, which no simulation can
+see, since an open gate changes no function. The bench runs unchanged on
+both releases' RTL.
 
 What each measure saved
 -----------------------
