@@ -263,6 +263,53 @@ the ``crossing`` region 4. Beside the engine registers' interrupt logic,
 group 2 has no free flip-flop, AO22 or NAND2 left, and group 1 no free
 flip-flop.
 
+Release 1.5 (low power, 1 GHz grade)
+------------------------------------
+
+Release 1.5 has release 1.4's function, ``DROP_CAUSE`` included, laid out
+anew at 1 GHz for lower power. Each macro port's clock is gated by the
+port's own enable, so a register file clocks its read port only in the
+cycles that it reads and its write port only in those that it writes, and
+the group table only in the cycles that it is used. The logic cells take
+the threshold voltage that their slack allows, most of them RVT. Software
+sees no difference. Take every view from ``build/handoff-1.5``.
+
+What changes for the chip:
+
+* Power and drop. The block takes 117.1 mW on the workload against 205.9
+  mW, 67.9 mW of it the macros' fixed figure of the limits, and the worst
+  static drop is 1.26% against 1.59%, on release 1.4's straps.
+* Timing models. New Liberty models, SPEF and SDCs, written from release
+  1.5's layout. The register tree's insertion at SS is 255.4 ps on
+  ``clk_core`` against 229.1 ps, since the tree has one more stage at its
+  root, so rebalance the chip's ``clk_core`` tree against the new models.
+  The worst port hold at FF is +10.6 ps (``in_payload[157]``), against
+  +12.1 ps.
+* Pins, pin order, outline and the supply straps on M8 and M9 are release
+  1.4's, which the sign-off's frozen check compares.
+* Scan. The chains are stitched anew (see Scan). Write the test patterns
+  from release 1.5's netlist. In shift mode ``scan_en`` opens every macro
+  clock gate, as every register's.
+* Spares. All 816 spare cells are free, in release 1.3's groups and
+  clusters, and ``spare_cells.txt`` lists them. The setup slack that a
+  metal change can spend is smaller than in release 1.4: 1,083 register
+  ends keep under 45 ps at SS (15 in release 1.4), so time a spare-cell
+  change on the release's own extraction before you plan it.
+
+========================================== ================ ================
+Figure                                     Release 1.4      Release 1.5
+                                           (signoff-12)     (signoff-lp-1)
+========================================== ================ ================
+Placed standard cells                      41,851           42,073
+Standard-cell area (um2)                   6,170.4          6,154.3
+Setup slack, func SS (ps)                  +61.1            +18.0
+Hold slack, func and shift FF (ps)         +9.0             +9.5
+Worst port, hold at FF (ps)                +12.1            +10.6
+Power on the workload (mW)                 205.9            117.1
+Leakage at TT (mW)                         2.80             2.74
+Static drop, worst rail                    1.59%            1.26%
+========================================== ================ ================
+
 Views
 -----
 
@@ -620,6 +667,19 @@ Chains                                      Domain   Flip-flops ``scan_out`` aga
 18                                          clk_pkt  546        true
 19                                          hclk     113        inverted
 =========================================== ======== ========== ======================
+
+Release 1.5, counted in the routed layout of the low-power layout, whose
+scan shift simulation passed on all 20 chains, with the spare flip-flops on
+no chain:
+
+============================================================ ======== ========== ======================
+Chains                                                       Domain   Flip-flops ``scan_out`` against
+                                                                                 ``scan_in``
+============================================================ ======== ========== ======================
+0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17 clk_core 385        inverted
+18                                                           clk_pkt  546        true
+19                                                           hclk     113        inverted
+============================================================ ======== ========== ======================
 
 The grade is stitched anew by its own placement, so its chains hold other
 flops in another order than those of release 1.1, and the seven flops of

@@ -19,7 +19,8 @@ once; cells that feed only output ports count as port logic.
 The script fails if a table would not add up to the figures it read: the
 instance table's sum must match the sign-off's power less the macros' fixed
 figure of the limits (the [power] macro_mw that the sign-off adds to the
-macro power), within 0.2%.
+macro power), within 0.2% or 0.2 mW, whichever is more. The macros' output
+switching, about 0.14 mW, is in the sign-off's table and not in this one.
 """
 
 import argparse
@@ -140,7 +141,7 @@ def main():
 
     total = sum(sum(row[1:4]) for row in typical.values())
     expected = figures["power_mw"] - args.macro_mw
-    if abs(mw(total) - expected) > 0.002 * expected:
+    if abs(mw(total) - expected) > max(0.002 * expected, 0.2):
         fail(f"instances sum to {mw(total):.3f} mW, the sign-off's power less the fixed macro figure "
              f"is {expected:.3f} mW")
 
