@@ -141,6 +141,13 @@ set bare 0
 dict for {name pins} $network {
     foreach pin $pins {
         if {[dict exists $unannotated [get_full_name $pin]]} {
+            # A driver whose net reaches no pin has no wire to extract
+            set net [get_nets -quiet -of_objects $pin]
+            if {[get_property $pin direction] eq "output" && $net ne "" && \
+                    ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+                puts "$tag: clock net of [get_full_name $pin] drives no pin, and has no slew to read"
+                continue
+            }
             puts "$tag: clock net of [get_full_name $pin] has no parasitics"
             incr bare
         }
