@@ -884,8 +884,11 @@ its slack (commit 9e143b1), and its figures are from run lp-review-8.
        each RVT cell there also lengthens the gate's setup. The power
        document should name the gates' enable checks, not the macros'
        ``ren_in`` and ``wen_in``, as the ones that bound the gated ports.
-     - To be run: the sign-off timing of release 1.5, whose checks include
-       the gates' enables.
+     - Run signoff-lp-1: the sign-off's slack check, which times the gates'
+       enables as clock-gating checks at SS and FF, passes (setup +18.0 ps
+       at worst over every end). The gates stay in the flavor step; the
+       power document names the gates' checks (as built, measure 1), and
+       the README lists the thin margin.
    * - P2
      - A gated register in shift mode. Each of the 41 gates drives its
        macro's clock pin alone, so no scan flip-flop stands behind a macro
@@ -904,7 +907,10 @@ its slack (commit 9e143b1), and its figures are from run lp-review-8.
        macro gate's test enable lies on the ``scan_en`` tree and every
        macro clock pin is clocked in shift mode, seen to fail on a copy
        with one test enable tied low.
-     - To be run: the new check on lp-trial-1 and on its broken copy.
+     - Done: ``make lp-check-gates`` holds every macro gate's test enable
+       to ``scan_en``, its enable to the macro's own and its clock to
+       ``clk_core``, and fails on copies with one test enable tied off and
+       one enable swapped (run signoff-13).
    * - P3
      - Hold at FF on a gated leaf and on paths swapped to RVT. The worst
        macro input at FF is
@@ -926,8 +932,8 @@ its slack (commit 9e143b1), and its figures are from run lp-review-8.
        drops this arc at FF, and let the routed stage or the release's
        checks report hold at FF in a session of FF alone, as the sign-off
        does.
-     - To be run: the sign-off timing of release 1.5 at FF, compared with
-       the routed stage's figure.
+     - Run signoff-lp-1: hold at FF +9.5 ps from the sign-off, which times
+       FF alone, against +9.9 ps in the routed stage. Listed in the README.
    * - P4
      - The macro schedule with gated leaves. On the routed repair's
        database the schedule check, which measures at the macro pins behind
@@ -943,7 +949,8 @@ its slack (commit 9e143b1), and its figures are from run lp-review-8.
        FF.
      - none
      - Proposed: none needed.
-     - To be run: ``make lp-schedule`` on the release's layout.
+     - ``make lp-schedule`` on the release's layout: worst macro 4.1 ps
+       from the plan at SS and 5.0 ps at FF (run signoff-13).
    * - P5
      - Static drop under the new activity. Release 1.4's worst node is on
        ``u_accum.g_column[0].g_bank[2]`` with 11.10 mV, 1.59% (VSS 10.11 mV on
@@ -958,8 +965,8 @@ its slack (commit 9e143b1), and its figures are from run lp-review-8.
        plan bounds. No sign-off drop of release 1.5 exists yet.
      - none
      - Proposed: none needed.
-     - To be run: the drop check of release 1.5's sign-off, with its worst
-       node compared with release 1.4's.
+     - Run signoff-lp-1: worst static drop 8.82 mV, 1.26%, against 11.10
+       mV, 1.59%, in release 1.4.
    * - P6
      - A gate's enable during and just after reset. Every macro enable is
        a combination of ``clk_core`` registers, and ``rst_core`` itself is
@@ -976,8 +983,9 @@ its slack (commit 9e143b1), and its figures are from run lp-review-8.
        release 1.5's RTL at 1 ns (run lp-review-3).
      - none
      - Proposed: none needed.
-     - To be run: ``make lp-bench`` and the sign-off's four-state checks
-       of release 1.5.
+     - ``make lp-bench`` (12 of 12 at 1 ns), the four-state check and the
+       sign-off's bench and gate-level runs of release 1.5 (runs
+       signoff-lp-1, signoff-13).
    * - P7
      - The equivalence argument rests on three things that the power
        document does not state. The gates' enable checks must be met (P1),
@@ -1009,8 +1017,11 @@ its slack (commit 9e143b1), and its figures are from run lp-review-8.
      - Proposed: the power document's section on equivalence names the
        enable checks and the same-edge read and write as premises, and the
        proof also runs with the kit's model of the netlist's gate.
-     - To be run: the wrapper proof in the release's checks, and the
-       sign-off's equivalence and RTL checks of release 1.5.
+     - Done: the power document names the premises. ``make
+       lp-gate-proof`` runs in ``make lp-checks``, with the bench's gate
+       model. The sign-off's equivalence and RTL checks pass on the
+       netlist's ICGx8DC cells against the RTL's ICGx2 (run signoff-lp-1).
+       The proof with the kit's ICGx8DC model was not run.
    * - P8
      - The SLVT share of lp-trial-1 is 9.58% (4,033 of 42,080 standard
        cells) and the release's own limit of 6% fails (``check_slvt.py``).
@@ -1023,7 +1034,10 @@ its slack (commit 9e143b1), and its figures are from run lp-review-8.
        (a dont-use list of the route stage) or make its repair fix failing
        paths alone, and run the routed recovery until the share is under
        the limit.
-     - To be run: ``own-slvt`` in ``make lp-checks`` on the new layout.
+     - Fixed by the flavor step on the routed layout (run lp-layout-3):
+       4.26%, ``own-slvt`` with a limit of 6% in ``make lp-checks`` (run
+       signoff-13). The route stage's repair still raises the share before
+       the recovery.
    * - P9
      - The recovery spends the setup headroom that the spare-cell changes
        count on. The specification prices a spare gate at about 45 ps at
@@ -1036,8 +1050,9 @@ its slack (commit 9e143b1), and its figures are from run lp-review-8.
      - Proposed: say in the specification's section on spare cells that
        release 1.5 keeps only the recovery margin, or raise the routed
        recovery's margin near the spare clusters to 45 ps.
-     - To be run: the headroom count of the release's layout, beside
-       release 1.4's.
+     - Not changed. The integration notes and the README give the count,
+       1,083 ends under 45 ps against 15, and ask for a spare-cell change to
+       be timed on the release's own extraction.
    * - P10
      - The power document says the routed recovery changes the threshold
        voltage alone, with footprints and wires unchanged. On lp-trial-1 it
@@ -1047,14 +1062,15 @@ its slack (commit 9e143b1), and its figures are from run lp-review-8.
      - minor
      - Proposed: the power document describes the recovery as run, or
        the stage goes back to flavors in place.
-     - To be run: the routed stage's log of the release's layout.
+     - Done: the power document describes the recovery as run (measure 3,
+       as built; run lp-layout-2).
    * - P11
      - The leakage bound. The 21 macros leak 128.9 uW each in their
        Liberty, 2.707 mW, above the bound of 1.681 mW whatever the standard
        cells do.
      - none
      - Proposed: none needed. The bound stays open as the plan says.
-     - To be run: the sign-off's power of release 1.5.
+     - Run signoff-lp-1: leakage 2.743 mW, open in ``signoff/pending``.
    * - P12
      - The plan prices the 41 gates at about 0.4 mW as ICGx2 cells. The
        layout uses ICGx8DC cells, whose clock pin loads 6.17 fF against
@@ -1064,7 +1080,8 @@ its slack (commit 9e143b1), and its figures are from run lp-review-8.
      - minor
      - Proposed: the power document gives the gates' cost from the
        breakdown of release 1.5.
-     - To be run: the power breakdown of release 1.5.
+     - Done: 0.18 mW for the 41 gates in release 1.5's breakdown (the
+       power document, "What each measure saved").
 
 The review found the following sound. No scan flip-flop stands behind a
 macro gate, and each gate's output drives its macro pin alone. The gates
@@ -1090,39 +1107,37 @@ constant there.
      - Status
    * - P1
      - minor
-     - Open. Met on both layouts, with +18.9 ps on lp-trial-2.
+     - Met in the sign-off; the thin margin is listed.
    * - P2
      - minor
-     - Open. A structure check proposed.
+     - Fixed: ``make lp-check-gates``.
    * - P3
      - minor
-     - Open. A check at FF alone proposed.
+     - Covered by the sign-off's FF timing; listed.
    * - P4
      - none
      - Sound.
    * - P5
      - none
-     - Sound by argument. The sign-off drop is still to be run.
+     - Sound. Drop 1.26% in the sign-off.
    * - P6
      - none
      - Sound.
    * - P7
      - minor
-     - Open. The wrapper proof passes. The premises and a proof with the
-       kit's gate proposed.
+     - Fixed in the document; the proof with the kit's gate not run.
    * - P8
      - serious
-     - Open. The check fails on lp-trial-1. On lp-trial-2 it passes with
-       4.26% (1,793 of 42,073 cells), which sharpens P1 and P9.
+     - Fixed: 4.26% on the release's layout (lp-trial-2's flow).
    * - P9
      - minor
-     - Open. Wording or a larger margin proposed.
+     - Open, listed in the README and the integration notes.
    * - P10
      - minor
-     - Open. The document or the stage to be brought together.
+     - Fixed in the document.
    * - P11
      - none
      - Sound. The bound stays open.
    * - P12
      - minor
-     - Open. The figure to come from the breakdown.
+     - Fixed in the document.
