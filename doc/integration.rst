@@ -284,7 +284,11 @@ What changes for the chip:
   ``clk_core`` against 229.1 ps, since the tree has one more stage at its
   root, so rebalance the chip's ``clk_core`` tree against the new models.
   The worst port hold at FF is +10.6 ps (``in_payload[157]``), against
-  +12.1 ps.
+  +12.1 ps. The models' setup arcs of ``in_valid`` are 29.1 ps (SS) and
+  12.7 ps (FF) later than the block's own timing, since the model writer
+  leaves out a full adder's arc on that input's worst path. Time
+  ``in_valid`` with 30 ps of margin, or flat with the netlist and SPEF.
+  Every other port's arcs agree within 3 ps.
 * Pins, pin order, outline and the supply straps on M8 and M9 are release
   1.4's, which the sign-off's frozen check compares.
 * Scan. The chains are stitched anew (see Scan). Write the test patterns
