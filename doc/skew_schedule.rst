@@ -297,3 +297,27 @@ bank 1) and 4.6 ps at FF (tile 0, bank 0), against the limit of 15 ps. The
 largest offset is 56.4 ps. The ``clk_core`` registers spread from 200.7 to
 227.2 ps at SS (skew 26.5 ps) and from 120.2 to 143.3 ps at FF (23.2 ps),
 and hold buffers take 5.63% of the standard-cell area.
+
+Release 1.5
+~~~~~~~~~~~
+
+In release 1.5 each macro clock pin sits behind a clock gate of its own,
+which the clock-tree stage puts beside the pin and hangs on the macro's
+buffer. The latency is still taken at the macro's own pins, behind the
+gates, and the register tree has one more stage at its root to keep the
+plan within the trunks' reach (the power document). ``make lp-schedule`` on
+release 1.5's routed layout (run signoff-lp-1's layout) measured:
+
+=========== ======= ========= ======= =========
+Group       SS plan SS routed FF plan FF routed
+=========== ======= ========= ======= =========
+accumulator 52.0    49.5      33.0    36.7
+slot        52.0    50.9      33.0    35.9
+group       52.0    47.9      33.0    30.8
+=========== ======= ========= ======= =========
+
+Every macro lies within 4.1 ps of its plan at SS (the group table) and
+5.0 ps at FF (accumulator tile 2, bank 3). The ``clk_core`` registers
+spread from 236.6 to 255.4 ps at SS (skew 18.7 ps) and from 141.0 to
+157.6 ps at FF (16.6 ps), and hold buffers take 3.75% of the standard-cell
+area.
