@@ -302,7 +302,7 @@ What changes for the chip:
 
 ========================================== ================ ================
 Figure                                     Release 1.4      Release 1.5
-                                           (signoff-12)     (signoff-lp-1)
+                                           (signoff-12)     (signoff-13)
 ========================================== ================ ================
 Placed standard cells                      41,851           42,073
 Standard-cell area (um2)                   6,170.4          6,154.3

@@ -183,7 +183,7 @@ What each measure saved
 
 Release 1.5 against release 1.4 on the same workload, from the sign-off's
 power reports and the breakdowns of ``doc/power_1.4.rst`` and
-``doc/power_1.5.rst`` (runs signoff-12 and signoff-lp-1), in mW at TT.
+``doc/power_1.5.rst`` (runs signoff-12 and signoff-13), in mW at TT.
 Release 1.5 is a new layout, so the measures that act on the logic (2 and
 3) show only together, with the new placement and trees.
 
