@@ -42,7 +42,7 @@ POWER_MACRO_MW := 67.92
 
 define power_breakdown
 .PHONY: power-breakdown-$(1)
-power-breakdown-$(1): flow/power_breakdown.tcl scripts/power_breakdown.py | $(2) $(3)/report.json
+power-breakdown-$(1): flow/power_breakdown.tcl scripts/power_breakdown.py scripts/routed_netlist.py | $(2) $(3)/report.json
 	@mkdir -p $(BUILD)/power/$(1)
 	@for corner in TT SS; do \
 		PB_DEF=$(2) PB_SPEF=$(3)/parasitics/$$$$corner.spef PB_ACTIVITY=$(3)/activity/activity.tcl \
@@ -109,7 +109,7 @@ lp-check-spares: lp-final
 # Each macro clock pin behind a gate of its own, enabled by the macro's own
 # enable, opened by scan_en and clocked by clk_core, then two copies with
 # one gate broken, which must fail
-lp-check-gates: lp-final scripts/check_macro_gates.py scripts/macro_gate_copy.py
+lp-check-gates: lp-final scripts/check_macro_gates.py scripts/macro_gate_copy.py scripts/routed_netlist.py
 	python3 scripts/check_macro_gates.py $(LP_PNR)/final.v
 	@for edit in test-enable enable; do \
 		echo "check-macro-gates: checking a copy with one gate's $$edit changed, which must fail"; \

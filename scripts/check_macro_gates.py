@@ -9,28 +9,14 @@ and clk_core ports, each through buffers and pairs of inverters alone.
 
 import argparse
 import collections
-import re
 import sys
+
+from routed_netlist import is_output, read_cells
 
 PORTS = {
     "fakeregfile_128x64": [("rclk", "ren_in"), ("wclk", "wen_in")],
     "fakeram7_64x28": [("clk", "ce_in")],
 }
-OUTPUTS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L"}
-
-
-def read_netlist(path):
-    text = open(path).read()
-    cells = {}
-    pattern = re.compile(r"^\s*(\w+_ASAP7_75t_(?:L|R|SL)|fake\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
-    for match in pattern.finditer(text):
-        master, name, body = match.groups()
-        pins = {}
-        for pin in re.finditer(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+(?:\s*\[\d+\])?)?\s*\)", body):
-            if pin.group(2):
-                pins[pin.group(1)] = pin.group(2).strip()
-        cells[name.lstrip("\\")] = (master, pins)
-    return cells
 
 
 def main():
@@ -38,18 +24,14 @@ def main():
     parser.add_argument("netlist")
     args = parser.parse_args()
 
-    cells = read_netlist(args.netlist)
+    cells = read_cells(args.netlist)
     if not cells:
         sys.exit(f"check_macro_gates: FAIL no cell read from {args.netlist}")
     drivers = {}
     loads = collections.defaultdict(list)
     for name, (master, pins) in cells.items():
         for pin, net in pins.items():
-            if master.startswith("fake"):
-                output = pin.startswith(("rdata_out", "rd_out"))
-            else:
-                output = pin in OUTPUTS
-            if output:
+            if is_output(master, pin):
                 drivers[net] = name
             else:
                 loads[net].append((name, pin))

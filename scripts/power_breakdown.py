@@ -29,8 +29,9 @@ import json
 import re
 import sys
 
+from routed_netlist import is_output, read_cells
+
 CLOCKS = ("clk_core", "clk_pkt", "hclk")
-OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L"}
 
 
 def fail(message):
@@ -58,25 +59,10 @@ def read_table(path):
 
 
 def read_netlist(path):
-    text = open(path).read()
-    cells = {}
-    pattern = re.compile(r"^\s*(\w+_ASAP7_75t_(?:L|R|SL)|fake\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
-    for match in pattern.finditer(text):
-        master, name, body = match.groups()
-        pins = {}
-        for pin in re.finditer(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+(?:\s*\[\d+\])?)?\s*\)", body):
-            if pin.group(2):
-                pins[pin.group(1)] = pin.group(2).strip()
-        cells[name.lstrip("\\")] = (master, pins)
+    cells = read_cells(path)
     if not cells:
         fail(f"{path} holds no cell")
     return cells
-
-
-def is_output(master, pin):
-    if master.startswith("fake"):
-        return pin.startswith(("rdata_out", "rd_out"))
-    return pin in OUTPUT_PINS
 
 
 def sequential(master):
