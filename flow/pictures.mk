@@ -1,6 +1,6 @@
 # Floorplan pictures
 
-.PHONY: floorplan-picture g1-floorplan-picture
+.PHONY: floorplan-picture g1-floorplan-picture lp-floorplan-picture
 
 # Draw a routed layout as it stands. Its DEF is not a prerequisite, so that
 # a picture never starts a layout run.
@@ -13,3 +13,7 @@ floorplan-picture: scripts/floorplan_picture.py
 g1-floorplan-picture: scripts/floorplan_picture.py
 	$(FLOORPLAN_PICTURE) --def $(G1_PNR)/final.def --lefs $(G1_PNR)/final_lefs.txt \
 		--title "Lyndon-IRE release 1.2 floorplan, clk_core at 1 GHz" -o doc/layout_1g.png
+
+lp-floorplan-picture: scripts/floorplan_picture.py
+	$(FLOORPLAN_PICTURE) --def $(LP_PNR)/final.def --lefs $(LP_PNR)/final_lefs.txt \
+		--title "Lyndon-IRE release 1.5 floorplan, low power, 1 GHz" -o doc/layout_lp.png
