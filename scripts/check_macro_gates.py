@@ -11,7 +11,7 @@ import argparse
 import collections
 import sys
 
-from routed_netlist import is_output, read_cells
+from routed_netlist import connections, read_cells
 
 PORTS = {
     "fakeregfile_128x64": [("rclk", "ren_in"), ("wclk", "wen_in")],
@@ -27,14 +27,7 @@ def main():
     cells = read_cells(args.netlist)
     if not cells:
         sys.exit(f"check_macro_gates: FAIL no cell read from {args.netlist}")
-    drivers = {}
-    loads = collections.defaultdict(list)
-    for name, (master, pins) in cells.items():
-        for pin, net in pins.items():
-            if is_output(master, pin):
-                drivers[net] = name
-            else:
-                loads[net].append((name, pin))
+    drivers, loads = connections(cells)
 
     def source(net):
         """The port or cell output that a net comes from through buffers and

@@ -29,7 +29,7 @@ import json
 import re
 import sys
 
-from routed_netlist import is_output, read_cells
+from routed_netlist import connections, is_output, read_cells
 
 CLOCKS = ("clk_core", "clk_pkt", "hclk")
 
@@ -132,14 +132,7 @@ def main():
              f"is {expected:.3f} mW")
 
     # Clock trees: buffers, inverters and gates that each clock port reaches
-    drivers = {}
-    loads = collections.defaultdict(list)
-    for name, (master, pins) in cells.items():
-        for pin, net in pins.items():
-            if is_output(master, pin):
-                drivers[net] = name
-            else:
-                loads[net].append((name, pin))
+    drivers, loads = connections(cells)
     clock_of = {}
     domain = {}
     for clock in CLOCKS:

@@ -1,5 +1,6 @@
 """Cells of a routed Verilog netlist"""
 
+import collections
 import re
 
 CELL = re.compile(r"^\s*(\w+_ASAP7_75t_(?:L|R|SL)|fake\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
@@ -26,3 +27,16 @@ def is_output(master, pin):
     if master.startswith("fake"):
         return pin.startswith(("rdata_out", "rd_out"))
     return pin in OUTPUTS
+
+
+def connections(cells):
+    """Each net's driving cell, and each net's loads as (cell, pin) pairs"""
+    drivers = {}
+    loads = collections.defaultdict(list)
+    for name, (master, pins) in cells.items():
+        for pin, net in pins.items():
+            if is_output(master, pin):
+                drivers[net] = name
+            else:
+                loads[net].append((name, pin))
+    return drivers, loads
