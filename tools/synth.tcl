@@ -2,17 +2,20 @@
 
 # Take the options, the output folder, the thread count and parameters of
 # the top. -rtl names another RTL folder, -sdc other functional
-# constraints, -keep a module to keep as it is.
+# constraints, -keep a module to keep as it is, -dont_use a pattern of
+# library cells to bar besides those barred below.
 set root [file normalize [file join [file dirname [info script]] ..]]
 set rtl_dir $root/rtl
 set sdc_file $root/constraints/ire_func.sdc
 set kept {}
+set barred {}
 while {[string match -* [lindex $argv 0]]} {
     set argv [lassign $argv option value]
     switch -- $option {
         -rtl { set rtl_dir [file normalize $value] }
         -sdc { set sdc_file [file normalize $value] }
         -keep { lappend kept $value }
+        -dont_use { lappend barred $value }
         default { error "synth: unknown option $option" }
     }
 }
@@ -47,6 +50,12 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF*}
 # only QN, so the Q flop DFFHQx4 can't be swapped. DFFASRHQNx1 stays allowed
 # for the synchronizers' asynchronous stages, which are not on a chain.
 set_dont_use {DFFHQx4* DFFLQx4* DHLx* DLLx*}
+
+# Bar the cells that the caller names
+if {[llength $barred]} {
+    puts "synth: barring $barred"
+    set_dont_use $barred
+}
 
 # Keep every register of the RTL under its own name and polarity
 set_register_policy keep
