@@ -60,7 +60,7 @@ def read_lefs(paths):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "blockages": []}
+    design = {"components": {}, "pins": {}, "nets": {}, "clock_nets": set(), "rows": [], "blockages": []}
     section = None
     statement = []
     for line in open(path):
@@ -116,6 +116,8 @@ def parse_statement(design, section, words):
         for index, word in enumerate(words):
             if word == "(":
                 terms.append((words[index + 1], words[index + 2]))
+            elif word == "USE" and words[index + 1] == "CLOCK":
+                design["clock_nets"].add(name)
         design["nets"][name] = terms
     elif section == "BLOCKAGES":
         design["blockages"].append(words)
@@ -496,6 +498,45 @@ def check_chains(settings, design, masters, path):
            + (f", {len(spares)} spare flip-flops off the chains" if spares else ""))
 
 
+def check_clock_cells(design, masters):
+    """Every buffer, inverter and clock gate of a clock net must reach a pin"""
+    pin_net = {}
+    for net, terms in design["nets"].items():
+        for term in terms:
+            pin_net[term] = net
+    clock_cells = {}
+    for name, item in design["components"].items():
+        pins = masters[item["master"]]["pins"]
+        outputs = [pin for pin, direction in pins.items() if direction == "OUTPUT"]
+        inputs = [pin for pin, direction in pins.items() if direction == "INPUT"]
+        on_clock = any(pin_net.get((name, pin)) in design["clock_nets"] for pin in inputs)
+        drives_clock = any(pin_net.get((name, pin)) in design["clock_nets"] for pin in outputs)
+        kind = re.match(r"(BUF|INV|CKINV|ICG|HB)", item["master"])
+        if outputs and ((on_clock and kind) or drives_clock):
+            clock_cells[name] = outputs
+
+    # Mark live each cell whose output reaches a port or a cell other than
+    # a clock cell, or a live one, until nothing changes
+    live = set()
+    changed = True
+    while changed:
+        changed = False
+        for name, outputs in clock_cells.items():
+            if name in live:
+                continue
+            for pin in outputs:
+                net = pin_net.get((name, pin))
+                loads = [term for term in design["nets"].get(net, []) if term != (name, pin)]
+                if any(inst == "PIN" or inst not in clock_cells or inst in live for inst, _ in loads):
+                    live.add(name)
+                    changed = True
+                    break
+    dead = sorted(set(clock_cells) - live)
+    report("clock cells", not dead,
+           f"{len(clock_cells)} buffers, inverters and gates on {len(design['clock_nets'])} clock nets"
+           + (f", {len(dead)} reaching no pin: {', '.join(dead[:10])}" if dead else ", each reaching a pin"))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold a layout to the floorplan and scan plan")
     parser.add_argument("--def", dest="def_file", required=True)
@@ -520,6 +561,7 @@ def main():
     check_halos(settings, design, masters)
     check_pins(settings, design, channels)
     check_layers(settings, design)
+    check_clock_cells(design, masters)
     if arguments.chains:
         check_chains(settings, design, masters, arguments.chains)
 
