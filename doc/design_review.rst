@@ -888,7 +888,7 @@ its slack (commit 9e143b1), and its figures are from run lp-review-8.
        enables as clock-gating checks at SS and FF, passes (setup +18.0 ps
        at worst over every end). The gates stay in the flavor step; the
        power document names the gates' checks (as built, measure 1), and
-       the README lists the thin margin.
+       the release notes list the thin margin.
    * - P2
      - A gated register in shift mode. Each of the 41 gates drives its
        macro's clock pin alone, so no scan flip-flop stands behind a macro
@@ -933,7 +933,7 @@ its slack (commit 9e143b1), and its figures are from run lp-review-8.
        checks report hold at FF in a session of FF alone, as the sign-off
        does.
      - Run signoff-lp-1: hold at FF +9.5 ps from the sign-off, which times
-       FF alone, against +9.9 ps in the routed stage. Listed in the README.
+       FF alone, against +9.9 ps in the routed stage. Listed in the release notes.
    * - P4
      - The macro schedule with gated leaves. On the routed repair's
        database the schedule check, which measures at the macro pins behind
@@ -1131,7 +1131,7 @@ constant there.
      - Fixed: 4.26% on the release's layout (lp-trial-2's flow).
    * - P9
      - minor
-     - Open, listed in the README and the integration notes.
+     - Open, listed in the release notes and the integration notes.
    * - P10
      - minor
      - Fixed in the document.
