@@ -14,13 +14,17 @@ EQUIV_THREADS ?= 8
 PNR_FLAGS ?= -threads $(PNR_THREADS) -no_splash -exit
 SIM_FLAGS ?= --threads $(SIM_THREADS) --build-threads 1
 
+# Start the bench's design in two states, all zero, since the simulator's
+# four-state start fails the released bench before its reset
+SIM_BENCH_FLAGS ?= --two-state=0 --two-state-module ire
+
 # Parameters of the top, such as LANES=4, for synthesis and the reference alike
 SYNTH_PARAMETERS ?=
 
 # Layout hook that makes the estimates follow the extraction rules
 PNR_ESTIMATE_HOOK ?= tools/hooks/estimates.tcl
 
-export SYNTH PNR SIM EQUIV PNR_FLAGS SIM_FLAGS PNR_ESTIMATE_HOOK
+export SYNTH PNR SIM EQUIV PNR_FLAGS SIM_FLAGS SIM_BENCH_FLAGS PNR_ESTIMATE_HOOK
 
 # Synthesis, redone only when an input's content changes
 SYNTH_DIR := $(BUILD)/synth
