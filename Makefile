@@ -25,7 +25,7 @@ include flow/pictures.mk
 
 # Run the checks that CI runs
 test: unit bench-checks bench-lanes4 check-place equiv-place early \
-		check-floorplan g1-equiv-place g1-early g1-check-spares-place lp-early
+		check-floorplan g1-equiv-place g1-early g1-check-spares-place lp-early lp-gate-rule
 	@echo "test: every check passed"
 
 # Judge the lock, the design description and the testbench

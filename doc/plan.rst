@@ -130,6 +130,23 @@ The group and slot entry layouts are in the interface document. A slot copies
 its group's fields when its first beat arrives, so that rewriting a group
 affects only slots that open later.
 
+Macro clocks
+~~~~~~~~~~~~
+
+In release 1.5 each macro port has a clock gate of its own, 41 in all: the
+group table's ``clk`` and the ``rclk`` and ``wclk`` of every slot-table and
+accumulator macro. A gated port is clocked only in a cycle that reads or
+writes it, and in every cycle of shift mode. A port that is used without a
+clock edge, or clocked in a functional cycle that does not use it, breaks
+the rule.
+
+A port is used only for the work that the pipeline and the sweep give it.
+The group table's port in particular is used by the sweep, by one access for
+each ``GROUP_CMD`` write that the engine serves and by one read for each up
+beat that A issues, and in no other cycle. The testbench of release 1.5
+checks both rules in every run and stops at the first cycle that breaks
+one, naming the macro's pin.
+
 Core pipeline
 -------------
 

@@ -18,3 +18,12 @@ $(LP_SRC).sha256: FORCE
 
 $(LP_SRC)/design.json: $(LP_SRC).sha256 $(ECO2_SRC)/design.json
 	bash scripts/eco_sources.sh $(LP_SRC) $(ECO_PATCHES) $(ECO2_PATCHES) $(LP_PATCHES)
+
+# Break copies of the sources with the patches in tests/gate_rule and run the
+# workload on each. The target fails unless the intact copy passes and every
+# broken copy stops at the macro clock rule with the port's name.
+.PHONY: lp-gate-rule
+
+lp-gate-rule: $(LP_SRC)/design.json tests/gate_rule/run.sh
+	SIM_BENCH_FLAGS="$(SIM_BENCH_FLAGS)" bash tests/gate_rule/run.sh $(LP_DIR)/gate-rule \
+		$(ECO_PATCHES) $(ECO2_PATCHES) $(LP_PATCHES)
