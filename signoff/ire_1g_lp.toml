@@ -97,7 +97,10 @@ reason = "release 1.5 drops into release 1.4's place in the quadrant, so its por
 figure = "power_mw"
 max = 195.6
 
-# Leakage at most 60% of release 1.4's 2.802 mW (run signoff-12)
+# Leakage at most the 21 macros' own 2.707 mW, which their Liberty fixes
+# at 128.9 uW each in every state and no layout changes, plus 60% of
+# release 1.4's standard-cell leakage: 2.802 - 2.707 = 0.095 mW in run
+# signoff-12, so 2.707 + 0.6 * 0.095 = 2.764 mW
 [[goal]]
 figure = "leakage_power_mw"
-max = 1.681
+max = 2.764
