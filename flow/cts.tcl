@@ -528,6 +528,14 @@ foreach entry $schedule {
     }
 }
 
+# Remove the macros' root buffer where no trunk taps it, so that no clock
+# cell is left driving nothing
+if {[info exists cts_macro_root] && [llength [[$block findNet macro_root_net] getITerms]] == 1} {
+    odb::dbNet_destroy [$block findNet macro_root_net]
+    odb::dbInst_destroy $macro_root
+    puts "cts: no trunk taps macro_root, which is removed"
+}
+
 # Buffer each clock pin, where the settings ask. The roots stand at the
 # middle of their trees, and a timing model can give the long wire from the
 # pin only as a lumped pin load, on which the chip's driver times some

@@ -11,8 +11,13 @@ LP_LAYOUT = $(MAKE) PNR_DIR=$(LP_PNR) PNR_NETLIST=$(LP_DIR)/synth/ire.v PNR_SETT
 
 .PHONY: lp-synth lp-place lp-check-place lp-early lp-cts lp-route lp-final
 
-# Synthesize the sources against the grade's constraints
-$(eval $(call eco1_synthesis,$(LP_DIR)/synth,$(LP_SRC)/rtl,,$(LP_SDC)))
+# Synthesize the sources against the grade's constraints. The timing
+# models' writer leaves out an arc that starts at a cell's own output, and
+# the full adder's sum (SN) is timed from its carry (CON), so a port path
+# through it read up to 29 ps early in the models. The full adder is the
+# kit's one such cell that synthesis may use, and it is barred.
+LP_SYNTH_OPTIONS := -dont_use 'FAx1_ASAP7_75t_*'
+$(eval $(call eco1_synthesis,$(LP_DIR)/synth,$(LP_SRC)/rtl,$(LP_SYNTH_OPTIONS),$(LP_SDC)))
 $(LP_DIR)/synth/inputs.sha256: | $(LP_SRC)/design.json
 
 lp-synth: $(LP_DIR)/synth/ire.v
@@ -61,18 +66,20 @@ $(eval $(call power_breakdown,1.4,$(ECO2_PNR)/final.def,$(BUILD)/signoff/ire_1g_
 $(eval $(call power_breakdown,1.5,$(LP_PNR)/final.def,$(BUILD)/signoff/ire_1g_lp,$(LP_PNR)/final.v,signoff-13))
 
 # The project's own checks of the low-power layout: the skew schedule by
-# macro, the bench at 1 ns, the equivalence proof, all 816 spares free and
-# in their places, the macro gates' connections and the proof of the gated
-# wrappers, clock slew on the sign-off's extraction, scan shift, four-state
-# and an SLVT share of at most 6%, and the floorplan
-.PHONY: lp-checks lp-schedule lp-bench lp-check-spares lp-check-gates
+# macro, the bench at 1 ns, the macro clock rule on broken copies, the
+# equivalence proof, all 816 spares free and in their places, the macro
+# gates' connections and the proof of the gated wrappers, clock slew on the
+# sign-off's extraction, scan shift, four-state and an SLVT share of at
+# most 6%, and the floorplan with every clock cell reaching a pin
+.PHONY: lp-checks lp-schedule lp-bench lp-check-spares lp-check-gates lp-check-clock-cells
 
 LP_SLVT_LIMIT := 6
 
-lp-checks: lp-schedule lp-bench lp-equiv lp-check-spares lp-check-gates lp-gate-proof
+lp-checks: lp-schedule lp-bench lp-gate-rule lp-equiv lp-check-spares lp-check-gates lp-gate-proof
 	@status=0; \
 	python3 scripts/check_floorplan.py --def $(LP_PNR)/final.def --settings flow/settings.tcl \
 		--chains $(LP_PNR)/scan_chains_cts.txt || status=1; \
+	$(MAKE) lp-check-clock-cells || status=1; \
 	$(MAKE) check-clock-slew CLOCK_SLEW_DIR=$(LP_PNR) CLOCK_SLEW_SETTINGS=$(LP_SETTINGS) \
 		CLOCK_SLEW_PARASITICS=$(BUILD)/signoff/ire_1g_lp/parasitics || status=1; \
 	$(MAKE) -k own-checks OWN_BUILD=$(LP_DIR) OWN_NETLIST=$(LP_PNR)/final.v \
@@ -122,3 +129,15 @@ lp-check-gates: lp-final scripts/check_macro_gates.py scripts/macro_gate_copy.py
 	@echo "check-macro-gates: both copies failed as they must"
 
 include tools/lp.mk
+
+# Show the floorplan check failing on a copy of the layout with a clock
+# buffer beside the root that drives nothing
+lp-check-clock-cells: scripts/clock_cell_copy.py scripts/check_floorplan.py
+	@mkdir -p $(LP_DIR)/checks
+	python3 scripts/clock_cell_copy.py --def $(LP_PNR)/final.def --out $(LP_DIR)/checks/unloaded_root.def
+	@if python3 scripts/check_floorplan.py --def $(LP_DIR)/checks/unloaded_root.def --settings flow/settings.tcl \
+		> $(LP_DIR)/checks/unloaded_root.log 2>&1; then \
+		echo "lp-check-clock-cells: the copy passed"; exit 1; fi
+	@grep 'FAIL clock cells' $(LP_DIR)/checks/unloaded_root.log || \
+		{ echo "lp-check-clock-cells: no verdict, see $(LP_DIR)/checks/unloaded_root.log"; exit 1; }
+	@echo "lp-check-clock-cells: the copy failed as it must"

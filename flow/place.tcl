@@ -29,6 +29,11 @@ global_connect
 # Place the spare cells, in the layouts whose settings plan them, and fix
 # them before the timing-driven placement so that it works around them
 if {[info exists spare_clusters]} {
+    if {[info exists spare_trial_placement]} {
+        global_placement -incremental -timing_driven -density $place_density \
+            -pad_left $place_padding -pad_right $place_padding
+        puts "place: trial timing-driven placement for the spare clusters' regions"
+    }
     source [file join [file dirname [info script]] spares.tcl]
 }
 
@@ -37,6 +42,29 @@ set start [clock seconds]
 global_placement -incremental -timing_driven -density $place_density \
     -pad_left $place_padding -pad_right $place_padding
 puts "place: timing-driven global placement took [expr {[clock seconds] - $start}] s"
+
+# Put each input port's buffer back on its pin, where the settings ask. A
+# timing model gives the wire from the pin to the buffer only as a lumped
+# pin load, so a buffer that the placement pulls inward puts the model's
+# arcs of that port some picoseconds off the block's.
+if {[info exists place_port_buffers_at_pins]} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set moved 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+        set iterms [[$bterm getNet] getITerms]
+        if {[llength $iterms] != 1} continue
+        set buffer [[lindex $iterms 0] getInst]
+        if {![string match input* [$buffer getName]]} continue
+        set master [$buffer getMaster]
+        lassign [$bterm getFirstPinLocation] ok x y
+        $buffer setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}] \
+            [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        incr moved
+    }
+    puts "place: $moved input port buffers put back on their pins"
+}
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement

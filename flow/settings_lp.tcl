@@ -16,6 +16,18 @@ foreach {corner tag} $corner_files {
     read_liberty -corner $corner $liberty_dir/asap7sc7p5t_SIMPLE_RVT_${tag}_nldm_211120.lib.gz
 }
 
+# Find the spare clusters' regions on a trial timing-driven placement, and
+# anchor each cluster where its farthest group lies nearest to a register
+# of its region, since the spares are held to their nearest register. The
+# merge's registers lie in groups up to 90 um apart, and at their mean its
+# cluster stood 22 um from the nearest one.
+set spare_trial_placement 1
+set spare_anchor_reach 1
+
+# Keep the input ports' buffers on their pins. Buffers of pt_in placed
+# 62 um inward put the timing models up to 4.7 ps off the block.
+set place_port_buffers_at_pins 1
+
 # Each macro clock pin's own gate goes beside the pin, in the strongest
 # size, so that its wire and delay stay short: the gate drives the pin's
 # 25 fF where the macro's buffer drove both pins' 50 fF, and an ICGx2 placed

@@ -175,12 +175,34 @@ foreach {region patterns groups} $spare_clusters {
         foreach point $points {
             set total [expr {$total + hypot($x - [lindex $point 0], $y - [lindex $point 1])}]
         }
-        if {$best eq "" || $total < [lindex $best 0]} { set best [list $total $x $y] }
+
+        # Judge the point by the group farthest from a register, where the
+        # settings ask, the mean distance breaking ties
+        set reach 0.0
+        if {[info exists spare_anchor_reach]} {
+            set radius [expr {$groups > 1 ? $spare_group_radius * $units : 0.0}]
+            for {set group 0} {$group < $groups} {incr group} {
+                set angle [expr {2 * acos(-1) * $group / $groups + acos(-1) / 4}]
+                set gx [expr {$x + $radius * cos($angle)}]
+                set gy [expr {$y + $radius * sin($angle)}]
+                set nearest Inf
+                foreach point $points {
+                    set nearest [expr {min($nearest, hypot($gx - [lindex $point 0], $gy - [lindex $point 1]))}]
+                }
+                set reach [expr {max($reach, $nearest)}]
+            }
+        }
+        if {$best eq "" || $reach < [lindex $best 3] || ($reach == [lindex $best 3] && $total < [lindex $best 0])} {
+            set best [list $total $x $y $reach]
+        }
     }
-    lassign $best total x y
+    lassign $best total x y reach
     puts [format "spares: region %s, %d registers, %.1f um from them on average, at %.1f %.1f um" \
         $region [llength $points] [expr {$total / [llength $points] / $units}] \
         [expr {$x / double($units)}] [expr {$y / double($units)}]]
+    if {[info exists spare_anchor_reach]} {
+        puts [format "spares: region %s, farthest group %.1f um from a register" $region [expr {$reach / $units}]]
+    }
     lappend anchors [list $region $x $y $groups]
 }
 
