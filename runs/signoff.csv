@@ -46,19 +46,19 @@ ire_1g_eco2,timed_endpoints,34988
 ire_1g_eco2,wire_length_um,350778
 ire_1g_lp,bench_ingress_gbps,230.45
 ire_1g_lp,bench_partial_latency_cycles,9
-ire_1g_lp,cell_area_um2,6154.32
+ire_1g_lp,cell_area_um2,6192.59
 ire_1g_lp,core_area_um2,20403.6
 ire_1g_lp,die_area_um2,21667
 ire_1g_lp,excepted_endpoints,560
 ire_1g_lp,exceptions,22
-ire_1g_lp,hold_slack_ns,0.009456
+ire_1g_lp,hold_slack_ns,0.009442
 ire_1g_lp,max_delays_ns,15.952
 ire_1g_lp,period_ns,1
-ire_1g_lp,power_mw,117.078
-ire_1g_lp,setup_slack_ns,0.017954
-ire_1g_lp,synth_cells,33569
+ire_1g_lp,power_mw,117.077
+ire_1g_lp,setup_slack_ns,0.019414
+ire_1g_lp,synth_cells,33788
 ire_1g_lp,timed_endpoints,35070
-ire_1g_lp,wire_length_um,351659
+ire_1g_lp,wire_length_um,347921
 ire_eco1,bench_ingress_gbps,230.45
 ire_eco1,bench_partial_latency_cycles,9
 ire_eco1,cell_area_um2,6148.15
