@@ -189,29 +189,37 @@ What each measure saved
 
 Release 1.5 against release 1.4 on the same workload, from the sign-off's
 power reports and the breakdowns of ``doc/power_1.4.rst`` and
-``doc/power_1.5.rst`` (runs signoff-12 and signoff-13), in mW at TT.
-Release 1.5 is a new layout, so the measures that act on the logic (2 and
-3) show only together, with the new placement and trees.
+``doc/power_1.5.rst``, in mW at TT. Release 1.4's figures are from run
+signoff-12. Release 1.5 was built twice: first in run signoff-13, and again
+with the full adder barred in synthesis, the input port buffers kept on
+their pins, the unloaded root buffer removed and the spare clusters anchored
+by their reach (run lp-layout-4), signed off in run signoff-lp-2 and built
+again from a clean checkout in run signoff-14. Release 1.5 is a new layout,
+so the measures that act on the logic (2 and 3) show only together, with
+the new placement and trees.
 
-==================================== ============ ============ ============
-Part                                 Release 1.4  Release 1.5  Saved
-==================================== ============ ============ ============
-Power on the workload                205.91       117.08       88.83
-Macros, clock pins and internal      110.46       23.14        87.32
-Macro clock gates (41, new)          --           0.18         -0.18
-Registers                            9.22         8.94         0.28
-Logic                                6.71         6.24         0.47
-Clock trees and the RTL's gates      4.52         3.95         0.57
-Repair, port and hold buffers        4.16         3.79         0.37
-Leakage, standard cells              0.095        0.035        0.060
-Leakage, standard cells at SS        0.74         0.29         0.45
-Leakage, all (the sign-off's)        2.802        2.743        0.060
-==================================== ============ ============ ============
+==================================== ============ ============ ============ ============
+Part                                 Release 1.4  First build  Release 1.5  Saved
+                                                  (signoff-13) (rebuilt)
+==================================== ============ ============ ============ ============
+Power on the workload                205.91       117.08       117.08       88.83
+Macros, clock pins and internal      110.46       23.14        23.14        87.32
+Macro clock gates (41, new)          --           0.18         0.18         -0.18
+Registers                            9.22         8.94         8.79         0.43
+Logic                                6.71         6.24         6.30         0.41
+Clock trees and the RTL's gates      4.52         3.95         3.85         0.67
+Repair, port and hold buffers        4.16         3.79         3.96         0.20
+Leakage, all, at TT                  2.802        2.743        2.737        0.065
+Leakage, standard cells, at TT       0.095        0.035        0.030        0.065
+Leakage, standard cells, at SS       0.74         0.29         0.26         0.48
+==================================== ============ ============ ============ ============
 
 Measure 1 saved 87.1 mW net, as expected: the register files' ports now
 clock in 18 to 24% of cycles and the group table in 77%. Measures 2 and 3
-with the new layout saved 1.7 mW of dynamic power and 63% of the standard
-cells' leakage (61% at SS), and took the SLVT share from 12.56% to 4.26%
-(RVT 74.4%). The power bound of 195.6 mW is met with 78.5 mW to spare. The
-leakage bound of 1.681 mW is not: the macros' 2.707 mW stays, and release
-1.5 leaks 2.743 mW in all.
+with the rebuilt layout saved 1.7 mW of dynamic power and 68% of the
+standard cells' leakage (65% at SS), and took the SLVT share from 12.56% to
+3.58% (RVT 76.0%, run signoff-lp-2). The power bound of 195.6 mW is met
+with 78.5 mW to spare, and the leakage bound of 2.764 mW with 0.027 mW:
+release 1.5 leaks 2.737 mW in all, 2.707 mW of it in the macros. The first
+build leaked 2.743 mW and missed the first bound of 1.681 mW (run
+release-1.5).

@@ -63,7 +63,7 @@ power-breakdown-$(1): flow/power_breakdown.tcl scripts/power_breakdown.py script
 endef
 
 $(eval $(call power_breakdown,1.4,$(ECO2_PNR)/final.def,$(BUILD)/signoff/ire_1g_eco2,$(ECO2_PNR)/final.v,signoff-12))
-$(eval $(call power_breakdown,1.5,$(LP_PNR)/final.def,$(BUILD)/signoff/ire_1g_lp,$(LP_PNR)/final.v,signoff-13))
+$(eval $(call power_breakdown,1.5,$(LP_PNR)/final.def,$(BUILD)/signoff/ire_1g_lp,$(LP_PNR)/final.v,signoff-lp-2))
 
 # The project's own checks of the low-power layout: the skew schedule by
 # macro, the bench at 1 ns, the macro clock rule on broken copies, the
