@@ -278,41 +278,49 @@ What changes for the chip:
 
 * Power and drop. The block takes 117.1 mW on the workload against 205.9
   mW, 67.9 mW of it the macros' fixed figure of the limits, and the worst
-  static drop is 1.26% against 1.59%, on release 1.4's straps.
+  static drop is 1.26% against 1.59%, on release 1.4's straps. It leaks
+  2.737 mW at TT, 2.707 mW of it in the macros.
 * Timing models. New Liberty models, SPEF and SDCs, written from release
-  1.5's layout. The register tree's insertion at SS is 255.4 ps on
+  1.5's layout. The register tree's insertion at SS is 244.7 ps on
   ``clk_core`` against 229.1 ps, since the tree has one more stage at its
   root, so rebalance the chip's ``clk_core`` tree against the new models.
-  The worst port hold at FF is +10.6 ps (``in_payload[157]``), against
-  +12.1 ps. The models' setup arcs of ``in_valid`` are 29.1 ps (SS) and
-  12.7 ps (FF) later than the block's own timing, since the model writer
-  leaves out a full adder's arc on that input's worst path. Time
-  ``in_valid`` with 30 ps of margin, or flat with the netlist and SPEF.
-  Every other port's arcs agree within 3 ps.
+  The worst port hold at FF is +10.9 ps (``in_payload[183]``), against
+  +12.1 ps. Every port's arcs agree with the block's own timing within
+  1.10 ps at SS and 0.99 ps at FF in both modes, so no port needs a margin
+  of its own.
 * Pins, pin order, outline and the supply straps on M8 and M9 are release
   1.4's, which the sign-off's frozen check compares.
 * Scan. The chains are stitched anew (see Scan). Write the test patterns
   from release 1.5's netlist. In shift mode ``scan_en`` opens every macro
   clock gate, as every register's.
-* Spares. All 816 spare cells are free, in release 1.3's groups and
-  clusters, and ``spare_cells.txt`` lists them. The setup slack that a
-  metal change can spend is smaller than in release 1.4: 1,083 register
-  ends keep under 45 ps at SS (15 in release 1.4), so time a spare-cell
+* Spares. All 816 spare cells are free, in release 1.3's groups and cluster
+  regions, and ``spare_cells.txt`` lists where they stand. Each cluster
+  stands where its farthest group is nearest to a register of its region,
+  so the merge's cluster is beside the credit registers. The setup slack
+  that a metal change can spend is smaller than in release 1.4, since the
+  power recovery keeps only a 15 ps margin at SS, so time a spare-cell
   change on the release's own extraction before you plan it.
 
-========================================== ================ ================
-Figure                                     Release 1.4      Release 1.5
-                                           (signoff-12)     (signoff-13)
-========================================== ================ ================
-Placed standard cells                      41,851           42,073
-Standard-cell area (um2)                   6,170.4          6,154.3
-Setup slack, func SS (ps)                  +61.1            +18.0
-Hold slack, func and shift FF (ps)         +9.0             +9.5
-Worst port, hold at FF (ps)                +12.1            +10.6
-Power on the workload (mW)                 205.9            117.1
-Leakage at TT (mW)                         2.80             2.74
-Static drop, worst rail                    1.59%            1.26%
-========================================== ================ ================
+========================================== ================ ================ ================
+Figure                                     Release 1.4      First build of   Release 1.5
+                                           (signoff-12)     1.5 (signoff-13) (signoff-lp-2)
+========================================== ================ ================ ================
+Placed standard cells                      41,851           42,073           42,484
+Standard-cell area (um2)                   6,170.4          6,154.3          6,192.6
+Setup slack, func SS (ps)                  +61.1            +18.0            +19.4
+Hold slack, func and shift FF (ps)         +9.0             +9.5             +9.4
+Worst port, hold at FF (ps)                +12.1            +10.6            +10.9
+Power on the workload (mW)                 205.9            117.1            117.1
+Leakage at TT, all (mW)                    2.80             2.74             2.74
+Leakage of standard cells, TT and SS (mW)  0.095, 0.74      0.035, 0.29      0.030, 0.26
+Static drop, worst rail                    1.59%            1.26%            1.26%
+Timing models, worst port against block    under 3 ps       29.1 ps          1.10 ps
+========================================== ================ ================ ================
+
+The first build of release 1.5 (run signoff-13) was not handed off. Its
+models put ``in_valid``'s setup 29.1 ps (SS) and 12.7 ps (FF) later than the
+block, and the notes of that build asked for 30 ps of margin on
+``in_valid``. That no longer applies.
 
 Views
 -----
@@ -356,7 +364,8 @@ Views
 ``make handoff`` builds ``build/handoff/`` (release 1.0),
 ``build/handoff-1.1/`` (release 1.1), ``build/handoff-1.3/`` (release
 1.3, the 1 GHz grade with spare cells, from its own constraints and
-settings) and ``build/handoff-1.4/`` (release 1.4) from committed files. Release 1.2's set is built from its own
+settings), ``build/handoff-1.4/`` (release 1.4) and ``build/handoff-1.5/``
+(release 1.5) from committed files. Release 1.2's set is built from its own
 commit, as the README says. Each holds
 ``ire.gds``, ``ire.lef``, ``ire.v``, ``ire_ss.spef``, ``ire_ff.spef``,
 ``ire_func_ss.lib``, ``ire_func_ff.lib``, ``ire_shift_ss.lib``,
