@@ -546,7 +546,12 @@ are spread over the core. The placement step finds each cluster's region by
 its registers in the first global placement and puts the cluster at the
 free point nearest to them on average. A region's registers are its
 flip-flops and clock gates. The groups of a cluster stand on a ring of 5 um
-radius around that point, and clusters stay 12.5 um apart.
+radius around that point, and clusters stay 12.5 um apart. Release 1.5
+finds the regions on a trial timing-driven placement instead, where the
+registers stand nearer to where they end, and puts each cluster where its
+farthest group lies nearest to a register of its region, since a spare is
+held to its nearest register. A region whose registers stand in groups far
+apart then gets its cluster beside one group.
 
 ============= ===================================================== ======
 Cluster       Registers of the region                               Groups

@@ -305,19 +305,26 @@ In release 1.5 each macro clock pin sits behind a clock gate of its own,
 which the clock-tree stage puts beside the pin and hangs on the macro's
 buffer. The latency is still taken at the macro's own pins, behind the
 gates, and the register tree has one more stage at its root to keep the
-plan within the trunks' reach (the power document). ``make lp-schedule`` on
-release 1.5's routed layout (run signoff-lp-1's layout) measured:
+plan within the trunks' reach (the power document). Release 1.5 has no
+``macro_root``: the stage removes that buffer where no trunk taps it, and
+the floorplan check fails on a clock cell that reaches no pin. ``make
+lp-schedule`` on release 1.5's routed layout (run signoff-lp-2's layout)
+measured:
 
 =========== ======= ========= ======= =========
 Group       SS plan SS routed FF plan FF routed
 =========== ======= ========= ======= =========
-accumulator 52.0    49.5      33.0    36.7
-slot        52.0    50.9      33.0    35.9
-group       52.0    47.9      33.0    30.8
+accumulator 52.0    50.8      33.0    36.3
+slot        52.0    51.2      33.0    35.5
+group       52.0    51.6      33.0    35.7
 =========== ======= ========= ======= =========
 
-Every macro lies within 4.1 ps of its plan at SS (the group table) and
-5.0 ps at FF (accumulator tile 2, bank 3). The ``clk_core`` registers
-spread from 236.6 to 255.4 ps at SS (skew 18.7 ps) and from 141.0 to
-157.6 ps at FF (16.6 ps), and hold buffers take 3.75% of the standard-cell
-area.
+Every macro lies within 6.4 ps of its plan at SS (accumulator tile 2, bank
+1) and 5.7 ps at FF (accumulator tile 1, bank 3). The ``clk_core``
+registers spread from 237.0 to 251.7 ps at SS (skew 14.7 ps) and from 142.7
+to 154.0 ps at FF (11.2 ps), and hold buffers take 3.63% of the
+standard-cell area. The first build of release 1.5 (run signoff-lp-1's
+layout) measured 49.5, 50.9 and 47.9 ps at SS and 36.7, 35.9 and 30.8 ps at
+FF, every macro within 4.1 ps of its plan at SS (the group table) and 5.0 ps
+at FF (tile 2, bank 3), with registers from 236.6 to 255.4 ps at SS (skew
+18.7 ps) and 141.0 to 157.6 ps at FF (16.6 ps), and hold buffers at 3.75%.
