@@ -410,3 +410,143 @@ The record of each run is in the file named in the first column.
      - 0
      - 0
      - 41,851 cells, 29 spares used
+   * - `pb-1.4 <pb-1.4.rst>`_
+     - a638530
+     - power breakdown of release 1.4 on the build of signoff-12 at TT and
+       SS; 137.85 mW in its table against the sign-off's 137.99, macro
+       clock pins 110.46 mW
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - `lp-equiv-1 <lp-equiv-1.rst>`_
+     - --
+     - macro clock gates put into a copy of signoff-12's layout below the
+       RTL; the equivalence check fails on the 41 clock pins, so the gates
+       go into the RTL
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 41 ICGx1 cells added
+   * - `lp-layout-1 <lp-layout-1.rst>`_
+     - 4944739 to dd7409c
+     - release 1.5 to the end of the clock-tree stage with each macro gate
+       beside its pin and one more stage at the register tree's root; every
+       group within 4.9 ps of the plan on the trial route
+     - +19.1 (clock-tree stage, placement estimate)
+     - 0
+     - +10.0 (clock-tree stage, placement estimate)
+     - --
+     - --
+     - 33,590 cells from synthesis, hold buffers 2.47% of cell area
+   * - `lp-cg-1 <lp-cg-1.rst>`_
+     - --
+     - synthesis of release 1.5 with its own register clock gating, not laid
+       out; 69 gates for 710 bits, about 0.2 mW saved, not kept
+     - 0 (estimate at 952 ps)
+     - 0
+     - --
+     - --
+     - --
+     - 10,335.5 (32,682 cells)
+   * - `lp-layout-2 <lp-layout-2.rst>`_
+     - dd7409c and 9d5a0dd
+     - power recovery on the routed layout by flavor and size, the changed
+       cells routed again, SLVT cells first; SLVT share 9.55% (17.85% when
+       routed)
+     - +14.4 (routed repair)
+     - 0
+     - +9.9 (routed repair)
+     - --
+     - --
+     - 3,199 cells to another flavor, 1,105 to another size
+   * - `lp-layout-3 <lp-layout-3.rst>`_
+     - 9e143b1
+     - each logic cell's flavor chosen by its setup slack after the routed
+       recovery, release 1.5's layout; SLVT share 4.26%
+     - +15.0 (routed repair)
+     - 0
+     - +9.9 (routed repair)
+     - --
+     - --
+     - 42,073 cells, 1,793 of them SLVT
+   * - `lp-review <lp-review.rst>`_
+     - trial layouts of dd7409c with 9d5a0dd and of 9e143b1
+     - review of release 1.5's power plan (findings P1 to P12) on the trial
+       layouts lp-trial-1 and -2 and on signoff-12's layout; neither trial
+       signed off
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - `signoff-lp-1 <signoff-lp-1.rst>`_
+     - 9e143b1, working tree
+     - whole sign-off of release 1.5 with ``--record``, SIGNOFF OPEN on the
+       leakage goal alone; mutants 29 of 30
+     - +18.0 (sign-off, func SS)
+     - 0
+     - +9.5 (sign-off, func FF)
+     - 0
+     - 0
+     - 6,154.3 um2 of cells
+   * - `signoff-13 <signoff-13.rst>`_
+     - 2e9b25d
+     - ``make signoff`` from a clean checkout, releases 1.0 to 1.4 and
+       release 1.5, SIGNOFF PASS for four and OPEN for release 1.5 on its
+       leakage goal alone
+     - +66.0, +66.0, +61.1, +61.1, +18.0 (sign-off, func SS)
+     - 0
+     - +9.1, +9.1, +9.0, +9.0, +9.5 (sign-off, func FF)
+     - 0
+     - 0
+     - 41,716, 41,848, 41,851, 41,851 and 42,073 cells
+   * - `release-1.5 <release-1.5.rst>`_
+     - 2e9b25d
+     - release bars of release 1.5 on the build of signoff-13, SIGNOFF FAIL
+       on the leakage goal, so not released; ``make -k handoff`` passes for
+       releases 1.0 to 1.4, release 1.5's set stops at the timing model
+       check (``in_valid`` 29.00 ps off at SS)
+     - --
+     - 0
+     - --
+     - 0
+     - 0
+     - --
+   * - `lp-mutants-1 <lp-mutants-1.rst>`_
+     - f9a57e0
+     - macro clock rule in release 1.5's bench; mutants 30 of 30 (were 29),
+       its three broken copies stop with the rule's message
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - `lp-layout-4 <lp-layout-4.rst>`_
+     - a04fd38 (last of four trials)
+     - full adder barred in synthesis, input port buffers on their pins,
+       unloaded root buffer removed, spare clusters anchored by reach;
+       timing models within 1.10 ps and release 1.5's hand-off set written
+     - +13.5 (routed repair)
+     - 0
+     - +9.4 (routed repair)
+     - --
+     - --
+     - 42,484 cells, SLVT 3.58%
+   * - `signoff-lp-2 <signoff-lp-2.rst>`_
+     - a22ec2d, working tree
+     - whole sign-off of release 1.5 as rebuilt (layout lp-layout-4) with
+       ``--record``, SIGNOFF PASS under the restated leakage bound; mutants
+       30 of 30
+     - +19.4 (sign-off, func SS)
+     - 0
+     - +9.4 (sign-off, func FF)
+     - 0
+     - 0
+     - 6,192.6 um2 of cells, 42,484 cells
