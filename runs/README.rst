@@ -550,3 +550,25 @@ The record of each run is in the file named in the first column.
      - 0
      - 0
      - 6,192.6 um2 of cells, 42,484 cells
+   * - `signoff-14 <signoff-14.rst>`_
+     - 2b4d5dd
+     - ``make signoff`` from a clean checkout, releases 1.0 and 1.1, the
+       grade with spare cells, ECO 2 in metal and the rebuilt release 1.5,
+       SIGNOFF PASS for all five
+     - +66.0, +66.0, +61.1, +61.1, +19.4 (sign-off, func SS)
+     - 0
+     - +9.1, +9.1, +9.0, +9.0, +9.4 (sign-off, func FF)
+     - 0
+     - 0
+     - 41,716, 41,848, 41,851, 41,851 and 42,484 cells
+   * - `release-1.5-2 <release-1.5-2.rst>`_
+     - 2b4d5dd
+     - release bars of release 1.5 on the build of signoff-14, SIGNOFF
+       PASS, and ``make handoff`` of releases 1.0, 1.1, 1.3, 1.4 and 1.5,
+       every check passing, models within 1.10 ps
+     - +19.4 (sign-off, func SS)
+     - 0
+     - +9.4 (sign-off, func FF)
+     - 0
+     - 0
+     - 42,484 cells, 816 spares free

@@ -22,26 +22,26 @@ The mutants check caught 30 of 30 (control logic 20 of 20) with the macro
 clock rule in the bench (run lp-mutants-1). The goals hold: power 117.08 mW
 (at most 195.6) and leakage 2.7375 mW (at most 2.764, the restated bound).
 
-================================== ==================== ====================
-Figure                             First build          Rebuilt
-                                   (signoff-lp-1)       (signoff-lp-2)
-================================== ==================== ====================
-Power on the workload              117.08 mW            117.08 mW
-Leakage, all and standard cells    2.743, 0.035 mW      2.737, 0.030 mW
-Leakage of standard cells at SS    0.29 mW              0.26 mW
-Setup, func SS and FF              +18.0, +332.4 ps     +19.4, +315.2 ps
-Setup, shift SS and FF             +5126.9, +5416.1 ps  +5090.9, +5407.6 ps
-Hold, both modes, SS and FF        +24.9, +9.5 ps       +29.1, +9.4 ps
-Worst port setup at SS             +115.8 ps            +157.2 ps
-                                   (``pt_out[271]``)    (``pt_out[71]``)
-Worst port hold at FF              +10.6 ps             +10.9 ps
-                                   (``in_payload[157]``) (``in_payload[183]``)
-Static drop                        1.26%                1.26%
-Placed cells, cell area            42,073, 6,154.3 um2  42,484, 6,192.6 um2
-Mutants, all and control           29/30, 20/20         30/30, 20/20
-Coverage, lines and branches       99.4%, 98.7%         99.4%, 98.7%
-Bench                              230.45 Gb/s, 9       230.45 Gb/s, 9
-================================== ==================== ====================
+=============================== ===================== =====================
+Figure                          First build           Rebuilt
+                                (signoff-lp-1)        (signoff-lp-2)
+=============================== ===================== =====================
+Power on the workload           117.08 mW             117.08 mW
+Leakage, all and standard cells 2.743, 0.035 mW       2.737, 0.030 mW
+Leakage of standard cells at SS 0.29 mW               0.26 mW
+Setup, func SS and FF           +18.0, +332.4 ps      +19.4, +315.2 ps
+Setup, shift SS and FF          +5126.9, +5416.1 ps   +5090.9, +5407.6 ps
+Hold, both modes, SS and FF     +24.9, +9.5 ps        +29.1, +9.4 ps
+Worst port setup at SS          +115.8 ps             +157.2 ps
+                                (``pt_out[271]``)     (``pt_out[71]``)
+Worst port hold at FF           +10.6 ps              +10.9 ps
+                                (``in_payload[157]``) (``in_payload[183]``)
+Static drop                     1.26%                 1.26%
+Placed cells, cell area         42,073, 6,154.3 um2   42,484, 6,192.6 um2
+Mutants, all and control        29/30, 20/20          30/30, 20/20
+Coverage, lines and branches    99.4%, 98.7%          99.4%, 98.7%
+Bench                           230.45 Gb/s, 9        230.45 Gb/s, 9
+=============================== ===================== =====================
 
 The project's own checks on the same layout (``make -k lp-checks``) passed:
 the schedule by macro (worst 6.4 ps at SS, 5.7 ps at FF from the plan),
