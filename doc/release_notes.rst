@@ -14,17 +14,19 @@ grade's spare cells and makes up release 1.4. A third patch set,
 ``eco/lp/``, gates the macros' clocks for release 1.5, which is laid out
 anew.
 
-Release 1.0, ECO 1, the 1 GHz grade with its spare cells, ECO 2 on the
-grade and release 1.5 are signed off at commit 2b4d5dd. One ``make signoff``
-from a clean checkout, with an empty build folder, rebuilt synthesis, the
-layout of release 1.0 and its views, applied ECO 1 to that routed database
-and wrote its views, built the 1 GHz grade to GDS, then applied ECO 2 in
-metal to the grade's routed database, and built release 1.5, the grade's
-low-power layout, beside them. The whole run of the sign-off command ended
-with SIGNOFF PASS on all five (run signoff-14: 30 checks passed on release 1.0, 31 on ECO 1, 31 on the grade, 31 on ECO 2 and 31 on release 1.5), and the
+Release 1.0, ECO 1, the 1 GHz grade with its spare cells, ECO 2 on the grade
+and release 1.5 are signed off at commit 2b4d5dd. One ``make signoff`` from
+a clean checkout, with an empty build folder, rebuilt synthesis, the layout
+of release 1.0 and its views, applied ECO 1 to that routed database and
+wrote its views, built the 1 GHz grade to GDS, then applied ECO 2 in metal
+to the grade's routed database, and built release 1.5, the grade's low-power
+layout, beside them. The whole run of the sign-off command ended with
+SIGNOFF PASS on all five (run signoff-14: 30 checks passed on release 1.0,
+31 on ECO 1, 31 on the grade, 31 on ECO 2 and 31 on release 1.5), and the
 project's own checks passed on all five layouts in the same run. The first
-four equal those of run signoff-13 byte for byte, and release 1.5 equals
-the layout of run signoff-lp-2. Run signoff-13 at commit 2e9b25d had built
+four equal those of run signoff-13, and release 1.5 the layout of run
+signoff-lp-2, byte for byte in the DEF, netlist, extraction at both corners,
+timing models and abstract. Run signoff-13 at commit 2e9b25d had built
 release 1.5's first layout, whose sign-off was open on its first leakage
 bound (see Release 1.5). Release 1.0 was first signed off by run signoff-8
 at commit 0ff5391, ECO 1 by run signoff-9 at 522655d and the grade with
@@ -760,8 +762,8 @@ on a trial timing-driven placement. Its models agree with the block within
 whose output reaches no pin.
 
 Release 1.4 against release 1.5, from runs signoff-12, signoff-13 (first
-build) and signoff-lp-2 (release 1.5 as released, rebuilt byte for byte by
-signoff-14). Slacks are the sign-off command's, in ps, power in mW at TT,
+build) and signoff-lp-2 (release 1.5 as released, whose layout signoff-14
+rebuilt). Slacks are the sign-off command's, in ps, power in mW at TT,
 and the other figures the project's own checks'.
 
 ============================================ ========================= =========================== ===========================
