@@ -29,8 +29,8 @@ Synthesis uses the full adder as a complex gate here, outside any adder.
 Its sum output SN is timed from its own carry output CON, and the model
 writer leaves out an arc whose related pin is an output, so the model takes
 the next path (894.9 ps of slack against the block's 865.9). A search of
-the kit's Liberty for arcs related to an output pin finds only FAx1 and
-HAxp5, and synthesis bars every ``*xp*`` cell already. Release 1.5's
+the kit's 88 standard-cell Liberty files for arcs related to an output pin
+finds only FAx1 and HAxp5, and synthesis bars every ``*xp*`` cell already. Release 1.5's
 synthesis now also bars ``FAx1`` (``LP_SYNTH_OPTIONS`` in ``flow/lp.mk``):
 33,590 cells and 10,401.5 um2 become 33,809 and 10,449.5 um2, and the
 estimate's margin at the synthesis clock of 952 ps falls from 21 ps to
