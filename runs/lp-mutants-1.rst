@@ -79,4 +79,5 @@ The shift-mode half of the rule is not exercised, since the bench holds
 uses the released macro models, which have no checks. In the simulator,
 the ``resets`` run fails on its pass-through compare with or without the
 patch set, so only the other 11 runs were seen to pass there. The target
-needs the simulator's two-state options for the bench in ``tools.mk``.
+runs the bench in the simulator's two-state start, which ``SIM_BENCH_FLAGS``
+in the tools' make include gives.
