@@ -16,10 +16,12 @@ include eco/eco.mk
 include eco/eco2.mk
 include eco/lp.mk
 include eco/lp_proof.mk
+include eco/lanes4.mk
 include flow/eco1.mk
 include flow/grade_1g.mk
 include flow/eco2.mk
 include flow/lp.mk
+include flow/lanes4.mk
 include flow/clock_slew.mk
 include flow/pictures.mk
 

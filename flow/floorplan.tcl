@@ -90,25 +90,41 @@ if {[dict size $accum] != 4 || [dict size $slot] != 4 || [llength $group] != 1} 
     error "floorplan: expected 4 accumulator columns, 4 slot banks and one group macro"
 }
 
-# Size the accumulator tiles
+# Size the tiles. The field holds the four accumulator tiles and, where the
+# settings put it there, the slot tile as one more column of two stacks.
 set regfile [[lindex [dict values [dict get $accum 0]] 0] getMaster]
 set macro_width [expr {double([$regfile getWidth]) / $units}]
 set macro_height [expr {double([$regfile getHeight]) / $units}]
+set slot_in_field [info exists field_slot_column]
+set tile_count [expr {$slot_in_field ? 5 : 4}]
 set field_span [expr {$core_width - $west_strip - $east_strip}]
-set tile_width [snap_down [expr {$field_span / 4}] $x_step]
+set tile_width [snap_down [expr {$field_span / $tile_count}] $x_step]
 set channel_width [expr {$tile_width - 2 * $macro_width}]
 if {$channel_width < $channel_min} {
     error [format "floorplan: tile channels of %.2f um are under %.2f um" $channel_width $channel_min]
 }
 
 # Center the field between the pass-through strips, and split the height
-# left over by the three macro rows between the south and north bands
-set field_west [snap [expr {($die_width - 4 * $tile_width) / 2}] $x_step]
+# left over by the macro rows between the south and north bands: two rows
+# of accumulator tiles, and the slot tile's row above them unless it stands
+# in the field
+set field_west [snap [expr {($die_width - $tile_count * $tile_width) / 2}] $x_step]
 set macro_pitch [snap $macro_height $y_step]
-set free_height [expr {$core_height - 3 * $macro_pitch}]
+set macro_rows [expr {$slot_in_field ? 2 : 3}]
+set free_height [expr {$core_height - $macro_rows * $macro_pitch}]
 set field_south [expr {$core_margin + [snap [expr {$south_share * $free_height}] $y_step]}]
 set field_north [expr {$field_south + 2 * $macro_pitch}]
-puts [format "floorplan: tiles %.3f um wide, field from y %.3f to %.3f" $tile_width $field_south $field_north]
+puts [format "floorplan: %d tiles %.3f um wide, field from y %.3f to %.3f" \
+    $tile_count $tile_width $field_south $field_north]
+
+# West edge of each accumulator tile, and of the slot tile in the field
+proc tile_west {column} {
+    global field_west tile_width slot_in_field field_slot_column
+    if {$slot_in_field && $column >= $field_slot_column} {
+        incr column
+    }
+    expr {$field_west + $column * $tile_width}
+}
 
 # Place one macro with its origin on the site and track grid, and return
 # its west edge
@@ -123,7 +139,7 @@ proc put_macro {inst x y orientation} {
 # Place the accumulator tiles, a stack of two banks on each side of the channel
 set channels {}
 for {set column 0} {$column < 4} {incr column} {
-    set tile_x [expr {$field_west + $column * $tile_width}]
+    set tile_x [tile_west $column]
     set right_x [expr {$tile_x + $tile_width - $macro_width}]
     set left_row 0
     set right_row 0
@@ -143,19 +159,45 @@ for {set column 0} {$column < 4} {incr column} {
         $column $channel_west $channel_east [expr {$channel_east - $channel_west}]]
 }
 
-# Place the slot tile over tiles 1 and 2, two facing pairs
-foreach bank [lsort -integer [dict keys $slot]] {
-    set column [expr {1 + $bank / 2}]
-    set tile_x [expr {$field_west + $column * $tile_width}]
-    if {$bank in $slot_left_banks} {
-        put_macro [dict get $slot $bank] $tile_x $field_north MY
-    } else {
-        put_macro [dict get $slot $bank] [expr {$tile_x + $tile_width - $macro_width}] $field_north R0
+if {$slot_in_field} {
+    # Place the slot tile in the field, a stack of two banks on each side of
+    # its channel, and the group macro north of the tile with its pins at the
+    # channel's mouth, so that it reaches over the stack back to back with
+    # the slot tile's left one
+    set slot_x [expr {$field_west + $field_slot_column * $tile_width}]
+    set left_row 0
+    set right_row 0
+    foreach bank [lsort -integer [dict keys $slot]] {
+        if {$bank in $slot_left_banks} {
+            set west [put_macro [dict get $slot $bank] $slot_x \
+                [expr {$field_south + $left_row * $macro_pitch}] MY]
+            set slot_channel_west [expr {$west + $macro_width}]
+            incr left_row
+        } else {
+            set slot_channel_east [put_macro [dict get $slot $bank] \
+                [expr {$slot_x + $tile_width - $macro_width}] [expr {$field_south + $right_row * $macro_pitch}] R0]
+            incr right_row
+        }
     }
-}
+    puts [format "floorplan: slot channel from x %.3f to %.3f, %.3f um" \
+        $slot_channel_west $slot_channel_east [expr {$slot_channel_east - $slot_channel_west}]]
+    set group_width [expr {double([[[lindex $group 0] getMaster] getWidth]) / $units}]
+    put_macro [lindex $group 0] [expr {$slot_channel_west - $group_width}] $field_north MY
+} else {
+    # Place the slot tile over tiles 1 and 2, two facing pairs
+    foreach bank [lsort -integer [dict keys $slot]] {
+        set column [expr {1 + $bank / 2}]
+        set tile_x [expr {$field_west + $column * $tile_width}]
+        if {$bank in $slot_left_banks} {
+            put_macro [dict get $slot $bank] $tile_x $field_north MY
+        } else {
+            put_macro [dict get $slot $bank] [expr {$tile_x + $tile_width - $macro_width}] $field_north R0
+        }
+    }
 
-# Place the group macro over tile 3's left stack, pins toward its channel
-put_macro [lindex $group 0] [expr {$field_west + 3 * $tile_width}] $field_north MY
+    # Place the group macro over tile 3's left stack, pins toward its channel
+    put_macro [lindex $group 0] [expr {$field_west + 3 * $tile_width}] $field_north MY
+}
 
 # Keep rows and cells off the macro edges
 foreach inst [$block getInsts] {
@@ -172,9 +214,15 @@ for {set column 0} {$column < 4} {incr column} {
     lassign [lindex $channels $column] left right
     set left [expr {$left + $macro_halo}]
     set right [expr {$right - $macro_halo}]
-    set north [expr {$column == 1 || $column == 2 ? $slot_north : $field_north}]
+    set north [expr {!$slot_in_field && ($column == 1 || $column == 2) ? $slot_north : $field_north}]
     create_blockage -soft -region [list $left [expr {$field_south - $mouth_depth}] $right $field_south]
     create_blockage -soft -region [list $left $north $right [expr {$north + $mouth_depth}]]
+}
+if {$slot_in_field} {
+    set left [expr {$slot_channel_west + $macro_halo}]
+    set right [expr {$slot_channel_east - $macro_halo}]
+    create_blockage -soft -region [list $left [expr {$field_south - $mouth_depth}] $right $field_south]
+    create_blockage -soft -region [list $left $field_north $right [expr {$field_north + $mouth_depth}]]
 }
 
 # Lay out a list of pins evenly along one edge, alternating two layers
