@@ -656,3 +656,172 @@ about 20 ps for the gate beside its load and about 1.5 ps more for each um
 of wire, 45 ps at the reach of 15 um. Every ``clk_core`` path of release 1.2
 with less than 30 ps at SS ends in the accumulator's lanes, and outside the
 accumulator the trial layout has no ``clk_core`` path under 74.8 ps.
+
+The 4-lane derivative
+---------------------
+
+Release 1.6 is a lower-cost part for quadrants that need half the ingress
+rate. It is release 1.5's function with ``LANES`` set to 4 and ``clk_core``
+at 900 MHz, laid out anew in an outline of its own. A beat takes two
+cycles in the lanes, so the block carries 115.2 Gb/s, and a beat that
+issues at once leaves 9 cycles after the last child's arrival (Lanes,
+above).
+
+What stays
+~~~~~~~~~~
+
+* Release 1.5's RTL, that is the released RTL with ECO 1, ECO 2 and the
+  gated macro clocks. Only the top's default ``LANES`` changes, in a patch
+  set of its own, and the testbench builds that default with no parameter
+  on its instance.
+* Every unit and all 21 macros keep their size: 512 slots, sixteen 128x64
+  accumulator banks, four slot banks and the 64x28 group table.
+* The 900 MHz constraints of release 1.0, the clock and port names, the
+  pin sides and the scan ports.
+* The clock-tree and power settings of release 1.5: a gate beside each
+  macro clock pin, one more root stage on the register tree, a buffer beside
+  each clock pin, recovery of power in the clock-tree stage and on the
+  routed layout, and each logic cell's flavor chosen by its slack.
+
+Outline
+~~~~~~~
+
+The core is sized as for release 1.0, from the first synthesis of the
+4-lane netlist, and is fixed as a goal of the derivative's sign-off
+configuration within 1 um2.
+
+* Synthesis at ``LANES`` = 4 gives 24,539 cells of 3,792.9 um2. With the
+  macros' 5,705.7 um2 the core needs 18,266.6 um2 at 52%.
+* At an aspect ratio of 1.3 that is 118.538 um high and 154.099 um wide.
+* Rounded up to the row and track grid, the core is 154.656 by 118.800 um
+  (18,373.1 um2, aspect 1.302), which is 51.7% of synthesized area.
+* A margin of 2.16 um on each side gives the die, 158.976 by 123.120 um
+  (19,573.1 um2).
+
+The die is 9.7% smaller than release 1.0's 21,667 um2. Four lanes are
+9,249 cells and 1,077.6 um2 of release 1.5's 8-lane netlist (33,788 cells
+of 4,870.5 um2), 22% of its standard-cell area, while the macros, the
+ingress and egress buffers, the egress queue and the pass-through keep
+their size.
+
+Floorplan
+~~~~~~~~~
+
+Release 1.0 stacks two accumulator macros (67.2 um) under the slot tile
+(33.6 um). In a core 118.8 um high, three macro rows on a 34.56 um pitch
+would leave 15.1 um for the north and south bands together, too little for
+the ingress buffers, issue logic and egress queue. The derivative's field
+is therefore two macro rows high and five tiles wide.
+
+* Four accumulator tiles and the slot tile, each two stacks of two macros
+  facing a vertical channel, the left stack mirrored (MY) with its pins to
+  the east and the right one unmirrored (R0) with its pins to the west.
+  The slot tile stands in the middle, between accumulator tiles 1 and 2,
+  under the issue logic and the header pins.
+* The tiles are 28.080 um wide and their channels 11.080 um. At 4 lanes a
+  tile holds one lane, about 270 um2 of synthesized cells, where an
+  8-lane tile held two. Its 64-bit column still has the same macro pins,
+  so the channel carries as many bank wires as at 8 lanes, and the
+  channels must be read in the congestion map of every trial.
+* The pass-through strips are 6.48 um wide. They hold the 272 first-stage
+  flops and the input buffers at the west edge and the 272 second-stage
+  flops at the east edge, about 80 um2 of flops a side.
+* The field runs from y 19.44 to 88.56 um. The south band (17.28 um) holds
+  the egress queue, merge and egress registers, and the north band
+  (32.40 um) the ingress buffers, issue logic, timeout scanner and engine
+  registers.
+* The group macro lies in the north band, north of the slot tile's left
+  stack, with its pins (east, MY) at the slot channel's north mouth. It
+  reaches west over the back-to-back stacks of tile 1 and the slot tile,
+  so that it covers no channel.
+
+Pins stay on their sides. Each accumulator tile's 64 payload bits enter
+the north edge and leave the south edge over its channel, 64 pins in
+11.08 um on M5 and M7 in turn. The headers and controls lie over the
+middle, from channel 1's east edge to channel 2's west edge (45.1 um).
+``pt_in``, ``clk_pkt`` and ``rst_pkt_n`` spread over the whole west edge,
+``pt_out`` over the east edge above the register port, which takes the
+southern 30% of the east edge.
+
+Pass-through tracks
+~~~~~~~~~~~~~~~~~~~
+
+The 272 pass-through wires run west to east from one strip to the other,
+about 150 um. The macros block M1 to M4, so over the field only M6 carries
+horizontal wires: 1,080 tracks in the field's 69.12 um, about 940 after
+the M6 straps of the grid. The pins lie over the whole edge, so about 58%
+of ``pt_in`` and 62% of ``pt_out`` enter at the field's height, and the
+rest can cross in the bands on M2, M4 and M6. Even with all 272 wires over
+the field, they take 29% of its M6 tracks, and the lanes' and banks'
+buses across the tiles share the rest. Repeaters, where repair needs them,
+go in the tile channels. The flop-to-flop path has one ``clk_pkt`` cycle
+(952 ps), and the latency from ``pt_in`` to ``pt_out`` is exactly two
+``clk_pkt`` cycles, which the bench's ``passthrough`` run checks.
+
+Clock trees and skew schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each clock keeps its own tree, with insertion at most 350 ps on
+``clk_core`` and ``clk_pkt`` and skew within 80 ps on ``clk_core`` outside
+the scheduled groups. The three groups are clocked early by 60 ps at SS
+and 35 ps at FF, as in release 1.0, since the period, the macros' 218 ps
+access and their 50 ps input hold at FF are the same (Clock skew schedule,
+The 4-lane derivative). Each macro, and not only each group's mean, must
+stay within 15 ps of its offset at SS and FF, and no offset may pass
+100 ps.
+
+The ``clk_core`` pin lies over the middle of the north edge, above the
+slot tile, and the accumulator tiles at the west and east ends lie about
+65 um from it on either side.
+
+Hold at the macro pins
+~~~~~~~~~~~~~~~~~~~~~~
+
+At FF a macro needs its inputs stable 50 ps after its clock edge. A
+register clocked 35 ps after the macro launches after its own
+clock-to-output and the wire, so each input path starts with 35 ps plus
+the flop's delay of that 50 ps already spent, and repair at FF adds the
+rest where a path is short. Out of the macros, the read data leaves after
+the access time, which is far above any register's hold. Hold is repaired
+at FF in both modes, and hold buffers must stay under 10% of the
+standard-cell area.
+
+Power grid and drop
+~~~~~~~~~~~~~~~~~~~
+
+The grid is release 1.0's, at the same pitches: rails on M1 and M2, M5
+over every macro to its M4 supply pins, M6 and M7, and M8 and M9 for power
+alone, whose straps are the block's supply pins. Signals route on M2 to
+M7. The same 61 mW of macro power (each two-port macro at 3 mW, the group
+macro at 1 mW) stands in a core 10% smaller, and static drop must stay
+under 3% on each rail.
+
+Scan
+~~~~
+
+The 20 chains keep their ports and one clock domain each: 18 chains of
+344 or 345 ``clk_core`` flops, one of 546 ``clk_pkt`` flops and one of 113
+``hclk`` flops (run lanes4-place-1). They are stitched by placement after
+the first global placement and ordered again by clock leaf once the trees
+are built, as in release 1.0.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative has no spare cells, as the 900 MHz releases 1.0 and 1.1
+have none. A later change of its function is laid out anew.
+
+Targets
+~~~~~~~
+
+Every target of this specification stands for the derivative, measured on
+its routed layout at 900 MHz: setup at SS, and hold at SS and FF, in
+``func`` and ``shift`` with 5% on-chip variation; SLVT at most 32% of
+cells; the skew schedule, skew, insertion and hold-buffer share above;
+static drop under 3% per rail; clock slew at every clock pin within
+100 ps at SS and FF, as in the 1 GHz grade, since the trees are built to
+the same 90 ps bound; the pass-through's latency of two ``clk_pkt``
+cycles; the scan shift simulation through every chain and the four-state
+check. The bench must carry at least 115.0 Gb/s. Power on the workload
+and leakage are measured and given beside releases 1.1 and 1.5, and carry
+no goal.

@@ -328,3 +328,27 @@ layout) measured 49.5, 50.9 and 47.9 ps at SS and 36.7, 35.9 and 30.8 ps at
 FF, every macro within 4.1 ps of its plan at SS (the group table) and 5.0 ps
 at FF (tile 2, bank 3), with registers from 236.6 to 255.4 ps at SS (skew
 18.7 ps) and 141.0 to 157.6 ps at FF (16.6 ps), and hold buffers at 3.75%.
+
+The 4-lane derivative
+---------------------
+
+Release 1.6, the 4-lane derivative at 900 MHz, builds its tree for release
+1.5's RTL in its own floorplan (specification, The 4-lane derivative). Its
+schedule is kept in ``flow/skew_schedule_lanes4.txt``.
+
+=========== ============================================ =========== ===========
+Group       Macros                                       Early at SS Early at FF
+=========== ============================================ =========== ===========
+accumulator 16 fakeregfile_128x64 under ``u_accum``      60 ps       35 ps
+slot        4 fakeregfile_128x64 under ``u_slot_table``  60 ps       35 ps
+group       1 fakeram7_64x28 under ``u_group_table``     60 ps       35 ps
+=========== ============================================ =========== ===========
+
+The offsets are release 1.0's. The period, the macros' access and their
+50 ps input hold at FF are the same, and so are the two loops that start at
+a macro, so the same share of the cycle moves to the macros. One offset
+serves all three groups, as in every release before. The tree is built as in release 1.5: each macro clock pin behind a
+gate of its own beside the pin, one more stage at the root of the register
+tree for the gate's delay, each macro tuned to its offset at SS and FF, and
+a buffer beside each clock pin. Each macro must stay within 15 ps of its
+offset at both corners, and no offset may pass 100 ps.
