@@ -3,7 +3,8 @@
 BUILD ?= build
 export BUILD
 
-.PHONY: all test bench bench-lanes4 model unit signoff signoff-bench signoff-eco1-bench signoff-1g-bench signoff-lp-bench bench-checks equiv-place early clean
+.PHONY: all test bench bench-lanes4 model unit signoff signoff-bench signoff-eco1-bench signoff-1g-bench signoff-lp-bench \
+	signoff-lanes4-bench bench-checks equiv-place early clean
 
 all: place
 
@@ -24,10 +25,12 @@ include flow/lp.mk
 include flow/lanes4.mk
 include flow/clock_slew.mk
 include flow/pictures.mk
+include flow/gds_compare.mk
 
 # Run the checks that CI runs
 test: unit bench-checks bench-lanes4 check-place equiv-place early \
-		check-floorplan g1-equiv-place g1-early g1-check-spares-place lp-early lp-gate-rule
+		check-floorplan g1-equiv-place g1-early g1-check-spares-place lp-early lp-gate-rule \
+		lanes4-early lanes4-check-floorplan lanes4-equiv-place gds-compare-cases
 	@echo "test: every check passed"
 
 # Judge the lock, the design description and the testbench
@@ -55,11 +58,18 @@ SIGNOFF_LP_BENCH = signoff run signoff/ire_1g_lp.toml --only lock,design,bench -
 signoff-lp-bench: lp-sources
 	$(SIGNOFF_LP_BENCH)
 
+# Judge the lock, the design description and the testbench of the 4-lane
+# derivative's sources
+SIGNOFF_LANES4_BENCH = signoff run signoff/ire_lanes4.toml --only lock,design,bench --out $(BUILD)/signoff-lanes4-bench
+signoff-lanes4-bench: lanes4-sources
+	$(SIGNOFF_LANES4_BENCH)
+
 # Run the bench checks above, ECO 2's and its mutants side by side, each
 # into a log of its own, since each is bound by building its bench on one
 # core. The patched sources are made first, so that no two runs make them.
-BENCH_JOBS := signoff-bench signoff-eco1-bench signoff-1g-bench signoff-eco2-bench signoff-lp-bench eco2-mutants
-bench-checks: eco-sources eco2-sources lp-sources scripts/eco2_mutants.py
+BENCH_JOBS := signoff-bench signoff-eco1-bench signoff-1g-bench signoff-eco2-bench signoff-lp-bench \
+	signoff-lanes4-bench eco2-mutants
+bench-checks: eco-sources eco2-sources lp-sources lanes4-sources scripts/eco2_mutants.py
 	@mkdir -p $(BUILD)/bench-checks
 	@echo "bench-checks: running $(BENCH_JOBS) side by side"
 	@{ $(SIGNOFF_BENCH) > $(BUILD)/bench-checks/signoff-bench.log 2>&1; echo $$? > $(BUILD)/bench-checks/signoff-bench.status; } & \
@@ -67,6 +77,7 @@ bench-checks: eco-sources eco2-sources lp-sources scripts/eco2_mutants.py
 	{ $(SIGNOFF_1G_BENCH) > $(BUILD)/bench-checks/signoff-1g-bench.log 2>&1; echo $$? > $(BUILD)/bench-checks/signoff-1g-bench.status; } & \
 	{ $(SIGNOFF_ECO2_BENCH) > $(BUILD)/bench-checks/signoff-eco2-bench.log 2>&1; echo $$? > $(BUILD)/bench-checks/signoff-eco2-bench.status; } & \
 	{ $(SIGNOFF_LP_BENCH) > $(BUILD)/bench-checks/signoff-lp-bench.log 2>&1; echo $$? > $(BUILD)/bench-checks/signoff-lp-bench.status; } & \
+	{ $(SIGNOFF_LANES4_BENCH) > $(BUILD)/bench-checks/signoff-lanes4-bench.log 2>&1; echo $$? > $(BUILD)/bench-checks/signoff-lanes4-bench.status; } & \
 	{ $(ECO2_MUTANTS) > $(BUILD)/bench-checks/eco2-mutants.log 2>&1; echo $$? > $(BUILD)/bench-checks/eco2-mutants.status; } & \
 	wait; status=0; \
 	for job in $(BENCH_JOBS); do \
@@ -84,12 +95,15 @@ equiv-place: $(BUILD)/pnr/3_place.v
 # then apply the first engineering change to its routed database and judge
 # that layout the same way under its own configuration, then the grade and
 # the second engineering change on its routed database, and beside them
-# the low-power layout. Every check runs even where an earlier one fails,
-# and the target fails at the end if any did.
-signoff: final eco1 g1-final eco2 lp-final
-	@status=0; mkdir -p $(BUILD)/signoff-lp; \
+# the low-power layout and the 4-lane derivative. Every check runs even
+# where an earlier one fails, and the target fails at the end if any did.
+signoff: final eco1 g1-final eco2 lp-final lanes4-final
+	@status=0; mkdir -p $(BUILD)/signoff-lp $(BUILD)/signoff-lanes4; \
 	{ signoff run signoff/ire_1g_lp.toml > $(BUILD)/signoff-lp/signoff.log 2>&1; echo $$? > $(BUILD)/signoff-lp/signoff.status; \
 	  $(MAKE) -k lp-checks > $(BUILD)/signoff-lp/checks.log 2>&1; echo $$? > $(BUILD)/signoff-lp/checks.status; } & \
+	{ signoff run signoff/ire_lanes4.toml > $(BUILD)/signoff-lanes4/signoff.log 2>&1; \
+	  echo $$? > $(BUILD)/signoff-lanes4/signoff.status; \
+	  $(MAKE) -k lanes4-checks > $(BUILD)/signoff-lanes4/checks.log 2>&1; echo $$? > $(BUILD)/signoff-lanes4/checks.status; } & \
 	signoff run signoff/ire.toml || status=1; \
 	$(MAKE) own-checks schedule || status=1; \
 	python3 scripts/check_floorplan.py --def $(BUILD)/pnr/final.def --settings flow/settings.tcl \
@@ -101,9 +115,11 @@ signoff: final eco1 g1-final eco2 lp-final
 	signoff run signoff/ire_1g_eco2.toml || status=1; \
 	$(MAKE) eco2-checks || status=1; \
 	wait; \
-	cat $(BUILD)/signoff-lp/signoff.log $(BUILD)/signoff-lp/checks.log; \
-	[ "$$(cat $(BUILD)/signoff-lp/signoff.status)" = 0 ] || status=1; \
-	[ "$$(cat $(BUILD)/signoff-lp/checks.status)" = 0 ] || status=1; \
+	for layout in lp lanes4; do \
+		cat $(BUILD)/signoff-$$layout/signoff.log $(BUILD)/signoff-$$layout/checks.log; \
+		[ "$$(cat $(BUILD)/signoff-$$layout/signoff.status)" = 0 ] || status=1; \
+		[ "$$(cat $(BUILD)/signoff-$$layout/checks.status)" = 0 ] || status=1; \
+	done; \
 	exit $$status
 
 # Run the project's own checks on the layout of the first engineering change
@@ -170,12 +186,12 @@ g1-spares-picture: scripts/eco_picture.py
 
 # Hand off release 1.1, release 1.3, the 1 GHz grade with spare cells,
 # release 1.4, its second engineering change, and release 1.5, its
-# low-power layout, beside release 1.0. Release
-# 1.2 is built from its own commit.
-.PHONY: handoff-1.1 handoff-1.3 handoff-1.4 handoff-1.5
+# low-power layout, and release 1.6, the 4-lane derivative, beside release
+# 1.0. Release 1.2 is built from its own commit.
+.PHONY: handoff-1.1 handoff-1.3 handoff-1.4 handoff-1.5 handoff-1.6
 
 ifeq ($(HANDOFF_LAYOUT),)
-handoff: handoff-1.1 handoff-1.3 handoff-1.4 handoff-1.5
+handoff: handoff-1.1 handoff-1.3 handoff-1.4 handoff-1.5 handoff-1.6
 endif
 
 handoff-1.1: eco1
@@ -189,6 +205,9 @@ handoff-1.4: eco2
 
 handoff-1.5: lp-final
 	$(MAKE) handoff HANDOFF_LAYOUT=lp HANDOFF_RELEASE=1.5
+
+handoff-1.6: lanes4-final
+	$(MAKE) handoff HANDOFF_LAYOUT=lanes4 HANDOFF_RELEASE=1.6
 
 # Run the patched testbench on the patched RTL
 eco1-bench: eco-sources

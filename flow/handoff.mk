@@ -5,12 +5,14 @@
 # instead and writes $(BUILD)/handoff-1.1, HANDOFF_LAYOUT=g1 those of the
 # 1 GHz grade in $(BUILD)/g1/pnr for $(BUILD)/handoff-1.3, HANDOFF_LAYOUT=eco2
 # those of its second engineering change for $(BUILD)/handoff-1.4, HANDOFF_LAYOUT=lp
-# those of the low-power layout for $(BUILD)/handoff-1.5, and another layout
+# those of the low-power layout for $(BUILD)/handoff-1.5, HANDOFF_LAYOUT=lanes4
+# those of the 4-lane derivative for $(BUILD)/handoff-1.6, and another layout
 # needs its HANDOFF_RELEASE as well. The layout's folder must hold the names
 # that the finishing stage writes.
 HANDOFF_LAYOUT ?=
 HANDOFF_RELEASE ?= $(if $(filter eco1,$(HANDOFF_LAYOUT)),1.1,$(if $(filter g1,$(HANDOFF_LAYOUT)),1.3,$(if \
-	$(filter eco2,$(HANDOFF_LAYOUT)),1.4,$(if $(filter lp,$(HANDOFF_LAYOUT)),1.5))))
+	$(filter eco2,$(HANDOFF_LAYOUT)),1.4,$(if $(filter lp,$(HANDOFF_LAYOUT)),1.5,$(if \
+	$(filter lanes4,$(HANDOFF_LAYOUT)),1.6)))))
 ifneq ($(HANDOFF_LAYOUT),)
 ifeq ($(HANDOFF_RELEASE),)
 $(error HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) needs HANDOFF_RELEASE, the release that its views make up)
@@ -26,6 +28,9 @@ endif
 # own settings and functional constraints, and shares the shift constraints.
 ifeq ($(HANDOFF_LAYOUT),lp)
 HANDOFF_SETTINGS ?= flow/settings_lp.tcl
+endif
+ifeq ($(HANDOFF_LAYOUT),lanes4)
+HANDOFF_SETTINGS ?= flow/settings_lanes4.tcl
 endif
 ifneq ($(filter g1 eco2 lp,$(HANDOFF_LAYOUT)),)
 HANDOFF_SETTINGS ?= flow/settings_1g.tcl

@@ -116,17 +116,21 @@ lp-check-spares: lp-final
 # Each macro clock pin behind a gate of its own, enabled by the macro's own
 # enable, opened by scan_en and clocked by clk_core, then two copies with
 # one gate broken, which must fail
-lp-check-gates: lp-final scripts/check_macro_gates.py scripts/macro_gate_copy.py scripts/routed_netlist.py
-	python3 scripts/check_macro_gates.py $(LP_PNR)/final.v
+define check_macro_gates
+	python3 scripts/check_macro_gates.py $(1)/final.v
 	@for edit in test-enable enable; do \
 		echo "check-macro-gates: checking a copy with one gate's $$edit changed, which must fail"; \
-		python3 scripts/macro_gate_copy.py $(LP_PNR)/final.v $(LP_PNR)/gates_$$edit.v --edit $$edit || exit 1; \
-		if python3 scripts/check_macro_gates.py $(LP_PNR)/gates_$$edit.v > $(LP_PNR)/gates_$$edit.log 2>&1; then \
+		python3 scripts/macro_gate_copy.py $(1)/final.v $(1)/gates_$$edit.v --edit $$edit || exit 1; \
+		if python3 scripts/check_macro_gates.py $(1)/gates_$$edit.v > $(1)/gates_$$edit.log 2>&1; then \
 			echo "check-macro-gates: the copy passed"; exit 1; fi; \
-		grep "check_macro_gates: FAIL $$(echo $$edit | tr - ' '):" $(LP_PNR)/gates_$$edit.log || \
-			{ echo "check-macro-gates: no failure of $$edit, see $(LP_PNR)/gates_$$edit.log"; exit 1; }; \
+		grep "check_macro_gates: FAIL $$(echo $$edit | tr - ' '):" $(1)/gates_$$edit.log || \
+			{ echo "check-macro-gates: no failure of $$edit, see $(1)/gates_$$edit.log"; exit 1; }; \
 	done
 	@echo "check-macro-gates: both copies failed as they must"
+endef
+
+lp-check-gates: lp-final scripts/check_macro_gates.py scripts/macro_gate_copy.py scripts/routed_netlist.py
+	$(call check_macro_gates,$(LP_PNR))
 
 include tools/lp.mk
 

@@ -18,6 +18,8 @@ def report(name, ok, detail):
 
 def read_settings(path):
     text = open(path).read()
+    for included in re.findall(r"^source (\S+\.tcl)\s*$", text, re.M):
+        text = open(included).read() + "\n" + text
     text = text.replace("$::env(FLOW_HOME)", os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     settings = {}
     for match in re.finditer(r"^set (\w+) (\{.*\}|\S+)\s*$", text, re.M):
@@ -228,16 +230,36 @@ def check_macros(settings, design, masters, core, accum, slot, group):
         if channels and left[0]["x"] < channels[-1][1]:
             problems.append(f"column {column} is not east of column {column - 1}")
         channels.append(channel)
-    for pair in range(2):
-        members = sorted(slot.items())[2 * pair:2 * pair + 2]
-        lefts = [components[name] for bank, name in members if bank in left_slot]
-        rights = [components[name] for bank, name in members if bank not in left_slot]
-        if len(lefts) != 1 or len(rights) != 1 or lefts[0]["x"] + width >= rights[0]["x"]:
-            problems.append(f"slot pair {pair} does not face a channel")
     field_north = max(components[name]["y"] for name in accum.values())
-    for name in list(slot.values()) + group:
-        if components[name]["y"] <= field_north:
-            problems.append(f"{name} is not in the north band")
+    if "field_slot_column" in settings:
+        column = int(settings["field_slot_column"])
+        lefts = [components[name] for bank, name in slot.items() if bank in left_slot]
+        rights = [components[name] for bank, name in slot.items() if bank not in left_slot]
+        if len(lefts) != 2 or len(rights) != 2 or len({item["x"] for item in lefts}) != 1 \
+                or len({item["x"] for item in rights}) != 1:
+            problems.append("the slot tile is not two aligned stacks")
+        else:
+            channel = (lefts[0]["x"] + width, rights[0]["x"])
+            if (channel[1] - channel[0]) / units < channel_min:
+                problems.append(f"slot channel is {(channel[1] - channel[0]) / units:.2f} um")
+            if len(channels) == 4 and not channels[column - 1][1] < lefts[0]["x"] < channels[column][0]:
+                problems.append(f"the slot tile is not between columns {column - 1} and {column}")
+        for name in slot.values():
+            if components[name]["y"] > field_north:
+                problems.append(f"{name} is not in the field")
+        for name in group:
+            if components[name]["y"] <= field_north:
+                problems.append(f"{name} is not in the north band")
+    else:
+        for pair in range(2):
+            members = sorted(slot.items())[2 * pair:2 * pair + 2]
+            lefts = [components[name] for bank, name in members if bank in left_slot]
+            rights = [components[name] for bank, name in members if bank not in left_slot]
+            if len(lefts) != 1 or len(rights) != 1 or lefts[0]["x"] + width >= rights[0]["x"]:
+                problems.append(f"slot pair {pair} does not face a channel")
+        for name in list(slot.values()) + group:
+            if components[name]["y"] <= field_north:
+                problems.append(f"{name} is not in the north band")
     report("macro tiles", not problems,
            "; ".join(problems) if problems else
            "channels " + ", ".join(f"{(right - left) / units:.2f}" for left, right in channels) + " um")
