@@ -19,5 +19,5 @@ lanes4-equiv: lanes4-final
 # Prove the placed netlist, with its scan chains, equal to the derivative's
 # RTL
 lanes4-equiv-place: lanes4-check-place
-	EQUIV_RTL=$(L4_SRC)/rtl bash tools/eqcheck/run.sh $(L4_PNR)/3_place.v $(L4_DIR)/synth \
-		$(L4_PNR)/equiv $(EQUIV_THREADS)
+	EQUIV_RTL=$(L4_SRC)/rtl EQUIV_LIBERTY="$(LP_EQUIV_LIBERTY)" bash tools/eqcheck/run.sh $(L4_PNR)/3_place.v \
+		$(L4_DIR)/synth $(L4_PNR)/equiv $(EQUIV_THREADS)
