@@ -117,13 +117,15 @@ set field_north [expr {$field_south + 2 * $macro_pitch}]
 puts [format "floorplan: %d tiles %.3f um wide, field from y %.3f to %.3f" \
     $tile_count $tile_width $field_south $field_north]
 
-# West edge of each accumulator tile, and of the slot tile in the field
+# West edge of each accumulator tile, in the order that the settings give
+# from west to east, and of the slot tile in the field
 proc tile_west {column} {
-    global field_west tile_width slot_in_field field_slot_column
-    if {$slot_in_field && $column >= $field_slot_column} {
-        incr column
+    global field_west tile_width slot_in_field field_slot_column field_column_order
+    set position [expr {[info exists field_column_order] ? [lsearch -exact $field_column_order $column] : $column}]
+    if {$slot_in_field && $position >= $field_slot_column} {
+        incr position
     }
-    expr {$field_west + $column * $tile_width}
+    expr {$field_west + $position * $tile_width}
 }
 
 # Place one macro with its origin on the site and track grid, and return
@@ -270,8 +272,9 @@ for {set column 0} {$column < 4} {incr column} {
 }
 
 # Headers and controls over the middle pair of stacks
-set middle_left [lindex $channels 1 1]
-set middle_right [lindex $channels 2 0]
+set ordered [lsort -real -index 0 $channels]
+set middle_left [lindex $ordered 1 1]
+set middle_right [lindex $ordered 2 0]
 place_edge_pins north [concat in_valid in_ready [bus_bits in_header 0 63] tick_us clk_core rst_core_n] \
     $middle_left $middle_right
 place_edge_pins south [concat eg_valid [bus_bits eg_header 0 63] eg_credit] $middle_left $middle_right
@@ -286,11 +289,11 @@ proc chain_pins {chains} {
 }
 set core_west $core_margin
 set core_east [expr {$core_margin + $core_width}]
-place_edge_pins south [concat scan_en "scan_in\[18\]" [chain_pins {0 1 2 3}]] $core_west [lindex $channels 0 0]
-place_edge_pins south [chain_pins {4 5 6 7 8}] [lindex $channels 0 1] [lindex $channels 1 0]
-place_edge_pins south [chain_pins {9 10 11 12 13}] [lindex $channels 2 1] [lindex $channels 3 0]
+place_edge_pins south [concat scan_en "scan_in\[18\]" [chain_pins {0 1 2 3}]] $core_west [lindex $ordered 0 0]
+place_edge_pins south [chain_pins {4 5 6 7 8}] [lindex $ordered 0 1] [lindex $ordered 1 0]
+place_edge_pins south [chain_pins {9 10 11 12 13}] [lindex $ordered 2 1] [lindex $ordered 3 0]
 place_edge_pins south [concat [chain_pins {14 15 16 17}] "scan_out\[18\]" "scan_in\[19\]" "scan_out\[19\]"] \
-    [lindex $channels 3 1] $core_east
+    [lindex $ordered 3 1] $core_east
 
 # Pass-through west to east, the register port south of it on the east edge
 set core_south $core_margin

@@ -87,5 +87,13 @@ lanes4-check-floorplan: lanes4-place
 		echo "lanes4-check-floorplan: the flipped copy passed"; exit 1; fi
 	@grep -m 3 FAIL $(L4_PNR)/flipped.log
 	@echo "lanes4-check-floorplan: the flipped copy failed as it must"
+	@echo "lanes4-check-floorplan: checking a copy with one pass-through register in the field, which must fail"
+	@perl -pe 'if (!$$moved && /^\s*- u_pass\.\S+ \S+ .*PLACED \( \d+ /) { s/PLACED \( \d+ /PLACED ( 80000 /; $$moved = 1 }' \
+		$(L4_PNR)/3_place.def > $(L4_PNR)/moved_stage.def
+	@if python3 scripts/check_floorplan.py --def $(L4_PNR)/moved_stage.def --settings $(L4_SETTINGS) \
+		--chains $(L4_PNR)/scan_chains.txt > $(L4_PNR)/moved_stage.log 2>&1; then \
+		echo "lanes4-check-floorplan: the moved copy passed"; exit 1; fi
+	@grep -m 3 FAIL $(L4_PNR)/moved_stage.log
+	@echo "lanes4-check-floorplan: the moved copy failed as it must"
 
 include tools/lanes4.mk

@@ -66,6 +66,58 @@ if {[info exists place_port_buffers_at_pins]} {
     puts "place: $moved input port buffers put back on their pins"
 }
 
+# Put each register of the given stage next to its port, with the cells
+# between them, where the settings ask. The pass-through's stages stand
+# beside their edges, and the timing-driven placement would pull them
+# toward the middle of their 150 um wire.
+proc next_cell {inst pin pattern} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} { return "" }
+    set others {}
+    set stages {}
+    foreach iterm [$net getITerms] {
+        set other [$iterm getInst]
+        if {$other eq $inst} continue
+        if {$pin eq "A" && [$iterm isOutputSignal]} { return $other }
+        lappend others $other
+        if {[string match $pattern [$other getName]]} { lappend stages $other }
+    }
+    if {$pin eq "A"} { return "" }
+    if {[llength $others] == 1} { return [lindex $others 0] }
+    if {[llength $stages] == 1} { return [lindex $stages 0] }
+    return ""
+}
+
+if {[info exists place_stages_at_pins]} {
+    lassign $place_stages_at_pins port_pattern stage_pattern
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set moved 0
+    foreach bterm [$block getBTerms] {
+        if {![string match $port_pattern [$bterm getName]]} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+        set cell [[lindex [$net getITerms] 0] getInst]
+        set chain {}
+        while {$cell ne "" && [llength $chain] < 4} {
+            lappend chain $cell
+            if {[string match $stage_pattern [$cell getName]]} break
+            set output [expr {[$bterm getIoType] eq "INPUT"}]
+            set pin [expr {$output ? "Y" : "A"}]
+            set cell [expr {[$cell findITerm $pin] eq "NULL" ? "" : [next_cell $cell $pin $stage_pattern]}]
+        }
+        if {![string match $stage_pattern [[lindex $chain end] getName]]} continue
+        lassign [$bterm getFirstPinLocation] ok x y
+        foreach cell $chain {
+            set master [$cell getMaster]
+            $cell setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}] \
+                [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        }
+        incr moved
+    }
+    puts "place: $moved stage registers put beside their ports"
+}
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design

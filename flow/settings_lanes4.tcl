@@ -12,11 +12,12 @@ set schedule_file flow/skew_schedule_lanes4.txt
 
 # Macro field. The outline is about 119 um high, and three macro rows would
 # leave 15 um for the north and south bands. The slot tile therefore stands
-# in the field as a fifth tile of two stacks, between accumulator tiles 1
-# and 2, below the ingress and issue logic, and the field is two macro rows
-# high. Each accumulator tile holds one lane, so its channel needs less
-# room than at 8 lanes, and the pass-through strips narrow to give the
-# five channels 11.36 um each.
+# in the field as a fifth tile of two stacks, below the ingress and issue
+# logic, and the field is two macro rows high. At 4 lanes lanes 0 and 1
+# serve columns 0 and 2, and lanes 2 and 3 columns 1 and 3, so each pair's
+# columns stand side by side. The pass-through strips narrow to give the
+# five channels 11.08 um each.
+set field_column_order {0 2 1 3}
 set field_slot_column 2
 set west_strip 6.48
 set east_strip 6.48
@@ -65,3 +66,6 @@ set cts_recover_power 100
 set eco_recover_power 100
 set eco_recover_margin 15
 set eco_flavor_margin 15
+
+# Stand the pass-through's two stages beside their edges
+set place_stages_at_pins {pt_* u_pass.*}

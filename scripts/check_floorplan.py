@@ -2,6 +2,7 @@
 """Floorplan and scan check"""
 
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -227,9 +228,12 @@ def check_macros(settings, design, masters, core, accum, slot, group):
         channel = (left[0]["x"] + width, right[0]["x"])
         if (channel[1] - channel[0]) / units < channel_min:
             problems.append(f"column {column} channel is {(channel[1] - channel[0]) / units:.2f} um")
-        if channels and left[0]["x"] < channels[-1][1]:
-            problems.append(f"column {column} is not east of column {column - 1}")
         channels.append(channel)
+    order = [int(column) for column in settings.get("field_column_order", "0 1 2 3").split()]
+    if len(channels) == 4:
+        for west, east in zip(order, order[1:]):
+            if channels[east][0] < channels[west][1]:
+                problems.append(f"column {east} is not east of column {west}")
     field_north = max(components[name]["y"] for name in accum.values())
     if "field_slot_column" in settings:
         column = int(settings["field_slot_column"])
@@ -242,8 +246,9 @@ def check_macros(settings, design, masters, core, accum, slot, group):
             channel = (lefts[0]["x"] + width, rights[0]["x"])
             if (channel[1] - channel[0]) / units < channel_min:
                 problems.append(f"slot channel is {(channel[1] - channel[0]) / units:.2f} um")
-            if len(channels) == 4 and not channels[column - 1][1] < lefts[0]["x"] < channels[column][0]:
-                problems.append(f"the slot tile is not between columns {column - 1} and {column}")
+            west, east = order[column - 1], order[column]
+            if len(channels) == 4 and not channels[west][1] < lefts[0]["x"] < channels[east][0]:
+                problems.append(f"the slot tile is not between columns {west} and {east}")
         for name in slot.values():
             if components[name]["y"] > field_north:
                 problems.append(f"{name} is not in the field")
@@ -366,6 +371,19 @@ def check_pins(settings, design, channels):
     report("pin sides", not problems,
            "; ".join(problems[:5]) + (f" and {len(problems) - 5} more" if len(problems) > 5 else "")
            if problems else f"{len(sides)} signal pins on their planned edges")
+
+
+def check_stages(settings, design, core):
+    units = design["units"]
+    pattern = settings["place_stages_at_pins"].split()[1]
+    west = core[0] + float(settings["west_strip"]) * units
+    east = core[2] - float(settings["east_strip"]) * units
+    stages = [(name, item) for name, item in design["components"].items() if fnmatch.fnmatchcase(name, pattern)]
+    inside = [name for name, item in stages if west <= item["x"] < east]
+    report("stages at the edges", stages and not inside,
+           f"{len(inside)} of {len(stages)} {pattern} registers stand between the strips"
+           + (f" (first {inside[0]})" if inside else f", strips {settings['west_strip']} and "
+              f"{settings['east_strip']} um"))
 
 
 def check_layers(settings, design):
@@ -583,6 +601,8 @@ def main():
     check_halos(settings, design, masters)
     check_pins(settings, design, channels)
     check_layers(settings, design)
+    if "place_stages_at_pins" in settings:
+        check_stages(settings, design, core)
     check_clock_cells(design, masters)
     if arguments.chains:
         check_chains(settings, design, masters, arguments.chains)
