@@ -1141,3 +1141,204 @@ constant there.
    * - P12
      - minor
      - Fixed in the document.
+
+The 4-lane derivative, release 1.6
+----------------------------------
+
+The plan of release 1.6 (the specification, section "The 4-lane
+derivative", with the sections on the floorplan, the clock trees and skew
+schedule and scan that it rests on, and the skew schedule document, section
+"The 4-lane derivative") was reviewed at commit 77e842a with the
+derivative's layout settings, the floorplan's option that stands the slot
+tile in the field, and the derivative's limits and sign-off configuration.
+The cases were worked on the trial placement of the plan and on copies of
+it. Run l4-review-1 rebuilt that placement with ``make lanes4-place`` in a
+build folder of its own, and its DEF is identical to the trial's. Run
+l4-review-2 built the clock trees on it with ``make lanes4-cts`` and
+measured every macro with ``scripts/skew_members.tcl`` at SS and FF. Run
+l4-review-3 measured cell area by region, the pins, a trial global route
+with its guides and the router's routability estimate, on the trial and on
+release 1.5's placed database for comparison. Run l4-review-4 estimated the
+static drop of both placements with the layout tool's grid analysis, fed at
+the M9 straps, with each two-port macro at 3 mW and the group macro at
+1 mW. Run l4-review-5 timed the placement into and out of the macros and at
+the clock gates' enables, hold at FF on the clock-tree database of
+l4-review-2, and the spread of the lanes' nets. Run l4-review-6 placed the
+derivative again with the accumulator columns in another order (L2). Every
+figure of these runs is an estimate from placement or the clock-tree stage,
+and those that involve a macro rest on its typical-only view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The 9-cycle latency. Release 1.0 counts two children back to back
+       to one slot as a case without contention, whose second beat leaves
+       after 9 cycles, at the limit (specification, Sizes and margins). At
+       4 lanes the same case in the latency run's vectors ("two children
+       back to back to one slot") is taken one cycle after the first beat,
+       issues two cycles after it and leaves after 10 cycles, and any two
+       beats taken back to back leave the second after 10. The plan's own
+       latency run reaches 11. The bench tests the limit of 9 only at
+       8 lanes, and the derivative's configuration states that the figure
+       carries no goal, so nothing holds the derivative to any bound.
+     - serious
+     - The derivative's limits read the rule so: 9 cycles for a beat that
+       issues at once, and no goal on the worst case, which counts the
+       beats queued behind the issue interval. The specification's section
+       on the derivative now states that reading, with 10 cycles for back-
+       to-back beats and 11 in the ``latency`` run. The bench already holds
+       every beat at 4 lanes to its exact egress cycle, 8 cycles after its
+       issue, and each beat that issues at once to exactly 9, and fails if
+       no beat issues at once, so no latency goes unchecked.
+     - The bench's ``latency`` run in the derivative's sign-off and in
+       ``make bench-lanes4``.
+   * - L2
+     - A lane is not in a tile. At 4 lanes lane l adds word l in the first
+       phase and word l + 4 in the second (``ire_accum``), so lanes 0 and 1
+       read and write columns 0 and 2, and lanes 2 and 3 columns 1 and 3,
+       whose channels are 84.2 um apart (centres at x 23.4 and 107.6 um,
+       and 51.5 and 135.7 um). The plan puts one lane in each tile. On the
+       trial 145, 184 and 150 of the 198 registers of lanes 0, 1 and 3 lie
+       in the north band, and 156 of lane 2's stand in or below the
+       channel of column 2, which it does not serve. The nets out of the
+       lanes' result registers span 20.6 um on average and the held words'
+       24.8 um, against 4.8 and 5.8 um on release 1.5's placement. Over
+       the macros M6 carries up to 502 nets across the field (at x 98 um,
+       222 of them the accumulator's and 124 the pass-through's), against
+       235 to 306 at six cuts of release 1.5. The router finds 4% of the
+       die over 100% of what it fills with ease and 166 tracks over 115%,
+       against 1% and 62 tracks on release 1.5 (l4-review-3,
+       l4-review-5).
+     - moderate
+     - The specification now says where the lanes stand and counts their
+       buses across the field. The field is ordered by lane pairs
+       (columns 0 and 2 west of the slot tile, 1 and 3 east of it), with
+       each column's payload pins over its own channel
+       (``field_column_order``). In run l4-review-6 that order gave 2% of
+       the die over 100% and 58 tracks over 115%, and spans of 17.9 and
+       20.5 um. Its placement met setup by +3.3 ps against +17.7 ps, both
+       on the phase select ``u_accum.stage_valid[2]``, which steers all
+       four lanes. Run lanes4-trial-2 carried the order through routing
+       (record of the derivative's layout).
+     - The placement's congestion report and setup summary, and the
+       floorplan check, which holds the column order.
+   * - L3
+     - The pass-through strips do not hold the stages. The plan narrows
+       each strip to 6.48 um for 272 flops, but on the trial 32 of the 272
+       first-stage flops stand in the west strip and 35 of the 272
+       second-stage flops in the east strip (mean x 56.8 and 92.3 um). The
+       strips' 754.6 and 743.2 um2 of rows hold 47.0 and 89.2 um2 of
+       cells (6.2% and 12.0%), while 101.3 um2 of pass-through flops stand
+       in the five tile channels, 51.0 um2 of them in channel 1, and the
+       channels are 0.08 um above their 11.0 um minimum. The 272 flops of a
+       stage are 99.1 um2 of SDFHx1, not about 80 um2 (l4-review-3).
+     - moderate
+     - Placement now puts each stage register beside its port, with the
+       cells between them, after the timing-driven placement
+       (``place_stages_at_pins``), and the floorplan check fails on a
+       stage register between the strips. The flop area is corrected.
+     - The floorplan check's rule "stages at the edges", seen failing in
+       ``make lanes4-check-floorplan`` on a copy with one register moved
+       into the field.
+   * - L4
+     - No check holds the derivative to its targets yet. ``make test``
+       runs the floorplan check on release 1.0 and the early sign-off on
+       releases 1.0, 1.2 and 1.5, and neither on the derivative. The
+       floorplan check of commit 77e842a stops on the derivative's
+       settings, which take the base settings by ``source``
+       (``KeyError: 'platform'``). Nothing in ``make`` measures each macro
+       against the derivative's schedule, the clock slew at every clock
+       pin, the SLVT share, insertion or the hold-buffer share of the
+       derivative's routed layout, as ``make lp-checks`` does for release
+       1.5.
+     - moderate
+     - ``make test`` runs the derivative's floorplan check (with a copy
+       whose slot macro is flipped and one with a stage register in the
+       field, which must fail), its early sign-off and the equivalence of
+       its placed netlist. ``make lanes4-checks`` holds the routed layout
+       to the schedule by macro at SS and FF, clock slew, SLVT, scan
+       shift, four-state, the macro gates, the floorplan and the
+       equivalence proof. The floorplan check reads sourced settings.
+     - ``make test`` and ``make lanes4-checks``.
+   * - L5
+     - The FF offset. The plan keeps release 1.0's 35 ps at FF beside
+       60 ps at SS, a ratio of 1.71, but the tree of release 1.5, which the
+       derivative builds, falls about 1.4 to 1.6 times from SS to FF. On
+       the clock-tree database every one of the 21 macros lands 2.5 to
+       7.7 ps earlier than planned at FF (slot bank 3 worst), with the
+       groups 39.4 to 42.4 ps early, and the eight macros of columns 0
+       and 1 are 4.7 to 8.5 ps early at SS as well (column 1, bank 2
+       worst), so half the 15 ps budget is spent before routing
+       (l4-review-2).
+     - minor
+     - Weighed on the routed trial of the field ordered by lane pairs
+       (run lanes4-trial-2): there the groups lie 33.9 to 36.3 ps early at
+       FF and the farthest macro 5.2 ps from 35 ps, where 40 ps would put
+       it 10.2 ps off. The FF offset stays 35 ps, with the reason in the
+       skew schedule document.
+     - The derivative's schedule check by macro on the routed layout at
+       SS and FF.
+   * - L6
+     - The clock pin. The plan places ``clk_core`` over the slot tile with
+       the outer accumulator tiles about 65 um away on either side. It
+       lies at x 101.1 um, over the left stack of column 2, 21.6 um east
+       of the slot channel's centre, since it is the 68th of the 69 header
+       pins. The outer channels' centres are 77.7 um west and 34.6 um east
+       of it (l4-review-3).
+     - minor
+     - The specification is corrected. The pin stays, since the trees
+       met insertion and skew with it (l4-review-2).
+     - The floorplan check's pin report.
+   * - L7
+     - The derivative's settings say that the narrower strips give the
+       five channels 11.36 um each. The floorplan gives 11.08 um, since
+       the tile width is snapped down to 28.080 um and 1.296 um of the
+       field's span is left over (l4-review-1).
+     - minor
+     - The comment is corrected.
+     - The floorplan stage's log, which prints each channel's width.
+
+The review found the following sound. The outline is derived as the plan
+says, 154.656 by 118.800 um of core at 51.7% of the synthesized area and an
+aspect ratio of 1.302. After scan swap and placement the floorplan check,
+given a settings reader that follows the derivative's ``source`` line,
+reads 56.1% (4,608 um2 of cells beside 5,706 um2 of macros), and every one
+of its checks, pin sides, chains and layers among them, passes on the
+placement of l4-review-1. The north band holds 1,907.8 um2 of cells in
+4,446.8 um2 of rows (42.9%) with 837 of the 846 ingress flops, and the south
+band 1,095.6 um2 in 2,343.6 um2 (46.7%). Of the egress queue's 2,328 flops,
+633 stand in the channels, all but one within 35 um of the field's south
+edge, against 1,590 in release 1.5's field. Each tile channel holds 289 to
+319 um2 of cells in 616 um2 of rows. The payload pins step 0.173 um, 0.346
+um on each layer, and the 69 header pins 0.653 um. Each two-port macro has
+210 connected pins on its M4 edge at a 0.144 um pitch, and the channels'
+M4, M5 and M7 are used 23% to 40% on average in the trial route. The M6
+budget is right, since the field's 1,080 M6 tracks keep 936 clear of the
+24 straps that cross it. The static drop estimate reads 0.97% on VDD and
+0.87% on VSS at 81.2 mW, against 0.76% and 0.75% for release 1.5's
+placement by the same method, far under 3%. The clock-tree database meets
+the schedule within 8.5 ps at SS and 7.7 ps at FF for every macro, with
+``clk_core`` latency 234.7 to 255.2 ps at SS (skew 20.5 ps), ``clk_pkt``
+145.3 to 151.8 ps, and trunk slews of 54.5 ps at most. Hold at FF after the
+stage's repair is +26.9 ps at worst into a macro
+(``u_accum.g_column[0].g_bank[3]``, ``wdata_in[52]``) and +7.8 ps over
+every end, and the 912 hold buffers take 78.2 um2, 1.62% of the
+standard-cell area. Setup at placement is +92.8 ps out of the slot table
+and +633.5 ps out of the accumulator before any offset, and +343.9 ps at
+the worst macro gate's enable. The 20 chains hold one domain each, 113 to
+546 flops. SLVT is 11.4% of the placed cells. At 115.2 Gb/s the block keeps
+one lost cycle in 576 over 115.0 Gb/s, as at 8 lanes.
+
+The review did not route the derivative, run its sign-off or its bench,
+time shift mode, or measure power on a workload. The static drop was
+estimated with default activity and with the kit's missing M8 and M9
+resistance taken as M7's, so it serves only to compare the two
+placements. The derivative has 29 M9 straps where release 1.5 has 30, which
+the integration notes must give before the quadrant's grid is drawn.

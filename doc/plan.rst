@@ -663,9 +663,17 @@ The 4-lane derivative
 Release 1.6 is a lower-cost part for quadrants that need half the ingress
 rate. It is release 1.5's function with ``LANES`` set to 4 and ``clk_core``
 at 900 MHz, laid out anew in an outline of its own. A beat takes two
-cycles in the lanes, so the block carries 115.2 Gb/s, and a beat that
-issues at once leaves 9 cycles after the last child's arrival (Lanes,
-above).
+cycles in the lanes, so the block carries 115.2 Gb/s (Lanes, above).
+
+A beat that issues at once leaves 9 cycles after it was taken at the port,
+and every beat leaves 8 cycles after it issues. A beat taken right behind
+another waits for the issue interval, so the second of two children taken
+back to back to one slot leaves after 10 cycles, and the ``latency`` run
+reaches 11. The derivative's limits hold the 9 cycles for a beat that
+issues at once and give the worst case no goal, since it counts the beats
+queued behind the issue interval. The testbench checks at 4 lanes that
+every beat leaves exactly 8 cycles after its issue and that each beat that
+issues at once leaves after exactly 9.
 
 What stays
 ~~~~~~~~~~
@@ -716,16 +724,22 @@ is therefore two macro rows high and five tiles wide.
 * Four accumulator tiles and the slot tile, each two stacks of two macros
   facing a vertical channel, the left stack mirrored (MY) with its pins to
   the east and the right one unmirrored (R0) with its pins to the west.
-  The slot tile stands in the middle, between accumulator tiles 1 and 2,
-  under the issue logic and the header pins.
-* The tiles are 28.080 um wide and their channels 11.080 um. At 4 lanes a
-  tile holds one lane, about 270 um2 of synthesized cells, where an
-  8-lane tile held two. Its 64-bit column still has the same macro pins,
-  so the channel carries as many bank wires as at 8 lanes, and the
-  channels must be read in the congestion map of every trial.
-* The pass-through strips are 6.48 um wide. They hold the 272 first-stage
-  flops and the input buffers at the west edge and the 272 second-stage
-  flops at the east edge, about 80 um2 of flops a side.
+  The slot tile stands in the middle, under the issue logic and the
+  header pins.
+* At 4 lanes lane l adds word l in the first phase and word l + 4 in the
+  second, so lanes 0 and 1 serve columns 0 and 2, and lanes 2 and 3
+  columns 1 and 3. The columns therefore stand in the order 0, 2, slot
+  tile, 1, 3 from west to east, so that each lane pair sits between its
+  two columns. Each column's payload pins stay over its own channel.
+* The tiles are 28.080 um wide and their channels 11.080 um. A 64-bit
+  column has the same macro pins as at 8 lanes, so its channel carries as
+  many bank wires, and the channels must be read in the congestion map of
+  every trial.
+* The pass-through strips are 6.48 um wide. Placement puts each stage
+  register beside its port, with the input buffer and reset gate between
+  them: the 272 first-stage flops at the west edge and the 272
+  second-stage flops at the east edge, 99.1 um2 of flops a side. The
+  floorplan check fails if any of them stands between the strips.
 * The field runs from y 19.44 to 88.56 um. The south band (17.28 um) holds
   the egress queue, merge and egress registers, and the north band
   (32.40 um) the ingress buffers, issue logic, timeout scanner and engine
@@ -735,9 +749,11 @@ is therefore two macro rows high and five tiles wide.
   reaches west over the back-to-back stacks of tile 1 and the slot tile,
   so that it covers no channel.
 
-Pins stay on their sides. Each accumulator tile's 64 payload bits enter
+Pins stay on their sides. Each accumulator column's 64 payload bits enter
 the north edge and leave the south edge over its channel, 64 pins in
-11.08 um on M5 and M7 in turn. The headers and controls lie over the
+11.08 um on M5 and M7 in turn, so that along the edges the payload runs
+in the columns' order (bits 0 to 63, 128 to 191, 64 to 127, 192 to 255
+from west to east). The headers and controls lie over the
 middle, from channel 1's east edge to channel 2's west edge (45.1 um).
 ``pt_in``, ``clk_pkt`` and ``rst_pkt_n`` spread over the whole west edge,
 ``pt_out`` over the east edge above the register port, which takes the
@@ -752,8 +768,11 @@ horizontal wires: 1,080 tracks in the field's 69.12 um, about 940 after
 the M6 straps of the grid. The pins lie over the whole edge, so about 58%
 of ``pt_in`` and 62% of ``pt_out`` enter at the field's height, and the
 rest can cross in the bands on M2, M4 and M6. Even with all 272 wires over
-the field, they take 29% of its M6 tracks, and the lanes' and banks'
-buses across the tiles share the rest. Repeaters, where repair needs them,
+the field, they take 29% of its M6 tracks. The lanes' and banks' buses
+across the tiles share the rest. With the columns in their natural order
+the trial placement crossed up to 502 nets over the field at one cut,
+222 of them the accumulator's (run l4-review-3), which the order by lane
+pairs shortens. Repeaters, where repair needs them,
 go in the tile channels. The flop-to-flop path has one ``clk_pkt`` cycle
 (952 ps), and the latency from ``pt_in`` to ``pt_out`` is exactly two
 ``clk_pkt`` cycles, which the bench's ``passthrough`` run checks.
@@ -770,9 +789,9 @@ The 4-lane derivative). Each macro, and not only each group's mean, must
 stay within 15 ps of its offset at SS and FF, and no offset may pass
 100 ps.
 
-The ``clk_core`` pin lies over the middle of the north edge, above the
-slot tile, and the accumulator tiles at the west and east ends lie about
-65 um from it on either side.
+The ``clk_core`` pin is the 68th of the 69 header pins, at x 101.1 um over
+the east end of the headers, so the outer channels lie about 78 um west
+and 35 um east of it.
 
 Hold at the macro pins
 ~~~~~~~~~~~~~~~~~~~~~~

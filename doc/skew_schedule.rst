@@ -346,8 +346,14 @@ group       1 fakeram7_64x28 under ``u_group_table``     60 ps       35 ps
 
 The offsets are release 1.0's. The period, the macros' access and their
 50 ps input hold at FF are the same, and so are the two loops that start at
-a macro, so the same share of the cycle moves to the macros. One offset
-serves all three groups, as in every release before. The tree is built as in release 1.5: each macro clock pin behind a
+a macro, so the same share of the cycle moves to the macros. On the clock-tree
+stage of the first trial placement, with the columns in their natural
+order, every macro landed 2.5 to 7.7 ps earlier than 35 ps at FF (run
+l4-review-2), which suggested 40 ps. On the routed trial of the field
+ordered by lane pairs the groups lie 33.9 to 36.3 ps early at FF and the
+farthest macro 5.2 ps from 35 ps, where 40 ps would put it 10.2 ps off
+(run lanes4-trial-2), so the FF offset stays 35 ps. One offset serves all
+three groups, as in every release before. The tree is built as in release 1.5: each macro clock pin behind a
 gate of its own beside the pin, one more stage at the root of the register
 tree for the gate's delay, each macro tuned to its offset at SS and FF, and
 a buffer beside each clock pin. Each macro must stay within 15 ps of its
