@@ -97,3 +97,7 @@ lanes4-check-floorplan: lanes4-place
 	@echo "lanes4-check-floorplan: the moved copy failed as it must"
 
 include tools/lanes4.mk
+
+# Power of the derivative on the workload by instance, at TT and SS, with
+# the macros' fixed 61 mW of the limits at 900 MHz
+$(eval $(call power_breakdown,1.6,$(L4_PNR)/final.def,$(BUILD)/signoff/ire_lanes4,$(L4_PNR)/final.v,lanes4-layout-1,61.0))

@@ -42,7 +42,8 @@ lp-final: lp-synth
 
 # Break a layout's power on the workload down from its sign-off report, at
 # TT and SS. OpenROAD's own timer runs the per-instance power, since the
-# router's has no call for it.
+# router's has no call for it. The macros' fixed figure of the limits is
+# that of the 1 GHz grade unless a sixth argument gives another.
 POWER_MACRO_MW := 67.92
 
 define power_breakdown
@@ -58,7 +59,7 @@ power-breakdown-$(1): flow/power_breakdown.tcl scripts/power_breakdown.py script
 	@for corner in TT SS; do grep -h 'power_breakdown: .* written' $(BUILD)/power/$(1)/$$$$corner.log || \
 		{ tail -5 $(BUILD)/power/$(1)/$$$$corner.log; exit 1; }; done
 	python3 scripts/power_breakdown.py --report $(3)/report.json --typical $(BUILD)/power/$(1)/TT.tsv \
-		--slow $(BUILD)/power/$(1)/SS.tsv --netlist $(4) --macro-mw $(POWER_MACRO_MW) \
+		--slow $(BUILD)/power/$(1)/SS.tsv --netlist $(4) --macro-mw $(or $(6),$(POWER_MACRO_MW)) \
 		--title "Power of release $(1)" --run $(5) > doc/power_$(1).rst
 endef
 
