@@ -1280,8 +1280,8 @@ and those that involve a macro rest on its typical-only view.
      - minor
      - Weighed on the routed trial of the field ordered by lane pairs
        (run lanes4-trial-2): there the groups lie 33.9 to 36.3 ps early at
-       FF and the farthest macro 5.2 ps from 35 ps, where 40 ps would put
-       it 10.2 ps off. The FF offset stays 35 ps, with the reason in the
+       FF and the farthest macro 8.9 ps from 35 ps, where 40 ps would put
+       another 10.2 ps off. The FF offset stays 35 ps, with the reason in the
        skew schedule document.
      - The derivative's schedule check by macro on the routed layout at
        SS and FF.

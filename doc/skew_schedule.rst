@@ -351,7 +351,7 @@ stage of the first trial placement, with the columns in their natural
 order, every macro landed 2.5 to 7.7 ps earlier than 35 ps at FF (run
 l4-review-2), which suggested 40 ps. On the routed trial of the field
 ordered by lane pairs the groups lie 33.9 to 36.3 ps early at FF and the
-farthest macro 5.2 ps from 35 ps, where 40 ps would put it 10.2 ps off
+farthest macro 8.9 ps from 35 ps, where 40 ps would put another 10.2 ps off
 (run lanes4-trial-2), so the FF offset stays 35 ps. One offset serves all
 three groups, as in every release before. The tree is built as in release 1.5: each macro clock pin behind a
 gate of its own beside the pin, one more stage at the root of the register

@@ -68,7 +68,8 @@ Hold buffers, cell area      1.62%          2.14%
 
 The schedule check on its routed repair database read the groups 59.9,
 57.8 and 63.3 ps early at SS (farthest macro 7.8 ps from 60) and 36.1, 33.9
-and 36.3 ps at FF (farthest macro 5.2 ps from 35, 10.2 ps from 40), with
+and 36.3 ps at FF (farthest macro 8.9 ps from 35, and with 40 another
+10.2 ps from it), with
 ``clk_core`` at 225.3 to 248.2 ps at SS (skew 23.0 ps). The order by lane
 pairs and the stages beside their ports were kept, and the FF offset stays
 35 ps. The sign-off was not run on this trial.
