@@ -63,7 +63,7 @@ Figure                       lanes4-trial-1 lanes4-trial-2
 Wire length (um)             317,544        291,785
 Setup after repair, SS (ps)  +12.5          +14.5
 Hold after repair, FF (ps)   +9.3           +10.6
-Hold buffers, cell area      1.62%          2.14%
+Hold buffers after the tree  1.62%          2.14%
 ============================ ============== ==============
 
 The schedule check on its routed repair database read the groups 59.9,
