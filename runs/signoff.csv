@@ -74,3 +74,18 @@ ire_eco1,setup_slack_ns,0.065993
 ire_eco1,synth_cells,32384
 ire_eco1,timed_endpoints,34972
 ire_eco1,wire_length_um,347683
+ire_lanes4,bench_ingress_gbps,115.24
+ire_lanes4,bench_partial_latency_cycles,11
+ire_lanes4,cell_area_um2,4869.44
+ire_lanes4,core_area_um2,18373.1
+ire_lanes4,die_area_um2,19573.1
+ire_lanes4,excepted_endpoints,560
+ire_lanes4,exceptions,22
+ire_lanes4,hold_slack_ns,0.009537
+ire_lanes4,max_delays_ns,16.063
+ire_lanes4,period_ns,1.111
+ire_lanes4,power_mw,90.7947
+ire_lanes4,setup_slack_ns,0.022969
+ire_lanes4,synth_cells,24539
+ire_lanes4,timed_endpoints,32134
+ire_lanes4,wire_length_um,291983
