@@ -694,6 +694,19 @@ Chains                                                       Domain   Flip-flops
 19                                                           hclk     113        inverted
 ============================================================ ======== ========== ======================
 
+Release 1.6, counted in the routed layout of the 4-lane derivative, whose
+scan shift simulation passed on all 20 chains:
+
+==================================== ======== ========== ======================
+Chains                               Domain   Flip-flops ``scan_out`` against
+                                                         ``scan_in``
+==================================== ======== ========== ======================
+0, 2, 4, 6, 9, 11, 13, 15            clk_core 344        true
+1, 3, 5, 7, 8, 10, 12, 14, 16, 17    clk_core 345        inverted
+18                                   clk_pkt  546        true
+19                                   hclk     113        inverted
+==================================== ======== ========== ======================
+
 The grade is stitched anew by its own placement, so its chains hold other
 flops in another order than those of release 1.1, and the seven flops of
 ``DROP_IRQ_MASK`` sit wherever their place puts them. Write the grade's
