@@ -322,6 +322,91 @@ models put ``in_valid``'s setup 29.1 ps (SS) and 12.7 ps (FF) later than the
 block, and the notes of that build asked for 30 ps of margin on
 ``in_valid``. That no longer applies.
 
+Release 1.6 (4-lane derivative, 900 MHz)
+----------------------------------------
+
+Release 1.6 is a lower-cost part for quadrants that need half the ingress
+rate. It has release 1.5's function, ``DROP_CAUSE`` and the gated macro
+clocks included, with ``LANES`` set to 4 and ``clk_core`` at 900 MHz, laid
+out anew in an outline of its own. Take every view from
+``build/handoff-1.6``.
+
+What changes for the chip against release 1.1:
+
+* Outline. The die is 158.976 by 123.120 um (19,573.1 um2) against 167.184
+  by 129.600 um, with the core 154.656 by 118.800 um, 2.16 um inside the die
+  on every side. Give the block a place of its own in the quadrant.
+* Pins. Every pin has a new place (table below), on the same edge and
+  layers as before, 1,323 signal pins in all. On the north and south edges
+  the payload's four 64-bit groups stand over their columns in the order
+  bits 0 to 63, 128 to 191, 64 to 127 and 192 to 255 from west to east, so
+  the quadrant's buses cross once above the block.
+* Supply straps. The block has 15 ``VSS`` and 14 ``VDD`` straps on M9,
+  29 against 30, at the same width and pitch. ``VSS`` strap k (k = 0 to 14)
+  is centred at x = 4.16 + 10.8 k um and ``VDD`` strap k (k = 0 to 13) at
+  x = 6.76 + 10.8 k um, from y = 2.151 to 120.969 um. Placed mirrored
+  about its vertical axis, the block needs ``VSS`` at X + 3.616 um and
+  ``VDD`` at X + 1.016 um, modulo 10.8 um.
+* Rate. The block takes one beat every second cycle on average, 115.2
+  Gb/s. ``in_ready`` stays high while the ingress buffer has room, so a
+  stream at the full rate meets back-pressure, and the packet pipeline
+  must hold its beats while ``in_ready`` is low, as it must for release
+  1.1. A beat that issues at once leaves 9 cycles after it is taken, the
+  second of two beats taken back to back 10 cycles after it, and the
+  latency run's worst is 11.
+* Registers. The register map is release 1.5's, so ``DROP_CAUSE`` at
+  0x154 holds the first drop's class, where release 1.1 reads 0.
+* Timing. The port budgets are release 1.1's, from the same constraints.
+  The new Liberty models agree with the block within 0.77 ps at SS and
+  0.39 ps at FF on every port arc in both modes. The ``clk_core``
+  registers are reached 225.3 to 248.2 ps after the pin at SS, against
+  207.9 to 234.6 ps, so rebalance the chip's ``clk_core`` tree against the
+  new models. The worst port hold at FF is +12.8 ps (``hwdata[19]``).
+* Scan. The chains hold 344 or 345 ``clk_core`` flops each (see Scan).
+  Write the test patterns from release 1.6's netlist.
+* No spare cells. A later change of the derivative is laid out anew.
+
+========================================== ================ ================ ================
+Figure                                     Release 1.1      Release 1.5      Release 1.6
+                                           (signoff-9)      (signoff-lp-2)   (lanes4-layout-1)
+========================================== ================ ================ ================
+Die area (um2)                             21,667           21,667           19,573
+Placed standard cells                      41,848           42,484           30,926
+Standard-cell area (um2)                   6,148.2          6,192.6          4,869.4
+Setup slack, func SS (ps)                  +66.0            +19.4            +23.0
+Hold slack, func and shift FF (ps)         +9.1             +9.4             +9.5
+Worst port, hold at FF (ps)                +10.7            +10.9            +12.8
+Power on the workload (mW)                 186.2            117.1            90.8
+Leakage of standard cells, TT and SS (mW)  0.066, not        0.030, 0.26      0.018, 0.16
+                                           measured
+Static drop, worst rail                    1.43%            1.26%            1.06%
+Timing models, worst port against block    under 3 ps       1.10 ps          0.77 ps
+========================================== ================ ================ ================
+
+Release 1.5 runs ``clk_core`` at 1 GHz, so its power is not that of the
+same clock. Release 1.1's standard-cell leakage at TT comes from run
+signoff-13.
+
+========================================== ===== ======== ==============================
+Ports of release 1.6                       Edge  Clock    Place (um)
+========================================== ===== ======== ==============================
+``in_payload``                             north clk_core 17.964 to 141.200, four groups
+                                                          of 64 bits above the channels
+``in_valid``, ``in_ready``, ``in_header``  north clk_core 57.372 to 99.792
+``tick_us``, ``clk_core``, ``rst_core_n``  north clk_core 100.476 to 101.772
+``eg_payload``                             south clk_core 17.964 to 141.200, four groups
+                                                          of 64 bits below the channels
+``eg_valid``, ``eg_header``, ``eg_credit`` south clk_core 57.372 to 101.776
+``scan_en``, ``scan_in``, ``scan_out``     south by chain 2.940 to 156.108
+``pt_in``                                  west  clk_pkt  2.364 to 120.720
+``clk_pkt``, ``rst_pkt_n``                 west  clk_pkt  61.356 and 61.776
+``pt_out``                                 east  clk_pkt  37.932 to 120.784
+``hclk``, ``hresetn``, AHB-Lite, ``irq``   east  hclk     2.364 to 37.596
+========================================== ===== ======== ==============================
+
+The pins were read from the routed DEF of run lanes4-layout-1. Neighbouring
+payload pins stand 0.173 um apart, the header pins 0.65 um.
+
 Views
 -----
 

@@ -358,3 +358,20 @@ gate of its own beside the pin, one more stage at the root of the register
 tree for the gate's delay, each macro tuned to its offset at SS and FF, and
 a buffer beside each clock pin. Each macro must stay within 15 ps of its
 offset at both corners, and no offset may pass 100 ps.
+
+``make lanes4-schedule`` on release 1.6's routed layout (run
+lanes4-layout-1) measured:
+
+=========== ======= ========= ======= =========
+Group       SS plan SS routed FF plan FF routed
+=========== ======= ========= ======= =========
+accumulator 60.0    59.9      35.0    36.1
+slot        60.0    57.8      35.0    33.9
+group       60.0    63.3      35.0    36.3
+=========== ======= ========= ======= =========
+
+Every macro lies within 7.8 ps of its plan at SS and 8.9 ps at FF, both
+at bank 2 of accumulator column 3. The ``clk_core`` registers spread from 225.3 to 248.2 ps at SS (skew
+23.0 ps) and from 137.3 to 152.6 ps at FF (15.3 ps), ``clk_pkt`` reaches
+its 548 registers at 152.2 to 156.2 ps at SS, and hold buffers take 2.83%
+of the standard-cell area.
