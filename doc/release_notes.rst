@@ -376,6 +376,16 @@ open item).
 This section describes the grade as release 1.2 built it, without spare
 cells. Release 1.3, below, replaces it.
 
+At the head, ``make g1-final`` builds the grade as release 1.3 and ``make
+eco2`` applies ECO 2 to it as release 1.4. Release 1.2 is built from its
+own commit, in a worktree beside this checkout::
+
+    git worktree add ../ire-1.2 2c0729f
+    cd ../ire-1.2 && make g1-final && make handoff
+
+Its hand-off stops at the timing model check, as run release-1.2
+recorded. The worktree commands were not run for release 1.3.
+
 The 1 GHz grade is release 1.1's RTL (the released RTL with ECO 1's patch),
 synthesized against its own constraints (``constraints/ire_1g_func.sdc``,
 ``clk_core`` at 1000 ps with 30 ps of setup uncertainty) and laid out by

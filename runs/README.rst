@@ -572,3 +572,36 @@ The record of each run is in the file named in the first column.
      - 0
      - 0
      - 42,484 cells, 816 spares free
+   * - `l4-review <l4-review.rst>`_
+     - trial placement of 77e842a
+     - review of release 1.6's plan (findings L1 to L7) on the trial
+       placement, its clock-tree stage and a placement in another column
+       order; nothing routed or signed off
+     - +17.7 (placement estimate)
+     - --
+     - --
+     - 0
+     - --
+     - --
+   * - `lanes4-trial <lanes4-trial.rst>`_
+     - 44e372e, a9d7176, f4434bc
+     - first placement of the 4-lane derivative (lanes4-place-1), the plan's
+       layout through the sign-off, failing only ``record``
+       (lanes4-trial-1), and the field by lane pairs with the stages at the
+       edges, routed (lanes4-trial-2)
+     - +12.5, +14.5 (routed repair, SS)
+     - 0
+     - +9.3, +10.6 (routed repair, FF)
+     - 0
+     - 0
+     - 4,916.9 um2 of cells (lanes4-trial-1)
+   * - `lanes4-layout-1 <lanes4-layout-1.rst>`_
+     - b03172f, sign-off at 4d75a1f
+     - release 1.6's layout of record, sign-off with ``--record``, SIGNOFF
+       PASS, ``make lanes4-checks`` and ``make handoff-1.6`` passing
+     - +23.0 (sign-off, func SS)
+     - 0
+     - +9.5 (sign-off, func FF)
+     - 0
+     - 0
+     - 4,869.4 um2 of cells, 30,926 cells
