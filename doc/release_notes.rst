@@ -1,8 +1,9 @@
 Release notes
 =============
 
-Lyndon-IRE is released at 900 MHz as release 1.1 and at 1 GHz as release
-1.5, the 1 GHz grade laid out for lower power, which replaces release 1.4.
+Lyndon-IRE is released at 900 MHz as release 1.1, at 1 GHz as release
+1.5, the 1 GHz grade laid out for lower power, which replaces release 1.4,
+and as release 1.6, a 4-lane derivative at 900 MHz in a smaller outline.
 
 The RTL of release 1.0 is frozen at commit 4676b14, and so are its outline, a
 die of 167.184 by 129.600 um (21,667 um2) and a core of 162.864 by 125.280 um
@@ -12,7 +13,8 @@ ECO 1, adds the register ``DROP_IRQ_MASK`` and makes up release 1.1. The
 second, ECO 2, adds the register ``DROP_CAUSE`` in metal on the 1 GHz
 grade's spare cells and makes up release 1.4. A third patch set,
 ``eco/lp/``, gates the macros' clocks for release 1.5, which is laid out
-anew.
+anew. A fourth, ``eco/lanes4/``, sets ``LANES`` to 4 for release 1.6, laid
+out anew in its own outline.
 
 Release 1.0, ECO 1, the 1 GHz grade with its spare cells, ECO 2 on the grade
 and release 1.5 are signed off at commit 2b4d5dd. One ``make signoff`` from
@@ -897,3 +899,171 @@ its net, and took 12 uW. Its timing models put ``in_valid``'s setup arcs
 3 ps, and with the full adder's arc disabled the block gave the model's
 figures, so ``make handoff`` wrote no manifest for it and the integration
 notes asked for 30 ps of margin on ``in_valid``.
+
+Release 1.6 (4-lane derivative)
+-------------------------------
+
+Release 1.6 is commit 7ccae1a, built and signed off by run signoff-15 (a
+clean ``make signoff`` of that commit), whose release bars pass (run
+release-1.6). It is the current 4-lane part at 900 MHz. ``make
+lanes4-final`` builds it, ``make lanes4-checks`` runs the project's own
+checks on it, and ``make handoff-1.6`` writes its hand-off views.
+
+.. image:: layout_lanes4.png
+   :width: 400
+   :alt: release 1.6's floorplan as routed in run lanes4-layout-1, with the five tiles of the two-row macro field, the pass-through strips, pins and cell density
+
+Release 1.6 is the 4-lane derivative: release 1.5's function, with
+``DROP_CAUSE`` and the gated macro clocks, with ``LANES`` set to 4 and
+``clk_core`` at 900 MHz, for quadrants that need half the ingress rate
+(115.2 Gb/s). Every unit and all 21 macros keep their size. The sources are
+release 1.5's with a fourth patch set, ``eco/lanes4/``, which sets the
+top's default ``LANES`` to 4 and builds the bench at that default with no
+parameter on its instance, and adds exact zero sums to the bench's
+``drops`` run. ``make lanes4-final`` builds it in ``build/lanes4`` with
+``flow/settings_lanes4.tcl`` and the 900 MHz constraints, and
+``signoff/ire_lanes4.toml`` includes its own locked limits and holds the
+die area as a goal.
+
+The outline comes from the first synthesis of the 4-lane netlist, as
+release 1.0's did: 24,539 cells of 3,792.9 um2 and the macros' 5,705.7 um2
+at 52% and an aspect ratio of 1.3 give a core of 154.656 by 118.800 um and
+a die of 158.976 by 123.120 um (19,573.1 um2), 9.7% smaller than release
+1.0's (specification, The 4-lane derivative). Three macro rows would leave
+15 um of a core that high for the bands, so the field is two rows high and
+five tiles wide, the slot tile in the middle with the group table north of
+it. At 4 lanes lanes 0 and 1 serve columns 0 and 2, and lanes 2 and 3
+columns 1 and 3, so the columns stand in the order 0, 2, slot tile, 1, 3,
+and each column's payload pins stay over its channel. Placement stands the
+pass-through's stage registers beside their ports. A review of the plan
+before layout found seven faults (design review, L1 to L7); the order by
+lane pairs and the stages at the edges answer two of them, and a routed
+trial with both cut wire length by 8% (runs lanes4-trial-1 and -2). The
+skew schedule is release 1.0's, 60 ps early at SS and 35 ps at FF.
+
+Release 1.6's figures come from run lanes4-layout-1, the sign-off of its
+layout with ``--record`` and ``make lanes4-checks``, beside releases 1.1
+and 1.5. Slacks are in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.1
+     - Release 1.5
+     - Release 1.6
+   * - Ingress throughput
+     - 115.0 Gb/s or more at 4 lanes, 230.0 at 8
+     - 230.45
+     - 230.45
+     - 115.24
+   * - Beat that issues at once, to the partial's first beat
+     - 9 cycles
+     - 9
+     - 9
+     - 9 (the latency run's worst 11)
+   * - Setup at SS, func and shift
+     - no negative slack
+     - +66.0, +5245.7
+     - +19.4, +5090.9
+     - +23.0, +5081.0
+   * - Hold at SS and FF, both modes; worst port at FF
+     - no negative slack
+     - +25.8, +9.1; +10.7
+     - +29.1, +9.4; +10.9
+     - +28.2, +9.5; +12.8
+   * - SLVT share
+     - 32% of cells or less
+     - 4.20%
+     - 3.58%
+     - 2.03%
+   * - clk_core skew outside the groups, SS and FF
+     - 80 ps or less
+     - 26.8, 30.0
+     - 14.7, 11.2
+     - 23.0, 15.3
+   * - Insertion at SS, clk_core and clk_pkt
+     - 350 ps or less
+     - 234.6, 155.1
+     - 244.7, 140.0
+     - 248.2, 156.2
+   * - Skew schedule, worst macro
+     - within 15 ps of the plan
+     - slot group 7.4 late at SS
+     - 6.4 at SS, 5.7 at FF
+     - 7.8 at SS, 8.9 at FF
+   * - Clock slew, worst at SS
+     - 100 ps
+     - 111.4 (no limit)
+     - 80.9
+     - 70.1
+   * - Hold buffers, share of cell area
+     - under 10%
+     - 6.53%
+     - 3.63%
+     - 2.83%
+   * - Static IR drop, worst rail
+     - under 3%
+     - 1.43%
+     - 1.26%
+     - 1.06%
+   * - Pass-through latency
+     - two clk_pkt cycles
+     - 2
+     - 2
+     - 2
+   * - Scan shift through every chain, four-state check
+     - pass
+     - pass
+     - pass
+     - pass, 20 chains of 113 to 546 flops
+   * - Mutants caught, all and control logic
+     - 26 of 30, 14 of 20
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+     - 30 of 30, 19 of 20
+   * - Coverage, lines and branches
+     - 90%
+     - 99.4%, 98.7%
+     - 99.4%, 98.7%
+     - 99.4%, 98.8%
+   * - Die area (goal)
+     - 19,572.1 to 19,574.1 um2 at 4 lanes
+     - 21,667
+     - 21,667
+     - 19,573
+   * - Power on the workload (measured)
+     - none
+     - 186.18 mW
+     - 117.08 mW at 1 GHz
+     - 90.79 mW
+   * - Leakage at TT; standard cells at TT and SS (measured)
+     - none
+     - 2.773 mW (run signoff-13); 0.066 mW, SS not measured
+     - 2.737 mW; 0.030 and 0.26 mW
+     - 2.725 mW; 0.018 and 0.162 mW
+
+The pass-through's latency is the bench's check in every run, which
+compares ``pt_out`` with ``pt_in`` two ``clk_pkt`` edges earlier. Power is
+26.3 mW below release 1.5's, which runs ``clk_core`` at 1 GHz, so the two
+figures do not separate the lanes' share from the clock's. The power
+document of release 1.6 (``doc/power_1.6.rst``) breaks its figure down. The hand-off set ``build/handoff-1.6`` passes every check, its
+timing models within 0.77 ps of the block at SS and 0.39 ps at FF.
+
+Open in release 1.6:
+
+* One mutant of the control draw survives (19 of 20): lane 1's
+  ``lane_valid`` held high. No output changes under it, since every reader
+  of the lane's result takes it only in cycles where the value is the
+  beat's own, and a shadow copy of the lane matched the intact one in every
+  such cycle of the workload and random runs (run lanes4-layout-1). The
+  sign-off's proof leaves it undecided.
+* The pins' payload groups run in the columns' order (bits 0 to 63, 128 to
+  191, 64 to 127, 192 to 255), so the quadrant's buses cross once above
+  the block.
+* The derivative has no spare cells.
+* The ``clk_core`` pin stays at the east end of the header pins (finding
+  L6), 78 um from the west channel.
+* The macro clock rule of release 1.5's bench, its weaknesses and the
+  macros' typical-only timing views carry over.
