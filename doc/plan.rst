@@ -707,7 +707,8 @@ configuration within 1 um2.
   (19,573.1 um2).
 
 The die is 9.7% smaller than release 1.0's 21,667 um2. Four lanes are
-9,249 cells and 1,077.6 um2 of release 1.5's 8-lane netlist (33,788 cells
+9,249 cells and 1,077.6 um2 of release 1.5's 8-lane netlist, the
+difference between the two netlists (33,788 cells
 of 4,870.5 um2), 22% of its standard-cell area, while the macros, the
 ingress and egress buffers, the egress queue and the pass-through keep
 their size.
@@ -746,15 +747,16 @@ is therefore two macro rows high and five tiles wide.
   registers.
 * The group macro lies in the north band, north of the slot tile's left
   stack, with its pins (east, MY) at the slot channel's north mouth. It
-  reaches west over the back-to-back stacks of tile 1 and the slot tile,
-  so that it covers no channel.
+  reaches west over the back-to-back stacks of the slot tile and the tile
+  west of it, so that it covers no channel.
 
 Pins stay on their sides. Each accumulator column's 64 payload bits enter
 the north edge and leave the south edge over its channel, 64 pins in
 11.08 um on M5 and M7 in turn, so that along the edges the payload runs
 in the columns' order (bits 0 to 63, 128 to 191, 64 to 127, 192 to 255
 from west to east). The headers and controls lie over the
-middle, from channel 1's east edge to channel 2's west edge (45.1 um).
+middle, from the east edge of the channel west of the slot tile to the
+west edge of the one east of it (45.1 um).
 ``pt_in``, ``clk_pkt`` and ``rst_pkt_n`` spread over the whole west edge,
 ``pt_out`` over the east edge above the register port, which takes the
 southern 30% of the east edge.
