@@ -16,30 +16,32 @@ grade's spare cells and makes up release 1.4. A third patch set,
 anew. A fourth, ``eco/lanes4/``, sets ``LANES`` to 4 for release 1.6, laid
 out anew in its own outline.
 
-Release 1.0, ECO 1, the 1 GHz grade with its spare cells, ECO 2 on the grade
-and release 1.5 are signed off at commit 2b4d5dd. One ``make signoff`` from
-a clean checkout, with an empty build folder, rebuilt synthesis, the layout
-of release 1.0 and its views, applied ECO 1 to that routed database and
-wrote its views, built the 1 GHz grade to GDS, then applied ECO 2 in metal
-to the grade's routed database, and built release 1.5, the grade's low-power
-layout, beside them. The whole run of the sign-off command ended with
-SIGNOFF PASS on all five (run signoff-14: 30 checks passed on release 1.0,
-31 on ECO 1, 31 on the grade, 31 on ECO 2 and 31 on release 1.5), and the
-project's own checks passed on all five layouts in the same run. The first
-four equal those of run signoff-13, and release 1.5 the layout of run
-signoff-lp-2, byte for byte in the DEF, netlist, extraction at both corners,
-timing models and abstract. Run signoff-13 at commit 2e9b25d had built
-release 1.5's first layout, whose sign-off was open on its first leakage
-bound (see Release 1.5). Release 1.0 was first signed off by run signoff-8
-at commit 0ff5391, ECO 1 by run signoff-9 at 522655d and the grade with
-spare cells by run signoff-11 at 5fb8008, whose layouts signoff-12 to
-signoff-14 rebuilt byte for byte, and ECO 2 by run signoff-12 at 57f14cd.
-The grade was first signed off without spare cells by run signoff-10
-(release 1.2).
+Release 1.0, ECO 1, the 1 GHz grade with its spare cells, ECO 2 on the grade,
+release 1.5 and release 1.6 are signed off at commit 7ccae1a. One ``make
+signoff`` from a clean checkout, with an empty build folder, rebuilt
+synthesis, the layout of release 1.0 and its views, applied ECO 1 to that
+routed database and wrote its views, built the 1 GHz grade to GDS, applied
+ECO 2 in metal to the grade's routed database, and built release 1.5, the
+grade's low-power layout, and release 1.6, the 4-lane derivative, beside
+them. The whole run of the sign-off command ended with SIGNOFF PASS on all
+six (run signoff-15: 30 checks passed on release 1.0, 31 on ECO 1, 31 on
+the grade, 31 on ECO 2, 31 on release 1.5 and 30 on release 1.6), and the
+project's own checks passed on all six layouts in the same run. The first
+five equal those of run signoff-14 byte for byte in the DEF, netlist,
+extraction at both corners, timing models and abstract, and their GDS
+equal signoff-14's as layout; release 1.6 equals the layout of run
+lanes4-layout-1. Release 1.0 was first signed off by run signoff-8 at
+commit 0ff5391, ECO 1 by run signoff-9 at 522655d, the grade with spare
+cells by run signoff-11 at 5fb8008, ECO 2 by run signoff-12 at 57f14cd and
+release 1.5 by run signoff-14 at 2b4d5dd, whose layouts the later runs
+rebuilt byte for byte. Run signoff-13 at commit 2e9b25d had built release
+1.5's first layout, whose sign-off was open on its first leakage bound (see
+Release 1.5). The grade was first signed off without spare cells by run
+signoff-10 (release 1.2).
 
 The runs are recorded in ``runs/``. Items that fail stand in
-``signoff/pending``. It was empty for the release runs of 1.0, 1.1, 1.3, 1.4
-and 1.5, and release 1.2's hand-off set, built from its own commit, fails its
+``signoff/pending``. It was empty for the release runs of 1.0, 1.1, 1.3,
+1.4, 1.5 and 1.6, and release 1.2's hand-off set, built from its own commit, fails its
 timing model check (see Release 1.2).
 
 Release 1.0

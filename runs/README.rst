@@ -605,3 +605,25 @@ The record of each run is in the file named in the first column.
      - 0
      - 0
      - 4,869.4 um2 of cells, 30,926 cells
+   * - `signoff-15 <signoff-15.rst>`_
+     - 7ccae1a
+     - ``make signoff`` from a clean checkout, releases 1.0 to 1.5 and the
+       4-lane derivative, SIGNOFF PASS for all six, releases 1.0 to 1.5
+       byte for byte as in signoff-14 and their GDS equal as layout
+     - +66.0, +66.0, +61.1, +61.1, +19.4, +23.0 (sign-off, func SS)
+     - 0
+     - +9.1, +9.1, +9.0, +9.0, +9.4, +9.5 (sign-off, func FF)
+     - 0
+     - 0
+     - 41,716, 41,848, 41,851, 41,851, 42,484 and 30,926 cells
+   * - `release-1.6 <release-1.6.rst>`_
+     - 7ccae1a
+     - release bars of release 1.6 on the build of signoff-15, SIGNOFF
+       PASS, and ``make handoff`` of all six releases, every check passing,
+       release 1.6's models within 0.77 ps
+     - +23.0 (sign-off, func SS)
+     - 0
+     - +9.5 (sign-off, func FF)
+     - 0
+     - 0
+     - 30,926 cells
