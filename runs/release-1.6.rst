@@ -39,3 +39,17 @@ models of the earlier releases agree with their blocks within 2.21 ps
 The skew schedule document in this set is that of commit 7ccae1a, which
 does not yet hold release 1.6's achieved figures. ``make handoff-1.6`` was
 run again on the same build at the head that adds them (below).
+
+Hand-off set at the head
+------------------------
+
+``make handoff-1.6`` on the same build after a pull to commit abdcf75,
+which changes only documents and records, redid every check of the set
+and rewrote its manifest with the skew schedule document that holds
+release 1.6's achieved figures:
+
+::
+
+   handoff: build/handoff-1.6 holds every view, and every check passed
+
+Make rewrote none of its other views.
