@@ -1069,3 +1069,7 @@ Open in release 1.6:
   L6), 78 um from the west channel.
 * The macro clock rule of release 1.5's bench, its weaknesses and the
   macros' typical-only timing views carry over.
+* The derivative's settings repeat release 1.5's RVT views and the 1 GHz
+  grade's clock-tree settings, and its schedule check repeats release
+  1.5's target, rather than sharing them, so that release 1.5's inputs stay
+  as they were built.
