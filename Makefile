@@ -148,19 +148,7 @@ g1-checks: g1-schedule g1-bench g1-equiv g1-check-spares
 # Skew schedule of the grade at both corners, each macro held to the plan,
 # then on its placed layout, which has no tree and must fail
 g1-schedule: g1-final
-	@for corner in ss ff; do \
-		PNR_SETTINGS=flow/settings_1g.tcl PNR_DIR=$(G1_PNR) SCHEDULE_DB=$(G1_PNR)/6_eco.odb SCHEDULE_CORNER=$$corner \
-			$(PNR) -threads $(BACK_THREADS) -no_splash -exit flow/skew_schedule.tcl \
-			> $(G1_PNR)/schedule_$$corner.log 2>&1; \
-		status=$$?; grep 'schedule:' $(G1_PNR)/schedule_$$corner.log; \
-		[ $$status = 0 ] || exit 1; \
-	done
-	@echo "schedule: checking the grade's placed layout, which must fail"
-	@if PNR_SETTINGS=flow/settings_1g.tcl PNR_DIR=$(G1_PNR) SCHEDULE_DB=$(G1_PNR)/3_place.odb SCHEDULE_CORNER=ss \
-		$(PNR) -threads $(BACK_THREADS) -no_splash -exit flow/skew_schedule.tcl > $(G1_PNR)/schedule_placed.log 2>&1; then \
-		echo "schedule: the grade's placed layout passed"; exit 1; fi
-	@grep -m 3 FAIL $(G1_PNR)/schedule_placed.log
-	@echo "schedule: the grade's placed layout failed as it must"
+	$(call check_schedule,$(G1_PNR),flow/settings_1g.tcl,the grade's placed layout)
 
 # Skew schedule of the changed layout at both corners
 eco1-schedule: $(ECO_PNR_DIR)/6_eco.odb

@@ -106,21 +106,27 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/gds.sha256 | $(FINAL_VIEWS)
 		--allow-empty 'fake.*' --top ire -o $@ 2>&1 | tee $(PNR_DIR)/gds.log
 	@test -s $@
 
-# Skew schedule at both corners on the routed layout, then on the placed
-# layout, which has no tree and must fail
-schedule: $(PNR_DIR)/6_eco.odb
+# Skew schedule at both corners on a routed layout ($(1), with settings
+# $(2)), then on its placed layout ($(3) in the messages), which has no tree
+# and must fail
+define check_schedule
 	@for corner in ss ff; do \
-		$(BACK_ENV) SCHEDULE_DB=$< SCHEDULE_CORNER=$$corner $(PNR) -threads $(BACK_THREADS) \
-			-no_splash -exit flow/skew_schedule.tcl > $(PNR_DIR)/schedule_$$corner.log 2>&1; \
-		status=$$?; grep 'schedule:' $(PNR_DIR)/schedule_$$corner.log; \
+		PNR_SETTINGS=$(2) PNR_DIR=$(1) SCHEDULE_DB=$(1)/6_eco.odb SCHEDULE_CORNER=$$corner \
+			$(PNR) -threads $(BACK_THREADS) -no_splash -exit flow/skew_schedule.tcl \
+			> $(1)/schedule_$$corner.log 2>&1; \
+		status=$$?; grep 'schedule:' $(1)/schedule_$$corner.log; \
 		[ $$status = 0 ] || exit 1; \
 	done
-	@echo "schedule: checking the placed layout, which must fail"
-	@if $(BACK_ENV) SCHEDULE_DB=$(PNR_DIR)/3_place.odb SCHEDULE_CORNER=ss $(PNR) -threads $(BACK_THREADS) \
-		-no_splash -exit flow/skew_schedule.tcl > $(PNR_DIR)/schedule_placed.log 2>&1; then \
-		echo "schedule: the placed layout passed"; exit 1; fi
-	@grep -m 3 FAIL $(PNR_DIR)/schedule_placed.log
-	@echo "schedule: the placed layout failed as it must"
+	@echo "schedule: checking $(3), which must fail"
+	@if PNR_SETTINGS=$(2) PNR_DIR=$(1) SCHEDULE_DB=$(1)/3_place.odb SCHEDULE_CORNER=ss \
+		$(PNR) -threads $(BACK_THREADS) -no_splash -exit flow/skew_schedule.tcl > $(1)/schedule_placed.log 2>&1; then \
+		echo "schedule: $(3) passed"; exit 1; fi
+	@grep -m 3 FAIL $(1)/schedule_placed.log
+	@echo "schedule: $(3) failed as it must"
+endef
+
+schedule: $(PNR_DIR)/6_eco.odb
+	$(call check_schedule,$(PNR_DIR),$(PNR_SETTINGS),the placed layout)
 
 # Picture of the routed block for the documents. OpenROAD itself draws it
 # from the DEF, since it can't read the router's database.

@@ -57,19 +57,7 @@ lanes4-checks: lanes4-schedule lanes4-equiv lanes4-check-gates
 # Skew schedule at both corners at each macro's own pins, then on the
 # placed layout, which has no tree and must fail
 lanes4-schedule: lanes4-final
-	@for corner in ss ff; do \
-		PNR_SETTINGS=$(L4_SETTINGS) PNR_DIR=$(L4_PNR) SCHEDULE_DB=$(L4_PNR)/6_eco.odb SCHEDULE_CORNER=$$corner \
-			$(PNR) -threads $(BACK_THREADS) -no_splash -exit flow/skew_schedule.tcl \
-			> $(L4_PNR)/schedule_$$corner.log 2>&1; \
-		status=$$?; grep 'schedule:' $(L4_PNR)/schedule_$$corner.log; \
-		[ $$status = 0 ] || exit 1; \
-	done
-	@echo "schedule: checking the placed layout, which must fail"
-	@if PNR_SETTINGS=$(L4_SETTINGS) PNR_DIR=$(L4_PNR) SCHEDULE_DB=$(L4_PNR)/3_place.odb SCHEDULE_CORNER=ss \
-		$(PNR) -threads $(BACK_THREADS) -no_splash -exit flow/skew_schedule.tcl > $(L4_PNR)/schedule_placed.log 2>&1; then \
-		echo "schedule: the placed layout passed"; exit 1; fi
-	@grep -m 3 FAIL $(L4_PNR)/schedule_placed.log
-	@echo "schedule: the placed layout failed as it must"
+	$(call check_schedule,$(L4_PNR),$(L4_SETTINGS),the placed layout)
 
 lanes4-check-gates: lanes4-final scripts/check_macro_gates.py scripts/macro_gate_copy.py scripts/routed_netlist.py
 	$(call check_macro_gates,$(L4_PNR))

@@ -90,19 +90,7 @@ lp-checks: lp-schedule lp-bench lp-gate-rule lp-equiv lp-check-spares lp-check-g
 # Skew schedule at both corners at each macro's own pins, behind its gates,
 # then on the placed layout, which has no tree and must fail
 lp-schedule: lp-final
-	@for corner in ss ff; do \
-		PNR_SETTINGS=$(LP_SETTINGS) PNR_DIR=$(LP_PNR) SCHEDULE_DB=$(LP_PNR)/6_eco.odb SCHEDULE_CORNER=$$corner \
-			$(PNR) -threads $(BACK_THREADS) -no_splash -exit flow/skew_schedule.tcl \
-			> $(LP_PNR)/schedule_$$corner.log 2>&1; \
-		status=$$?; grep 'schedule:' $(LP_PNR)/schedule_$$corner.log; \
-		[ $$status = 0 ] || exit 1; \
-	done
-	@echo "schedule: checking the placed layout, which must fail"
-	@if PNR_SETTINGS=$(LP_SETTINGS) PNR_DIR=$(LP_PNR) SCHEDULE_DB=$(LP_PNR)/3_place.odb SCHEDULE_CORNER=ss \
-		$(PNR) -threads $(BACK_THREADS) -no_splash -exit flow/skew_schedule.tcl > $(LP_PNR)/schedule_placed.log 2>&1; then \
-		echo "schedule: the placed layout passed"; exit 1; fi
-	@grep -m 3 FAIL $(LP_PNR)/schedule_placed.log
-	@echo "schedule: the placed layout failed as it must"
+	$(call check_schedule,$(LP_PNR),$(LP_SETTINGS),the placed layout)
 
 # Every run of the bench on release 1.5's RTL at 1 ns
 lp-bench: lp-sources scripts/bench_runs.py
