@@ -1070,6 +1070,5 @@ Open in release 1.6:
 * The macro clock rule of release 1.5's bench, its weaknesses and the
   macros' typical-only timing views carry over.
 * The derivative's settings repeat release 1.5's RVT views and the 1 GHz
-  grade's clock-tree settings, and its schedule check repeats release
-  1.5's target, rather than sharing them, so that release 1.5's inputs stay
-  as they were built.
+  grade's clock-tree settings rather than sharing them, so that release
+  1.5's layout inputs stay as they were built.
