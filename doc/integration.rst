@@ -336,7 +336,7 @@ What changes for the chip against release 1.1:
 * Outline. The die is 158.976 by 123.120 um (19,573.1 um2) against 167.184
   by 129.600 um, with the core 154.656 by 118.800 um, 2.16 um inside the die
   on every side. Give the block a place of its own in the quadrant.
-* Pins. Every pin has a new place (table below), on the same edge and
+* Pins. The pins move with the outline (table below), on the same edge and
   layers as before, 1,323 signal pins in all. On the north and south edges
   the payload's four 64-bit groups stand over their columns in the order
   bits 0 to 63, 128 to 191, 64 to 127 and 192 to 255 from west to east, so
