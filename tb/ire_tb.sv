@@ -969,7 +969,7 @@ module ire_tb;
       return 0.0;
     end
     span = vector_accept[$] - vector_accept[0];
-    return 256.0 * real'(vector_accept.size()) / (real'(span) * core_period);
+    return 256.0 * real'(vector_accept.size() - 1) / (real'(span) * core_period);
   endfunction
 
   // Judge the rate of the vector beats against both limits of the lane count.
