@@ -11,7 +11,10 @@ L4_PATCHES := $(sort $(wildcard eco/lanes4/*.patch))
 lanes4-sources: $(L4_SRC)/design.json
 
 # Copy and patch again only when a released file or a patch of any change
-# differs, the changes' patches in their order
+# differs, the changes' patches in their order. A release that takes
+# release 1.6's targets on sources of its own (L4_SRC) makes them by its
+# own rules.
+ifeq ($(L4_SRC),$(BUILD)/lanes4/src)
 $(L4_SRC).sha256: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(ECO_BASE) $(ECO_PATCHES) $(ECO2_PATCHES) $(LP_PATCHES) $(L4_PATCHES) | sha256sum | cut -d' ' -f1 > $@.new
@@ -19,3 +22,4 @@ $(L4_SRC).sha256: FORCE
 
 $(L4_SRC)/design.json: $(L4_SRC).sha256 $(LP_SRC)/design.json
 	bash scripts/eco_sources.sh $(L4_SRC) $(ECO_PATCHES) $(ECO2_PATCHES) $(LP_PATCHES) $(L4_PATCHES)
+endif

@@ -5,6 +5,7 @@
 L4_SDC := constraints/ire_func.sdc
 L4_PNR := $(L4_DIR)/pnr
 L4_SETTINGS := flow/settings_lanes4.tcl
+L4_SIGNOFF := ire_lanes4
 L4_LAYOUT = $(MAKE) PNR_DIR=$(L4_PNR) PNR_NETLIST=$(L4_DIR)/synth/ire.v PNR_SETTINGS=$(L4_SETTINGS) \
 	PNR_SETTINGS_BASE=flow/settings.tcl PNR_SDC=$(L4_SDC) PNR_SCHEDULE=flow/skew_schedule_lanes4.txt
 
@@ -24,7 +25,7 @@ lanes4-check-place: lanes4-synth
 	$(L4_LAYOUT) check-place
 
 lanes4-early: lanes4-place
-	signoff run signoff/ire_lanes4.toml --early $(L4_PNR)/3_place.def
+	signoff run signoff/$(L4_SIGNOFF).toml --early $(L4_PNR)/3_place.def
 
 lanes4-cts: lanes4-synth
 	$(L4_LAYOUT) cts
@@ -49,7 +50,7 @@ lanes4-checks: lanes4-schedule lanes4-equiv lanes4-check-gates
 	python3 scripts/check_floorplan.py --def $(L4_PNR)/final.def --settings $(L4_SETTINGS) \
 		--chains $(L4_PNR)/scan_chains_cts.txt || status=1; \
 	$(MAKE) check-clock-slew CLOCK_SLEW_DIR=$(L4_PNR) CLOCK_SLEW_SETTINGS=$(L4_SETTINGS) \
-		CLOCK_SLEW_PARASITICS=$(BUILD)/signoff/ire_lanes4/parasitics || status=1; \
+		CLOCK_SLEW_PARASITICS=$(BUILD)/signoff/$(L4_SIGNOFF)/parasitics || status=1; \
 	$(MAKE) -k own-checks OWN_BUILD=$(L4_DIR) OWN_NETLIST=$(L4_PNR)/final.v \
 		OWN_CHAINS=$(L4_PNR)/scan_chains_cts.txt || status=1; \
 	exit $$status

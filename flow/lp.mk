@@ -6,6 +6,7 @@
 LP_SDC := $(G1_SDC)
 LP_PNR := $(LP_DIR)/pnr
 LP_SETTINGS := flow/settings_lp.tcl
+LP_SIGNOFF := ire_1g_lp
 LP_LAYOUT = $(MAKE) PNR_DIR=$(LP_PNR) PNR_NETLIST=$(LP_DIR)/synth/ire.v PNR_SETTINGS=$(LP_SETTINGS) \
 	PNR_SETTINGS_BASE="flow/settings.tcl flow/settings_1g.tcl" PNR_SDC=$(LP_SDC) PNR_SCHEDULE=flow/skew_schedule_1g.txt
 
@@ -29,7 +30,7 @@ lp-check-place: lp-synth
 	$(LP_LAYOUT) check-place
 
 lp-early: lp-place
-	signoff run signoff/ire_1g_lp.toml --early $(LP_PNR)/3_place.def
+	signoff run signoff/$(LP_SIGNOFF).toml --early $(LP_PNR)/3_place.def
 
 lp-cts: lp-synth
 	$(LP_LAYOUT) cts
@@ -82,7 +83,7 @@ lp-checks: lp-schedule lp-bench lp-gate-rule lp-equiv lp-check-spares lp-check-g
 		--chains $(LP_PNR)/scan_chains_cts.txt || status=1; \
 	$(MAKE) lp-check-clock-cells || status=1; \
 	$(MAKE) check-clock-slew CLOCK_SLEW_DIR=$(LP_PNR) CLOCK_SLEW_SETTINGS=$(LP_SETTINGS) \
-		CLOCK_SLEW_PARASITICS=$(BUILD)/signoff/ire_1g_lp/parasitics || status=1; \
+		CLOCK_SLEW_PARASITICS=$(BUILD)/signoff/$(LP_SIGNOFF)/parasitics || status=1; \
 	$(MAKE) -k own-checks OWN_BUILD=$(LP_DIR) OWN_NETLIST=$(LP_PNR)/final.v \
 		OWN_CHAINS=$(LP_PNR)/scan_chains_cts.txt OWN_SLVT_LIMIT=$(LP_SLVT_LIMIT) || status=1; \
 	exit $$status
