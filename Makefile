@@ -18,11 +18,13 @@ include eco/eco2.mk
 include eco/lp.mk
 include eco/lp_proof.mk
 include eco/lanes4.mk
+include eco/order.mk
 include flow/eco1.mk
 include flow/grade_1g.mk
 include flow/eco2.mk
 include flow/lp.mk
 include flow/lanes4.mk
+include flow/order.mk
 include flow/clock_slew.mk
 include flow/pictures.mk
 include flow/gds_compare.mk
@@ -39,34 +41,37 @@ include flow/bench_checks.mk
 equiv-place: $(BUILD)/pnr/3_place.v
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/pnr/3_place.v EQUIV_DIR=$(BUILD)/pnr/equiv
 
-# Rebuild release 1.0 to GDS and judge it with the project's own checks,
-# then apply the first engineering change to its routed database and judge
-# that layout the same way under its own configuration, then the grade and
-# the second engineering change on its routed database, and beside them
-# the low-power layout and the 4-lane derivative. Every check runs even
-# where an earlier one fails, and the target fails at the end if any did.
-signoff: final eco1 g1-final eco2 lp-final lanes4-final
-	@status=0; mkdir -p $(BUILD)/signoff-lp $(BUILD)/signoff-lanes4; \
-	{ signoff run signoff/ire_1g_lp.toml > $(BUILD)/signoff-lp/signoff.log 2>&1; echo $$? > $(BUILD)/signoff-lp/signoff.status; \
-	  $(MAKE) -k lp-checks > $(BUILD)/signoff-lp/checks.log 2>&1; echo $$? > $(BUILD)/signoff-lp/checks.status; } & \
-	{ signoff run signoff/ire_lanes4.toml > $(BUILD)/signoff-lanes4/signoff.log 2>&1; \
-	  echo $$? > $(BUILD)/signoff-lanes4/signoff.status; \
-	  $(MAKE) -k lanes4-checks > $(BUILD)/signoff-lanes4/checks.log 2>&1; echo $$? > $(BUILD)/signoff-lanes4/checks.status; } & \
-	signoff run signoff/ire.toml || status=1; \
-	$(MAKE) own-checks schedule || status=1; \
-	python3 scripts/check_floorplan.py --def $(BUILD)/pnr/final.def --settings flow/settings.tcl \
-		--chains $(BUILD)/pnr/scan_chains_cts.txt || status=1; \
-	signoff run signoff/ire_eco1.toml || status=1; \
-	$(MAKE) eco1-checks || status=1; \
-	signoff run signoff/ire_1g.toml || status=1; \
-	$(MAKE) g1-checks || status=1; \
-	signoff run signoff/ire_1g_eco2.toml || status=1; \
-	$(MAKE) eco2-checks || status=1; \
-	wait; \
-	for layout in lp lanes4; do \
-		cat $(BUILD)/signoff-$$layout/signoff.log $(BUILD)/signoff-$$layout/checks.log; \
-		[ "$$(cat $(BUILD)/signoff-$$layout/signoff.status)" = 0 ] || status=1; \
-		[ "$$(cat $(BUILD)/signoff-$$layout/checks.status)" = 0 ] || status=1; \
+# Build releases 1.7, 1.8 and 1.9 to GDS, and the placed layouts of
+# releases 1.0, 1.5 and 1.6 that their frozen chip views start from, then
+# judge each new release by the whole sign-off and its own checks. A
+# release's sign-off starts once its layout is built, and at most two run
+# at once, since each can take 20 GB. Only one make runs at a time: each
+# make that reaches the patched sources rewrites their shared stamps, and
+# two at once break each other. Every check runs even where an earlier one
+# fails, and the target fails at the end if any did.
+SIGNOFF_LOGS := $(BUILD)/signoff-logs
+SIGNOFF_CONFIGS := ire_order ire_1g_order ire_lanes4_order
+SIGNOFF_MAKE = $(MAKE) -j1
+
+signoff:
+	@status=0; mkdir -p $(SIGNOFF_LOGS); \
+	judge() { echo "signoff: running signoff/$$1.toml into $(SIGNOFF_LOGS)/$$1.log"; \
+		signoff run signoff/$$1.toml > $(SIGNOFF_LOGS)/$$1.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$1.status; }; \
+	$(SIGNOFF_MAKE) place lp-place lanes4-place order-final || exit 1; \
+	judge ire_order & first=$$!; \
+	$(SIGNOFF_MAKE) order-1g-final || { wait; exit 1; }; \
+	judge ire_1g_order & second=$$!; \
+	$(SIGNOFF_MAKE) order-l4-final || { wait; exit 1; }; \
+	wait $$first; \
+	judge ire_lanes4_order & third=$$!; \
+	$(SIGNOFF_MAKE) -k order-checks || status=1; \
+	wait $$second; \
+	$(SIGNOFF_MAKE) -k order-1g-checks || status=1; \
+	wait $$third; \
+	$(SIGNOFF_MAKE) -k order-l4-checks || status=1; \
+	for name in $(SIGNOFF_CONFIGS); do \
+		cat $(SIGNOFF_LOGS)/$$name.log; \
+		[ "$$(cat $(SIGNOFF_LOGS)/$$name.status)" = 0 ] || status=1; \
 	done; \
 	exit $$status
 
@@ -120,15 +125,16 @@ g1-spares-picture: scripts/eco_picture.py
 	$(PYTHON_EXE) scripts/eco_picture.py --prefix spare_ --def $(G1_PNR)/final.def \
 		--lefs $(G1_PNR)/final_lefs.txt --width 800 -o doc/layout_spares.png
 
-# Hand off release 1.1, release 1.3, the 1 GHz grade with spare cells,
-# release 1.4, its second engineering change, and release 1.5, its
-# low-power layout, and release 1.6, the 4-lane derivative, beside release
-# 1.0. Release 1.2 is built from its own commit.
-.PHONY: handoff-1.1 handoff-1.3 handoff-1.4 handoff-1.5 handoff-1.6
+# Hand off releases 1.7, 1.8 and 1.9. Releases 1.0 to 1.6 keep their own
+# targets, and release 1.2 is built from its own commit.
+.PHONY: handoff-1.0 handoff-1.1 handoff-1.3 handoff-1.4 handoff-1.5 handoff-1.6 handoff-1.7 handoff-1.8 handoff-1.9
 
 ifeq ($(HANDOFF_LAYOUT),)
-handoff: handoff-1.1 handoff-1.3 handoff-1.4 handoff-1.5 handoff-1.6
+handoff: handoff-1.7 handoff-1.8 handoff-1.9
 endif
+
+handoff-1.0: final
+	$(MAKE) handoff-views
 
 handoff-1.1: eco1
 	$(MAKE) handoff HANDOFF_LAYOUT=eco1
@@ -144,6 +150,17 @@ handoff-1.5: lp-final
 
 handoff-1.6: lanes4-final
 	$(MAKE) handoff HANDOFF_LAYOUT=lanes4 HANDOFF_RELEASE=1.6
+
+handoff-1.7: order-final
+	$(MAKE) handoff HANDOFF_LAYOUT=order HANDOFF_RELEASE=1.7
+
+# Release 1.8 takes release 1.5's settings, constraints and spare table
+handoff-1.8: order-1g-final
+	$(MAKE) handoff HANDOFF_LAYOUT=order_1g HANDOFF_RELEASE=1.8 HANDOFF_SETTINGS=$(LP_SETTINGS) \
+		HANDOFF_SDC_func=$(LP_SDC) HANDOFF_SPARES=spare_cells.txt
+
+handoff-1.9: order-l4-final
+	$(MAKE) handoff HANDOFF_LAYOUT=order_l4 HANDOFF_RELEASE=1.9 HANDOFF_SETTINGS=$(L4_SETTINGS)
 
 # Run the patched testbench on the patched RTL
 eco1-bench: eco-sources

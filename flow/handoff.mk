@@ -64,9 +64,11 @@ HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,ire.gds ire.lef ire.v ire_ss.spef i
 
 .PHONY: handoff handoff-views handoff-lef handoff-sdc check-handoff-sdc check-liberty check-lef check-scan-table
 
-# Finish this layout's views before any other release that the Makefile
-# adds to handoff, so that a later release's failure leaves them complete
+# Hand off the layout that HANDOFF_LAYOUT names. Release 1.0's views, the
+# default, are made by handoff-views alone.
+ifneq ($(HANDOFF_LAYOUT),)
 handoff: handoff-views
+endif
 
 # Collect the views, check them, and list them with their checksums. Each
 # check first removes the manifest, so that it stands only beside views that
