@@ -46,6 +46,17 @@ set exact_height [expr {sqrt($core_area / $aspect_ratio)}]
 set exact_width [expr {$aspect_ratio * $exact_height}]
 set core_height [snap $exact_height $y_step]
 set core_width [snap [expr {$aspect_ratio * $core_height}] $x_step]
+
+# Keep a released outline where the settings give one, so that a new
+# netlist drops into the released block's place
+if {[info exists core_size]} {
+    puts [format "floorplan: the netlist gives a core of %.3f x %.3f um" $core_width $core_height]
+    lassign $core_size core_width core_height
+    if {abs($core_width - [snap $core_width $x_step]) > 1e-6 || abs($core_height - [snap $core_height $y_step]) > 1e-6} {
+        error "floorplan: core_size $core_size is off the $x_step x $y_step um grid"
+    }
+    puts [format "floorplan: outline held at %.3f x %.3f um" $core_width $core_height]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set derivation [open $pnr_dir/reports/outline.txt w]

@@ -5,9 +5,10 @@
 L4_SDC := constraints/ire_func.sdc
 L4_PNR := $(L4_DIR)/pnr
 L4_SETTINGS := flow/settings_lanes4.tcl
+L4_SETTINGS_BASE := flow/settings.tcl
 L4_SIGNOFF := ire_lanes4
 L4_LAYOUT = $(MAKE) PNR_DIR=$(L4_PNR) PNR_NETLIST=$(L4_DIR)/synth/ire.v PNR_SETTINGS=$(L4_SETTINGS) \
-	PNR_SETTINGS_BASE=flow/settings.tcl PNR_SDC=$(L4_SDC) PNR_SCHEDULE=flow/skew_schedule_lanes4.txt
+	PNR_SETTINGS_BASE="$(L4_SETTINGS_BASE)" PNR_SDC=$(L4_SDC) PNR_SCHEDULE=flow/skew_schedule_lanes4.txt
 
 .PHONY: lanes4-picture lanes4-synth lanes4-place lanes4-check-place lanes4-early lanes4-cts lanes4-route lanes4-final
 

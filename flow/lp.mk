@@ -6,9 +6,10 @@
 LP_SDC := $(G1_SDC)
 LP_PNR := $(LP_DIR)/pnr
 LP_SETTINGS := flow/settings_lp.tcl
+LP_SETTINGS_BASE := flow/settings.tcl flow/settings_1g.tcl
 LP_SIGNOFF := ire_1g_lp
 LP_LAYOUT = $(MAKE) PNR_DIR=$(LP_PNR) PNR_NETLIST=$(LP_DIR)/synth/ire.v PNR_SETTINGS=$(LP_SETTINGS) \
-	PNR_SETTINGS_BASE="flow/settings.tcl flow/settings_1g.tcl" PNR_SDC=$(LP_SDC) PNR_SCHEDULE=flow/skew_schedule_1g.txt
+	PNR_SETTINGS_BASE="$(LP_SETTINGS_BASE)" PNR_SDC=$(LP_SDC) PNR_SCHEDULE=flow/skew_schedule_1g.txt
 
 .PHONY: lp-synth lp-place lp-check-place lp-early lp-cts lp-route lp-final
 

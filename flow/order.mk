@@ -49,7 +49,8 @@ order-schedule: order-final
 
 # Release 1.8: release 1.5's targets on its own sources and folder
 ORDER_1G = $(MAKE) LP_DIR=$(ORDER_1G_DIR) LP_SRC=$(ORDER_1G_SRC) \
-	LP_SRC_PATCHES="$(LP_SRC_PATCHES) $(ORDER_LP_PATCHES)" LP_PROOF_DIR=$(ORDER_1G_DIR)/proof LP_SIGNOFF=ire_1g_order
+	LP_SRC_PATCHES="$(LP_SRC_PATCHES) $(ORDER_LP_PATCHES)" LP_PROOF_DIR=$(ORDER_1G_DIR)/proof LP_SIGNOFF=ire_1g_order \
+	LP_SETTINGS=flow/settings_order_1g.tcl LP_SETTINGS_BASE="flow/settings.tcl flow/settings_1g.tcl flow/settings_lp.tcl"
 
 ORDER_1G_TARGETS := synth place check-place early cts route final checks schedule bench gate-rule equiv \
 	check-spares check-gates gate-proof check-clock-cells
@@ -60,7 +61,8 @@ $(addprefix order-1g-,$(ORDER_1G_TARGETS)): order-1g-%:
 	$(ORDER_1G) lp-$*
 
 # Release 1.9: release 1.6's targets on its own sources and folder
-ORDER_L4 = $(MAKE) L4_DIR=$(ORDER_L4_DIR) L4_SRC=$(ORDER_L4_SRC) L4_SIGNOFF=ire_lanes4_order
+ORDER_L4 = $(MAKE) L4_DIR=$(ORDER_L4_DIR) L4_SRC=$(ORDER_L4_SRC) L4_SIGNOFF=ire_lanes4_order \
+	L4_SETTINGS=flow/settings_order_l4.tcl L4_SETTINGS_BASE="flow/settings.tcl flow/settings_lanes4.tcl"
 
 ORDER_L4_TARGETS := synth place check-place early cts route final checks schedule equiv equiv-place \
 	check-gates check-floorplan picture
