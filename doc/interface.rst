@@ -350,7 +350,7 @@ Offset  Name          Type Reset Bits
 0x150   FREED         RO   0     31:0 expired slots freed
 0x154   DROP_CAUSE    RO   0     2:0 class of the drop that set INT_STATUS bit 1,
                                  3 a later enabled drop found that bit set
-                                 (release 1.4, 1 GHz grade only)
+                                 (release 1.4 and the releases built on it)
 ======= ============= ==== ===== =================================================
 
 ``DROP_IRQ_MASK`` was added in release 1.1. A drop of a class whose bit is 0
@@ -361,21 +361,20 @@ write changes only the byte lanes that it strobes. Clearing a mask bit leaves
 a status bit that is already set as it is. ``rst_core_n`` returns the register
 to 0x7F, and ``hresetn`` alone leaves it unchanged.
 
-``DROP_CAUSE`` was added in release 1.4, which is made on the 1 GHz grade
-alone. Bits 2:0 hold the class of the dropped beat that set ``INT_STATUS`` bit
+``DROP_CAUSE`` was added in release 1.4 and is in releases 1.5, 1.6, 1.8
+and 1.9, which are built on it. Bits 2:0 hold the class of the dropped beat that set ``INT_STATUS`` bit
 1, numbered as the ``DROP_*`` counters are from 0 (GROUP) to 6 (MISMATCH), and
 keep it while that bit stays set. Bit 3 is set when a further drop of a class
 enabled in ``DROP_IRQ_MASK`` arrives while ``INT_STATUS`` bit 1 is already set,
 which tells you that a later cause was not recorded. A drop of a masked class
-changes neither field. Writing 1 to ``INT_STATUS`` bit 1 clears the register,
-except that an enabled drop in the same ``clk_core`` cycle as the clear wins,
-as it does for ``INT_STATUS`` itself. Bit 1 then stays set and the register
-holds the new drop's class with bit 3 clear. Read bits 2:0 only while
+changes neither field. Writing 1 to ``INT_STATUS`` bit 1 clears the register
+with that bit, and a drop that the clear takes sets neither (see `Where
+requests meet`_). Read bits 2:0 only while
 ``INT_STATUS`` bit 1 is set, since a recorded GROUP drop (class 0) reads 0,
 as the register does with no drop recorded. Bits 31:4 read 0, and writes to
 the register are ignored. ``rst_core_n`` clears it, and ``hresetn`` alone leaves
-it unchanged. In releases 1.0 to 1.3, and in every 900 MHz release, offset
-0x154 is unmapped and reads 0.
+it unchanged. In releases 1.0 to 1.3 and 1.7, offset 0x154 is unmapped and
+reads 0.
 
 ``irq`` is high while ``STATUS.core_reset`` and ``IRQ_ENABLE[0]`` are both set, or
 while ``STATUS.core_irq`` and ``IRQ_ENABLE[1]`` are both set. The engine's
@@ -392,7 +391,9 @@ entry, write the 28-bit value to ``GROUP_DATA`` and then write
 ``GROUP_CMD`` with bit 8 clear and then read ``GROUP_READ``. A write to
 ``GROUP_CMD`` of any size issues one command with the written byte lanes
 merged into the register. Its response returns once the table access is done,
-so a following read of ``GROUP_READ`` always sees the entry.
+so a following read of ``GROUP_READ`` always sees the entry. A write command
+holds the table for two ``clk_core`` cycles and a read command for one, within
+the response times above. No response waits for the ingress or the egress.
 
 Resets
 ------
@@ -474,12 +475,19 @@ Two beats to one slot back to back   The second waits one cycle at the ingress. 
                                      result is the arrival-order sum.
 Beats to one slot two or more apart  No wait. Each beat sees the previous beat's
                                      result.
-Group command and ingress beats      The command takes the table for one cycle and the
-                                     ingress issues nothing in it. A beat accepted
-                                     after the command's response sees the new entry,
-                                     and a beat accepted before the command was
-                                     written sees the old one. Between those the order
-                                     is free.
+Group command and ingress beats      A read command takes the table for one cycle. A
+                                     write command reads the old entry in one cycle and
+                                     writes the new one in the next. The ingress issues
+                                     nothing in these cycles. A beat that the ingress
+                                     accepted before the edge at which the entry is
+                                     written sees the old entry, however long it then
+                                     waits for the egress, since a beat still held
+                                     keeps a copy of it. A beat accepted at that edge
+                                     or later sees the new entry. At the ports, a beat
+                                     accepted before the command was written sees the
+                                     old entry, and one accepted after the command's
+                                     response sees the new one. Between those the
+                                     order is free.
 Scanner and ingress on a slot bank   The ingress has priority, except for the cycle
                                      after 1024 refusals. An expiry is applied in the
                                      pipeline like a beat, so each beat to that slot
@@ -489,27 +497,32 @@ Sweep and every other request        The sweep owns both tables. No beat is acce
                                      no expiry is issued and every engine register
                                      access ends with ERROR until it is done.
 Register write and counter update    A counter counts on. A write to INT_STATUS clears
-                                     the bits written with 1 except one set in the
-                                     same cycle, which stays set.
+                                     the bits written with 1. An expiry in the same
+                                     cycle stays set in bit 0. Drops follow the last
+                                     row.
 DROP_IRQ_MASK write and a drop       The drop counts in its counter in every case. A
-                                     drop that the engine records at the same
-                                     ``clk_core`` edge as the write, or earlier, is
-                                     judged by the old mask, and a later one by the
-                                     new mask. At the ports, a dropped beat that the
-                                     ingress accepted before the write's address
-                                     phase meets the old mask, and one accepted after
-                                     the write's OKAY response meets the new mask.
-                                     Between those, which of the two it meets is free,
-                                     but once a drop has met the new mask every later
-                                     one does.
-INT_STATUS clear and a drop          A drop that the engine records at the same
-                                     ``clk_core`` edge as the clear keeps INT_STATUS bit
-                                     1 set, and DROP_CAUSE holds its class with bit 3
-                                     clear, as for a drop just after the clear.
-                                     At the ports, a dropped beat that the ingress
-                                     accepted before the write's address phase is
-                                     cleared with the status, and one accepted after the
-                                     write's OKAY response sets the status again and is
-                                     recorded as the first cause. Between those, which
-                                     of the two happens is free.
+                                     beat is judged by the mask that stood when the
+                                     ingress accepted it. A beat accepted at the
+                                     write's ``clk_core`` edge or earlier meets the
+                                     old mask, however long it then waits, and a later
+                                     one meets the new mask. At the ports, a dropped
+                                     beat that the ingress accepted before the write's
+                                     address phase meets the old mask, and one
+                                     accepted after the write's OKAY response meets
+                                     the new mask. Between those, which of the two it
+                                     meets is free, but once a drop has met the new
+                                     mask every later one does.
+INT_STATUS clear and a drop          The clear takes the drop of every beat that the
+                                     ingress accepted before the clear's ``clk_core``
+                                     edge, wherever that beat is in the pipeline,
+                                     including one recorded at that edge. Such a drop
+                                     leaves INT_STATUS bit 1 and DROP_CAUSE clear. A
+                                     drop of a beat accepted at that edge or later sets
+                                     the status again and is recorded as the first
+                                     cause. At the ports, a dropped beat that the
+                                     ingress accepted before the write's address phase
+                                     is cleared with the status, and one accepted after
+                                     the write's OKAY response sets the status again
+                                     and is recorded as the first cause. Between those,
+                                     which of the two happens is free.
 ==================================== ==================================================
