@@ -143,9 +143,10 @@ the rule.
 A port is used only for the work that the pipeline and the sweep give it.
 The group table's port in particular is used by the sweep, by one access for
 each ``GROUP_CMD`` write that the engine serves and by one read for each up
-beat that A issues, and in no other cycle. The testbench of release 1.5
-checks both rules in every run and stops at the first cycle that breaks
-one, naming the macro's pin.
+beat that A issues, and in no other cycle. From release 1.8 on, a write
+command also reads the old entry before its write, so it uses the port twice.
+The testbench of release 1.5 checks both rules in every run and stops at the
+first cycle that breaks one, naming the macro's pin.
 
 Core pipeline
 -------------
@@ -153,7 +154,8 @@ Core pipeline
 ========= ===== ===============================================================
 Stage     Cycle Work
 ========= ===== ===============================================================
-(port)    0     The beat is taken into the skid buffer.
+(port)    0     The beat is taken into the skid buffer with the current
+                ``DROP_IRQ_MASK``.
 A         1     Header decode, issue checks and hazard compare. Slot and group
                 read addresses go to the macros.
 R         2     Slot and group read data (218 ps) through the forwarding
@@ -201,8 +203,19 @@ order S0, S1, S0, S1 runs at full rate).
 Shared resources
 ~~~~~~~~~~~~~~~~
 
-A group-table command from the register port takes the single-port macro for
-one cycle, and A issues nothing in it. The timeout scanner keeps one pointer
+A group-table read command from the register port takes the single-port
+macro for one cycle, and a write command for two, and A issues nothing in
+them. A write command reads the old entry in its first cycle, and each
+contribution to that group still held in the skid buffer keeps a copy, which
+R takes in place of the macro's data when the beat issues.
+
+A beat can wait in the skid buffer for as long as the egress partner holds
+its credits, so it carries what the register rules give it at acceptance:
+its ``DROP_IRQ_MASK`` value, a mark that a later ``INT_STATUS`` clear of bit
+1 sets on every beat not yet recorded, and the copy of its group's old entry.
+These travel with the beat to the drop record after U. From releases 1.7,
+1.8 and 1.9 on, the ordering rules of the interface therefore hold for every
+beat, however long it waits. The timeout scanner keeps one pointer
 for each bank and reads the slot table through the read ports of the banks
 that A is not using. A bank that has been refused to the scanner for 1024
 cycles in a row takes the next cycle, and A issues nothing in it. When the
