@@ -3,8 +3,7 @@
 BUILD ?= build
 export BUILD
 
-.PHONY: all test bench bench-lanes4 model unit signoff signoff-bench signoff-eco1-bench signoff-1g-bench signoff-lp-bench \
-	signoff-lanes4-bench bench-checks equiv-place early clean
+.PHONY: all test bench bench-lanes4 model unit signoff bench-checks equiv-place early clean
 
 all: place
 

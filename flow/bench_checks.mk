@@ -1,55 +1,54 @@
 # Sign-off bench checks of every level
 
-# Judge the lock, the design description and the testbench
-SIGNOFF_BENCH_CHECKS ?= lock,design,bench,mutants
-SIGNOFF_BENCH = signoff run signoff/ire.toml --only $(SIGNOFF_BENCH_CHECKS) --out $(BUILD)/signoff-bench
-signoff-bench:
-	$(SIGNOFF_BENCH)
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
+BENCH_DIR := $(BUILD)/bench-checks
 
-# Judge the lock, the design description and the testbench of the patched
-# copy that the first engineering change builds on
-SIGNOFF_ECO1_BENCH = signoff run signoff/ire_eco1.toml --only lock,design,bench --out $(BUILD)/signoff-eco1-bench
-signoff-eco1-bench: eco-sources
-	$(SIGNOFF_ECO1_BENCH)
+# Levels, each as configuration:target that makes its sources, with the
+# checks after a second colon where they differ. The 1 GHz grade has no
+# bench of its own: its runs are those of ECO 1's copy.
+BENCH_LEVELS := ire:
+BENCH_LEVELS += ire_eco1:eco-sources
+BENCH_LEVELS += ire_1g:eco-sources:lock,design
+BENCH_LEVELS += ire_1g_eco2:eco2-sources
+BENCH_LEVELS += ire_1g_lp:lp-sources
+BENCH_LEVELS += ire_lanes4:lanes4-sources
+BENCH_LEVELS += ire_order:order-sources
+BENCH_LEVELS += ire_1g_order:order-1g-sources
+BENCH_LEVELS += ire_lanes4_order:order-l4-sources
 
-# Judge the lock and the design description of the 1 GHz grade, which is
-# release 1.1's RTL under the grade's limits. Its bench runs are those of
-# ECO 1's copy, which signoff-eco1-bench judges, so CI leaves them to it.
-SIGNOFF_1G_BENCH = signoff run signoff/ire_1g.toml --only lock,design --out $(BUILD)/signoff-1g-bench
-signoff-1g-bench: eco-sources
-	$(SIGNOFF_1G_BENCH)
+level_field = $(word $(2),$(subst :, ,$(1)))
+BENCH_TARGETS := $(foreach level,$(BENCH_LEVELS),bench-check-$(call level_field,$(level),1))
+BENCH_JOBS := $(BENCH_TARGETS) eco2-mutants
 
-# Judge the lock, the design description and the testbench of release 1.5's
-# sources, with the macros' clocks gated
-SIGNOFF_LP_BENCH = signoff run signoff/ire_1g_lp.toml --only lock,design,bench --out $(BUILD)/signoff-lp-bench
-signoff-lp-bench: lp-sources
-	$(SIGNOFF_LP_BENCH)
+.PHONY: bench-checks $(BENCH_TARGETS)
 
-# Judge the lock, the design description and the testbench of the 4-lane
-# derivative's sources
-SIGNOFF_LANES4_BENCH = signoff run signoff/ire_lanes4.toml --only lock,design,bench --out $(BUILD)/signoff-lanes4-bench
-signoff-lanes4-bench: lanes4-sources
-	$(SIGNOFF_LANES4_BENCH)
+# Sources and checks of each level
+$(foreach level,$(BENCH_LEVELS),$(eval bench-check-$(call level_field,$(level),1): $(call level_field,$(level),2)))
+$(foreach level,$(BENCH_LEVELS),$(eval bench-check-$(call level_field,$(level),1): \
+	LEVEL_CHECKS := $(or $(call level_field,$(level),3),$(BENCH_CHECKS))))
 
-# Run the bench checks above, ECO 2's and its mutants side by side, each
-# into a log of its own, since each is bound by building its bench on one
-# core. The patched sources are made first, so that no two runs make them.
-BENCH_JOBS := signoff-bench signoff-eco1-bench signoff-1g-bench signoff-eco2-bench signoff-lp-bench \
-	signoff-lanes4-bench eco2-mutants
-bench-checks: eco-sources eco2-sources lp-sources lanes4-sources scripts/eco2_mutants.py
-	@mkdir -p $(BUILD)/bench-checks
-	@echo "bench-checks: running $(BENCH_JOBS) side by side"
-	@{ $(SIGNOFF_BENCH) > $(BUILD)/bench-checks/signoff-bench.log 2>&1; echo $$? > $(BUILD)/bench-checks/signoff-bench.status; } & \
-	{ $(SIGNOFF_ECO1_BENCH) > $(BUILD)/bench-checks/signoff-eco1-bench.log 2>&1; echo $$? > $(BUILD)/bench-checks/signoff-eco1-bench.status; } & \
-	{ $(SIGNOFF_1G_BENCH) > $(BUILD)/bench-checks/signoff-1g-bench.log 2>&1; echo $$? > $(BUILD)/bench-checks/signoff-1g-bench.status; } & \
-	{ $(SIGNOFF_ECO2_BENCH) > $(BUILD)/bench-checks/signoff-eco2-bench.log 2>&1; echo $$? > $(BUILD)/bench-checks/signoff-eco2-bench.status; } & \
-	{ $(SIGNOFF_LP_BENCH) > $(BUILD)/bench-checks/signoff-lp-bench.log 2>&1; echo $$? > $(BUILD)/bench-checks/signoff-lp-bench.status; } & \
-	{ $(SIGNOFF_LANES4_BENCH) > $(BUILD)/bench-checks/signoff-lanes4-bench.log 2>&1; echo $$? > $(BUILD)/bench-checks/signoff-lanes4-bench.status; } & \
-	{ $(ECO2_MUTANTS) > $(BUILD)/bench-checks/eco2-mutants.log 2>&1; echo $$? > $(BUILD)/bench-checks/eco2-mutants.status; } & \
-	wait; status=0; \
-	for job in $(BENCH_JOBS); do \
-		cat $(BUILD)/bench-checks/$$job.log; \
-		if [ "$$(cat $(BUILD)/bench-checks/$$job.status 2>/dev/null)" != 0 ]; then \
-			echo "bench-checks: $$job FAILED"; status=1; fi; \
-	done; \
-	[ $$status = 0 ] && echo "bench-checks: every job passed"; exit $$status
+# Judge one level into its own folder
+$(BENCH_TARGETS): bench-check-%:
+	@mkdir -p $(BENCH_DIR)
+	@start=$$(date +%s); \
+	signoff run signoff/$*.toml -j $(BENCH_CORES) --only $(LEVEL_CHECKS) --out $(BENCH_DIR)/$* \
+		> $(BENCH_DIR)/$*.log 2>&1; status=$$?; \
+	cat $(BENCH_DIR)/$*.log; \
+	[ $$status = 0 ] && verdict=passed || verdict=FAILED; \
+	echo "bench-checks: $* $$verdict in $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+# Run every level and ECO 2's own mutants side by side. Each job's output
+# is held until it ends, and every job runs even where another fails. A
+# level gets 2 cores, so that all of them together with the 4 threads of
+# ECO 2's mutants fill a 15-core machine without crowding it.
+BENCH_PARALLEL ?= $(words $(BENCH_JOBS))
+BENCH_CORES ?= 2
+bench-checks:
+	@echo "bench-checks: running $(BENCH_JOBS), $(BENCH_PARALLEL) at once, $(BENCH_CORES) cores a level"
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(BENCH_PARALLEL) -O $(BENCH_JOBS); status=$$?; \
+	elapsed=$$(( $$(date +%s) - start )); \
+	if [ $$status = 0 ]; then echo "bench-checks: every job passed in $$elapsed s"; \
+	else echo "bench-checks: FAILED after $$elapsed s"; fi; \
+	exit $$status
