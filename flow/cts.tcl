@@ -497,6 +497,25 @@ if {[tune_members]} {
             [size_macro_buffers $group -global_routing]]
     }
 
+    # Where the settings ask, tune the trunks again on that route, and the
+    # macro buffers on one more new route. The first tuning on an
+    # incremental route can leave a trunk on a tap whose routed latency is
+    # far from the plan, which the macro buffers alone cannot make up.
+    if {[info exists ::cts_retune_trunks] && $::cts_retune_trunks} {
+        foreach entry $schedule {
+            set group [lindex $entry 0]
+            puts [format "cts: %s trunks tuned again on the new route, %.1f ps off by the tuning's measure" \
+                $group [tune_trunks $group -global_routing]]
+        }
+        global_route
+        foreach entry $schedule {
+            set group [lindex $entry 0]
+            puts [format "cts: %s macro buffers on a second new route, %.1f ps off by the tuning's measure" \
+                $group [size_macro_buffers $group -global_routing]]
+        }
+        global_route
+    }
+
     # Stop where a macro lies over 15 ps from its plan on the trial route,
     # since the routed layout would then fail its schedule
     estimate_parasitics -global_routing

@@ -7,3 +7,9 @@
 source flow/settings_lp.tcl
 
 set core_size {162.864 125.280}
+
+# Tune the macro trunks again on a new trial route. On the first tuning the
+# westmost accumulator column's trunk was left on the register tree's delay
+# net at its smallest size, 16 ps early on the trial route, and the macro
+# buffers alone could not close it.
+set cts_retune_trunks 1
