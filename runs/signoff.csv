@@ -89,3 +89,18 @@ ire_lanes4,setup_slack_ns,0.022969
 ire_lanes4,synth_cells,24539
 ire_lanes4,timed_endpoints,32134
 ire_lanes4,wire_length_um,291983
+ire_lanes4_order,bench_ingress_gbps,115.23
+ire_lanes4_order,bench_partial_latency_cycles,11
+ire_lanes4_order,cell_area_um2,5012.09
+ire_lanes4_order,core_area_um2,18373.1
+ire_lanes4_order,die_area_um2,19573.1
+ire_lanes4_order,excepted_endpoints,588
+ire_lanes4_order,exceptions,22
+ire_lanes4_order,hold_slack_ns,0.009237
+ire_lanes4_order,max_delays_ns,16.063
+ire_lanes4_order,period_ns,1.111
+ire_lanes4_order,power_mw,91.0987
+ire_lanes4_order,setup_slack_ns,0.023573
+ire_lanes4_order,synth_cells,24977
+ire_lanes4_order,timed_endpoints,32634
+ire_lanes4_order,wire_length_um,290888
