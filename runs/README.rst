@@ -627,3 +627,15 @@ The record of each run is in the file named in the first column.
      - 0
      - 0
      - 30,926 cells
+   * - `ci-checks <ci-checks.rst>`_
+     - 2363eee
+     - ``make bench-checks`` with coverage and mutants on the sources of
+       releases 1.0, 1.1 and 1.4 to 1.9 (run ci-checks-1), every check
+       passing, ingress 230.42 Gb/s at 8 lanes and 115.23 at 4 with the
+       new bench, 1,929 s on the shared machine
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
