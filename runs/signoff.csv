@@ -104,3 +104,18 @@ ire_lanes4_order,setup_slack_ns,0.023573
 ire_lanes4_order,synth_cells,24977
 ire_lanes4_order,timed_endpoints,32634
 ire_lanes4_order,wire_length_um,290888
+ire_order,bench_ingress_gbps,230.42
+ire_order,bench_partial_latency_cycles,9
+ire_order,cell_area_um2,6172.38
+ire_order,core_area_um2,20403.6
+ire_order,die_area_um2,21667
+ire_order,excepted_endpoints,572
+ire_order,exceptions,22
+ire_order,hold_slack_ns,0.00866
+ire_order,max_delays_ns,16.063
+ire_order,period_ns,1.111
+ire_order,power_mw,185.97
+ire_order,setup_slack_ns,0.045109
+ire_order,synth_cells,33076
+ire_order,timed_endpoints,35472
+ire_order,wire_length_um,345859
