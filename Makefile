@@ -29,9 +29,9 @@ include flow/pictures.mk
 include flow/gds_compare.mk
 
 # Run the checks that CI runs
-test: unit bench-checks bench-lanes4 check-place equiv-place early \
-		check-floorplan g1-equiv-place g1-early g1-check-spares-place lp-early lp-gate-rule \
-		lanes4-early lanes4-check-floorplan lanes4-equiv-place gds-compare-cases
+test: unit bench-checks bench-lanes4 order-check-place order-early order-check-floorplan order-equiv-place \
+		order-1g-early order-1g-gate-rule order-1g-check-spares-place \
+		order-l4-early order-l4-check-floorplan order-l4-equiv-place gds-compare-cases
 	@echo "test: every check passed"
 
 include flow/bench_checks.mk

@@ -60,6 +60,13 @@ ORDER_1G_TARGETS := synth place check-place early cts route final checks schedul
 $(addprefix order-1g-,$(ORDER_1G_TARGETS)): order-1g-%:
 	$(ORDER_1G) lp-$*
 
+# Hold release 1.8's placed spare cells to their plan, with the edited copy
+# that must fail on every verdict
+.PHONY: order-1g-check-spares-place
+
+order-1g-check-spares-place: order-1g-place
+	$(MAKE) g1-check-spares G1_PNR=$(ORDER_1G_DIR)/pnr G1_SPARES_DEF=$(ORDER_1G_DIR)/pnr/3_place.def
+
 # Release 1.9: release 1.6's targets on its own sources and folder
 ORDER_L4 = $(MAKE) L4_DIR=$(ORDER_L4_DIR) L4_SRC=$(ORDER_L4_SRC) L4_SIGNOFF=ire_lanes4_order \
 	L4_SETTINGS=flow/settings_order_l4.tcl L4_SETTINGS_BASE="flow/settings.tcl flow/settings_lanes4.tcl"
