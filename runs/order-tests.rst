@@ -57,8 +57,21 @@ interface's 6 to 8 cycles of data phase.
 The first whole sign-off of release 1.7 (run order-layout-1) found one
 surviving control mutant that the new logic brought: the read-back
 capture's ``!command_write`` stuck at 1, which loads ``GROUP_READ`` after a
-write command too. The ``regs`` run now reads entry 12, writes entry 9 with
-other data and expects ``GROUP_READ`` unchanged. It fails on a copy of
-release 1.7's RTL with that condition tied to 1
-(``ERROR regs: cycle 2443: register 10c is 01234567, expected 00000000``)
-and passes on the sources of all three releases.
+write command too. The write-order cases now end by reading group 61's
+entry, rewriting group 62's and expecting ``GROUP_READ`` unchanged. That
+run fails on a copy of release 1.7's RTL with the condition tied to 1
+(``ERROR drop_mask: cycle 34032: register 10c is 02890003, expected
+02c00001``) and passes on the sources of all three releases, as does
+``regs,then=drop_cause``.
+
+The test first stood in the ``regs`` run, where it lengthened the run
+before ``drop_cause``. Release 1.8's ``regs,then=drop_cause`` then failed
+its counter check (``ERROR drop_cause: cycle 42940: DROP_EXPIRED is
+0000005a, expected 00000059``), and so did the same bench on release 1.5's
+RTL without the write-order change, so the miss follows the run's timing
+and not the change. In a copy of release 1.5's RTL with a print at every
+drop, the design dropped all 90 beats that the ingress accepted for the
+expired slot after the one that opened it, so the reference's count is the
+one short. Its cause in the bench was not found, and it stays open.
+Moved to the end of the write-order cases, the test leaves every later step
+of every run where it was.

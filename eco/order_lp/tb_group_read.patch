@@ -1,24 +1,17 @@
 --- a/tb/ire_tb.sv
 +++ b/tb/ire_tb.sv
-@@ -2269,6 +2269,21 @@
-     bus_write(REG_GROUP_CMD, 32'h00B);
-     bus_expect(REG_GROUP_READ, 32'h0123_4567);
- 
+@@ -3480,6 +3480,14 @@
+     check_counters();
+     clear_int_status();
+     note("eight register writes met a beat held in the ingress");
++
 +    // A write command leaves GROUP_READ as the last read command left it,
 +    // though it reads the old entry before it writes
-+    bus_write(REG_GROUP_CMD, 32'h00C);
-+    bus_expect(REG_GROUP_READ, 32'(u_model.group_table[12]));
-+    bus_write(REG_GROUP_DATA, 32'h0765_4321);
-+    bus_write(REG_GROUP_CMD, 32'h109);
-+    u_model.group_table[9] = 28'h765_4321;
-+    bus_expect(REG_GROUP_READ, 32'(u_model.group_table[12]));
-+    bus_write(REG_GROUP_DATA, 32'h0123_4567);
-+    bus_write(REG_GROUP_CMD, 32'h109);
-+    u_model.group_table[9] = 28'h123_4567;
-+    bus_write(REG_GROUP_DATA, 32'h0);
-+    bus_write(REG_GROUP_CMD, 32'h00B);
-+    bus_expect(REG_GROUP_READ, 32'h0123_4567);
-+
-     // Read-only registers and unmapped addresses ignore writes
-     note("read-only and unmapped addresses");
-     readonly = '{REG_ID, REG_CREDIT, REG_TIME, REG_GROUP_READ, REG_ACCEPTED, REG_SENT_UP,
++    bus_write(REG_GROUP_CMD, 32'(HOLD_FILL_GROUP));
++    bus_expect(REG_GROUP_READ, 32'(u_model.group_table[HOLD_FILL_GROUP]));
++    bus_write(REG_GROUP_DATA, 32'(u_model.group_table[HOLD_OPEN_GROUP]));
++    bus_write(REG_GROUP_CMD, 32'h100 | 32'(HOLD_OPEN_GROUP));
++    bus_expect(REG_GROUP_READ, 32'(u_model.group_table[HOLD_FILL_GROUP]));
+   endtask
+ 
+   task automatic run_drop_mask();
