@@ -59,6 +59,21 @@ ire_1g_lp,setup_slack_ns,0.019414
 ire_1g_lp,synth_cells,33788
 ire_1g_lp,timed_endpoints,35070
 ire_1g_lp,wire_length_um,347921
+ire_1g_order,bench_ingress_gbps,230.42
+ire_1g_order,bench_partial_latency_cycles,9
+ire_1g_order,cell_area_um2,6315.91
+ire_1g_order,core_area_um2,20403.6
+ire_1g_order,die_area_um2,21667
+ire_1g_order,excepted_endpoints,588
+ire_1g_order,exceptions,22
+ire_1g_order,hold_slack_ns,0.009399
+ire_1g_order,max_delays_ns,15.952
+ire_1g_order,period_ns,1
+ire_1g_order,power_mw,117.668
+ire_1g_order,setup_slack_ns,0.018758
+ire_1g_order,synth_cells,34097
+ire_1g_order,timed_endpoints,35570
+ire_1g_order,wire_length_um,356567
 ire_eco1,bench_ingress_gbps,230.45
 ire_eco1,bench_partial_latency_cycles,9
 ire_eco1,cell_area_um2,6148.15
