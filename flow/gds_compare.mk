@@ -1,8 +1,8 @@
 # GDS compared as layout between builds
 
-# Every release's layout folder, by release. GDS_MORE_RELEASES adds others
-# in the same form, such as 1.6:lanes4/pnr.
-GDS_RELEASES := 1.0:pnr 1.1:eco1/pnr 1.3:g1/pnr 1.4:eco2/pnr 1.5:lp/pnr
+# The layout folder of every release that make signoff builds. GDS_MORE_RELEASES
+# adds earlier ones in the same form, such as 1.6:lanes4/pnr.
+GDS_RELEASES := 1.7:order/pnr 1.8:order_1g/pnr 1.9:order_l4/pnr
 GDS_MORE_RELEASES ?=
 
 # Earlier build to compare with, and the build to judge
