@@ -639,3 +639,25 @@ The record of each run is in the file named in the first column.
      - --
      - --
      - --
+   * - `order-tests <order-tests.rst>`_
+     - d1496a0, 2da664f
+     - the write-order cases of the ``drops,then=drop_mask`` run fail
+       without the RTL change (21 checks on release 1.8's sources) and
+       pass with it, and the ``GROUP_READ`` test of the read-back mutant
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - `order-layout-1 <order-layout-1.rst>`_
+     - d1496a0, 4995a6e; sign-off at 2363eee, 1c2d587, e8ea77e
+     - releases 1.7, 1.8 and 1.9 laid out, release 1.8's clock-tree guard
+       at 16.3 ps mended by tuning the trunks again, sign-offs with
+       ``--record`` (1.7 and 1.9 PASS, 1.8's layout checks passing)
+     - +45.1, +18.8, +23.6 (sign-off, func SS)
+     - 0
+     - +8.7, +9.4, +9.2 (sign-off, func FF)
+     - 0
+     - 0
+     - 41,801, 42,947 and 32,553 cells
