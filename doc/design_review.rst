@@ -101,7 +101,7 @@ their ``+test`` argument.
        interval counts from the last issue.
      - Elaboration at 6 that fails; throughput and latency at 8 (1 cycle a
        beat, 8 cycles) in the bench, and all twelve bench runs at 4
-       (``make bench-lanes4``: 115.24 Gb/s, 9 cycles for a beat that issues
+       (``make bench-lanes4``: 115.23 Gb/s, 9 cycles for a beat that issues
        at once, each egress beat at the cycle its issue order gives).
    * - R9
      - Single-beat messages to slots 0, 4, 8 and on keep bank 0's read port

@@ -63,3 +63,7 @@ document of release 1.6.
 
 What was not run: power at 1 GHz, which the derivative has no grade for,
 and the sign-off's proof of mutant 107, which stays undecided.
+
+The ingress rate in this record is that of the bench before it counted the
+N - 1 beats after the first over the span from the first acceptance to the
+last. The locked bench that does gives 115.23 Gb/s on release 1.6's sources (run ci-checks).

@@ -73,3 +73,7 @@ and 36.3 ps at FF (farthest macro 8.9 ps from 35, and with 40 another
 ``clk_core`` at 225.3 to 248.2 ps at SS (skew 23.0 ps). The order by lane
 pairs and the stages beside their ports were kept, and the FF offset stays
 35 ps. The sign-off was not run on this trial.
+
+The ingress rate in this record is that of the bench before it counted the
+N - 1 beats after the first over the span from the first acceptance to the
+last. The locked bench that does gives 115.23 Gb/s on release 1.6's sources (run ci-checks).

@@ -53,3 +53,7 @@ release 1.6's achieved figures:
    handoff: build/handoff-1.6 holds every view, and every check passed
 
 Make rewrote none of its other views.
+
+The ingress rate in this record is that of the bench before it counted the
+N - 1 beats after the first over the span from the first acceptance to the
+last. The locked bench that does gives 115.23 Gb/s on release 1.6's sources (run ci-checks).

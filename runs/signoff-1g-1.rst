@@ -41,3 +41,7 @@ block's hold some picoseconds worse than the block alone.
 
 The run used the same sources as run signoff-10, whose clean rebuild gave
 the same layout.
+
+The ingress rate in this record is that of the bench before it counted the
+N - 1 beats after the first over the span from the first acceptance to the
+last. The locked bench that does gives 230.42 Gb/s on release 1.1's sources, which the grade's bench runs (run ci-checks).

@@ -71,3 +71,10 @@ dd50402 on the same machine, with an empty home folder, and passed in
 7 min 11 s. Its 4-lane bench runs gave the figures of commit 31ce6d3:
 twelve runs pass, 115.24 Gb/s (``workload``), 115.27 Gb/s (``bank0``) and
 a worst latency of 11 cycles (``latency``).
+
+The ingress rates in this record are those of the bench before it counted
+the N - 1 beats after the first over the span from the first acceptance to
+the last. The locked bench that does gives 230.42 Gb/s on release 1.0's
+sources (run ci-checks), and 115.23 Gb/s (``workload``) and 115.24 Gb/s
+(``bank0``) at 4 lanes (``LANES=4 bash tb/run.sh workload bank0`` at commit
+d2d185d).

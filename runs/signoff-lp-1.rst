@@ -55,3 +55,7 @@ Liberty list has no RVT cell. The proof now takes the RVT views too
 extraction; the check now passes over a driver that reaches no pin and
 says so (commit 2e9b25d), worst 88.1 ps at SS. Run signoff-13 repeats all
 of it from a clean clone.
+
+The ingress rate in this record is that of the bench before it counted the
+N - 1 beats after the first over the span from the first acceptance to the
+last. The locked bench that does gives 230.42 Gb/s on release 1.5's sources (run ci-checks).

@@ -52,3 +52,7 @@ against release 1.3's RTL), the spare check on all 816, the macro gates and
 their proof, scan shift over 20 chains, the four-state check, an SLVT share
 of 3.58% (limit 6%), and the floorplan with every clock cell reaching a
 pin. Each check with a bad input failed on it.
+
+The ingress rate in this record is that of the bench before it counted the
+N - 1 beats after the first over the span from the first acceptance to the
+last. The locked bench that does gives 230.42 Gb/s on release 1.5's sources (run ci-checks).
