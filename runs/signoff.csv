@@ -1,5 +1,5 @@
 name,figure,value
-ire,bench_ingress_gbps,230.45
+ire,bench_ingress_gbps,230.42
 ire,bench_partial_latency_cycles,9
 ire,cell_area_um2,6136.36
 ire,core_area_um2,20403.6
@@ -14,7 +14,7 @@ ire,setup_slack_ns,0.065993
 ire,synth_cells,32579
 ire,timed_endpoints,34944
 ire,wire_length_um,346055
-ire_1g,bench_ingress_gbps,230.45
+ire_1g,bench_ingress_gbps,230.42
 ire_1g,bench_partial_latency_cycles,9
 ire_1g,cell_area_um2,6170.36
 ire_1g,core_area_um2,20403.6
@@ -29,7 +29,7 @@ ire_1g,setup_slack_ns,0.061094
 ire_1g,synth_cells,32888
 ire_1g,timed_endpoints,34972
 ire_1g,wire_length_um,350376
-ire_1g_eco2,bench_ingress_gbps,230.45
+ire_1g_eco2,bench_ingress_gbps,230.42
 ire_1g_eco2,bench_partial_latency_cycles,9
 ire_1g_eco2,cell_area_um2,6170.36
 ire_1g_eco2,core_area_um2,20403.6
@@ -44,7 +44,7 @@ ire_1g_eco2,setup_slack_ns,0.061081
 ire_1g_eco2,synth_cells,33228
 ire_1g_eco2,timed_endpoints,34988
 ire_1g_eco2,wire_length_um,350778
-ire_1g_lp,bench_ingress_gbps,230.45
+ire_1g_lp,bench_ingress_gbps,230.42
 ire_1g_lp,bench_partial_latency_cycles,9
 ire_1g_lp,cell_area_um2,6192.59
 ire_1g_lp,core_area_um2,20403.6
@@ -74,7 +74,7 @@ ire_1g_order,setup_slack_ns,0.018758
 ire_1g_order,synth_cells,34097
 ire_1g_order,timed_endpoints,35570
 ire_1g_order,wire_length_um,356567
-ire_eco1,bench_ingress_gbps,230.45
+ire_eco1,bench_ingress_gbps,230.42
 ire_eco1,bench_partial_latency_cycles,9
 ire_eco1,cell_area_um2,6148.15
 ire_eco1,core_area_um2,20403.6
@@ -89,7 +89,7 @@ ire_eco1,setup_slack_ns,0.065993
 ire_eco1,synth_cells,32384
 ire_eco1,timed_endpoints,34972
 ire_eco1,wire_length_um,347683
-ire_lanes4,bench_ingress_gbps,115.24
+ire_lanes4,bench_ingress_gbps,115.23
 ire_lanes4,bench_partial_latency_cycles,11
 ire_lanes4,cell_area_um2,4869.44
 ire_lanes4,core_area_um2,18373.1
