@@ -17,10 +17,16 @@ def report(name, ok, detail):
         failures.append(name)
 
 
-def read_settings(path):
+def settings_text(path):
+    """A settings file's text behind the text of every file it sources, at any depth"""
     text = open(path).read()
     for included in re.findall(r"^source (\S+\.tcl)\s*$", text, re.M):
-        text = open(included).read() + "\n" + text
+        text = settings_text(included) + "\n" + text
+    return text
+
+
+def read_settings(path):
+    text = settings_text(path)
     text = text.replace("$::env(FLOW_HOME)", os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     settings = {}
     for match in re.finditer(r"^set (\w+) (\{.*\}|\S+)\s*$", text, re.M):
