@@ -407,6 +407,55 @@ Ports of release 1.6                       Edge  Clock    Place (um)
 The pins were read from the routed DEF of run lanes4-layout-1. Neighbouring
 payload pins stand 0.173 um apart, the header pins 0.65 um.
 
+Releases 1.7, 1.8 and 1.9 (write order)
+---------------------------------------
+
+Releases 1.7, 1.8 and 1.9 replace releases 1.1, 1.5 and 1.6 with the same
+function, register map, outline, pins, pin order and supply straps on M8
+and M9, which each sign-off's frozen check compares with the release that
+it replaces. Place each in its predecessor's place and take every view
+from ``build/handoff-1.7``, ``build/handoff-1.8`` or ``build/handoff-1.9``.
+
+What changes for the chip:
+
+* Register writes and held beats. A ``GROUP_CMD`` write, a
+  ``DROP_IRQ_MASK`` write or a clear of ``INT_STATUS`` bit 1 now meets
+  every beat by the cycle in which the ingress accepted it, however long
+  the beat waits behind withheld egress credits (interface document, Where
+  requests meet). No register response waits for the ingress or the
+  egress, so a stalled egress partner never stalls the register bus.
+  Software that relied on the old outcome for a held beat sees the
+  interface's.
+* Timing models, SPEF and SDCs are new, written from each release's own
+  layout. Release 1.8's ``clk_core`` registers are reached at 268.9 to
+  292.0 ps at SS, against 237.0 to 251.7 ps in release 1.5, so rebalance the
+  chip's ``clk_core`` tree against its models. Releases 1.7 and 1.9 stay
+  within 12 ps of their predecessors (218.1 to 246.0 ps and 224.3 to
+  245.4 ps at SS).
+* Scan. The chains are stitched anew and hold about 120 flops more (see
+  Scan). Write the test patterns from each release's own netlist.
+* Spares. Release 1.8 keeps release 1.5's 816 spare cells, all free, in
+  their groups and cluster regions, and ``spare_cells.txt`` in its set lists
+  where they stand.
+
+========================================== ================ ================ ================
+Figure                                     Release 1.7      Release 1.8      Release 1.9
+                                           (order-layout-1) (order-layout-1) (order-layout-1)
+========================================== ================ ================ ================
+Die area (um2)                             21,667           21,667           19,573
+Placed standard cells                      41,801           42,947           32,553
+Standard-cell area (um2)                   6,172.4          6,315.9          5,012.1
+Setup slack, func SS (ps)                  +45.1            +18.8            +23.6
+Hold slack, func and shift FF (ps)         +8.7             +9.4             +9.2
+Power on the workload (mW)                 186.0            117.7            91.1
+Leakage at TT, all (mW)                    2.767            2.743            2.725
+Static drop, worst rail                    1.43%            1.26%            1.07%
+Timing models, worst port against block    2.36 ps          1.55 ps          0.74 ps
+========================================== ================ ================ ================
+
+Release 1.8 runs ``clk_core`` at 1 GHz, so its power is not that of the same
+clock as the others.
+
 Views
 -----
 
@@ -788,6 +837,45 @@ Chains                               Domain   Flip-flops ``scan_out`` against
 ==================================== ======== ========== ======================
 0, 2, 4, 6, 9, 11, 13, 15            clk_core 344        true
 1, 3, 5, 7, 8, 10, 12, 14, 16, 17    clk_core 345        inverted
+18                                   clk_pkt  546        true
+19                                   hclk     113        inverted
+==================================== ======== ========== ======================
+
+Release 1.7, counted in the routed layout of release 1.7, whose scan shift
+simulation passed on all 20 chains:
+
+=========================================== ======== ========== ======================
+Chains                                      Domain   Flip-flops ``scan_out`` against
+                                                                ``scan_in``
+=========================================== ======== ========== ======================
+0, 3, 7, 10, 14                             clk_core 391        inverted
+1, 2, 4, 5, 6, 8, 9, 11, 12, 13, 15, 16, 17 clk_core 392        true
+18                                          clk_pkt  546        true
+19                                          hclk     113        inverted
+=========================================== ======== ========== ======================
+
+Release 1.8, counted in the routed layout of release 1.8, whose scan shift
+simulation passed on all 20 chains, with the spare flip-flops on no chain:
+
+========================================================= ======== ========== ======================
+Chains                                                    Domain   Flip-flops ``scan_out`` against
+                                                                              ``scan_in``
+========================================================= ======== ========== ======================
+0                                                         clk_core 391        inverted
+1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17 clk_core 392        true
+18                                                        clk_pkt  546        true
+19                                                        hclk     113        inverted
+========================================================= ======== ========== ======================
+
+Release 1.9, counted in the routed layout of release 1.9, whose scan shift
+simulation passed on all 20 chains:
+
+==================================== ======== ========== ======================
+Chains                               Domain   Flip-flops ``scan_out`` against
+                                                         ``scan_in``
+==================================== ======== ========== ======================
+0, 2, 4, 6, 8, 10, 12, 14, 16        clk_core 351        inverted
+1, 3, 5, 7, 9, 11, 13, 15, 17        clk_core 352        true
 18                                   clk_pkt  546        true
 19                                   hclk     113        inverted
 ==================================== ======== ========== ======================

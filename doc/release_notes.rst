@@ -1,48 +1,67 @@
 Release notes
 =============
 
-Lyndon-IRE is released at 900 MHz as release 1.1, at 1 GHz as release
-1.5, the 1 GHz grade laid out for lower power, which replaces release 1.4,
-and as release 1.6, a 4-lane derivative at 900 MHz in a smaller outline.
+Lyndon-IRE is released at 900 MHz as release 1.7, at 1 GHz as release
+1.8, the 1 GHz grade laid out for lower power, and as release 1.9, a 4-lane
+derivative at 900 MHz in a smaller outline. They replace releases 1.1, 1.5
+and 1.6, whose function they keep, with register writes ordered against the
+beats that wait in the ingress.
 
 The RTL of release 1.0 is frozen at commit 4676b14, and so are its outline, a
 die of 167.184 by 129.600 um (21,667 um2) and a core of 162.864 by 125.280 um
 (20,404 um2), which the limits hold as a goal on the die area. Later changes
-are engineering changes on its routed layout (``doc/eco.rst``). The first,
-ECO 1, adds the register ``DROP_IRQ_MASK`` and makes up release 1.1. The
-second, ECO 2, adds the register ``DROP_CAUSE`` in metal on the 1 GHz
-grade's spare cells and makes up release 1.4. A third patch set,
-``eco/lp/``, gates the macros' clocks for release 1.5, which is laid out
-anew. A fourth, ``eco/lanes4/``, sets ``LANES`` to 4 for release 1.6, laid
-out anew in its own outline.
+are patch sets on its RTL. The first, ECO 1, adds the register
+``DROP_IRQ_MASK`` and was made on release 1.0's routed layout as release
+1.1. The second, ECO 2, adds the register ``DROP_CAUSE`` in metal on the
+1 GHz grade's spare cells and makes up release 1.4 (``doc/eco.rst``). A
+third, ``eco/lp/``, gates the macros' clocks for release 1.5, which is laid
+out anew. A fourth, ``eco/lanes4/``, sets ``LANES`` to 4 for release 1.6,
+laid out anew in its own outline. The last, ``eco/order/`` on release 1.1's
+patches and ``eco/order_lp/`` on release 1.5's, orders register writes
+against held beats for releases 1.7, 1.8 and 1.9, each laid out anew in
+its predecessor's outline.
 
-Release 1.0, ECO 1, the 1 GHz grade with its spare cells, ECO 2 on the grade,
-release 1.5 and release 1.6 are signed off at commit 7ccae1a. One ``make
-signoff`` from a clean checkout, with an empty build folder, rebuilt
-synthesis, the layout of release 1.0 and its views, applied ECO 1 to that
-routed database and wrote its views, built the 1 GHz grade to GDS, applied
-ECO 2 in metal to the grade's routed database, and built release 1.5, the
-grade's low-power layout, and release 1.6, the 4-lane derivative, beside
-them. The whole run of the sign-off command ended with SIGNOFF PASS on all
-six (run signoff-15: 30 checks passed on release 1.0, 31 on ECO 1, 31 on
-the grade, 31 on ECO 2, 31 on release 1.5 and 30 on release 1.6), and the
-project's own checks passed on all six layouts in the same run. The first
-five equal those of run signoff-14 byte for byte in the DEF, netlist,
-extraction at both corners, timing models and abstract, and their GDS
-equal signoff-14's as layout; release 1.6 equals the layout of run
-lanes4-layout-1. Release 1.0 was first signed off by run signoff-8 at
-commit 0ff5391, ECO 1 by run signoff-9 at 522655d, the grade with spare
-cells by run signoff-11 at 5fb8008, ECO 2 by run signoff-12 at 57f14cd and
-release 1.5 by run signoff-14 at 2b4d5dd, whose layouts the later runs
-rebuilt byte for byte. Run signoff-13 at commit 2e9b25d had built release
-1.5's first layout, whose sign-off was open on its first leakage bound (see
-Release 1.5). The grade was first signed off without spare cells by run
-signoff-10 (release 1.2).
+Releases 1.7, 1.8 and 1.9 are built and signed off at commit d2d185d. One
+``make signoff`` from a clean checkout, with an empty build folder, built
+the three to GDS beside the placed layouts of releases 1.0, 1.5 and 1.6
+that their frozen checks compare, and ended with SIGNOFF PASS on each (run
+signoff-16: 31 checks passed on each), their DEF and netlist byte for byte
+as the layouts of run order-layout-1. The own checks of releases 1.7 and
+1.8 passed in that run. Release 1.9's stopped on the floorplan check, which
+could not read settings sourced two files deep, and passed on the same
+build with the check mended (commit fd9a2b1). Their release bars pass on
+that build (runs release-1.7, release-1.8 and release-1.9).
+
+Releases 1.0 to 1.6 are built and signed off at commit 7ccae1a, where one
+``make signoff`` from a clean checkout, with an empty build folder,
+rebuilt synthesis, the layout of release 1.0 and its views, applied ECO 1
+to that routed database, built the 1 GHz grade, applied ECO 2 in metal to
+the grade's routed database, and built releases 1.5 and 1.6 beside them,
+with SIGNOFF PASS on all six (run signoff-15: 30 checks passed on release
+1.0, 31 on ECO 1, 31 on the grade, 31 on ECO 2, 31 on release 1.5 and 30
+on release 1.6) and the project's own checks passing on all six layouts.
+The first five equal those of run signoff-14 byte for byte in the DEF,
+netlist, extraction at both corners, timing models and abstract, and their
+GDS equal signoff-14's as layout. Release 1.0 was first signed off by run
+signoff-8 at commit 0ff5391, ECO 1 by run signoff-9 at 522655d, the grade
+with spare cells by run signoff-11 at 5fb8008, ECO 2 by run signoff-12 at
+57f14cd and release 1.5 by run signoff-14 at 2b4d5dd, whose layouts the
+later runs rebuilt byte for byte. Run signoff-13 at commit 2e9b25d had
+built release 1.5's first layout, whose sign-off was open on its first
+leakage bound (see Release 1.5). The grade was first signed off without
+spare cells by run signoff-10 (release 1.2). Their targets stay in the
+tree, but ``make signoff``, ``make handoff`` and CI now build only releases
+1.7, 1.8 and 1.9.
+
+Every ingress rate in these notes was measured on each release's sources
+with the bench that counts the N - 1 beats after the first over the span
+from the first acceptance to the last (run ci-checks).
 
 The runs are recorded in ``runs/``. Items that fail stand in
-``signoff/pending``. It was empty for the release runs of 1.0, 1.1, 1.3,
-1.4, 1.5 and 1.6, and release 1.2's hand-off set, built from its own commit, fails its
-timing model check (see Release 1.2).
+``signoff/pending``. It was empty for the release runs of 1.0, 1.1 and 1.3
+to 1.6, and held only the project's own row for the time of CI at those of
+1.7, 1.8 and 1.9. Release 1.2's hand-off set, built from its own commit,
+fails its timing model check (see Release 1.2).
 
 Release 1.0
 -----------
@@ -72,7 +91,7 @@ power and drop figures are estimates. All figures come from run signoff-8
      - Source
    * - Ingress throughput, one beat a cycle
      - 230.0 Gb/s or more
-     - 230.45 (workload), 230.31 (one bank kept busy)
+     - 230.42 (workload), 230.25 (one bank kept busy)
      - bench runs ``workload`` and ``bank0``
    * - Last child to the partial's first beat
      - 9 cycles or fewer
@@ -81,7 +100,7 @@ power and drop figures are estimates. All figures come from run signoff-8
    * - Ingress throughput and latency at 4 lanes
      - one beat every second cycle (115.0 Gb/s or more), 9 cycles for a beat
        that issues at once
-     - 115.24 (workload), 115.27 (one bank kept busy), 9 cycles for each
+     - 115.23 (workload), 115.24 (one bank kept busy), 9 cycles for each
        beat that issued at once, 11 for beats queued behind another
      - ``make bench-lanes4``, twelve runs
    * - Expiry spacing in one bank
@@ -406,7 +425,7 @@ pin order, outline and the M8, V8 and M9 wires, where the quadrant's grid
 lands, to release 1.1's final database, so that the grade drops into the
 same place. The equivalence and RTL checks prove the grade's netlist against
 release 1.1's RTL, and the workload runs ``clk_core`` at 1 ns for power and
-drop. The bench checks state the throughput at 900 MHz (230.45 Gb/s, one
+drop. The bench checks state the throughput at 900 MHz (230.42 Gb/s, one
 beat a cycle), and ``make g1-bench`` runs every testbench run with
 ``clk_core`` at 1 ns, where one beat a cycle is 256.03 Gb/s.
 
@@ -957,9 +976,9 @@ and 1.5. Slacks are in ps.
      - Release 1.6
    * - Ingress throughput
      - 115.0 Gb/s or more at 4 lanes, 230.0 at 8
-     - 230.45
-     - 230.45
-     - 115.24
+     - 230.42
+     - 230.42
+     - 115.23
    * - Beat that issues at once, to the partial's first beat
      - 9 cycles
      - 9
@@ -1072,3 +1091,194 @@ Open in release 1.6:
 * The derivative's settings repeat release 1.5's RVT views and the 1 GHz
   grade's clock-tree settings rather than sharing them, so that release
   1.5's layout inputs stay as they were built.
+
+Releases 1.7, 1.8 and 1.9 (write order)
+---------------------------------------
+
+Releases 1.7, 1.8 and 1.9 are releases 1.1, 1.5 and 1.6 with register
+writes ordered against the beats that the ingress holds, each laid out anew
+in its predecessor's outline. They are the current parts: release 1.7 at
+900 MHz, release 1.8 at 1 GHz and release 1.9 as the 4-lane derivative.
+Software sees no new register, and a chip drops each into its
+predecessor's place, since the ports, pins, pin order, outline and the
+supply straps on M8 and M9 are those of the release that it replaces,
+which each sign-off's frozen check compares.
+
+.. image:: layout_1.8.png
+   :width: 400
+   :alt: release 1.8's floorplan as routed, with the macro field, the pass-through strips, pins and cell density
+
+In releases 1.0 to 1.6 a beat waiting in the two-entry ingress buffer,
+which it can do for as long as the egress partner holds its credits, met a
+``GROUP_CMD`` write, a ``DROP_IRQ_MASK`` write or an ``INT_STATUS`` clear as
+it stood when the beat issued, even where the write was answered long after
+the beat was taken. The interface's rules at the ports then failed for that
+beat: it could see the new group entry, the new mask, or have its drop
+survive the clear. Without back-pressure the outcome was right, since a
+beat waits at most a few cycles and the register crossing takes longer.
+The interface document (Where requests meet) now states every rule by the
+beat's acceptance edge, and the three releases hold it however long the
+beat waits:
+
+* A beat keeps the ``DROP_IRQ_MASK`` value that stood when it was accepted.
+* A write that clears ``INT_STATUS`` bit 1 marks every beat accepted before
+  its edge, so that such a beat's drop sets neither that bit nor
+  ``DROP_CAUSE``, wherever the beat then is.
+* A group write command reads the old entry in one cycle and writes the new
+  one in the next. A contribution to that group still held in the ingress
+  keeps the old entry, which it uses when it issues.
+
+No register response waits for the ingress or the egress, so a stalled
+egress partner never stalls the register bus. A write command to
+``GROUP_CMD`` holds the table for one more ``clk_core`` cycle, within the
+interface's response times. The change adds about 120 flip-flops and their
+logic in the ingress, the slot table's U stage and the engine registers.
+The RTL is two patch sets on top of the earlier ones: ``eco/order/`` on
+release 1.1's sources and ``eco/order_lp/`` on release 1.5's, which
+release 1.9 takes before the derivative's own patches. Release 1.8's bench
+patch also counts the extra group-table read in the macro clock rule. The
+bench's ``drops,then=drop_mask`` run holds a beat by withheld credits for
+each of the four cases and fails without the RTL change (run
+order-tests).
+
+Each is laid out with its predecessor's flow, settings, constraints and
+skew schedule. Release 1.7 uses release 1.0's flow and settings, so ECO 1
+and release 1.0's routed database are no longer part of the build.
+Releases 1.8 and 1.9 hold their predecessors' cores with the floorplan's
+``core_size`` setting in their own settings files
+(``flow/settings_order_1g.tcl``, ``flow/settings_order_l4.tcl``), since the
+added logic would otherwise have grown each derived outline by one row
+step. Release 1.8's clock-tree stage also tunes the macro trunks again on a
+new trial route (``cts_retune_trunks``). Its first run left the westmost
+accumulator column 16.3 ps from its plan on the trial route, over the stage's
+15 ps guard (run order-layout-1).
+
+=================================== ==========================================
+Command                             What it does
+=================================== ==========================================
+``make order-final``                Release 1.7 to GDS in ``build/order``
+``make order-1g-final``             Release 1.8 in ``build/order_1g``
+``make order-l4-final``             Release 1.9 in ``build/order_l4``
+``make order-checks``               The project's own checks of release 1.7
+``make order-1g-checks``            The same of release 1.8, as
+                                    ``lp-checks`` of release 1.5
+``make order-l4-checks``            The same of release 1.9, as
+                                    ``lanes4-checks`` of release 1.6
+``make handoff-1.7``                Release 1.7's hand-off set, and
+                                    ``handoff-1.8`` and ``handoff-1.9``
+``make order-floorplan-pictures``   The three releases' floorplan pictures
+=================================== ==========================================
+
+The figures come from run order-layout-1, the sign-off of each layout with
+``--record`` and the release's own checks, beside those of the release
+that each replaces. Slacks are in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - 1.1 / 1.7
+     - 1.5 / 1.8
+     - 1.6 / 1.9
+   * - Placed standard cells
+     - none
+     - 41,848 / 41,801
+     - 42,484 / 42,947
+     - 30,926 / 32,553
+   * - Standard-cell area (um2)
+     - none
+     - 6,148.2 / 6,172.4
+     - 6,192.6 / 6,315.9
+     - 4,869.4 / 5,012.1
+   * - Setup at SS, func
+     - no negative slack
+     - +66.0 / +45.1
+     - +19.4 / +18.8
+     - +23.0 / +23.6
+   * - Hold at SS and FF
+     - no negative slack
+     - +25.8, +9.1 / +23.7, +8.7
+     - +29.1, +9.4 / +25.1, +9.4
+     - +28.2, +9.5 / +32.1, +9.2
+   * - SLVT share
+     - 32% (6% at 1 GHz)
+     - 4.20% / 2.95%
+     - 3.58% / 3.19%
+     - 2.03% / 1.98%
+   * - clk_core skew at SS and FF
+     - 80 ps
+     - 26.8, 30.0 / 27.9, 27.2
+     - 14.7, 11.2 / 23.1, 16.5
+     - 23.0, 15.3 / 21.1, 15.4
+   * - Insertion at SS, clk_core
+     - 350 ps
+     - 234.6 / 246.0
+     - 244.7 / 292.0
+     - 248.2 / 245.4
+   * - Skew schedule, worst error
+     - 15 ps
+     - 7.4 / 6.4 (slot group, SS)
+     - 6.4, 5.7 / 12.8, 12.1 (a macro, SS and FF)
+     - 7.8, 8.9 / 9.6, 4.0 (a macro, SS and FF)
+   * - Clock slew at SS
+     - 100 ps (not at 900 MHz, 8 lanes)
+     - 111.4 / 110.4
+     - 80.9 / 78.4
+     - 70.1 / 73.9
+   * - Hold buffers, share of cell area
+     - under 10%
+     - 6.53% / 5.84%
+     - 3.63% / 3.64%
+     - 2.83% / 4.05%
+   * - Static IR drop, worst rail
+     - under 3%
+     - 1.43% / 1.43%
+     - 1.26% / 1.26%
+     - 1.06% / 1.07%
+   * - Mutants caught, all and control logic
+     - 26 of 30, 14 of 20
+     - 30, 20 / 30, 20
+     - 30, 20 / 30, 20
+     - 30, 19 / 30, 19
+   * - Coverage, lines and branches
+     - 90%
+     - 99.4%, 98.7% / 99.4%, 98.4%
+     - 99.4%, 98.7% / 99.4%, 98.5%
+     - 99.4%, 98.8% / 99.4%, 98.5%
+   * - Power on the workload
+     - 195.6 mW (1.5 and 1.8)
+     - 186.18 / 185.97 mW
+     - 117.08 / 117.67 mW
+     - 90.79 / 91.10 mW
+   * - Leakage at TT
+     - 2.764 mW (1.5 and 1.8)
+     - 2.773 / 2.767 mW
+     - 2.737 / 2.743 mW
+     - 2.725 / 2.725 mW
+
+The die areas, pins and straps are the predecessors'. The rates and
+latencies are those of the predecessors (230.42 Gb/s, 115.23 at 4 lanes,
+9 cycles). The standard cells' share of the leakage, the total less the
+macros' fixed 2.707 mW, is 0.060 mW in release 1.7, 0.036 mW in release 1.8
+and 0.018 mW in release 1.9. Release 1.8's register tree reaches its
+``clk_core`` registers at 268.9 to 292.0 ps at SS, against 237.0 to
+251.7 ps in release 1.5, so rebalance the chip's tree against its models.
+
+Open in releases 1.7, 1.8 and 1.9:
+
+* The ``drop_cause`` continuation of the bench's ``regs`` run counts one
+  EXPIRED drop short in its reference when the ``regs`` run before it is
+  lengthened, on release 1.5's RTL as on release 1.8's, while the design
+  drops every accepted beat for the expired slot (run order-tests). The
+  runs as they stand pass. The cause in the bench was not found.
+* The first arm of the held copy's load in the ingress (the copy taken in
+  the cycle in which the spare entry moves to the head) is never reached,
+  since A issues nothing in the cycle in which a write command takes its
+  copy. The coverage check counts it as one missed branch.
+* Release 1.8's worst macro stands 12.8 ps from its plan at SS, against the
+  schedule's 15 ps, and its ``clk_core`` insertion grew by 40 ps against
+  release 1.5's. The trunks were tuned a second time to reach it.
+* Release 1.9 keeps release 1.6's surviving control mutant (lane 1's
+  ``lane_valid`` held high, no output change), and releases 1.8 and 1.9
+  keep the open items of releases 1.5 and 1.6 above.

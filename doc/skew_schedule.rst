@@ -375,3 +375,39 @@ at bank 2 of accumulator column 3. The ``clk_core`` registers spread from 225.3 
 23.0 ps) and from 137.3 to 152.6 ps at FF (15.3 ps), ``clk_pkt`` reaches
 its 548 registers at 152.2 to 156.2 ps at SS, and hold buffers take 2.83%
 of the standard-cell area.
+
+Releases 1.7, 1.8 and 1.9
+-------------------------
+
+Releases 1.7, 1.8 and 1.9 keep the schedules of the releases that they
+replace: release 1.0's for release 1.7 (``flow/skew_schedule.txt``), the
+grade's for release 1.8 (``flow/skew_schedule_1g.txt``) and the
+derivative's for release 1.9. Release 1.8's clock-tree stage tunes the
+macro trunks a second time on a new trial route, since the first tuning
+left the westmost accumulator column 16.3 ps from its plan there (run
+order-layout-1). ``make order-schedule``, ``order-1g-schedule`` and
+``order-l4-schedule`` on the routed layouts of run order-layout-1
+measured, in ps early:
+
+=========== ======= ======= ======= ======= ======= =======
+Group       1.7 SS  1.7 FF  1.8 SS  1.8 FF  1.9 SS  1.9 FF
+=========== ======= ======= ======= ======= ======= =======
+accumulator 60.5    35.7    56.1    38.2    58.4    36.4
+slot        53.6    35.3    50.0    30.4    51.7    38.4
+group       57.2    38.1    50.8    32.4    55.3    35.3
+=========== ======= ======= ======= ======= ======= =======
+
+The plans are 60 ps early at SS and 35 ps at FF for releases 1.7 and 1.9,
+and 52 ps and 33 ps for release 1.8. In release 1.8 every macro lies within
+12.8 ps of its plan at SS and 12.1 ps at FF, both at bank 2 of accumulator
+column 3, and in release 1.9 within 9.6 ps at SS (slot bank 3) and 4.0 ps
+at FF. Release 1.7's check, as release 1.0's, judges the groups' means,
+the slot group's 6.4 ps at SS the farthest.
+
+======= ================================== ================================== =============
+Release ``clk_core`` at SS, skew           ``clk_core`` at FF, skew           Hold buffers
+======= ================================== ================================== =============
+1.7     218.1 to 246.0 ps, 27.9 ps         125.3 to 152.4 ps, 27.2 ps         5.84%
+1.8     268.9 to 292.0 ps, 23.1 ps         163.9 to 180.3 ps, 16.5 ps         3.64%
+1.9     224.3 to 245.4 ps, 21.1 ps         137.0 to 152.4 ps, 15.4 ps         4.05%
+======= ================================== ================================== =============
