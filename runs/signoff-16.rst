@@ -55,4 +55,10 @@ Release 1.9's settings source release 1.6's, which source release 1.0's,
 and the check read one level of ``source``. Commit fd9a2b1 reads them at
 any depth. After a pull to 8d4bae8, whose other changes are documents,
 records, the pending list and the GDS comparison's list, ``make
-order-l4-checks`` on the same build @L4CHECKS@
+order-l4-checks`` on the same build
+passed every check, the floorplan check among them, exit 0:
+
+::
+
+   check_floorplan: every check passed
+   own-checks: every check passed on build/order_l4/pnr/final.v
