@@ -661,3 +661,27 @@ The record of each run is in the file named in the first column.
      - 0
      - 0
      - 41,801, 42,947 and 32,553 cells
+   * - `signoff-16 <signoff-16.rst>`_
+     - d2d185d
+     - ``make signoff`` from a clean checkout, releases 1.7, 1.8 and 1.9,
+       SIGNOFF PASS for all three, layouts byte for byte as in
+       order-layout-1; release 1.9's own checks passed after the floorplan
+       check's mend (fd9a2b1)
+     - +45.1, +18.8, +23.6 (sign-off, func SS)
+     - 0
+     - +8.7, +9.4, +9.2 (sign-off, func FF)
+     - 0
+     - 0
+     - 41,801, 42,947 and 32,553 cells
+   * - `release-1.7 <release-1.7.rst>`_, `release-1.8 <release-1.8.rst>`_, `release-1.9 <release-1.9.rst>`_
+     - d2d185d, pulled to 8d4bae8 and aef93dd
+     - release bars of releases 1.7, 1.8 and 1.9 on the build of
+       signoff-16, SIGNOFF PASS with 31 checks each, and ``make handoff``
+       of the three, every check passing, models within 2.36, 1.55 and
+       0.74 ps
+     - +45.1, +18.8, +23.6 (sign-off, func SS)
+     - 0
+     - +8.7, +9.4, +9.2 (sign-off, func FF)
+     - 0
+     - 0
+     - --
