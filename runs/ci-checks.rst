@@ -148,3 +148,22 @@ The whole ``make test`` was not timed with the new target, and
 known only as the bound above. The README's and the release notes' rates
 still give the old bench's figures, and the rows of ``runs/signoff.csv``
 still hold 230.45 and 115.24, within the record check's 2%.
+
+The whole CI command
+--------------------
+
+``.ci/run`` on a clean clone with an empty home folder, run twice with the
+machine shared with the releases' sign-off runs:
+
+* At commit 815c2ac,
+  it stopped after 1,770 s at ``order-l4-check-floorplan``, whose check
+  could not read release 1.9's settings (``KeyError: 'platform'``, settings
+  sourced two files deep). Commit fd9a2b1 mends the check.
+* At commit 9e4fedd, beside the three release runs and ``make handoff``, it
+  passed in 2,669 s (``test: every check passed``), its bench checks in
+  2,230 s, every level passing (release 1.0 in 1,142 s, release 1.8, the
+  slowest, in 2,230 s).
+
+CI therefore misses its 20-minute aim on this machine, and
+``signoff/pending`` lists it as the project's own row. Neither run had the
+machine to itself, so the time alone was not measured.
