@@ -143,11 +143,11 @@ others ran to their end::
 Not checked
 -----------
 
-The whole ``make test`` was not timed with the new target, and
 ``bench-checks`` was not timed on an idle machine, so its time there is
-known only as the bound above. The README's and the release notes' rates
-still give the old bench's figures, and the rows of ``runs/signoff.csv``
-still hold 230.45 and 115.24, within the record check's 2%.
+known only as the bound above. The README, the release notes and the run
+records now give the rates above, and ``signoff run --only bench --record``
+on the sources of releases 1.0 to 1.6 renewed their rows of
+``runs/signoff.csv`` (230.42 and 115.23, commit cd5d873).
 
 The whole CI command
 --------------------
