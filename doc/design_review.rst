@@ -34,8 +34,9 @@ their ``+test`` argument.
        counted over R to W admits a ninth beat into eight entries, and it is
        lost at W.
      - serious
-     - A reservation counter rises at issue and falls when U finds the beat
-       sends nothing or E grants one. A issues only below 8.
+     - A reservation counter rises at issue and falls in the cycle after U
+       finds the beat sends nothing, or when E grants one. A issues only
+       below 8.
      - ``credits`` (credits held at zero under back-to-back releases), the
        queue-depth assertion in the RTL, every beat in order once credits
        return.

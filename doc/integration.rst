@@ -209,10 +209,10 @@ Release 1.4 (drop cause, 1 GHz grade)
 Release 1.4 is release 1.3 with engineering change 2, the read-only
 register ``DROP_CAUSE`` (offset 0x154, reset 0), which tells software what
 raised the dropped-beat interrupt without reading the seven ``DROP_*``
-counters. The interface document gives the register. It exists in release
-1.4 alone: every 900 MHz release (1.0, 1.1) and releases 1.2 and 1.3 of the
-1 GHz grade read 0 at 0x154. Software that uses it must know which block it
-runs on, for example from the release of the chip.
+counters. The interface document gives the register. It exists in releases
+1.4 to 1.6, 1.8 and 1.9; releases 1.0 to 1.3 and 1.7 read 0 at 0x154.
+Software that uses it must know which block it runs on, for example from the
+release of the chip.
 
 The change was made in the metal and via layers of release 1.3's routed
 layout, on 29 of its spare cells. Every cell, its place and the fill are

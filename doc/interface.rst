@@ -112,7 +112,8 @@ Code Name       Per 32-bit word of the segment
 4    FP32_MAX   Maximum of two singles
 5    INT32_MIN  Minimum of two signed integers
 6    INT32_MAX  Maximum of two signed integers
-7    --         Reserved. A beat with this code is always dropped (class OP)
+7    --         Reserved. A beat with this code is always dropped, as OP
+                unless an earlier rule of the slot protocol drops it
 ==== ========== ===========================================================
 
 All eight words of a segment are reduced independently with the same
@@ -162,7 +163,10 @@ segment. For a release the payload is the release's own payload, unchanged.
 Egress beats leave in the order in which their last beats were accepted at
 the ingress. The latency from the acceptance of the last expected
 contribution to ``eg_valid`` is 8 cycles with 8 lanes and 9 cycles with 4,
-when credits are available and no earlier beat is waiting for one.
+when credits are available and no earlier beat is waiting for one. Each
+group read command and each read that the scanner forces (see Timeouts)
+delays the beats waiting in the ingress by up to one cycle, and each group
+write command and each expire operation by up to two cycles.
 
 Groups and slots
 ----------------
@@ -297,7 +301,8 @@ Register port
 
 The register port is an AHB-Lite slave of 32-bit data. Transfers of a byte and
 a halfword write only their byte lanes, which ``haddr[1:0]`` and ``hsize``
-select. A transfer with ``hsize`` above 2 ends with an ERROR response.
+select. A transfer with ``hsize`` above 2 ends with an ERROR response and
+has no effect.
 
 Timing of responses:
 
@@ -305,16 +310,19 @@ Timing of responses:
 * Write to an ``hclk`` register: OKAY with no wait state.
 * Read of an ``hclk`` register: one wait state.
 * Access to an engine register: wait states until the register crossing
-  returns, 6 to 8 ``hclk`` cycles of data phase in all.
+  returns, 5 to 7 ``hclk`` cycles of data phase in all at the rated clocks:
+  5 with the crossing idle, 6 right behind another engine access or for a
+  write to ``GROUP_CMD``, and 7 for both.
 * ERROR: two cycles, the first with ``hreadyout`` low.
 
 Register map
 ~~~~~~~~~~~~
 
-Registers at 0x000 to 0x0FF are in the ``hclk`` domain. Registers at 0x100 and
-above are in the engine and are reached through the register crossing.
+Addresses below 0x100, mapped or not, are answered as ``hclk`` registers, and
+addresses from 0x100 up as engine registers, through the register crossing.
 Unmapped addresses read 0 and ignore writes. RO registers ignore writes, and
-W1C bits are cleared by writing 1.
+W1C bits are cleared by writing 1. Bits that the table does not list read 0
+and ignore writes.
 
 ======= ============= ==== ===== =================================================
 Offset  Name          Type Reset Bits
@@ -322,8 +330,11 @@ Offset  Name          Type Reset Bits
 0x000   ID            RO   --    31:0 0x49524501
 0x004   STATUS        --   0     0 ``core_busy`` RO: the engine is in reset or
                                  sweeping. 1 ``core_reset`` W1C: set when the
-                                 engine has been reset. 2 ``core_irq`` RO: the
-                                 engine's interrupt line, synchronized
+                                 ``hclk`` side, out of its own reset, sees
+                                 ``core_busy`` rise; writing 1 clears it at any
+                                 time but the cycle of that rise. 2
+                                 ``core_irq`` RO: the engine's interrupt line,
+                                 synchronized
 0x008   IRQ_ENABLE    RW   0     0 enables ``core_reset``, 1 enables ``core_irq``
 0x100   TIMEOUT       RW   0     13:0 timeout in microseconds, 0 for none
 0x104   GROUP_DATA    RW   0     27:0 staging word for the group table
@@ -344,37 +355,38 @@ Offset  Name          Type Reset Bits
 0x13C   DROP_IRQ_MASK RW   0x7F  6:0 bit *i* lets drop class *i* set
                                  INT_STATUS bit 1 (release 1.1)
 0x140   ACCEPTED      RO   0     31:0 accepted beats
-0x144   SENT_UP       RO   0     31:0 partial sums sent to the parent
-0x148   SENT_DOWN     RO   0     31:0 results and releases sent down
+0x144   SENT_UP       RO   0     31:0 partial sums sent to the parent,
+                                 counted as each beat leaves the egress
+0x148   SENT_DOWN     RO   0     31:0 results and releases sent down, counted
+                                 as each beat leaves the egress
 0x14C   EXPIRED       RO   0     31:0 slots expired
 0x150   FREED         RO   0     31:0 expired slots freed
 0x154   DROP_CAUSE    RO   0     2:0 class of the drop that set INT_STATUS bit 1,
                                  3 a later enabled drop found that bit set
-                                 (release 1.4 and the releases built on it)
+                                 (releases 1.4 to 1.6, 1.8 and 1.9)
 ======= ============= ==== ===== =================================================
 
 ``DROP_IRQ_MASK`` was added in release 1.1. A drop of a class whose bit is 0
 still counts in its ``DROP_*`` counter and sets no status. With its reset value
 every class sets the status, as in release 1.0, where offset 0x13C is unmapped
-(it reads 0 and ignores writes). Bits 31:7 read 0 and ignore writes, and a
-write changes only the byte lanes that it strobes. Clearing a mask bit leaves
-a status bit that is already set as it is. ``rst_core_n`` returns the register
-to 0x7F, and ``hresetn`` alone leaves it unchanged.
+(it reads 0 and ignores writes). A write changes only the byte lanes that it
+strobes. Clearing a mask bit leaves a status bit that is already set as it
+is. ``rst_core_n`` returns the register to 0x7F, and ``hresetn`` alone leaves
+it unchanged.
 
-``DROP_CAUSE`` was added in release 1.4 and is in releases 1.5, 1.6, 1.8
-and 1.9, which are built on it. Bits 2:0 hold the class of the dropped beat that set ``INT_STATUS`` bit
-1, numbered as the ``DROP_*`` counters are from 0 (GROUP) to 6 (MISMATCH), and
-keep it while that bit stays set. Bit 3 is set when a further drop of a class
-enabled in ``DROP_IRQ_MASK`` arrives while ``INT_STATUS`` bit 1 is already set,
-which tells you that a later cause was not recorded. A drop of a masked class
-changes neither field. Writing 1 to ``INT_STATUS`` bit 1 clears the register
-with that bit, and a drop that the clear takes sets neither (see `Where
-requests meet`_). Read bits 2:0 only while
-``INT_STATUS`` bit 1 is set, since a recorded GROUP drop (class 0) reads 0,
-as the register does with no drop recorded. Bits 31:4 read 0, and writes to
-the register are ignored. ``rst_core_n`` clears it, and ``hresetn`` alone leaves
-it unchanged. In releases 1.0 to 1.3 and 1.7, offset 0x154 is unmapped and
-reads 0.
+``DROP_CAUSE`` was added in release 1.4 and is in releases 1.5, 1.6, 1.8 and
+1.9, which are built on it. Bits 2:0 hold the class of the dropped beat that
+set ``INT_STATUS`` bit 1, numbered as the ``DROP_*`` counters are from 0
+(GROUP) to 6 (MISMATCH), and keep it while that bit stays set. Bit 3 is set
+when a further drop of a class enabled in ``DROP_IRQ_MASK`` arrives while
+``INT_STATUS`` bit 1 is already set, which tells you that a later cause was
+not recorded. A drop of a masked class changes neither field. Writing 1 to
+``INT_STATUS`` bit 1 clears the register with that bit, and a drop that the
+clear takes sets neither (see `Where requests meet`_). Read bits 2:0 only
+while ``INT_STATUS`` bit 1 is set, since a recorded GROUP drop (class 0) reads
+0, as the register does with no drop recorded. ``rst_core_n`` clears it, and
+``hresetn`` alone leaves it unchanged. In releases 1.0 to 1.3 and 1.7, offset
+0x154 is unmapped and reads 0.
 
 ``irq`` is high while ``STATUS.core_reset`` and ``IRQ_ENABLE[0]`` are both set, or
 while ``STATUS.core_irq`` and ``IRQ_ENABLE[1]`` are both set. The engine's
@@ -414,8 +426,9 @@ rst_core_n  80 ns      Clears the engine. Drops every slot, empties the
                        reset the engine sweeps the group and slot tables to
                        zero in 128 cycles. Until the sweep ends ``in_ready``
                        is low, the scanner is idle and the group table
-                       cannot be reached. ``STATUS.core_busy`` is 1 and
-                       ``STATUS.core_reset`` is set.
+                       cannot be reached. ``STATUS.core_busy`` is 1.
+                       ``TIME`` restarts at 0 as the engine leaves reset
+                       and counts ``tick_us`` through the sweep.
 hresetn     40 ns      Clears the ``hclk`` registers. An engine access
                        already in the crossing takes effect in the engine at
                        most once, and its response is lost. The engine is
@@ -438,12 +451,14 @@ While ``hresetn`` is low the bus must drive ``htrans`` IDLE with ``hready``
 high, as AHB-Lite requires of a master and its default slave in reset, since
 the slave's address-phase registers are cleared only by what they sample. A
 write whose data phase is cut by ``hresetn`` reaches the engine at most once,
-with the write data that the bus drove in that cycle.
+with the write data of its data phase.
 
 The AHB slave samples the address phase even during its own reset. A transfer
 whose address phase is taken while the ``hclk`` side is still in reset, or in
-the first cycle after ``hresetn`` rises, is held with ``hreadyout`` low and
-served once the reset has ended.
+the first cycle after that reset ends, is held with ``hreadyout`` low until
+its synchronizers have filled. Taken in that first cycle, a read of an
+``hclk`` register takes 3 data-phase cycles and an engine access one more
+than usual.
 
 Use of slots
 ------------

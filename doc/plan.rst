@@ -177,11 +177,12 @@ E         7     Merge grant with credit check and queue-head update, egress
 ========= ===== ===============================================================
 
 A beat never stalls after it leaves A. The egress queue has eight entries and
-is reserved at issue: a counter rises when A issues a beat and falls when U
-finds that the beat sends nothing or when E grants one, and A issues only
-while the counter is below 8. At full rate, with credits available, a beat
-is granted about six cycles after its issue, so the counter stays below 8
-and the reservation costs no throughput (bench run ``workload``).
+is reserved at issue: a counter rises when A issues a beat and falls in the
+cycle after U finds that the beat sends nothing, or when E grants one, and A
+issues only while the counter is below 8. At full rate, with credits
+available, a beat is granted about six cycles after its issue, so the counter
+stays below 8 and the reservation costs no throughput (bench run
+``workload``).
 
 Forwarding
 ~~~~~~~~~~
@@ -682,11 +683,10 @@ A beat that issues at once leaves 9 cycles after it was taken at the port,
 and every beat leaves 8 cycles after it issues. A beat taken right behind
 another waits for the issue interval, so the second of two children taken
 back to back to one slot leaves after 10 cycles, and the ``latency`` run
-reaches 11. The derivative's limits hold the 9 cycles for a beat that
-issues at once and give the worst case no goal, since it counts the beats
-queued behind the issue interval. The testbench checks at 4 lanes that
-every beat leaves exactly 8 cycles after its issue and that each beat that
-issues at once leaves after exactly 9.
+reaches 11. The derivative's limits carry no latency goal, since the worst
+case counts the beats queued behind the issue interval. The testbench
+checks at 4 lanes that every beat leaves exactly 8 cycles after its issue
+and that each beat that issues at once leaves after exactly 9.
 
 What stays
 ~~~~~~~~~~

@@ -98,8 +98,8 @@ power and drop figures are estimates. All figures come from run signoff-8
      - 9 (back-to-back pair), 8 otherwise
      - bench run ``latency``
    * - Ingress throughput and latency at 4 lanes
-     - one beat every second cycle (115.0 Gb/s or more), 9 cycles for a beat
-       that issues at once
+     - one beat every second cycle (115.0 Gb/s or more); no latency goal, the
+       bench's check of 9 cycles for a beat that issues at once
      - 115.23 (workload), 115.24 (one bank kept busy), 9 cycles for each
        beat that issued at once, 11 for beats queued behind another
      - ``make bench-lanes4``, twelve runs
@@ -363,6 +363,12 @@ These pass their limits but are known weaknesses:
 * The assertions that the crossing's request bundle and read data hold
   during their handshakes run only in ``make bench``, because the sign-off
   bench may not reach inside the design.
+* The bench's bus checker allows an engine access 7 wait states (its
+  comment reads 6 to 8 data-phase cycles), one more than the design takes
+  at the rated clocks (5 to 7 cycles, interface document), so a crossing
+  that answered one ``hclk`` cycle late would pass it. Read from the
+  released testbench and the RTL; the ``core_reset`` run records 5 wait
+  states at worst.
 * The 4-lane engine is judged by the bench only. No layout was built at 4
   lanes, and the required rate there (115.0 Gb/s) is the 8-lane requirement
   scaled by the lanes.
@@ -604,8 +610,8 @@ Release 1.4 is release 1.3 with engineering change 2, the read-only
 register ``DROP_CAUSE`` at offset 0x154, which holds the class of the drop
 that raised the dropped-beat interrupt and a flag for a later one (the
 interface document). It is made on the 1 GHz grade alone. Releases 1.0
-and 1.1 have no spare cells and stay as they are, and every release but
-1.4 reads 0 at 0x154.
+and 1.1 have no spare cells and stay as they are. Releases 1.0 to 1.3 and
+1.7 read 0 at 0x154, and releases 1.5, 1.6, 1.8 and 1.9 have the register.
 
 The change is made in the metal and via layers of release 1.3's routed
 layout, as a production block takes a change after its base layers are
@@ -979,11 +985,14 @@ and 1.5. Slacks are in ps.
      - 230.42
      - 230.42
      - 115.23
-   * - Beat that issues at once, to the partial's first beat
-     - 9 cycles
+   * - Last child to the partial's first beat without contention, the
+       latency run's worst (cycles)
+     - 9 or fewer (no goal at 4 lanes)
      - 9
      - 9
-     - 9 (the latency run's worst 11)
+     - 11: 9 for a beat that issues at once, 10 for the second of two
+       children taken back to back, 11 at worst, each beyond 9 queued
+       behind the lanes' issue interval
    * - Setup at SS, func and shift
      - no negative slack
      - +66.0, +5245.7
