@@ -632,7 +632,8 @@ The record of each run is in the file named in the first column.
      - ``make bench-checks`` with coverage and mutants on the sources of
        releases 1.0, 1.1 and 1.4 to 1.9 (run ci-checks-1), every check
        passing, ingress 230.42 Gb/s at 8 lanes and 115.23 at 4 with the
-       new bench, 1,929 s on the shared machine
+       new bench, 1,929 s on the shared machine; ``.ci/run`` passed in
+       2,669 s shared (9e4fedd) and 1,664 s alone (4463bee)
      - --
      - --
      - --

@@ -143,8 +143,8 @@ others ran to their end::
 Not checked
 -----------
 
-``bench-checks`` was not timed on an idle machine, so its time there is
-known only as the bound above. The README, the release notes and the run
+``bench-checks`` was timed on an idle machine only inside ``.ci/run``
+(1,261 s, below). The README, the release notes and the run
 records now give the rates above, and ``signoff run --only bench --record``
 on the sources of releases 1.0 to 1.6 renewed their rows of
 ``runs/signoff.csv`` (230.42 and 115.23, commit cd5d873).
@@ -153,7 +153,8 @@ The whole CI command
 --------------------
 
 ``.ci/run`` on a clean clone with an empty home folder, run twice with the
-machine shared with the releases' sign-off runs:
+machine shared with the releases' sign-off runs, and once with the machine
+to itself:
 
 * At commit 815c2ac,
   it stopped after 1,770 s at ``order-l4-check-floorplan``, whose check
@@ -163,7 +164,10 @@ machine shared with the releases' sign-off runs:
   passed in 2,669 s (``test: every check passed``), its bench checks in
   2,230 s, every level passing (release 1.0 in 1,142 s, release 1.8, the
   slowest, in 2,230 s).
+* At commit 4463bee (the sources of 9e4fedd, documents changed), with
+  nothing else running, it passed in 1,664 s (``test: every check
+  passed``, exit 0), its bench checks in 1,261 s (release 1.0 in 411 s,
+  release 1.8, the slowest, in 1,261 s).
 
-CI therefore misses its 20-minute aim on this machine, and
-``signoff/pending`` lists it as the project's own row. Neither run had the
-machine to itself, so the time alone was not measured.
+CI therefore misses its 20-minute aim on this machine even alone, and
+``signoff/pending`` lists it as the project's own row.
