@@ -367,8 +367,8 @@ These pass their limits but are known weaknesses:
   comment reads 6 to 8 data-phase cycles), one more than the design takes
   at the rated clocks (5 to 7 cycles, interface document), so a crossing
   that answered one ``hclk`` cycle late would pass it. Read from the
-  released testbench and the RTL; the ``core_reset`` run records 5 wait
-  states at worst.
+  released testbench and the RTL; the ``core_reset`` run of every level
+  records 5 wait states at worst (CI at 4463bee, run ci-checks).
 * The 4-lane engine is judged by the bench only. No layout was built at 4
   lanes, and the required rate there (115.0 Gb/s) is the 8-lane requirement
   scaled by the lanes.
@@ -610,8 +610,8 @@ Release 1.4 is release 1.3 with engineering change 2, the read-only
 register ``DROP_CAUSE`` at offset 0x154, which holds the class of the drop
 that raised the dropped-beat interrupt and a flag for a later one (the
 interface document). It is made on the 1 GHz grade alone. Releases 1.0
-and 1.1 have no spare cells and stay as they are. Releases 1.0 to 1.3 and
-1.7 read 0 at 0x154, and releases 1.5, 1.6, 1.8 and 1.9 have the register.
+and 1.1 have no spare cells and stay as they are. The interface document
+names the releases that have the register.
 
 The change is made in the metal and via layers of release 1.3's routed
 layout, as a production block takes a change after its base layers are
@@ -990,9 +990,9 @@ and 1.5. Slacks are in ps.
      - 9 or fewer (no goal at 4 lanes)
      - 9
      - 9
-     - 11: 9 for a beat that issues at once, 10 for the second of two
-       children taken back to back, 11 at worst, each beyond 9 queued
-       behind the lanes' issue interval
+     - 11 at worst; the bench holds each beat that issues at once to 9, and
+       the specification gives 10 for the second of two children taken back
+       to back, each beyond 9 queued behind the lanes' issue interval
    * - Setup at SS, func and shift
      - no negative slack
      - +66.0, +5245.7
